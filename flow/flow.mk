@@ -27,6 +27,16 @@ FLOORPLAN_INPUTS := $(FLOW_STAMPS)/synth flow/scripts/macro_row.tcl flow/scripts
 FLOORPLAN_SETTINGS := $(call config_section,FLOORPLAN)
 PLACE_INPUTS := $(FLOW_STAMPS)/floorplan flow/scripts/place_repair.tcl
 PLACE_SETTINGS := $(call config_section,PLACEMENT); $(call config_section,ROUTING)
+CTS_INPUTS := $(FLOW_STAMPS)/place flow/scripts/cts_pre.tcl flow/scripts/scan_stitch.tcl flow/scripts/cts_post.tcl
+CTS_SETTINGS := $(call config_section,CLOCK TREE)
+GRT_INPUTS := $(FLOW_STAMPS)/cts flow/scripts/grt_layers.tcl
+GRT_SETTINGS := $(call config_section,GLOBAL ROUTE)
+ROUTE_INPUTS := $(FLOW_STAMPS)/grt
+ROUTE_SETTINGS := $(call config_section,DETAILED ROUTE)
+ECO_INPUTS := $(FLOW_STAMPS)/route flow/scripts/eco.tcl
+ECO_SETTINGS := $(call config_section,ECO)
+FINISH_INPUTS := $(FLOW_STAMPS)/eco flow/scripts/layer_rc.tcl
+FINISH_SETTINGS := $(call config_section,FINISHING)
 
 # A stage runs again only when the content of its inputs changed. Dates are
 # not looked at.
@@ -40,7 +50,7 @@ define run_stage
 	fi
 endef
 
-.PHONY: synth floorplan place
+.PHONY: synth floorplan place cts grt route eco finish
 
 synth:
 	$(call run_stage,synth,$(SYNTH_INPUTS),$(SYNTH_SETTINGS),$(FLOW_RESULTS)/1_synth.odb,clean_synth synth)
@@ -50,3 +60,20 @@ floorplan: synth
 
 place: floorplan
 	$(call run_stage,place,$(PLACE_INPUTS),$(PLACE_SETTINGS),$(PLACED_ODB),do-place)
+
+cts: place
+	$(call run_stage,cts,$(CTS_INPUTS),$(CTS_SETTINGS),$(FLOW_RESULTS)/4_cts.odb,do-cts)
+
+grt: cts
+	$(call run_stage,grt,$(GRT_INPUTS),$(GRT_SETTINGS),$(FLOW_RESULTS)/5_1_grt.odb,do-grt)
+
+route: grt
+	$(call run_stage,route,$(ROUTE_INPUTS),$(ROUTE_SETTINGS),$(FLOW_RESULTS)/5_3_fillcell.odb,do-5_2_route do-5_3_fillcell)
+
+# The ECO stage mends the last timing misses on the routed database and
+# writes it as the flow's 5_route.odb.
+eco: route
+	$(call run_stage,eco,$(ECO_INPUTS),$(ECO_SETTINGS),$(FLOW_RESULTS)/5_route.odb,do-5_route.sdc run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=5_4_eco)
+
+finish: eco
+	$(call run_stage,finish,$(FINISH_INPUTS),$(FINISH_SETTINGS),$(FLOW_RESULTS)/6_final.gds,do-finish do-gds)

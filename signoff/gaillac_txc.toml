@@ -1,11 +1,17 @@
-include = "signoff/gaillac_txc.limits.toml"
+include = ["signoff/gaillac_txc.limits.toml", "signoff/power_sources.toml"]
 design = "design.json"
 patience = 4
 
+# The layout is the flow's final database; another stage can be judged with
+# -D layout=4_cts, for instance.
+[vars]
+results = "build/flow/results/asap7/gaillac_txc/base"
+layout = "6_final"
+
 [files]
-synth = "build/flow/results/asap7/gaillac_txc/base/1_2_yosys.v"
-odb = "build/flow/results/asap7/gaillac_txc/base/6_final.odb"
-gds = "build/flow/results/asap7/gaillac_txc/base/6_final.gds"
+synth = "$results/1_2_yosys.v"
+odb = "$results/$layout.odb"
+gds = "$results/$layout.gds"
 
 # MODES
 [[mode]]

@@ -1,0 +1,14 @@
+# AFTER THE CLOCK TREE
+# Hook sourced by the flow's clock tree step once the tree is built and the
+# cells are legalized, before the database is written.
+
+source [file join [file dirname [info script]] macro_clock.tcl]
+
+# TIMING REPAIR
+set_dont_use $::env(DONT_USE_CELLS)
+repair_timing_helper
+detailed_placement
+check_placement -verbose
+global_connect
+report_worst_slack -max
+report_worst_slack -min
