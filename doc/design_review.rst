@@ -81,7 +81,8 @@ Bench runs are named by their plusargs (``+test=NAME``) in ``design.json``.
        chains. All other flops are reset through D, and the synchronized
        reset opens every clock gate.
      - sign-off check ``gatesim`` (random and all-ones starts); four-state
-       Icarus run (``make xprop``); scan shift simulation (not yet built)
+       Icarus run (``make xprop``); scan shift simulation through all eight
+       chains of the final netlist (``make check-scan``)
    * - R7
      - high
      - ``cfg_rst_n`` pulsed for one cycle during a counter read leaves a
@@ -109,7 +110,8 @@ Bench runs are named by their plusargs (``+test=NAME``) in ``design.json``.
        edge in OpenSTA, so the flow repairs no hold on shift paths.
      - The flow's constraints leave ``scan_en`` free, and sign-off's
        ``shift`` mode holds it at 1.
-     - sign-off timing in mode ``shift`` at the fast corner (not yet run)
+     - sign-off timing in mode ``shift`` at both corners (``make signoff``),
+       with the hold repair of the clock-tree stage
    * - R10
      - medium
      - A DAT in flit for a never-allocated entry reads a never-written word
@@ -127,14 +129,16 @@ Bench runs are named by their plusargs (``+test=NAME``) in ``design.json``.
        without M7 cannot join M6 to M8.
      - M7 straps, denser M8 and M9 over the macro row, feed points over each
        bump's pad, bump pitch stated.
-     - sign-off check ``ir`` (not yet run)
+     - sign-off check ``ir`` with the feed points of
+       ``signoff/power_sources.toml`` (``make signoff``)
    * - R12
      - medium
      - Hold buffers at about 1,080 macro inputs and on scan hops make a
        synthesis count of 50,000 place near 57,500.
      - The size is derived with these buffers, ``ENTRIES`` is set from the
        trial placement's count, and the macros are clocked about 50 ps early.
-     - trial placement cell count in ``runs/``
+     - trial placement cell count in ``runs/``; macro clock latencies
+       printed by the clock-tree stage and ``make check-clock``
    * - R13
      - medium
      - With 520 south pins spread evenly, the lookup taps fall too close for

@@ -218,11 +218,34 @@ Clocking and resets
   integrated clock gate, enabled by an event on the group or by reset. The
   test enable of every gate is ``scan_en``.
 
+Clock trees
+-----------
+
+``hn_clk`` is built by the flow's tree builder as a balanced H-tree of
+``BUFx12f`` buffers, estimated on M5 wire, with the twelve clock gates of the
+phase table and their groups below it. ``cfg_clk`` gets its own small tree.
+The limits are 350 ps of insertion and 80 ps of skew among the registers at
+the slow corner.
+
+The macros are clocked about 50 ps ahead of the registers, because their
+read data arrives 218 ps after the edge while their inputs need 50 ps of
+hold. Their clock pins are taken off ``hn_clk`` before the tree is built,
+since the builder would give them a tree of their own. Afterwards each
+macro gets a ``BUFx12f`` in the channel beside its clock pins, fed from the
+register tree at the buffer whose latency brings the pins nearest 50 ps
+ahead of the registers' mean at the slow corner. A macro pin hung straight
+on a distant tree net came out 280 ps late, because the wire to the macro's
+large clock pin load dominates, so the buffer stands at the pins.
+
+The constraints are read again once the tree is built, because the port
+budgets count from the registers' mean arrival, and timing is then repaired
+at both corners.
+
 Floorplan
 ---------
 
 - The die is a 2:1 rectangle, wider than tall, sized for 48% starting
-  utilization.
+  utilization. The outline was fixed at RTL freeze (below).
 - The ten 128-deep macros stand in a row along the north edge. Each copy's
   two halves are back to back with their pins facing out into channels of
   logic (R0 on the left, MY on the right), and each lookup copy sits above
@@ -298,6 +321,30 @@ chain 7 ``cfg_clk``. No chain ends on a synchronizer's first stage. ASAP7's
 The flow's constraints leave ``scan_en`` free so that shift paths get hold
 repair, and the sign-off mode ``shift`` holds it at 1.
 
+The ``hn_clk`` flops are cut into seven strips of equal count from west to
+east, one a chain. Inside a chain the flops go by clock leaf (the
+``hn_clk`` net itself or one gate's output), and inside a leaf in bands of
+5.4 um, serpentine. Each ``scan_in`` pin gets an input buffer and each
+``scan_out`` pin an output buffer, which replaces the tie of the RTL.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chain
+     - clock
+     - flops
+   * - 0 to 5
+     - ``hn_clk``
+     - 755 each
+   * - 6
+     - ``hn_clk``
+     - 756
+   * - 7
+     - ``cfg_clk``
+     - 66
+
+The eight reset-synchronizer flops stay out of the chains.
+
 Size
 ----
 
@@ -318,3 +365,27 @@ synthesis counts 46,466 cells (6,004 um2 of standard cells) and placement
 48,337, before the hold buffers of the clock-tree stage. ``ENTRIES`` is
 therefore 96, the value that comes nearest 50,000 placed cells within the
 allowed range. The records are in ``runs/``.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 7b594d8, the last change to ``rtl/``, with
+``ENTRIES`` at 96. The 2:1 rectangle that 48% starting utilization gives
+for its netlist is fixed as the outline:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - lower left (um)
+     - upper right (um)
+   * - die
+     - 0, 0
+     - 200.514, 100.257
+   * - core
+     - 2.052, 1.080
+     - 198.504, 99.090
+
+``scripts/check_floorplan.tcl`` fails on any other outline. A later RTL
+change needs a reason from a report, a review finding or a failing test,
+and is recorded with that reason.

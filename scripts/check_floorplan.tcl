@@ -52,6 +52,17 @@ set core_area [expr {($core_ux - $core_lx) * ($core_uy - $core_ly)}]
 set aspect [expr {($die_ux - $die_lx) / ($die_uy - $die_ly)}]
 expect {abs($aspect - 2.0) <= 0.02} "die is 2:1, wider than tall ([format %.3f $aspect])"
 
+# The outline fixed at RTL freeze (specification, Floorplan).
+set frozen_die {0.0 0.0 200.514 100.257}
+set frozen_core {2.052 1.080 198.504 99.090}
+set die_box [list $die_lx $die_ly $die_ux $die_uy]
+set core_box [list $core_lx $core_ly $core_ux $core_uy]
+set same 1
+foreach a [concat $die_box $core_box] b [concat $frozen_die $frozen_core] {
+  if {abs($a - $b) > 0.0005} { set same 0 }
+}
+expect {$same} "die and core are the frozen outline (die $die_box, core $core_box)"
+
 # UTILIZATION
 # The core is sized at 48% of the synthesized netlist, macros included, and
 # placement may grow it by scan, buffers and taps up to 65%.

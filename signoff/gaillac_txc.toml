@@ -72,3 +72,92 @@ reason = "the snapshot of an hn_clk register is loaded before the acknowledge ri
 [[rebuilt]]
 committed = "signoff/power_sources.toml"
 built = "build/power/power_sources.toml"
+
+# STRUCTURE
+[[allow]]
+what = "unread_input"
+names = [
+  "tap_req_in_flit[0]", "tap_req_in_flit[1]", "tap_req_in_flit[2]",
+  "tap_req_in_flit[3]", "tap_req_in_flit[52]", "tap_req_in_flit[53]",
+  "tap_req_in_flit[54]", "tap_req_in_flit[55]", "tap_req_in_flit[56]",
+  "tap_req_in_flit[57]", "tap_req_in_flit[109]", "tap_req_in_flit[110]",
+  "tap_req_in_flit[111]", "tap_req_in_flit[112]", "tap_req_in_flit[113]",
+  "tap_req_in_flit[114]", "tap_req_in_flit[115]", "tap_req_in_flit[116]",
+  "tap_req_in_flit[117]", "tap_req_in_flit[118]", "tap_req_in_flit[119]",
+  "tap_req_in_flit[120]", "tap_req_in_flit[121]", "tap_req_in_flit[122]",
+  "tap_req_in_flit[123]", "tap_req_in_flit[124]", "tap_req_in_flit[125]",
+  "tap_req_in_flit[126]", "tap_req_in_flit[127]", "tap_snp_out_flit[0]",
+  "tap_snp_out_flit[1]", "tap_snp_out_flit[2]", "tap_snp_out_flit[3]",
+  "tap_snp_out_flit[35]", "tap_snp_out_flit[36]", "tap_snp_out_flit[37]",
+  "tap_snp_out_flit[81]", "tap_snp_out_flit[82]", "tap_snp_out_flit[83]",
+  "tap_snp_out_flit[84]", "tap_snp_out_flit[85]", "tap_snp_out_flit[86]",
+  "tap_snp_out_flit[87]", "tap_snp_out_flit[88]", "tap_snp_out_flit[89]",
+  "tap_snp_out_flit[90]", "tap_snp_out_flit[91]", "tap_snp_out_flit[92]",
+  "tap_snp_out_flit[93]", "tap_snp_out_flit[94]", "tap_snp_out_flit[95]",
+  "tap_rsp_in_flit[0]", "tap_rsp_in_flit[1]", "tap_rsp_in_flit[2]",
+  "tap_rsp_in_flit[3]", "tap_rsp_in_flit[35]", "tap_rsp_in_flit[36]",
+  "tap_rsp_in_flit[37]", "tap_rsp_in_flit[38]", "tap_rsp_in_flit[39]",
+  "tap_rsp_in_flit[40]", "tap_rsp_in_flit[41]", "tap_rsp_in_flit[42]",
+  "tap_rsp_in_flit[43]", "tap_rsp_in_flit[44]", "tap_rsp_in_flit[45]",
+  "tap_rsp_in_flit[46]", "tap_rsp_in_flit[47]", "tap_rsp_in_flit[48]",
+  "tap_rsp_in_flit[49]", "tap_rsp_in_flit[50]", "tap_rsp_in_flit[51]",
+  "tap_rsp_in_flit[52]", "tap_rsp_in_flit[53]", "tap_rsp_in_flit[54]",
+  "tap_rsp_in_flit[55]", "tap_rsp_in_flit[56]", "tap_rsp_in_flit[57]",
+  "tap_rsp_in_flit[58]", "tap_rsp_in_flit[59]", "tap_rsp_in_flit[60]",
+  "tap_rsp_in_flit[61]", "tap_rsp_in_flit[62]", "tap_rsp_in_flit[63]",
+  "tap_rsp_out_flit[0]", "tap_rsp_out_flit[1]", "tap_rsp_out_flit[2]",
+  "tap_rsp_out_flit[3]", "tap_rsp_out_flit[35]", "tap_rsp_out_flit[36]",
+  "tap_rsp_out_flit[37]", "tap_rsp_out_flit[38]", "tap_rsp_out_flit[39]",
+  "tap_rsp_out_flit[52]", "tap_rsp_out_flit[53]", "tap_rsp_out_flit[54]",
+  "tap_rsp_out_flit[55]", "tap_rsp_out_flit[56]", "tap_rsp_out_flit[57]",
+  "tap_rsp_out_flit[58]", "tap_rsp_out_flit[59]", "tap_rsp_out_flit[60]",
+  "tap_rsp_out_flit[61]", "tap_rsp_out_flit[62]", "tap_rsp_out_flit[63]",
+  "tap_dat_in_flit[0]", "tap_dat_in_flit[1]", "tap_dat_in_flit[2]",
+  "tap_dat_in_flit[3]", "tap_dat_in_flit[34]", "tap_dat_in_flit[35]",
+  "tap_dat_in_flit[36]", "tap_dat_in_flit[37]", "tap_dat_in_flit[38]",
+  "tap_dat_in_flit[39]", "tap_dat_in_flit[40]", "tap_dat_in_flit[41]",
+  "tap_dat_in_flit[42]", "tap_dat_in_flit[43]", "tap_dat_in_flit[44]",
+  "tap_dat_in_flit[45]", "tap_dat_in_flit[46]", "tap_dat_in_flit[47]",
+  "tap_dat_in_flit[48]", "tap_dat_in_flit[49]", "tap_dat_in_flit[50]",
+  "tap_dat_in_flit[51]", "tap_dat_in_flit[52]", "tap_dat_in_flit[53]",
+  "tap_dat_in_flit[54]", "tap_dat_in_flit[55]", "tap_dat_in_flit[56]",
+  "tap_dat_in_flit[57]", "tap_dat_in_flit[58]", "tap_dat_in_flit[59]",
+  "tap_dat_in_flit[60]", "tap_dat_in_flit[61]", "tap_dat_in_flit[62]",
+  "tap_dat_in_flit[63]", "tap_dat_in_flit[64]", "tap_dat_in_flit[65]",
+  "tap_dat_in_flit[66]", "tap_dat_in_flit[67]", "tap_dat_in_flit[68]",
+  "tap_dat_in_flit[69]", "tap_dat_in_flit[70]", "tap_dat_in_flit[71]",
+  "tap_dat_in_flit[72]", "tap_dat_in_flit[73]", "tap_dat_in_flit[74]",
+  "tap_dat_in_flit[75]", "tap_dat_in_flit[76]", "tap_dat_in_flit[77]",
+  "tap_dat_in_flit[78]", "tap_dat_in_flit[79]", "tap_dat_out_flit[0]",
+  "tap_dat_out_flit[1]", "tap_dat_out_flit[2]", "tap_dat_out_flit[3]",
+  "tap_dat_out_flit[34]", "tap_dat_out_flit[35]", "tap_dat_out_flit[36]",
+  "tap_dat_out_flit[37]", "tap_dat_out_flit[38]", "tap_dat_out_flit[39]",
+  "tap_dat_out_flit[40]", "tap_dat_out_flit[53]", "tap_dat_out_flit[54]",
+  "tap_dat_out_flit[55]", "tap_dat_out_flit[56]", "tap_dat_out_flit[57]",
+  "tap_dat_out_flit[58]", "tap_dat_out_flit[59]", "tap_dat_out_flit[60]",
+  "tap_dat_out_flit[61]", "tap_dat_out_flit[62]", "tap_dat_out_flit[63]",
+  "tap_dat_out_flit[64]", "tap_dat_out_flit[65]", "tap_dat_out_flit[66]",
+  "tap_dat_out_flit[67]", "tap_dat_out_flit[68]", "tap_dat_out_flit[69]",
+  "tap_dat_out_flit[70]", "tap_dat_out_flit[71]", "tap_dat_out_flit[72]",
+  "tap_dat_out_flit[73]", "tap_dat_out_flit[74]", "tap_dat_out_flit[75]",
+  "tap_dat_out_flit[76]", "tap_dat_out_flit[77]", "tap_dat_out_flit[78]",
+  "tap_dat_out_flit[79]",
+]
+reason = "flit header fields that no rule reads, QoS among them (interface specification, Flit field maps: unlisted bits are reserved and ignored)"
+
+[[allow]]
+what = "unread_input"
+names = [
+  "ahb_haddr[0]", "ahb_haddr[1]", "ahb_hburst", "ahb_hprot", "ahb_hsize",
+  "ahb_htrans[0]", "ahb_hwdata[14]", "ahb_hwdata[15]", "ahb_hwdata[16]",
+  "ahb_hwdata[17]", "ahb_hwdata[18]", "ahb_hwdata[19]", "ahb_hwdata[20]",
+  "ahb_hwdata[21]", "ahb_hwdata[22]", "ahb_hwdata[23]", "ahb_hwdata[24]",
+  "ahb_hwdata[25]", "ahb_hwdata[26]", "ahb_hwdata[27]", "ahb_hwdata[28]",
+  "ahb_hwdata[29]", "ahb_hwdata[30]", "ahb_hwdata[31]",
+]
+reason = "every AHB access is taken as a word access, so the byte lane, size, burst and protection fields are ignored, HTRANS[1] alone tells an access from IDLE or BUSY, and no register is wider than 14 bits (interface specification, Register map)"
+
+[[allow]]
+what = "constant_output"
+names = ["ahb_hresp"]
+reason = "every AHB response is OKAY (interface specification, Register map)"
