@@ -2,11 +2,12 @@ SHELL := /bin/bash
 CONFIG := signoff/gaillac_txc.toml
 SIGNOFF_JOBS ?= 8
 
-.PHONY: all model bench mutants coverage xprop early check-floorplan picture ci signoff clean
+.PHONY: all model bench mutants coverage xprop early check-floorplan picture ci power-sources signoff clean
 
 all: place
 
 include flow/flow.mk
+include flow/checks.mk
 
 # FUNCTION
 model:
@@ -38,11 +39,23 @@ picture: place
 		QT_QPA_PLATFORM=offscreen openroad -no_init -exit scripts/layout_picture.tcl
 	convert build/picture/placed.png -resize 800x -colors 32 PNG8:runs/placed.png
 
-ci: mutants xprop place early check-floorplan
+ci: mutants coverage xprop place early check-floorplan
 
 # SIGN-OFF
-signoff:
-	signoff run $(CONFIG) -j $(SIGNOFF_JOBS)
+# The IR-drop feed points follow the power grid of the floorplan; sign-off
+# compares the committed copy with this one.
+power-sources: floorplan
+	mkdir -p build/power
+	SOURCES_ODB=$(FLOW_RESULTS)/2_floorplan.odb SOURCES_TOML=build/power/power_sources.toml \
+		openroad -no_init -exit scripts/power_sources.tcl
+
+# The own checks run even when sign-off fails, and either failure fails the
+# target.
+signoff: finish power-sources
+	status=0; \
+	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) || status=1; \
+	$(MAKE) --no-print-directory checks xprop || status=1; \
+	exit $$status
 
 clean:
 	rm -rf build/*

@@ -66,7 +66,14 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
 # GLOBAL ROUTE
+# The overflow left after five extra iterations goes to the detailed router
+# instead of failing the stage. Later iterations took up to ten minutes each
+# on this design without clearing it.
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/grt_layers.tcl
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 5 -congestion_report_iter_step 5 -verbose -allow_congestion
 
 # FINISHING
+# The register files have no layout in the kit, so the GDS keeps them as
+# empty cells of their LEF size.
 export PRE_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/layer_rc.tcl
+export GDS_ALLOW_EMPTY = fakeregfile_.*

@@ -4,6 +4,9 @@ FLOW_RESULTS := $(FLOW_WORK)/results/asap7/gaillac_txc/base
 FLOW_STAMPS := $(FLOW_WORK)/stamps
 PLACED_ODB := $(FLOW_RESULTS)/3_place.odb
 NUM_CORES ?= 6
+# Detailed routing and its ECO get more threads. Results repeat only at the
+# same counts.
+ROUTE_CORES ?= 10
 
 # The platform sets DONT_USE_CELLS with '=', so only the command line can
 # extend it. DFFHQx4 has no scan twin and must stay out of the netlist.
@@ -68,12 +71,12 @@ grt: cts
 	$(call run_stage,grt,$(GRT_INPUTS),$(GRT_SETTINGS),$(FLOW_RESULTS)/5_1_grt.odb,do-grt)
 
 route: grt
-	$(call run_stage,route,$(ROUTE_INPUTS),$(ROUTE_SETTINGS),$(FLOW_RESULTS)/5_3_fillcell.odb,do-5_2_route do-5_3_fillcell)
+	$(call run_stage,route,$(ROUTE_INPUTS),$(ROUTE_SETTINGS),$(FLOW_RESULTS)/5_3_fillcell.odb,NUM_CORES=$(ROUTE_CORES) do-5_2_route do-5_3_fillcell)
 
 # The ECO stage mends the last timing misses on the routed database and
 # writes it as the flow's 5_route.odb.
 eco: route
-	$(call run_stage,eco,$(ECO_INPUTS),$(ECO_SETTINGS),$(FLOW_RESULTS)/5_route.odb,do-5_route.sdc run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=5_4_eco)
+	$(call run_stage,eco,$(ECO_INPUTS),$(ECO_SETTINGS),$(FLOW_RESULTS)/5_route.odb,NUM_CORES=$(ROUTE_CORES) do-5_route.sdc run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=5_4_eco)
 
 finish: eco
 	$(call run_stage,finish,$(FINISH_INPUTS),$(FINISH_SETTINGS),$(FLOW_RESULTS)/6_final.gds,do-finish do-gds)
