@@ -173,9 +173,60 @@ only in-range indices, and never reaches the 127 saturation. Neither covers
 the six-event merge, ReadOnce, ReadNoSnp, the Clean requests, errors,
 retries or the early DBID release.
 
+Netlist checks
+--------------
+
+On the clock-tree database of run ``cts-96`` (``signoff run -D
+layout=4_cts`` with ``--only lock,design,structure,gatesim,equiv,rtl`` and
+then ``--only crossings``), every check passed: structure (7 items, with the unread inputs and the constant
+``ahb_hresp`` listed), equivalence with the synthesized netlist and with the
+RTL (scan held off by ``scan_en = 0``, ``scan_out`` not compared), gate
+simulation of the twelve runs from random and all-ones starts (24 items),
+and crossings (219, every one listed).
+
+Our own layout checks
+---------------------
+
+``make checks`` runs four scripts on the final database, and
+``make check-faults`` runs each on bad inputs made from a good build (15
+cases, all of which must fail with the expected reason).
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - what it requires
+     - bad inputs
+   * - ``check-scan``
+     - eight chains traced from ``scan_in`` to ``scan_out`` through QN to
+       SI hops only, every scan flop on one chain, one clock a chain,
+       no chain ending on a synchronizer's first stage, the reset
+       synchronizers on none, and 512 pseudo-random bits shifted through
+       every chain in Icarus, returned after exactly the traced length and
+       inverted for an odd length
+     - a skipped flop, a first stage at a chain's end, a reset
+       synchronizer spliced in, a ``cfg_clk`` flop on an ``hn_clk`` chain,
+       an SE or a clock gate's test enable tied low, no netlist
+   * - ``check-clock``
+     - ``hn_clk`` insertion at most 350 ps and register skew at most 80 ps
+       at SS, one corner a session, with the extracted SPEF; the macros'
+       lead on the registers' mean is reported apart
+     - a register moved onto the clock port, ten buffers at the root, no
+       SPEF, a SPEF without the clock nets
+   * - ``check-vt``
+     - SLVT at most 35% of the logic cells
+     - a swap to 44% SLVT, no database
+   * - ``check-utilization``
+     - starting utilization of the synthesized netlist over the core
+       within 48 +/- 1%, final figure reported
+     - a netlist with five points of extra cells, no final database
+
+The scan simulation is zero delay, so shift timing rests on sign-off's
+``shift`` mode. A clock gate whose test enable is stuck is caught only if
+its functional enable drops during the test.
+
 Not yet run
 -----------
 
-Gate-level simulation, equivalence, crossings, scan shift simulation, and
-every layout and timing check after placement belong to the first full
-sign-off pass and have not been run.
+Every layout and timing check on a routed database, and our own checks on
+it, belong to the first full sign-off pass and have not been run yet.

@@ -69,7 +69,28 @@ and are estimates.
      -
      - 6,613
      - `route-trial-96`_
+   * - cts-96-direct
+     - 96
+     - clock tree (stopped in hold repair)
+     - -88.2 before repair
+     -
+     - -194.7 (FF) before repair
+     -
+     -
+     -
+     - `cts-96`_
+   * - cts-96
+     - 96
+     - clock tree and repair
+     - 0 (+0.2)
+     - 0
+     - +10.0 (10 ps margin)
+     -
+     -
+     - 6,979 (cells and taps)
+     - `cts-96`_
 
 .. _trial-128: trial_128.rst
 .. _place-96: place_96.rst
 .. _route-trial-96: route_trial_96.rst
+.. _cts-96: cts_96.rst

@@ -67,7 +67,9 @@ if {$setup < 0 || [sta::time_sta_ui $hold] < $hold_margin} {
     }
   }
   utl::info FLW 61 "$ripped nets ripped up for the ECO"
-  global_route -end_incremental
+  # The design keeps some global-route overflow, and an incremental route
+  # that tries to clear it runs for most of an hour, so it is cut short.
+  global_route -end_incremental -allow_congestion -congestion_iterations 2
   detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1
   filler_placement $::env(FILL_CELLS)
   global_connect

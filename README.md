@@ -19,24 +19,25 @@ corner.
 
 ## Targets
 
-Figures come from commit 0a7954e (RTL unchanged since 7b594d8; the later
-bench commit f55ac7c adds one directed case and changes no figure). Placement
-figures use ideal clocks and placement parasitics, and every figure that
-involves the register-file macros rests on their typical-only Liberty view,
-so it is an estimate.
+Figures come from commit b134a49 (RTL frozen at 7b594d8). Before routing
+they use placement parasitics, and every figure that involves the
+register-file macros rests on their typical-only Liberty view, so it is an
+estimate. No figure below comes from a routed database yet.
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
-| `hn_clk` setup at SS, 0.63 V, 100 C, 5% OCV | 1.111 ns | +8.7 ps after placement | `place-96` |
-| `hn_clk` hold at FF | no violation | -6.8 ps, 43 endpoints, not repaired yet | `place-96` |
-| `cfg_clk` | 4.0 ns | 2.47 ns minimum period | `place-96` |
+| `hn_clk` setup at SS, 0.63 V, 100 C, 5% OCV | 1.111 ns | +0.2 ps after the clock tree and repair | `cts-96` |
+| hold at FF and SS | no violation | +10.0 ps (the flow's 10 ps margin) | `cts-96` |
+| `cfg_clk` | 4.0 ns | met | `cts-96` |
 | throughput | 6 flits a cycle | 6.0 | bench `workload` |
 | tap to flag | at most 6 cycles | 5 | bench `rules` |
-| placed cells | about 50,000 | 48,337 and 3,168 taps | `place-96` |
-| starting utilization, outline | 48%, 2:1 | 48.2%, 200.5 x 100.3 um | `place-96` |
-| SLVT share | at most 35% | 15.1% | `place-96` |
-| `hn_clk` insertion, skew | 350 ps, 80 ps | no clock tree yet | |
-| signal layers | M1 to M7 | M7 set as the top routing layer; not routed yet | |
+| placed cells | about 50,000 | 50,794 and 3,168 taps after the clock tree | `cts-96` |
+| starting utilization, outline | 48%, 2:1 | 48.20%, die 200.514 x 100.257 um | `make check-utilization` |
+| SLVT share | at most 35% | 14.6% | `make check-vt` on `cts-96` |
+| `hn_clk` insertion, skew at SS | 350 ps, 80 ps | 279.0 ps, 75.6 ps (placement parasitics) | `make checks-trial` on `cts-96` |
+| macro clocks | about 50 ps ahead of the registers | 1.2 to 86.4 ps ahead at SS | `make checks-trial` on `cts-96` |
+| signal layers | M1 to M7 | M7 is the top routing layer; not routed yet | |
+| global route overflow | none | 65 (M2 23, M4 29, M6 11) | `route-96` stage `grt` |
 | static IR drop | 3% a rail | not run | |
 | coverage | 90% lines and branches | 100%, 99.4% | `signoff --only coverage` |
 | mutants | 26 of 30, 14 of 20 | 28 of 30, 20 of 20 | `signoff --only mutants` |
@@ -50,22 +51,38 @@ Closed:
 - Specification (`doc/interface.rst`, `doc/specification.rst`), review table
   (`doc/design_review.rst`) and verification notes (`doc/verification.rst`).
 - Murphi models of the messages and of the LOOK pipeline (`make model`).
-- Full RTL of every unit with all twelve macros, `ENTRIES` set to 96 from
-  the trial placement count.
-- Self-checking testbench against the reference model, coverage and mutants.
-- Constraints by mode, flow through placement on the designed floorplan,
-  with setup met at the slow corner.
+- Full RTL of every unit with all twelve macros, `ENTRIES` at 96. The RTL
+  is frozen at 7b594d8, and the outline (die 200.514 x 100.257 um, core
+  2.052, 1.080 to 198.504, 99.090 um) is fixed and checked by
+  `scripts/check_floorplan.tcl` (specification, RTL freeze).
+- Self-checking testbench against the reference model, coverage and mutants,
+  all in CI.
+- Flow through the clock tree: scan chains stitched by location and clock
+  leaf, macro clock pins hung on the register tree through their own
+  buffers, the SDC read again after the tree, setup and hold repaired at both
+  corners.
+- Sign-off configuration with both modes, the macros' own models, scan as
+  inserted, every crossing listed (PASS on the clock-tree database), unread
+  inputs and the constant OKAY response listed, and IR-drop feed points
+  under the bumps generated from the floorplan.
+- Our own checks: scan shift simulation through all eight chains,
+  `hn_clk` insertion and skew per corner, SLVT share and utilization, each
+  seen to fail on its bad inputs (`make check-faults`).
 
 Open:
 
-- Global routing of the placed design overflows over request-table copies 1
-  and 2 (3,827 in a trial run, 241 with a lower M6 and M7 reserve; see
-  `runs/route_trial_96.rst`). Fewer nets must cross the middle third of the
-  die before the clock tree and routing.
-- Hold repair, clock tree, scan chain stitching, routing, GDS and the whole
-  sign-off run in both modes. Until then the design is not signed off.
-- The early DBID release ECO (the review's R8 and R15 give its scope).
-- The scan shift simulation and the clock measurements of our own.
+- Detailed routing, the ECO stage, fill and GDS have not run yet, so there
+  is no routed database, no whole sign-off run and no `signoff/pending`
+  list. The global route leaves 65 overflows to the detailed router. The
+  design is not signed off.
+- The macro clocks land 1 to 86 ps ahead of the registers instead of about
+  50 ps, because the tree's steps are coarse and the correction does not
+  converge for every macro.
+- Register skew at SS is 75.6 ps before routing, close to the 80 ps limit.
+- The early DBID release ECO (the review's R8 and R15 give its scope) and
+  the hand-off views.
+- A clean rebuild of every stage by `make signoff` has not been run; the
+  stages so far were built one after another from the committed files.
 
 ## Using it
 
@@ -76,11 +93,15 @@ Open:
 | `make coverage` | the same with coverage |
 | `make xprop` | four-state Icarus check after reset |
 | `make model` | both Murphi models (not run in CI; about six minutes) |
-| `make synth`, `make floorplan`, `make place` | ORFS stages into `build/flow/`; a stage reruns only when its inputs' content changes |
+| `make synth`, `make floorplan`, `make place`, `make cts`, `make grt`, `make route`, `make eco`, `make finish` | ORFS stages into `build/flow/`, up to GDS; a stage reruns only when its inputs' content changes |
 | `make early` | `signoff run --early` on the placed database |
 | `make check-floorplan` | our floorplan and scan check on the placed database |
 | `make picture` | the layout picture in `runs/` |
-| `make ci` | what CI runs: mutants, xprop, place, early, check-floorplan |
+| `make checks` | our scan, clock, SLVT and utilization checks on the final database (`make checks-trial` on the clock-tree database) |
+| `make check-faults` | each of those checks on its bad inputs, which must fail |
+| `make power-sources` | the IR-drop feed points for sign-off (`signoff/power_sources.toml` is its committed output) |
+| `make signoff` | every stage to GDS, the whole `signoff run`, our checks and `make xprop` |
+| `make ci` | what CI runs: mutants, coverage, xprop, place, early, check-floorplan |
 | `python3 scripts/design_json.py` | writes `design.json` (generated; edit the script, not the file) |
 
 CI runs `.ci/run`, which checks the tools and runs `make ci`.
