@@ -71,6 +71,10 @@ export MAX_ROUTING_LAYER = M7
 # on this design without clearing it.
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/grt_layers.tcl
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 5 -congestion_report_iter_step 5 -verbose -allow_congestion
+# With that overflow every incremental global route after a repair runs for
+# the better part of an hour (stopped after 35 minutes in the first one), so
+# timing is repaired after the clock tree and again on the routed database.
+export SKIP_INCREMENTAL_REPAIR = 1
 
 # FINISHING
 # The register files have no layout in the kit, so the GDS keeps them as
