@@ -75,6 +75,10 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 5 -congestion_report_iter_step
 # the better part of an hour (stopped after 35 minutes in the first one), so
 # timing is repaired after the clock tree and again on the routed database.
 export SKIP_INCREMENTAL_REPAIR = 1
+# ASAP7 has no antenna rules and no diode cell, and the stage's antenna
+# repair leaves the global routes unusable for the next parasitic estimate
+# (EST-0005), so it is skipped here. The router's own antenna check stays.
+export SKIP_ANTENNA_REPAIR = 1
 
 # FINISHING
 # The register files have no layout in the kit, so the GDS keeps them as
