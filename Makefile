@@ -1,8 +1,10 @@
 SHELL := /bin/bash
 CONFIG := signoff/gaillac_txc.toml
 SIGNOFF_JOBS ?= 8
+# For instance SIGNOFF_FLAGS=--record, which renews runs/signoff.csv.
+SIGNOFF_FLAGS ?=
 
-.PHONY: all model bench mutants coverage xprop early check-floorplan picture ci power-sources signoff clean
+.PHONY: all model bench mutants coverage xprop early check-floorplan picture picture-routed ci power-sources signoff clean
 
 all: place
 
@@ -39,6 +41,12 @@ picture: place
 		QT_QPA_PLATFORM=offscreen openroad -no_init -exit scripts/layout_picture.tcl
 	convert build/picture/placed.png -resize 800x -colors 32 PNG8:runs/placed.png
 
+picture-routed: finish
+	mkdir -p build/picture
+	PICTURE_ODB=$(FLOW_RESULTS)/6_final.odb PICTURE_PNG=build/picture/routed.png PICTURE_VIEW=scripts/layout_view_routed.tcl \
+		QT_QPA_PLATFORM=offscreen openroad -no_init -exit scripts/layout_picture.tcl
+	convert build/picture/routed.png -resize 1000x -colors 64 PNG8:runs/routed.png
+
 ci: mutants coverage xprop place early check-floorplan
 
 # SIGN-OFF
@@ -53,7 +61,7 @@ power-sources: floorplan
 # target.
 signoff: finish power-sources
 	status=0; \
-	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) || status=1; \
+	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory checks xprop || status=1; \
 	exit $$status
 

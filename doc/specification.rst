@@ -300,6 +300,16 @@ The figures of the placed design at 96 entries (run ``place-96``):
 Pins are placed by our own script and fixed, so placement does not move
 them.
 
+Routing
+-------
+
+Signals route on M2 to M7. The macros block M1 to M4, so over the macro row
+M6 is the only horizontal layer, and about 2,900 nets cross the middle third
+of the die below it (run ``route-trial-96``). Global routing therefore keeps
+less reserve on the horizontal layers than the platform's 0.25: 0.20 on M2,
+M3 and M5, 0.10 on M4 and 0.05 on M6 and M7, whose straps already count as
+blockages. Five extra iterations leave 65 overflows to the detailed router.
+
 Power
 -----
 

@@ -53,7 +53,8 @@ if {$setup < 0 || [sta::time_sta_ui $hold] < $hold_margin} {
   set before [net_signatures $block]
   remove_fillers
   set_dont_use $::env(DONT_USE_CELLS)
-  global_route -start_incremental
+  # Repair works on the extracted parasitics just read, and new nets carry
+  # their pin loads only.
   repair_timing_helper
   detailed_placement
   set after [net_signatures $block]
@@ -63,13 +64,15 @@ if {$setup < 0 || [sta::time_sta_ui $hold] < $hold_margin} {
     set net [$block findNet $name]
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
-      incr ripped
     }
+    incr ripped
   }
-  utl::info FLW 61 "$ripped nets ripped up for the ECO"
-  # The design keeps some global-route overflow, and an incremental route
-  # that tries to clear it runs for most of an hour, so it is cut short.
-  global_route -end_incremental -allow_congestion -congestion_iterations 2
+  utl::info FLW 61 "$ripped nets to route again after the repair"
+
+  # An incremental global route stops on the overflow that the design keeps
+  # (GRT-0116), so the guides are made afresh. The detailed router keeps
+  # the wires that are left and routes only the nets without them.
+  global_route -allow_congestion -congestion_iterations 2 -verbose
   detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1
   filler_placement $::env(FILL_CELLS)
   global_connect
