@@ -80,6 +80,11 @@ export SKIP_INCREMENTAL_REPAIR = 1
 # (EST-0005), so it is skipped here. The router's own antenna check stays.
 export SKIP_ANTENNA_REPAIR = 1
 
+# ECO
+# Timing misses left on the routed database are repaired, and the changed
+# nets routed again, before fill and GDS.
+export ECO_REPAIR = 1
+
 # FINISHING
 # The register files have no layout in the kit, so the GDS keeps them as
 # empty cells of their LEF size.

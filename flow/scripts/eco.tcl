@@ -49,7 +49,9 @@ proc net_signatures {block} {
 # Only where the routed database misses timing. The fillers make way for
 # the new and resized cells and are placed again afterwards.
 set hold_margin [expr {[info exists ::env(HOLD_SLACK_MARGIN)] ? $::env(HOLD_SLACK_MARGIN) : 0}]
-if {$setup < 0 || [sta::time_sta_ui $hold] < $hold_margin} {
+if {!$::env(ECO_REPAIR)} {
+  utl::info FLW 63 "ECO_REPAIR is 0: the routed database is kept as it is"
+} elseif {$setup < 0 || [sta::time_sta_ui $hold] < $hold_margin} {
   set before [net_signatures $block]
   remove_fillers
   set_dont_use $::env(DONT_USE_CELLS)
