@@ -309,6 +309,8 @@ of the die below it (run ``route-trial-96``). Global routing therefore keeps
 less reserve on the horizontal layers than the platform's 0.25: 0.20 on M2,
 M3 and M5, 0.10 on M4 and 0.05 on M6 and M7, whose straps already count as
 blockages. Five extra iterations leave 65 overflows to the detailed router.
+With these reserves detailed routing has not converged (run ``route-96``),
+so they are not final.
 
 Power
 -----

@@ -83,3 +83,44 @@ starts at a phase-table flop whose clock arrives 317 ps after the edge at
 the slow corner, behind two tree nets of about 100 um (30 ps and 27 ps of
 wire). The clock tree is longer on routed wire than on the M5 estimate of
 the tree stage.
+
+Detailed routing
+----------------
+
+The route stage started from this database on ten threads. The router's
+own counts, with its report after the third iteration::
+
+    [INFO DRT-0199]   Number of violations = 36368.
+    Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+    CutSpcTbl            0      0      0      0   1089      0   1042      0    131      0     78      0
+    EOL                  0   1406      0   1104      0    982      0    287      0     99      0      8
+    Metal Spacing      222    892      0   2500      0    928      0    277      0     96      0      8
+    Short                0   3018    256   1967     53   2322     67    444     13    322      9     14
+    eolKeepOut           0   5403      0   3609      0   5521      0   1488      0    456      0     24
+    Total wire length = 752520 um.
+    Total number of vias = 876134.
+
+.. list-table::
+   :header-rows: 1
+
+   * - iteration
+     - violations at its end
+     - minutes
+   * - 0
+     - 48,495
+     - 23
+   * - 1
+     - 31,855
+     - 36
+   * - 2
+     - 36,368
+     - 31
+
+The violations are spread over M2 to M5, with end-of-line keep-outs and
+shorts leading, rather than gathered at the 65 global-route overflows. The
+likely cause is the global route's low reserve on M2 to M5 (0.20 and 0.10
+against the platform's 0.25), which promises tracks that the router cannot
+use next to the cell pins, with M2 and M3 56% and 59% full. This has not
+been tested yet. At about half an hour an iteration and with no fall in the
+count, the run was stopped during its fourth iteration, so no routed
+database, fill, GDS or sign-off run came out of this pass.

@@ -2,7 +2,7 @@ Runs
 ====
 
 Every row was run from the commit named in its record, with ORFS at six
-threads. Placement figures use ideal clocks and placement parasitics. Figures
+threads (ten for detailed routing). Placement figures use ideal clocks and placement parasitics. Figures
 that involve the register-file macros rest on their typical-only Liberty view
 and are estimates.
 
@@ -89,8 +89,29 @@ and are estimates.
      -
      - 6,979 (cells and taps)
      - `cts-96`_
+   * - route-96 (global route)
+     - 96
+     - global route
+     - -119.9
+     - -1,385
+     - not measured
+     - 65
+     -
+     - 6,979
+     - `route-96`_
+   * - route-96 (detailed route)
+     - 96
+     - detailed route, stopped in iteration 3
+     -
+     -
+     -
+     -
+     - 36,368 after iteration 2
+     - 6,979
+     - `route-96`_
 
 .. _trial-128: trial_128.rst
 .. _place-96: place_96.rst
 .. _route-trial-96: route_trial_96.rst
 .. _cts-96: cts_96.rst
+.. _route-96: route_96.rst

@@ -19,10 +19,11 @@ corner.
 
 ## Targets
 
-Figures come from commit b134a49 (RTL frozen at 7b594d8). Before routing
-they use placement parasitics, and every figure that involves the
-register-file macros rests on their typical-only Liberty view, so it is an
-estimate. No figure below comes from a routed database yet.
+Figures come from commit 7cb3307 for the flow (RTL frozen at 7b594d8).
+They use placement parasitics unless they say otherwise, and every figure
+that involves the register-file macros rests on their typical-only Liberty
+view, so it is an estimate. No figure below comes from a routed database:
+detailed routing has not converged yet.
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
@@ -37,7 +38,9 @@ estimate. No figure below comes from a routed database yet.
 | `hn_clk` insertion, skew at SS | 350 ps, 80 ps | 279.0 ps, 75.6 ps (placement parasitics) | `make checks-trial` on `cts-96` |
 | macro clocks | about 50 ps ahead of the registers | 1.2 to 86.4 ps ahead at SS | `make checks-trial` on `cts-96` |
 | signal layers | M1 to M7 | M7 is the top routing layer; not routed yet | |
-| global route overflow | none | 65 (M2 23, M4 29, M6 11) | `route-96` stage `grt` |
+| global route overflow | none | 65 (M2 23, M4 29, M5 2, M6 11) | `route-96` |
+| setup at global route, no repair in the stage | 1.111 ns | -119.9 ps, TNS -1,385 ps | `route-96` |
+| detailed routing | no violation | 36,368 after three iterations, not converging; stopped | `route-96` |
 | static IR drop | 3% a rail | not run | |
 | coverage | 90% lines and branches | 100%, 99.4% | `signoff --only coverage` |
 | mutants | 26 of 30, 14 of 20 | 28 of 30, 20 of 20 | `signoff --only mutants` |
@@ -71,10 +74,12 @@ Closed:
 
 Open:
 
-- Detailed routing, the ECO stage, fill and GDS have not run yet, so there
-  is no routed database, no whole sign-off run and no `signoff/pending`
-  list. The global route leaves 65 overflows to the detailed router. The
-  design is not signed off.
+- Detailed routing does not converge: 48,495, 31,855 and 36,368 violations
+  after its first three iterations at about half an hour each, spread over
+  M2 to M5 (`runs/route_96.rst`). The likely cause, not yet tested, is the
+  low global-route reserve on M2 to M5 that took the overflow down to 65.
+  So the ECO stage, fill and GDS have not run, there is no whole sign-off
+  run and no `signoff/pending` list yet, and the design is not signed off.
 - The macro clocks land 1 to 86 ps ahead of the registers instead of about
   50 ps, because the tree's steps are coarse and the correction does not
   converge for every macro.
