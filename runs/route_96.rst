@@ -124,3 +124,25 @@ use next to the cell pins, with M2 and M3 56% and 59% full. This has not
 been tested yet. At about half an hour an iteration and with no fall in the
 count, the run was stopped during its fourth iteration, so no routed
 database, fill, GDS or sign-off run came out of this pass.
+
+Cell density of the global-route database in 10 um bins (standard cells
+only, in percent, north at the top, the macro row in the upper 35 um)::
+
+      56  65  68  15   1   3   0   3   3   0   3   3   0   5   0   3   1   2   5   0
+      63  75  75  17   1   3   0   3   3   0   3   2   0   5   0   2   1   2   3   0
+      62  75  60  15   3   2   0   7   2   0   2   1   0   3   0   1   1   1   1   0
+      35  37  55  30   7  14  17   2  15  19   1  13  13   3   8   1   2   2   1   0
+      35  28  34  62  71  71  48  38  51  58  62  66  64  62  63  67  64  16   2   0
+      40  26  29  52  75  62  25  30  25  23  35  42  46  51  64  66  77  31   1   4
+      41  29  32  56  70  65  29  29  26  20  32  32  31  36  44  66  74  64  42  53
+      48  44  42  68  73  68  34  29  23  25  31  25  27  30  36  66  73  71  70  60
+      64  74  75  73  68  67  53  31  31  35  38  36  26  33  36  61  78  69  70  57
+      70  78  84  84  67  70  70  54  51  53  61  54  55  54  58  73  84  76  66  54
+
+The middle of the die holds 20 to 35% while the south edge, the band under
+the macro row, the column at x 30 to 60 um and the corner west of the row
+reach 65 to 84%. The placement's target density is 0.60, and the tap
+registers with their input hold buffers and the repair buffers of the
+clock-tree stage come on top of it. Evening this out (a lower target
+density or cell padding) is the other candidate for the next attempt,
+beside a higher reserve on M2 and M3.
