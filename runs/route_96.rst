@@ -44,6 +44,18 @@ The tool's report::
     Total          2848424       1280653           44.96%             4 /  1 / 65
     [INFO GRT-0018] Total wirelength: 865470 um
 
+A fourth trial with more reserve near the cell pins (0.45 on M2, 0.35 on
+M3, the rest as ``route-96``, five extra iterations) pushed the wiring up
+and overflowed the horizontal layers instead::
+
+    M2              310197        189491           61.09%             3 /  0 / 422
+    M4              501854        283448           56.48%             4 /  0 / 653
+    M6              422950        189193           44.73%             3 /  0 / 1421
+    Total          2593121       1326079           51.14%            13 /  4 / 2518
+
+So the reserve alone cannot give the router room: the horizontal tracks
+across the middle of the die are short either way.
+
 Failed attempts of the stage
 ----------------------------
 
@@ -146,3 +158,32 @@ registers with their input hold buffers and the repair buffers of the
 clock-tree stage come on top of it. Evening this out (a lower target
 density or cell padding) is the other candidate for the next attempt,
 beside a higher reserve on M2 and M3.
+
+Spread placement trial
+----------------------
+
+To test both candidates at once, a copy of the flow outside the committed
+settings placed the same floorplan again with a target density of 0.56 and
+one site of padding on each side of every cell, built the clock tree as
+``cts-96`` (setup +2.0 ps, hold +10.0 ps after repair), and routed with
+0.25 on M2, M3 and M5, 0.15 on M4 and 0.10 on M6 and M7. Global routing
+then left 1,120 overflows (M2 306, M4 503, M6 301), and the router's first
+iteration was no better:
+
+.. list-table::
+   :header-rows: 1
+
+   * - progress of iteration 0
+     - ``route-96``
+     - spread trial
+   * - 50%
+     - 13,482
+     - 15,986
+   * - 80%
+     - 37,949
+     - 42,462
+
+The trial was stopped there. Neither a more even placement nor more reserve
+near the pins gives the router the room it lacks, which points back at the
+horizontal track shortage across the middle of the die: fewer nets must
+cross it, or the macro row must leave more of M2 and M4 free.

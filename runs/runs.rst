@@ -109,6 +109,26 @@ and are estimates.
      - 36,368 after iteration 2
      - 6,979
      - `route-96`_
+   * - route-trial-96-pins
+     - 96
+     - global route (trial, more reserve on M2 and M3)
+     -
+     -
+     -
+     - 2,518
+     -
+     - 6,979
+     - `route-96`_
+   * - route-96-spread
+     - 96
+     - detailed route (trial), stopped in iteration 0
+     -
+     -
+     - +10.0 after the tree
+     - 1,120
+     - 42,462 at 80% of iteration 0
+     -
+     - `route-96`_
 
 .. _trial-128: trial_128.rst
 .. _place-96: place_96.rst

@@ -76,10 +76,13 @@ Open:
 
 - Detailed routing does not converge: 48,495, 31,855 and 36,368 violations
   after its first three iterations at about half an hour each, spread over
-  M2 to M5 (`runs/route_96.rst`). The likely cause, not yet tested, is the
-  low global-route reserve on M2 to M5 that took the overflow down to 65.
-  So the ECO stage, fill and GDS have not run, there is no whole sign-off
-  run and no `signoff/pending` list yet, and the design is not signed off.
+  M2 to M5 (`runs/route_96.rst`). A trial with a more even placement and
+  the platform's reserve did no better, and more reserve on M2 and M3
+  overflowed the horizontal layers, so the horizontal tracks across the
+  middle of the die are short: fewer nets must cross it, or the macro row
+  must leave more of M2 and M4 free. So the ECO stage, fill and GDS have
+  not run, there is no whole sign-off run and no `signoff/pending` list
+  yet, and the design is not signed off.
 - The macro clocks land 1 to 86 ps ahead of the registers instead of about
   50 ps, because the tree's steps are coarse and the correction does not
   converge for every macro.
