@@ -165,8 +165,8 @@ Spread placement trial
 To test both candidates at once, a copy of the flow outside the committed
 settings placed the same floorplan again with a target density of 0.56 and
 one site of padding on each side of every cell in global placement, built
-the clock tree as
-``cts-96`` (setup +2.0 ps, hold +10.0 ps after repair), and routed with
+the clock tree as ``cts-96`` (setup +2.0 ps, hold +10.0 ps after repair),
+and routed with
 0.25 on M2, M3 and M5, 0.15 on M4 and 0.10 on M6 and M7. Global routing
 then left 1,120 overflows (M2 306, M4 503, M6 301), and the router's first
 iteration was no better:
