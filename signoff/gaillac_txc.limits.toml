@@ -64,3 +64,9 @@ min = 6.0
 [[goal]]
 figure = "bench_flag_latency_cycles"
 max = 6
+
+# The outline fixed at RTL freeze, from 48% starting utilization in a 2:1 rectangle
+[[goal]]
+figure = "die_area_um2"
+min = 20090
+max = 20110
