@@ -44,6 +44,17 @@ export MACRO_ROWS_HALO_Y = 1
 export PRE_TAPCELL_TCL = $(FLOW_SCRIPTS)/scan_replace.tcl
 export PDN_TCL = $(FLOW_SCRIPTS)/pdn.tcl
 
+# REPAIR
+# Every repair of placement, the clock tree and global routing uses these
+# margins. They cover what routing takes from the earlier estimates: hold
+# slack fell by up to 20 ps from the tree to the routed database (run
+# route-96c), and slew rose over the limit on long scan nets. A hold margin
+# of 20 ps at the tree asked for 4,967 hold buffers, against 1,417 at 10 ps.
+export HOLD_SLACK_MARGIN = 15
+export SETUP_SLACK_MARGIN = 10
+export SLEW_MARGIN = 15
+export CAP_MARGIN = 10
+
 # PLACEMENT
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
@@ -61,22 +72,17 @@ export POST_CTS_TCL = $(FLOW_SCRIPTS)/cts_post.tcl
 export TXC_SDC_FILE = $(SDC_FILE)
 export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_BUF_LIST = BUFx12f_ASAP7_75t_L
-export HOLD_SLACK_MARGIN = 10
 
 # ROUTING
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
 # GLOBAL ROUTE
-# The overflow left after five extra iterations goes to the detailed router
-# instead of failing the stage. Later iterations took up to ten minutes each
-# on this design without clearing it.
+# Overflow stops the flow here. After the route, slew and timing are
+# repaired on global-route parasitics and the changed nets routed again.
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/grt_layers.tcl
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 5 -congestion_report_iter_step 5 -verbose -allow_congestion
-# With that overflow every incremental global route after a repair runs for
-# the better part of an hour (stopped after 35 minutes in the first one), so
-# timing is repaired after the clock tree and again on the routed database.
-export SKIP_INCREMENTAL_REPAIR = 1
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose
+export SKIP_INCREMENTAL_REPAIR = 0
 # ASAP7 has no antenna rules and no diode cell, and the stage's antenna
 # repair leaves the global routes unusable for the next parasitic estimate
 # (EST-0005), so it is skipped here. The router's own antenna check stays.

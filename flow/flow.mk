@@ -32,9 +32,9 @@ FLOORPLAN_INPUTS := $(STAMPS)/synth flow/scripts/macro_row.tcl flow/scripts/pins
 	flow/scripts/scan_replace.tcl flow/scripts/pdn.tcl
 FLOORPLAN_SETTINGS := $(call config_section,FLOORPLAN)
 PLACE_INPUTS := $(STAMPS)/floorplan flow/scripts/place_repair.tcl
-PLACE_SETTINGS := $(call config_section,PLACEMENT); $(call config_section,ROUTING)
+PLACE_SETTINGS := $(call config_section,REPAIR); $(call config_section,PLACEMENT); $(call config_section,ROUTING)
 CTS_INPUTS := $(STAMPS)/place flow/scripts/cts_pre.tcl flow/scripts/scan_stitch.tcl flow/scripts/cts_post.tcl \
-	flow/scripts/macro_clock.tcl
+	flow/scripts/macro_clock.tcl flow/scripts/port_clock.tcl
 CTS_SETTINGS := $(call config_section,CLOCK TREE)
 GRT_INPUTS := $(STAMPS)/cts flow/scripts/grt_layers.tcl
 GRT_SETTINGS := $(call config_section,GLOBAL ROUTE)

@@ -3,9 +3,13 @@
 # cells are legalized, before the database is written.
 
 source [file join [file dirname [info script]] macro_clock.tcl]
+source [file join [file dirname [info script]] port_clock.tcl]
 
-# TIMING REPAIR
+# DESIGN AND TIMING REPAIR
+# Slew and capacitance are repaired again here, since scan stitching and the
+# tree changed the loads that placement repaired for.
 set_dont_use $::env(DONT_USE_CELLS)
+repair_design_helper
 repair_timing_helper
 detailed_placement
 check_placement -verbose

@@ -5,6 +5,14 @@
 # Scan chains are stitched on the placed database.
 source [file join [file dirname [info script]] scan_stitch.tcl]
 
+# SCAN NET REPAIR
+# The chains add a load and a wire to every flop output, and the scan enable
+# reaches every flop. Their slew is repaired before the tree, and the new
+# buffers are legalized with the tree.
+set_dont_use $::env(DONT_USE_CELLS)
+estimate_parasitics -placement
+repair_design_helper
+
 # MACRO CLOCK PINS
 # The tree builder would put the twelve macros on a tree of their own. Their
 # clock pins are taken off hn_clk here and hung on the register tree after

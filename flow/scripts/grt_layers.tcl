@@ -9,18 +9,3 @@ set_global_routing_layer_adjustment M3 0.20
 set_global_routing_layer_adjustment M4 0.10
 set_global_routing_layer_adjustment M5 0.20
 set_global_routing_layer_adjustment M6-M7 0.05
-
-# INCREMENTAL ROUTES
-# The only incremental route of this stage brackets the flow's power
-# recovery, which is off. With the overflow that the first route leaves it
-# stops on GRT-0116, so both calls are skipped.
-if {[info commands ::flow_global_route] eq ""} {
-  rename ::global_route ::flow_global_route
-  proc ::global_route {args} {
-    if {"-start_incremental" in $args || "-end_incremental" in $args} {
-      utl::info FLW 40 "global_route $args skipped"
-      return
-    }
-    ::flow_global_route {*}$args
-  }
-}

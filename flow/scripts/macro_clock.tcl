@@ -146,13 +146,69 @@ for {set round 0} {$round < 3} {incr round} {
   if {!$moved} break
 }
 
+# BUFFER SIZE
+# The sources' latencies come in steps, so a macro can stay 30 ps off the
+# aim after the corrections. Where it is more than 8 ps off, its buffer is
+# stepped to smaller sizes (later) or larger ones (earlier) while that
+# brings the pins nearer the aim. Each step costs a full timing update.
+set sizes {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L
+  BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+proc size_toward {buffer pin target sizes} {
+  set latency [hn_latency $pin]
+  set error [expr {abs($latency - $target)}]
+  if {$error <= 8e-12} return
+  set step [expr {$latency < $target ? -1 : 1}]
+  set index [lsearch $sizes [[$buffer getMaster] getName]]
+  set best $index
+  for {set index [expr {$index + $step}]} {$index >= 0 && $index < [llength $sizes]} {incr index $step} {
+    $buffer swapMaster [[ord::get_db] findMaster [lindex $sizes $index]]
+    set next [expr {abs([hn_latency $pin] - $target)}]
+    if {$next >= $error} break
+    set error $next
+    set best $index
+  }
+  $buffer swapMaster [[ord::get_db] findMaster [lindex $sizes $best]]
+}
+
+dict for {macro pin_names} $macros {
+  size_toward [lindex $source_of($macro) 0] [sta_pin $macro [lindex $pin_names 0]] $target $sizes
+}
+
+# DELAY STAGES
+# The tree's levels lie about 80 ps apart, and where no source falls near
+# the aim even the smallest buffer leaves a macro early. Such a macro gets a
+# BUFx4f in series ahead of its buffer, up to two, and its buffer is sized
+# again.
+dict for {macro pin_names} $macros {
+  lassign $source_of($macro) buffer x y
+  set pin [sta_pin $macro [lindex $pin_names 0]]
+  for {set stage 0} {$stage < 2 && $target - [hn_latency $pin] > 12e-12} {incr stage} {
+    set delay [odb::dbInst_create $post_block [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L] "macro_clock_delay_${index}"]
+    set delay_net [odb::dbNet_create $post_block "macro_clock_delay_${index}"]
+    $delay_net setSigType CLOCK
+    incr index
+    $delay setLocation [expr {$x + ($x < [[[$post_block findInst $macro] getBBox] xMin] ? -1 : 1) * ($stage + 1) * 1000}] $y
+    $delay setPlacementStatus PLACED
+    set source_net [[$buffer findITerm A] getNet]
+    [$buffer findITerm A] disconnect
+    [$delay findITerm A] connect $source_net
+    [$delay findITerm Y] connect $delay_net
+    [$buffer findITerm A] connect $delay_net
+    global_connect
+    estimate_parasitics -placement
+    size_toward $buffer $pin $target $sizes
+  }
+}
+
 lassign [::clock_arrival::measure hn_clk] name pins means
 set register_mean [dict get $means slow]
 foreach entry $::macro_clock_pins {
   lassign $entry macro pin_name
   set latency [hn_latency [sta_pin $macro $pin_name]]
   if {$latency eq ""} { utl::error FLW 35 "$macro/$pin_name has no hn_clk latency" }
-  utl::info FLW 34 [format "%s/%s: %.1f ps at the slow corner, %.1f ps ahead of the registers' mean" \
-    $macro $pin_name [expr {$latency * 1e12}] [expr {($register_mean - $latency) * 1e12}]]
+  set buffer [[[[$post_block findInst $macro] findITerm $pin_name] getNet] getFirstOutput]
+  utl::info FLW 34 [format "%s/%s: %.1f ps at the slow corner, %.1f ps ahead of the registers' mean (%s)" \
+    $macro $pin_name [expr {$latency * 1e12}] [expr {($register_mean - $latency) * 1e12}] \
+    [[[$buffer getInst] getMaster] getName]]
 }
 
