@@ -853,3 +853,123 @@ Power analysis
 
 The block is fed from flip-chip bumps on a 50 um pitch for each rail, VDD
 and VSS interleaved, each over a 16 um pad on M9.
+
+Revision 2: early DBID release
+------------------------------
+
+Revision 2 adds the home node's early DBID release. Under it the home node
+may give the index of an entry to a new request in the cycle in which the old
+requester's CompAck arrives, when CompAck is all that the old transaction
+still waits for. Revision 1 flags that cycle (see `Same-cycle outcomes`_).
+Revision 2 accepts it while ``EARLY_DBID`` is set, and behaves as revision 1
+while it is clear. The ports are unchanged, and everything else in this
+document holds for both revisions.
+
+Early release
+~~~~~~~~~~~~~
+
+An **early release** takes place on entry e in tap cycle t when all of the
+following hold:
+
+- REQ in carries an ALLOC for e (the new request);
+- RSP in carries a COMPACK for e (the old requester's);
+- RSP out carries a COMP, COMPDBID or DBID for e (the reissued DBID);
+- in the pre-state, e is live, has ``comp_sent`` and ``exp_ack`` set, and
+  its ``snp_beats`` and ``data_left`` are zero.
+
+The condition reads only the event codes, the indices and the pre-state. The
+other fields of the CompAck and of the reissue take no part in it.
+
+With ``EARLY_DBID`` set in cycle t+2, as synchronized into ``hn_clk``, an
+early release raises neither rule 0 on REQ in nor rules 8, 9 and 11 on
+RSP out. The reissue cannot raise rule 10 or 13 under the condition above,
+since no snoop beat is outstanding and the completion has been sent. Every
+other check of the cycle applies as in revision 1. This includes the
+CompAck itself (rule 7 for a CompAck from another requester) and any SNP out,
+DAT in or DAT out flit for e, which are checked against the pre-state of the
+old transaction. A flag that an early release removes is neither recorded
+nor counted in ``VIOLATIONS``.
+
+The next state follows the fixed order of `Next state`_ unchanged. CompAck
+clears ``exp_ack`` of the old transaction, ALLOC re-initialises the entry for
+the new request, and the reissue then acts on the new entry. The entry thus
+holds the new request with ``comp_sent`` (COMP), ``comp_sent`` and
+``dbid_sent`` (COMPDBID) or ``dbid_sent`` (DBID) set, and retires at the end
+of the cycle if nothing of it is open. Its later flits are checked against
+the new request as usual.
+
+Note that the reissue is not checked against the new request in the cycle of
+an early release: its ``tgt_id``, ``txn_id`` and kind are compared with
+nothing.
+
+Register changes
+~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - change in revision 2
+   * - 0x000
+     - ``ID``
+     - [31:24] reads 2
+   * - 0x004
+     - ``RULE_ENABLE``
+     - [16] ``EARLY_DBID``, read and write, set to 1 by ``cfg_rst_n``; the
+       register reads 0x13FFF after reset
+
+``EARLY_DBID`` is held in ``cfg_clk`` with the rule enables and reaches
+``hn_clk`` through the same two-flop static-control synchronizer, which has
+no reset, so the bit is kept through ``hn_rst_n`` alone. It acts on a flit in
+its cycle t+2, one cycle before the ``RULE_ENABLE`` mask. A write to
+``RULE_ENABLE`` takes bit 16 of the data into ``EARLY_DBID``, so software
+written for revision 1, which writes bits 31:14 as zero, turns the early
+release off. Software that keeps the release on writes bit 16 as 1 with every
+write of ``RULE_ENABLE``.
+
+Same-cycle outcomes in revision 2
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The table gives the outcome of every case in which the events of an early
+release meet on entry e, with ``EARLY_DBID`` set unless the row says
+otherwise. Rules are raised from the pre-state as in `Rules`_.
+
+.. list-table::
+   :header-rows: 1
+
+   * - events for entry e
+     - outcome
+   * - ALLOC, COMPACK and COMP, COMPDBID or DBID in cycle t, with CompAck
+       the only open phase
+     - early release: no rule on REQ in or RSP out, the CompAck is checked
+       as usual
+   * - the same with ``EARLY_DBID`` clear
+     - as revision 1: rule 0 on REQ in, and rules 8, 9 and 11 on RSP out
+       wherever the pre-state and the old request give them
+   * - the same with snoop beats outstanding, a data beat still to come or
+       no completion sent
+     - as revision 1, for instance rule 9 with a CompData beat to come,
+       rule 10 with snoop beats outstanding, and rule 6 on the CompAck
+       before any completion
+   * - ALLOC and the reissue with no CompAck (nothing, or a SnpResp, on
+       RSP in)
+     - as revision 1: rule 0 on REQ in and the reissue's rules on RSP out
+   * - CompAck and the reissue with no ALLOC
+     - as revision 1: rules 8, 9 and 11 on RSP out from the old request,
+       and the entry retires at the end of the cycle
+   * - ALLOC and CompAck with no reissue
+     - rule 0 on REQ in, as revision 1
+   * - the CompAck or the ALLOC for another entry
+     - each entry is checked as in revision 1
+   * - CompAck in cycle t-1, ALLOC and reissue in t
+     - the entry retired at the end of t-1, so the ALLOC raises nothing and
+       the reissue raises rule 2
+   * - ALLOC and reissue in t, CompAck in t+1
+     - in t as revision 1 (rule 0 and the reissue's rules); in t+1 the
+       CompAck is checked against the new request, which raises rule 7 when
+       the requesters differ and rule 6 when the new request has no
+       completion sent or expects no CompAck
+   * - SNP out, DAT in or DAT out for e in the cycle of an early release
+     - checked against the pre-state as in revision 1, so that a CompData
+       beat raises rule 9, and rule 11 when it targets the new requester

@@ -1,0 +1,579 @@
+#!/usr/bin/env python3
+"""Write the database edits of a functional ECO as Tcl data.
+
+The ECO synthesis and the base synthesis are hashed structurally from the
+same free signals (ports, register and macro outputs). Every register,
+macro or port input whose hash differs marks a changed cone. The cone is
+copied from the ECO synthesis up to the first nets that the base also has,
+and those nets become its leaves under their base names.
+"""
+
+import argparse
+import fnmatch
+import gzip
+import random
+import re
+import sys
+from pathlib import Path
+
+# LIBERTY
+
+def read_liberty(paths):
+    """Cell name -> {pin: (direction, function or None)}."""
+    cells = {}
+    for path in paths:
+        opener = gzip.open if path.suffix == ".gz" else open
+        with opener(path, "rt") as handle:
+            text = handle.read()
+        for cell_match in re.finditer(r'\bcell\s*\(\s*"?([\w$]+)"?\s*\)', text):
+            start = cell_match.end()
+            end = text.find("\n  cell", start)
+            end = len(text) if end < 0 else end
+            body = text[start:end]
+            pins = {}
+            for pin_match in re.finditer(r'\b(?:pin|bus)\s*\(\s*"?(\w+)"?\s*\)\s*\{', body):
+                chunk = body[pin_match.end():pin_match.end() + 4000]
+                direction = re.search(r'direction\s*:\s*"?(\w+)', chunk)
+                function = re.search(r'\bfunction\s*:\s*"([^"]*)"', chunk.split("timing")[0])
+                pins[pin_match.group(1)] = (direction.group(1) if direction else "input",
+                                            function.group(1) if function else None)
+            cells.setdefault(cell_match.group(1), pins)
+    return cells
+
+
+def function_to_python(function):
+    """Liberty Boolean syntax as a Python expression over integers used as bit
+    vectors: the pins are v['A'] and so on, and the result is masked later."""
+    tokens = re.findall(r"[A-Za-z_]\w*|[01]|[!*+^()']", function)
+    out = []
+    previous = None
+    for token in tokens:
+        operand_start = token in ("(", "!") or re.match(r"\w", token)
+        if previous is not None and operand_start and (previous in (")", "'") or re.match(r"\w", previous)):
+            out.append(" & ")
+        if token == "!":
+            out.append("~")
+        elif token == "*":
+            out.append(" & ")
+        elif token == "+":
+            out.append(" | ")
+        elif token == "^":
+            out.append(" ^ ")
+        elif token == "'":
+            operand = out.pop()
+            out.append(f"~{operand}")
+        elif token in "01":
+            out.append("-1" if token == "1" else "0")
+        elif token in "()":
+            out.append(token)
+        else:
+            out.append(f"v['{token}']")
+        previous = token
+    return "".join(out).strip()
+
+
+class CellModel:
+    """Pin directions and output functions of one master."""
+
+    def __init__(self, name, pins):
+        self.name = name
+        self.inputs = sorted(pin for pin, (direction, _) in pins.items() if direction == "input")
+        self.outputs = sorted(pin for pin, (direction, _) in pins.items() if direction == "output")
+        self.functions = {}
+        for pin in self.outputs:
+            function = pins[pin][1]
+            if function is None:
+                continue
+            names = set(re.findall(r"[A-Za-z_]\w*", function))
+            if not names <= set(self.inputs):
+                continue
+            self.functions[pin] = (sorted(names), compile(function_to_python(function), name, "eval"))
+
+
+# VERILOG
+
+TOKEN = re.compile(r"\\\S+|[A-Za-z_][\w$]*|\d+'[bBhHdD][0-9a-fA-FxXzZ_]+|\d+|\S")
+
+
+def odb_name(token):
+    """A Verilog identifier as OpenDB names it: escaped brackets in scalars."""
+    if token.startswith("\\"):
+        return token[1:].replace("[", "\\[").replace("]", "\\]")
+    return token
+
+
+class Netlist:
+    def __init__(self, path):
+        text = Path(path).read_text()
+        text = re.sub(r"/\*.*?\*/", " ", text, flags=re.S)
+        text = re.sub(r"\(\*.*?\*\)", " ", text, flags=re.S)
+        text = re.sub(r"//[^\n]*", " ", text)
+        tokens = TOKEN.findall(text)
+        if "endmodule" in tokens:
+            tokens = tokens[:tokens.index("endmodule")]
+        self.cells = {}      # instance -> (master, {pin: net})
+        self.inputs = []
+        self.outputs = []
+        self.aliases = []
+        position = 0
+        while position < len(tokens):
+            end = tokens.index(";", position)
+            statement = tokens[position:end]
+            position = end + 1
+            if not statement:
+                continue
+            head = statement[0]
+            if head in ("module", "wire"):
+                continue
+            if head in ("input", "output"):
+                self._ports(statement)
+                continue
+            if head == "assign":
+                self.aliases.append((self._net(statement[1:statement.index("=")]),
+                                     self._net(statement[statement.index("=") + 1:])))
+                continue
+            master = head
+            instance = odb_name(statement[1])
+            pins = {}
+            index = 3
+            while index < len(statement):
+                if statement[index] == ".":
+                    pin = statement[index + 1]
+                    depth = 0
+                    close = index + 2
+                    while True:
+                        if statement[close] == "(":
+                            depth += 1
+                        elif statement[close] == ")":
+                            depth -= 1
+                            if depth == 0:
+                                break
+                        close += 1
+                    expression = statement[index + 3:close]
+                    if expression and expression[0] == "{":
+                        # A bus pin of a macro, most significant bit first.
+                        bits = self._concatenation(expression[1:-1])
+                        for bit, net in enumerate(reversed(bits)):
+                            pins[f"{pin}[{bit}]"] = net
+                    else:
+                        net = self._net(expression)
+                        if net is not None:
+                            pins[pin] = net
+                    index = close + 1
+                else:
+                    index += 1
+            self.cells[instance] = (master, pins)
+
+    @classmethod
+    def _concatenation(cls, tokens):
+        bits = []
+        current = []
+        for token in tokens + [","]:
+            if token == ",":
+                bits.append(cls._net(current))
+                current = []
+            else:
+                current.append(token)
+        return bits
+
+    @staticmethod
+    def _net(tokens):
+        if not tokens:
+            return None
+        if re.match(r"\d+'[bB][01]$", tokens[0]):
+            return "1'b" + tokens[0][-1]
+        name = odb_name(tokens[0])
+        if len(tokens) >= 4 and tokens[1] == "[":
+            name += f"[{tokens[2]}]"
+        return name
+
+    def _ports(self, statement):
+        width = None
+        names = statement[1:]
+        if names and names[0] == "[":
+            close = names.index("]")
+            msb, lsb = int(names[1]), int(names[3])
+            width = range(min(msb, lsb), max(msb, lsb) + 1)
+            names = names[close + 1:]
+        target = self.inputs if statement[0] == "input" else self.outputs
+        for name in names:
+            if name == ",":
+                continue
+            if width is None:
+                target.append(odb_name(name))
+            else:
+                target.extend(f"{odb_name(name)}[{bit}]" for bit in width)
+
+
+# SIMULATION
+# Both netlists are simulated on the same random words: every port and every
+# register or macro output of one name gets the same value in both. Nets
+# with equal words carry the same function, with high probability; the
+# equivalence check of the patched database is the proof.
+WIDTH = 16384
+MASK = (1 << WIDTH) - 1
+# A word with fewer ones or zeros than this says too little to match on.
+INFORMATIVE = 24
+
+
+def register_stem(instance):
+    """A register's name without the Yosys cell suffix ($_SDFF_PN0_ and so on)."""
+    return re.sub(r"\$_[A-Z0-9_]+_$", "", instance)
+
+
+def pin_base(pin):
+    return pin.split("[")[0]
+
+
+def is_state(master):
+    return master.startswith(("DFF", "SDF", "ICG", "DHL", "DLL", "fakeregfile", "fakeram"))
+
+
+def is_buffer(master):
+    return master.startswith(("BUF", "HB", "CKBUF"))
+
+
+def free_word(key):
+    return random.Random(repr(key)).getrandbits(WIDTH)
+
+
+class Simulation:
+    def __init__(self, netlist, models, tag, known=None, renamed=None):
+        self.netlist = netlist
+        self.models = models
+        self.renamed = renamed or {}
+        self.tag = tag
+        self.known = known
+        self.free_keys = set()
+        self.drivers = {}
+        for instance, (master, pins) in netlist.cells.items():
+            model = models.get(master)
+            if model is None:
+                continue
+            for pin, net in pins.items():
+                if pin_base(pin) in model.outputs:
+                    self.drivers[net] = (instance, pin)
+        for target, source in netlist.aliases:
+            self.drivers.setdefault(target, ("=", source))
+        self.values = {}
+        self.novel = {}
+        for name in netlist.inputs:
+            self._free(name, ("port", name))
+        for constant, value in (("1'b0", 0), ("1'b1", MASK)):
+            self.values[constant] = value
+            self.novel[constant] = False
+        for net in list(self.drivers) + netlist.outputs:
+            self.value(net)
+
+    def stem(self, instance):
+        stem = register_stem(instance)
+        return self.renamed.get(stem, stem)
+
+    def _free(self, net, key):
+        self.free_keys.add(key)
+        self.values[net] = free_word(key)
+        self.novel[net] = self.known is not None and key not in self.known
+
+    def value(self, net):
+        stack = [net]
+        while stack:
+            current = stack[-1]
+            if current in self.values:
+                stack.pop()
+                continue
+            driver = self.drivers.get(current)
+            if driver is None:
+                self._free(current, ("undriven", self.tag, current))
+                stack.pop()
+                continue
+            instance, pin = driver
+            if instance == "=":
+                if pin in self.values:
+                    self.values[current] = self.values[pin]
+                    self.novel[current] = self.novel[pin]
+                    stack.pop()
+                else:
+                    stack.append(pin)
+                continue
+            master, pins = self.netlist.cells[instance]
+            model = self.models[master]
+            if is_state(master) or pin not in model.functions:
+                self._free(current, ("state", self.stem(instance), pin))
+                stack.pop()
+                continue
+            used, code = model.functions[pin]
+            missing = [pins[p] for p in used if p in pins and pins[p] not in self.values]
+            if missing:
+                stack.extend(missing)
+                continue
+            inputs = {p: self.values[pins[p]] if p in pins else 0 for p in used}
+            self.values[current] = eval(code, {}, {"v": inputs}) & MASK
+            self.novel[current] = any(self.novel[pins[p]] for p in used if p in pins)
+            stack.pop()
+        return self.values[net]
+
+
+def informative(word):
+    ones = bin(word).count("1")
+    return min(ones, WIDTH - ones) >= INFORMATIVE
+
+
+def sinks(netlist, models):
+    """Data inputs of registers, macros and clock gates, as (instance, pin, net)."""
+    for instance, (master, pins) in netlist.cells.items():
+        if not is_state(master):
+            continue
+        for pin, net in pins.items():
+            if pin_base(pin) in models[master].inputs and pin not in ("CLK", "wclk", "rclk", "SE", "SI"):
+                yield instance, pin, net
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    parser.add_argument("--eco", required=True, help="netlist of the ECO synthesis")
+    parser.add_argument("--base", required=True, help="netlist of the routed base database")
+    parser.add_argument("--liberty", nargs="+", required=True)
+    parser.add_argument("--prefix", default="eco_dbid")
+    parser.add_argument("--inverter", default="INVx1_ASAP7_75t_L")
+    parser.add_argument("--inserted", nargs="*", default=["scan_out*"],
+                        help="outputs that the base netlist alone drives (scan)")
+    parser.add_argument("--changed", nargs="*", default=[],
+                        help="registers whose inputs change only under a condition that random words miss")
+    parser.add_argument("--out", required=True)
+    arguments = parser.parse_args()
+
+    models = {name: CellModel(name, pins) for name, pins in read_liberty([Path(p) for p in arguments.liberty]).items()}
+    eco = Netlist(arguments.eco)
+    base = Netlist(arguments.base)
+    base_sim = Simulation(base, models, "base")
+
+    # Registers that Yosys left unnamed get their base names through the
+    # words on their inputs.
+    def unnamed(netlist):
+        return {i: p for i, (m, p) in netlist.cells.items() if is_state(m) and re.match(r"^_\d+_$", i)}
+
+    first = Simulation(eco, models, "eco", base_sim.free_keys)
+    renamed = {}
+    base_unnamed = {base_sim.values[p["D"]]: i for i, p in unnamed(base).items() if "D" in p}
+    for instance, pins in unnamed(eco).items():
+        match = base_unnamed.get(first.values.get(pins.get("D")))
+        if match is not None:
+            renamed[instance] = match
+    eco_sim = Simulation(eco, models, "eco", base_sim.free_keys, renamed) if renamed else first
+
+    base_registers = {base_sim.stem(i): i for i, (m, _) in base.cells.items() if is_state(m)}
+
+    # CHANGED INPUTS
+    # A new register that nothing reads is left out, as the base flow left
+    # out its own unread flit bits.
+    read_nets = set()
+    for instance, (master, pins) in eco.cells.items():
+        model = models.get(master)
+        for pin, net in pins.items():
+            if model is not None and pin_base(pin) in model.inputs and pin != "SI":
+                read_nets.add(net)
+    read_nets.update(eco.outputs)
+    forced = set(arguments.changed)
+    changed = []
+    added = []
+    skipped = []
+    for instance, pin, net in sinks(eco, models):
+        stem = eco_sim.stem(instance)
+        base_instance = base_registers.get(stem)
+        if base_instance is None and not any(n in read_nets for p, n in eco.cells[instance][1].items()
+                                             if p in models[eco.cells[instance][0]].outputs):
+            skipped.append(instance)
+            continue
+        if base_instance is None:
+            if instance not in added:
+                added.append(instance)
+            changed.append((instance, pin, net, None))
+            continue
+        base_net = base.cells[base_instance][1].get(pin)
+        if base_net is None or eco_sim.novel[net] or base_sim.values[base_net] != eco_sim.values[net] \
+                or stem in forced:
+            changed.append((instance, pin, net, base_instance))
+    unknown = forced - {eco_sim.stem(c[0]) for c in changed}
+    if unknown:
+        sys.exit(f"no register named {sorted(unknown)}")
+    for port in eco.outputs:
+        if any(fnmatch.fnmatchcase(port, pattern) for pattern in arguments.inserted):
+            continue
+        if eco_sim.novel[port] or base_sim.values.get(port) != eco_sim.values[port]:
+            sys.exit(f"output {port} changes outside a register, which this script does not handle")
+
+    # LEAVES
+    # A base net serves as a leaf if its word equals the ECO net's. The
+    # logical source is preferred to a buffer or a hold cell after it.
+    base_by_word = {}
+    for port in base.inputs:
+        base_by_word.setdefault(base_sim.values[port], ((False,) * 4 + ("",), port))
+    for net, word in base_sim.values.items():
+        if net.startswith("1'b") or net not in base_sim.drivers or not informative(word):
+            continue
+        instance, pin = base_sim.drivers[net]
+        master = base.cells[instance][0] if instance != "=" else ""
+        rank = (is_buffer(master), net.startswith("net"), net.startswith("_"), len(net), net)
+        if word not in base_by_word or rank < base_by_word[word][0]:
+            base_by_word[word] = (rank, net)
+
+    new_cells = {}       # ECO instance -> None, or ("inverter", leaf net)
+    new_nets = {}        # ECO net -> name in the database
+    leaves = {}          # ECO net -> base net
+    inverted = {}        # ECO net -> base net it is the complement of
+
+    base_nets = set(base_sim.values)
+
+    def name_for(net):
+        if re.match(r"^_\d+_$", net) or net.startswith("1'b") or net in base_nets:
+            return f"{arguments.prefix}_net_{len(new_nets)}"
+        return net
+
+    # The cone of a named register is copied down to ports and register
+    # outputs, because the words cannot tell which of its nets changed.
+    def resolve(net, strict=False):
+        if net in leaves or (net in new_nets and not strict):
+            return
+        word = eco_sim.values[net]
+        driver = eco_sim.drivers.get(net)
+        if net in eco.inputs and word in base_by_word:
+            leaves[net] = base_by_word[word][1]
+            return
+        if driver is None or driver[0] == "=":
+            sys.exit(f"{net} has no driving cell in the ECO synthesis")
+        instance, pin = driver
+        master, pins = eco.cells[instance]
+        constant = not models[master].inputs and not is_state(master)
+        free = is_state(master) or pin not in models[master].functions
+        if not eco_sim.novel[net] and not constant and (free or (informative(word) and not strict)):
+            if word in base_by_word:
+                leaves[net] = base_by_word[word][1]
+                return
+            if (~word & MASK) in base_by_word:
+                inverted[net] = base_by_word[~word & MASK][1]
+                new_nets[net] = name_for(net)
+                return
+        if net not in new_nets:
+            new_nets[net] = name_for(net)
+        if is_state(master):
+            if eco_sim.stem(instance) in base_registers:
+                sys.exit(f"{net} comes from {instance}, which the base has, but differs")
+            return
+        new_cells[instance] = None
+        for input_pin in models[master].inputs:
+            if input_pin in pins:
+                resolve(pins[input_pin], strict)
+
+    for instance, _, net, _ in changed:
+        resolve(net, eco_sim.stem(instance) in forced)
+
+    # DEAD BASE CELLS
+    # Cells of the base whose every load was an input that the ECO rewires.
+    loads = {}
+    for instance, (master, pins) in base.cells.items():
+        model = models.get(master)
+        if model is None:
+            continue
+        for pin, net in pins.items():
+            if pin_base(pin) in model.inputs:
+                loads.setdefault(net, set()).add((instance, pin))
+    for port in base.outputs:
+        loads.setdefault(port, set()).add(("port", port))
+    used_leaves = set(leaves.values()) | set(inverted.values())
+    pending = []
+    for _, pin, _, base_instance in changed:
+        if base_instance is not None:
+            net = base.cells[base_instance][1][pin]
+            loads[net].discard((base_instance, pin))
+            pending.append(net)
+    dead = set()
+    while pending:
+        net = pending.pop()
+        if loads.get(net) or net in used_leaves or net not in base_sim.drivers:
+            continue
+        instance = base_sim.drivers[net][0]
+        master, pins = base.cells[instance]
+        if instance in dead or is_state(master):
+            continue
+        if any(loads.get(n) for p, n in pins.items() if p in models[master].outputs):
+            continue
+        dead.add(instance)
+        for p, n in pins.items():
+            if p in models[master].inputs:
+                loads[n].discard((instance, p))
+                pending.append(n)
+
+    # TCL DATA
+    def describe_leaf(net):
+        instance, pin = base_sim.drivers.get(net, ("port", net))
+        if instance == "=":
+            instance, pin = "port", net
+        return f"{{{net}}} {{{instance}}} {pin}"
+
+    def reference(net):
+        if net in leaves:
+            return "{" + leaves[net] + "}"
+        return "{" + new_nets[net] + "}"
+
+    lines = [
+        "# Generated by eco/cone_copy.py; make writes it again whenever the ECO",
+        "# synthesis or the base database changes.",
+        f"#   ECO synthesis: {arguments.eco}",
+        f"#   base netlist: {arguments.base}",
+        "",
+        "# BASE NETS",
+        "# Each leaf and the pin that drives it in the base database, which the",
+        "# patch checks before it connects anything.",
+        "set eco_cone_leaves {",
+    ]
+    for base_net in sorted(used_leaves):
+        lines.append(f"  {describe_leaf(base_net)}")
+    lines += ["}", "", "# NEW REGISTERS", "# name, master in the ECO synthesis, clock source (a port, or the clock gate)",
+              "set eco_cone_registers {"]
+    for instance in added:
+        master, pins = eco.cells[instance]
+        clock = pins.get("CLK")
+        driver = eco_sim.drivers.get(clock)
+        source = clock if driver is None else driver[0]
+        lines.append(f"  {{{instance}}} {master} {{{source}}}")
+    lines += ["}", "", "# NEW NETS", "set eco_cone_nets {"]
+    for net in new_nets.values():
+        lines.append(f"  {{{net}}}")
+    lines += ["}", "", "# NEW CELLS", "# name, master, connections", "set eco_cone_cells {"]
+    index = 0
+    for instance in new_cells:
+        master, pins = eco.cells[instance]
+        connections = [f"{pin} {reference(pins[pin])}" for pin in models[master].inputs + models[master].outputs
+                       if pin in pins]
+        name = instance if is_state(master) else f"{arguments.prefix}_{index}"
+        index += 0 if is_state(master) else 1
+        lines.append(f"  {{{name}}} {master} {{{' '.join(connections)}}}")
+    for net, base_net in inverted.items():
+        lines.append(f"  {arguments.prefix}_{index} {arguments.inverter} {{A {{{base_net}}} Y {{{new_nets[net]}}}}}")
+        index += 1
+    for instance in added:
+        master, pins = eco.cells[instance]
+        output = pins.get("QN")
+        connections = f"D {reference(pins['D'])}" + (f" QN {reference(output)}" if output in new_nets else "")
+        lines.append(f"  {{{instance}}} {master} {{{connections}}}")
+    lines += ["}", "", "# REWIRED INPUTS", "# base register, pin, new source", "set eco_cone_inputs {"]
+    for instance, pin, net, base_instance in changed:
+        if base_instance is not None:
+            lines.append(f"  {{{base_instance}}} {pin} {reference(net)}")
+    lines += ["}", "", "# DEAD BASE CELLS", "# expected from the base netlist; the patch finds them itself",
+              f"set eco_cone_dead {len(dead)}", ""]
+    Path(arguments.out).write_text("\n".join(lines))
+
+    print(f"unnamed ECO registers matched by their inputs: {len(renamed)}")
+    print(f"new registers that nothing reads, left out: {len(skipped)}")
+    print(f"registers: {len(added)} new, {len({c[3] for c in changed if c[3]})} with changed inputs")
+    for instance, pin, net, base_instance in changed:
+        print(f"  {'new' if base_instance is None else 'changed'} {base_instance or instance} {pin}")
+    copied = [i for i in new_cells if not is_state(eco.cells[i][0])]
+    print(f"cells: {len(copied)} copied, {len(inverted)} inverters on base nets, {len(added)} registers, "
+          f"{len(dead)} base cells dead; nets: {len(new_nets)} new, {len(used_leaves)} base leaves")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
