@@ -1,0 +1,386 @@
+Hand-off views of the base revision
+===================================
+
+``make views`` writes the views that chip integration takes for each
+revision into ``build/views/REVISION/``, from that revision's final flow
+results. The revision is the flow variant (``FLOW_VARIANT``, ``base`` by
+default, ``eco`` for the ECO revision). Nothing in ``build/views`` is
+committed.
+
+We built the base views once from a copy of the final results of run
+``route-96c``, the database that ``signoff-96c`` judged, with
+``VIEWS_RESULTS`` pointing at the copy and ``VIEWS_STAGE`` left empty so that
+the flow was not run again. The run took 6 minutes on four threads.
+
+Views
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - content
+     - written by
+   * - ``gaillac_txc.gds``
+     - layout
+     - the flow's ``6_final.gds``
+   * - ``gaillac_txc.lef``
+     - abstract: pins, power pins on M9, every used layer blocked
+     - ``write_abstract_lef -bloat_occupied_layers``
+   * - ``gaillac_txc.v``
+     - netlist
+     - the flow's ``6_final.v``
+   * - ``gaillac_txc_slow.lib``, ``_typical.lib``, ``_fast.lib``
+     - timing models at SS, TT and FF
+     - ``write_timing_model``, one openroad session a corner
+   * - ``gaillac_txc_slow.spef``, ``_typical.spef``, ``_fast.spef``
+     - parasitics
+     - the flow's ``6_final.spef``
+   * - ``gaillac_txc_func.sdc``, ``gaillac_txc_shift.sdc``
+     - constraints of each mode
+     - the committed SDC files
+
+Each corner's session reads only that corner's Liberty: the kit's LVT and
+SLVT files (``WC_NLDM_LIB_FILES``, ``TC_NLDM_LIB_FILES`` or
+``BC_NLDM_LIB_FILES``) and the register files' typical view. With several
+corners loaded in one session, the fast model takes the slow clock-to-output.
+The models are written from the functional SDC with ``set_driving_cell``
+removed, because ``write_timing_model`` counts the clock port's driving cell
+into every arc.
+
+ASAP7 ships one set of extraction rules, so the three SPEF files hold the same
+parasitics under the names of the three corners.
+
+Checks
+------
+
+Two scripts check the views on every ``make views``, and the target fails on
+any mismatch.
+
+``scripts/views/check_abstract.py`` reads the abstract into the routed
+database and compares it with the block. It passed on all 702 pins:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - size against the die
+     - 200.514 x 100.257 um, equal
+   * - pins missing or extra
+     - 0 and 0
+   * - pins with another direction or use
+     - 0
+   * - pins with another layer or shape
+     - 0 (signal pins on M4 and M5, power on M9)
+   * - used routing layers not blocked over the core
+     - 0 (M1 to M9 used)
+
+``scripts/views/check_model.py`` compares every setup, hold and
+clock-to-output arc of each model with the block's own timing at the same
+corner. The reference session reads the same database, Liberty, SPEF and SDC
+as the model's session, and then sets aside what ``write_timing_model`` sets
+aside: port delays, output loads, derates and clock uncertainty. Each port is
+then given a delay of 0 against its own clock, and ``get_property`` returns
+its setup and hold slack. Setup and clock-to-output are the period less the
+setup slack, and hold is the negative hold slack. The tolerance is 1 ps.
+For ``tap_req_in_flit[10]`` and ``ras_data[5]`` at SS we also printed the
+paths with ``report_checks``, which gave the same slacks (1,187.857 ps setup
+and -130.884 ps hold on the tap bit, 791.858 ps on the stream bit).
+
+At every corner all 1,664 arcs agree within 0.01 ps. The tables give, for
+each interface and check, the largest figure in the model. Setup and hold are
+at the block's clock pin, and clock-to-output includes the clock tree.
+
+.. list-table:: SS, 0.63 V, 100 C
+   :header-rows: 1
+
+   * - interface
+     - check
+     - arcs
+     - model (ps)
+     - reference (ps)
+     - port
+   * - taps
+     - setup
+     - 650
+     - -49.15
+     - -49.15
+     - ``tap_snp_out_flit[8]`` fall
+   * - taps
+     - hold
+     - 650
+     - 151.93
+     - 151.93
+     - ``tap_req_in_flit[102]`` fall
+   * - record stream
+     - setup
+     - 2
+     - 226.56
+     - 226.56
+     - ``ras_ready`` rise
+   * - record stream
+     - hold
+     - 2
+     - 125.36
+     - 125.36
+     - ``ras_ready`` rise
+   * - record stream
+     - clock-to-output
+     - 132
+     - 392.30
+     - 392.30
+     - ``ras_valid`` fall
+   * - interrupt
+     - clock-to-output
+     - 2
+     - 306.56
+     - 306.56
+     - ``irq`` rise
+   * - AHB-Lite
+     - setup
+     - 56
+     - 341.87
+     - 341.87
+     - ``ahb_haddr[4]`` rise
+   * - AHB-Lite
+     - hold
+     - 56
+     - 1.84
+     - 1.84
+     - ``ahb_haddr[2]`` fall
+   * - AHB-Lite
+     - clock-to-output
+     - 66
+     - 172.48
+     - 172.48
+     - ``ahb_hrdata[8]`` rise
+   * - scan
+     - setup
+     - 16
+     - 114.10
+     - 114.10
+     - ``scan_in[7]`` rise
+   * - scan
+     - hold
+     - 16
+     - 164.01
+     - 164.01
+     - ``scan_in[3]`` fall
+   * - scan
+     - clock-to-output
+     - 16
+     - 545.17
+     - 545.17
+     - ``scan_out[6]`` rise
+
+.. list-table:: TT, 0.70 V, 0 C
+   :header-rows: 1
+
+   * - interface
+     - check
+     - arcs
+     - model (ps)
+     - reference (ps)
+     - port
+   * - taps
+     - setup
+     - 650
+     - -49.96
+     - -49.96
+     - ``tap_snp_out_flit[8]`` rise
+   * - taps
+     - hold
+     - 650
+     - 116.70
+     - 116.70
+     - ``tap_req_in_flit[102]`` fall
+   * - record stream
+     - setup
+     - 2
+     - 148.13
+     - 148.13
+     - ``ras_ready`` rise
+   * - record stream
+     - hold
+     - 2
+     - 97.11
+     - 97.11
+     - ``ras_ready`` rise
+   * - record stream
+     - clock-to-output
+     - 132
+     - 281.59
+     - 281.59
+     - ``ras_valid`` fall
+   * - interrupt
+     - clock-to-output
+     - 2
+     - 224.64
+     - 224.64
+     - ``irq`` rise
+   * - AHB-Lite
+     - setup
+     - 56
+     - 236.72
+     - 236.72
+     - ``ahb_haddr[4]`` rise
+   * - AHB-Lite
+     - hold
+     - 56
+     - 2.94
+     - 2.94
+     - ``ahb_haddr[2]`` fall
+   * - AHB-Lite
+     - clock-to-output
+     - 66
+     - 122.57
+     - 122.57
+     - ``ahb_hrdata[8]`` rise
+   * - scan
+     - setup
+     - 16
+     - 77.70
+     - 77.70
+     - ``scan_in[7]`` rise
+   * - scan
+     - hold
+     - 16
+     - 120.41
+     - 120.41
+     - ``scan_in[3]`` fall
+   * - scan
+     - clock-to-output
+     - 16
+     - 384.12
+     - 384.12
+     - ``scan_out[6]`` rise
+
+.. list-table:: FF, 0.77 V, 25 C
+   :header-rows: 1
+
+   * - interface
+     - check
+     - arcs
+     - model (ps)
+     - reference (ps)
+     - port
+   * - taps
+     - setup
+     - 650
+     - -47.59
+     - -47.59
+     - ``tap_snp_out_flit[8]`` rise
+   * - taps
+     - hold
+     - 650
+     - 105.24
+     - 105.24
+     - ``tap_req_in_flit[61]`` fall
+   * - record stream
+     - setup
+     - 2
+     - 103.64
+     - 103.64
+     - ``ras_ready`` rise
+   * - record stream
+     - hold
+     - 2
+     - 81.70
+     - 81.70
+     - ``ras_ready`` rise
+   * - record stream
+     - clock-to-output
+     - 132
+     - 217.97
+     - 217.97
+     - ``ras_valid`` rise
+   * - interrupt
+     - clock-to-output
+     - 2
+     - 179.52
+     - 179.52
+     - ``irq`` fall
+   * - AHB-Lite
+     - setup
+     - 56
+     - 178.94
+     - 178.94
+     - ``ahb_haddr[4]`` rise
+   * - AHB-Lite
+     - hold
+     - 56
+     - 7.46
+     - 7.46
+     - ``ahb_haddr[2]`` fall
+   * - AHB-Lite
+     - clock-to-output
+     - 66
+     - 94.27
+     - 94.27
+     - ``ahb_hrdata[8]`` rise
+   * - scan
+     - setup
+     - 16
+     - 67.06
+     - 67.06
+     - ``scan_in[7]`` fall
+   * - scan
+     - hold
+     - 16
+     - 97.34
+     - 97.34
+     - ``scan_in[3]`` fall
+   * - scan
+     - clock-to-output
+     - 16
+     - 301.03
+     - 301.03
+     - ``scan_out[6]`` fall
+
+The full comparison of each corner is in
+``build/views/base/work/check_CORNER/comparison.tsv``, and the summary that
+the script prints in ``build/views/base/work/model_CORNER_check.log``.
+
+Bad views
+---------
+
+``make views-faults`` makes bad views from the good ones and expects each
+check to fail. All five were caught::
+
+    caught abstract_size: FAIL size 199998 x 100257 dbu, database die 200514 x 100257 dbu
+    caught abstract_missing_pin: FAIL 1 database pins missing from the abstract ['irq']
+    caught abstract_pin_layer: FAIL 1 pins differ in layer or shape ['ras_valid']
+    caught model_slow_as_fast: MODEL FAIL fast: 1654 of 1664 arcs differ by more than 1.0 ps
+    caught model_driving_cell: MODEL FAIL slow: 1660 of 1664 arcs differ by more than 1.0 ps
+    VIEWS FAULTS PASS: every bad view failed its check
+
+The slow model checked as the fast one stands for a fast view written with
+both corners loaded. Its clock-to-output at ``scan_out[6]`` is 545.17 ps
+against 296.59 ps at FF. The model written with the driving cell still in
+the SDC is up to 23.56 ps late on clock-to-output and up to 19.28 ps off in
+hold.
+
+What is not checked
+-------------------
+
+- The models carry no OCV derate and no clock uncertainty, since
+  ``write_timing_model`` sets them aside. The integrating level applies its
+  own.
+- Three inputs bounded by ``set_max_delay`` (``hn_rst_n``, ``cfg_rst_n`` and
+  ``scan_en``) get setup arcs to both clocks and no hold arc. Their figures
+  are path delays and were not compared.
+- The check compares every arc that a model holds, but does not prove that
+  no arc is missing. The 224 data inputs without arcs are exactly the inputs
+  that the sign-off configuration lists as unread, which we compared once by
+  hand against the slow model. ``ahb_hresp`` is constant and has no arc.
+- The clock-tree arcs on ``hn_clk`` and ``cfg_clk`` (``min_clock_tree_path``
+  and ``max_clock_tree_path``) were not compared.
+- We did not trace whether any port arc passes through a register file. A
+  figure that did would rest on their typical-only view and be an estimate.
+- The mode SDC files are the committed constraints. They source sign-off's
+  port-budget helper (``/opt/signoff/sdc.tcl``), which must be installed
+  wherever they are read.
+- The register files have no layout in the kit and stand in the GDS as empty
+  cells of their LEF size.
+- The ECO revision has not been built yet.
