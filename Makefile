@@ -10,6 +10,9 @@ all: place
 
 include flow/flow.mk
 include flow/checks.mk
+include flow/views.mk
+include flow/pictures.mk
+include eco/eco.mk
 
 # FUNCTION
 model:
