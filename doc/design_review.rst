@@ -103,7 +103,10 @@ Bench runs are named by their plusargs (``+test=NAME``) in ``design.json``.
        qualifies flags in the rule engine. Setup margin is kept on that path
        at netlist freeze.
      - bench ``protocol`` (CompAck and reissue in one cycle, base outcome);
-       the ECO run is not built yet
+       on revision 2 the same case with the enable bit cleared and 15
+       directed cases of the early release, all in the rule engine's LOOK
+       stage (``make eco-bench``); the synthesis of revision 2 adds three
+       flops and changes seven registers' input logic
    * - R9
      - medium
      - With ``scan_en`` held at 1 in the flow, every clock gate passes no
@@ -172,7 +175,13 @@ Bench runs are named by their plusargs (``+test=NAME``) in ``design.json``.
      - The interface document states the same-cycle outcome. The change
        must qualify every flag of that sequence (rules 0, 8, 9 and 11 on the
        two taps), still in the rule engine.
-     - bench ``protocol`` (base outcome); the ECO run is not built yet
+     - bench ``protocol`` (base outcome); on revision 2 the legal sequence
+       with Comp, CompDBIDResp and DBIDResp gives no record with the bit set
+       and the base records with it clear, and the sequences that stay
+       illegal (CompAck not the only open phase, a cycle early or late, for
+       another entry, the reissue without CompAck) still flag
+       (``signoff run`` of the revision's configuration with bench,
+       coverage and mutants: 16 of 16 runs, mutants 93.3% and 100%)
    * - R16
      - medium
      - An unsolicited SnpResp on an entry that never sent a snoop is checked

@@ -102,6 +102,23 @@ The bench was also run against the reference model mutated in ten ways and
 standing in as the design: the directed runs caught all ten. A fault in the
 model alone makes ``log_full`` and the random runs fail on mismatches.
 
+Known weaknesses
+----------------
+
+These are design or test limits that stay as they are, each with its
+reason:
+
+- A losing hazard candidate is counted, not retried (review R17). A false
+  hash match during a long snoop burst takes the one confirmation read in
+  every cycle, so a real hazard on RSP out in that window is only counted in
+  ``UNCHECKED``. Bench ``hazard`` shows the count. The RTL keeps this
+  behaviour because no report or failing test asks for a retry port.
+- The two surviving mutants above.
+- Revision 2 (early DBID release): a change of the enable bit within two
+  cycles of an early release, SNP out or DAT in beside an early release, and
+  a check of the reissue against the new request in that cycle are not
+  exercised. The interface specification states the last one.
+
 Four-state check
 ----------------
 
