@@ -54,13 +54,19 @@ $(VIEWS)/gaillac_txc_%.spef: $(VIEWS_RESULTS)/6_final.spef
 	cp $< $@
 
 # CONSTRAINTS
-$(VIEWS)/gaillac_txc_func.sdc: constraints/gaillac_txc.sdc
-	@mkdir -p $(@D)
-	cp $< $@
+# Each mode is written flat from the slow corner's session, with the port
+# budgets as numbers.
+VIEWS_MODE_SDC_func = constraints/gaillac_txc.sdc
+VIEWS_MODE_SDC_shift = constraints/gaillac_txc_shift.sdc
 
-$(VIEWS)/gaillac_txc_shift.sdc: constraints/gaillac_txc_shift.sdc
-	@mkdir -p $(@D)
-	cp $< $@
+$(VIEWS)/gaillac_txc_%.sdc: $(VIEWS_RESULTS)/6_final.odb $(VIEWS_RESULTS)/6_final.spef constraints/gaillac_txc.sdc \
+		constraints/gaillac_txc_shift.sdc scripts/views/write_sdc.tcl
+	@mkdir -p $(@D) $(VIEWS_WORK)
+	VIEWS_LIBERTY='$(VIEWS_LIBERTY_slow)' VIEWS_ODB=$< VIEWS_SPEF=$(word 2,$^) \
+		VIEWS_MODE_SDC=$(VIEWS_MODE_SDC_$*) VIEWS_OUT_SDC=$@ \
+		openroad -no_init -exit -threads 1 scripts/views/write_sdc.tcl \
+		> $(VIEWS_WORK)/sdc_$*.log 2>&1 || { tail -20 $(VIEWS_WORK)/sdc_$*.log; rm -f $@; exit 1; }
+	@! grep -q 'signoff' $@ || { echo "$@ still names the sign-off installation"; rm -f $@; exit 1; }
 
 # TIMING MODELS
 # write_timing_model counts the clock port's driving cell into every arc, so

@@ -38,7 +38,8 @@ Views
      - the flow's ``6_final.spef``
    * - ``gaillac_txc_func.sdc``, ``gaillac_txc_shift.sdc``
      - constraints of each mode
-     - the committed SDC files
+     - the committed SDC files, read in the slow corner's session on the
+       final database and written out flat (``scripts/views/write_sdc.tcl``)
 
 Each corner's session reads only that corner's Liberty: the kit's LVT and
 SLVT files (``WC_NLDM_LIB_FILES``, ``TC_NLDM_LIB_FILES`` or
@@ -378,9 +379,12 @@ What is not checked
   and ``max_clock_tree_path``) were not compared.
 - We did not trace whether any port arc passes through a register file. A
   figure that did would rest on their typical-only view and be an estimate.
-- The mode SDC files are the committed constraints. They source sign-off's
-  port-budget helper (``/opt/signoff/sdc.tcl``), which must be installed
-  wherever they are read.
+- The committed mode SDC files source sign-off's port-budget helper
+  (``/opt/signoff/sdc.tcl``). The hand-off copies are written out flat, so
+  their input and output delays refer to a register's clock pin at the
+  registers' mean arrival (``-reference_pin``) and need no helper. On the
+  database of ``signoff-96c`` both were written and contain no reference to
+  the helper; they were not read back in another tool.
 - The register files have no layout in the kit and stand in the GDS as empty
   cells of their LEF size.
 - The ECO revision has not been built yet.
