@@ -211,6 +211,27 @@ estimates.
      - 0
      - 6,736 (cells and taps)
      - `signoff-96c`_
+   * - ir-grid
+     - 96
+     - drop analysis on the routed database of ``signoff-96c`` with the
+       grid rebuilt: VDD 8.70% to 2.23%, VSS 3.28% to 1.52%
+     -
+     -
+     -
+     -
+     -
+     -
+     - `closure-96`_
+   * - grt-96d
+     - 96
+     - global route on the new grid, repair after it
+     - +10.2
+     - 0
+     - +15.0 (after the tree)
+     - 0
+     -
+     - 6,855 (cells and taps)
+     - `closure-96`_
 
 .. _trial-128: trial_128.rst
 .. _place-96: place_96.rst
@@ -218,3 +239,4 @@ estimates.
 .. _cts-96: cts_96.rst
 .. _route-96: route_96.rst
 .. _signoff-96c: signoff_96.rst
+.. _closure-96: closure_96.rst

@@ -1,0 +1,163 @@
+Closure at 96 entries
+=====================
+
+This record takes the misses of run ``signoff-96c`` one class at a time:
+static IR drop, hold after routing, slew, setup margin and the macro
+clocks, global-route overflow and the ECO stage. Each section gives the
+diagnosis, the fix and the figures before and after, and names the run that
+made them.
+
+IR drop (run ``ir-grid``)
+-------------------------
+
+Sign-off read 8.70% on VDD and 3.28% on VSS, both worst at the north-east
+log macro::
+
+    u_log.u_log_low.u_macro  VDD  194.324  85.008  0.639086
+    Worstcase IR drop: 6.09e-02 V   Percentage drop  : 8.70 %
+
+The macros draw 96 mW of the block's 112 mW in sign-off's power figures
+(8 mW each), so the drop follows the macro row and the log column. We ran
+the flow's own analysis (``analyze_power_grid``) on the routed database of
+``signoff-96c`` with the sign-off's power of each instance, the sheet
+resistances of sign-off's extraction for every layer (M8 and M9 have none
+in the platform, so they get M7's), and one source box on M9 over each of
+the feed points of ``signoff/power_sources.toml``. On the first grid it gave
+8.70% and 3.28%, equal to sign-off's figures, so the analysis was used to
+judge each change before placing again. The grid was rebuilt on the same
+database by ``pdngen`` for each trial.
+
+Setting one group of layers to a negligible resistance at a time split the
+drop (first grid):
+
+.. list-table::
+   :header-rows: 1
+
+   * - layers without resistance
+     - VDD
+     - VSS
+   * - none
+     - 8.70%
+     - 3.28%
+   * - M8, M9 and V7 to V9
+     - 2.37%
+     - 1.71%
+   * - M5, M6, M7
+     - 2.06%
+     - 1.15%
+   * - M4
+     - 7.60%
+     - 2.71%
+   * - M1, M2 and their vias
+     - 7.04%
+     - 3.26%
+
+The drop lay in the lateral path from the bumps through M9, M8 and M7 to
+the macros, not in the macros' own M4 bars or the rails. The trials:
+
+.. list-table::
+   :header-rows: 1
+
+   * - grid
+     - bumps
+     - VDD
+     - VSS
+   * - first grid
+     - as specified
+     - 8.70%
+     - 3.28%
+   * - first grid
+     - staggered (rails swapped in the row at y = 75 um)
+     - 4.67%
+     - 5.06%
+   * - M9 4.2 um at 10.8 um, M8 1.8 um at 6.0 um, M7 as before
+     - as specified
+     - 2.55%
+     - 1.81%
+   * - the same with M7 at 5.4 um per rail
+     - as specified
+     - 2.23%
+     - 1.52%
+   * - the same with M7 at 5.4 um per rail
+     - staggered
+     - 1.83%
+     - 2.22%
+
+The last grid but one was taken: M8 and M9 carry no signals, so their
+straps are as wide as the rules allow (M8 has a 2 um width limit and wants
+1 um between wide straps), and M7 straps stand 2.7 um apart. The staggered
+bumps move the worst point from one rail to the other without lowering it,
+so the bump map of the interface specification stays. The floorplan's
+feed points were written again (``make power-sources``): 42 on each rail,
+against 36, since the wider M9 straps put more of them under each pad.
+
+Hold, slew and setup before routing (run ``grt-96d``)
+-----------------------------------------------------
+
+In ``signoff-96c`` hold missed by 9.6 ps at FF on 11 REQ in flit inputs and
+by 9.2 ps at SS on ``scan_in[3]``, and 45 pins were over the 0.32 ns slew
+limit at SS. Timing had been repaired after the tree with a 10 ps hold
+margin and then only on the routed database, whose ECO stage could swap Vt
+and nothing else. Global routing had overflow then, so the flow's repair
+after global route was off, and no design repair ran after scan stitching.
+The flow now:
+
+- repairs slew and capacitance after scan stitching, again after the tree
+  and again on global-route parasitics, with 15% slew and 10% capacitance
+  margin;
+- repairs setup and hold after the tree and again after global route, with
+  10 ps setup and 15 ps hold margin (a 20 ps hold margin at the tree asked
+  for 4,967 hold buffers on the earlier placement);
+- stops at global route on overflow (``-allow_congestion`` is gone, with
+  up to 30 congestion iterations) and routes the repaired nets
+  incrementally, which the earlier overflow had made too slow.
+
+The margins stand in one section of ``flow/config.mk`` that the placement
+stage hashes, so every stage that uses them runs again when they change.
+Figures of the global-route database on the new grid (``make grt`` at
+commit 4fbb78e, four threads):
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - tool lines
+   * - after scan stitching
+     - ``RSZ-0038 Inserted 25 buffers in 9 nets``
+   * - after the tree
+     - ``RSZ-0046 Found 1445 endpoints with hold violations``,
+       ``RSZ-0032 Inserted 869 hold buffers``; setup +13.99 ps, hold
+       +15.00 ps
+   * - global route
+     - 0 overflow, 31.20% of the tracks, 605,375 um
+   * - after global route
+     - ``RSZ-0038 Inserted 8 buffers in 5 nets``, 38 setup endpoints
+       (24 buffers, 6 resized), ``RSZ-0032 Inserted 346 hold buffers``;
+       setup +10.19 ps, no slew violation; 50,129 cells
+
+The new M7 straps took M7's routing resource down by 13.04% at global
+route, against 12.03% with the first grid; M5 lost 25.56% in both.
+
+The record of ``signoff-96c`` gave the tap capture registers' late leaf as
+the cause of the REQ in hold misses. ``flow/scripts/port_clock.tcl`` moves
+each capture register that is clocked more than 5 ps after the mean to a
+nearby ungated leaf clocked up to 15 ps before it. On this placement it
+found only five such moves within 20 um, and the capture registers stayed
+at -8.6 to +24.3 ps from the mean at SS (tree estimate), so the fix of
+these misses rests on the hold margins above, not on the tree.
+
+Macro clocks
+------------
+
+The macro clock buffers were chosen by an estimate of their latency, which
+left the macros 26 to 84 ps ahead of the registers in ``signoff-96c``
+(aim 50 ps). Each buffer is now stepped in size toward the aim while that
+helps, and a macro still early by more than 12 ps gets up to two BUFx4f in
+series. The clock check on the tree database of ``grt-96d`` (estimated
+parasitics) still gives a lead of 21.7 to 91.2 ps at SS. The chain of each
+macro shows why: four macros hang on the root buffer of the register tree
+by wires of up to 76 um, which take 69 ps, and those wires load the root
+buffer and so delay the whole register tree. A trial
+that allowed only sources within 35 um left the macros -51 to +51 ps from
+the aim, worse, and was not kept. The spread stays open; the macro input
+paths are repaired for hold and setup at every stage as they are.
