@@ -89,9 +89,16 @@ export SKIP_INCREMENTAL_REPAIR = 0
 export SKIP_ANTENNA_REPAIR = 1
 
 # ECO
-# Timing misses left on the routed database are repaired, and the changed
-# nets routed again, before fill and GDS.
+# Timing misses left on the routed database are repaired on it, and only
+# the nets that the repair touched are routed again, before fill and GDS.
 export ECO_REPAIR = 1
+export ECO_SETUP_MARGIN = 0
+# The new nets are timed on placement estimates until they are extracted,
+# so hold is repaired to a margin of 5 ps (in the SDC's unit).
+export ECO_HOLD_MARGIN = 5
+# A functional ECO names its edit script on the command line
+# (make eco ECO_EDITS_TCL=...). It runs before the repair.
+export ECO_EDITS_TCL ?=
 
 # FINISHING
 # The register files have no layout in the kit, so the GDS keeps them as

@@ -40,7 +40,7 @@ GRT_INPUTS := $(STAMPS)/cts flow/scripts/grt_layers.tcl
 GRT_SETTINGS := $(call config_section,GLOBAL ROUTE)
 ROUTE_INPUTS := $(STAMPS)/grt
 ROUTE_SETTINGS := $(call config_section,DETAILED ROUTE)
-ECO_INPUTS := $(STAMPS)/route flow/scripts/eco.tcl flow/scripts/eco_apply.tcl
+ECO_INPUTS := $(STAMPS)/route $(sort $(wildcard flow/scripts/eco*.tcl)) $(ECO_EDITS_TCL)
 ECO_SETTINGS := $(call config_section,ECO)
 FINISH_INPUTS := $(STAMPS)/eco flow/scripts/layer_rc.tcl
 FINISH_SETTINGS := $(call config_section,FINISHING)
@@ -77,11 +77,17 @@ grt: cts
 route: grt
 	$(call run_stage,route,$(ROUTE_INPUTS),$(ROUTE_SETTINGS),$(FLOW_RESULTS)/5_3_fillcell.odb,NUM_CORES=$(ROUTE_CORES) do-5_2_route do-5_3_fillcell)
 
-# The ECO stage mends the last timing misses on the routed database and
-# writes it as the flow's 5_route.odb. One session finds the repair on
-# extracted parasitics, a second makes it on the database as routed.
+# The ECO stage edits and repairs the routed database and writes it as the
+# flow's 5_route.odb. The first session extracts the database as routed and
+# lists the Vt swaps, the second makes the edits and the repair and routes
+# the nets that changed, the third extracts the result. The detailed router
+# sweeps the whole die three times even for a few nets, so the second
+# session gets the router's threads. ORFS runs from its own folder, so an
+# edit script is passed with its absolute path.
+ECO_EDITS_ARG = $(if $(ECO_EDITS_TCL),ECO_EDITS_TCL=$(abspath $(ECO_EDITS_TCL)))
+
 eco: route
-	$(call run_stage,eco,$(ECO_INPUTS),$(ECO_SETTINGS),$(FLOW_RESULTS)/5_route.odb,NUM_CORES=$(ROUTE_CORES) do-5_route.sdc run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=5_4_eco && $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_apply.tcl RUN_LOG_NAME_STEM=5_5_eco_apply)
+	$(call run_stage,eco,$(ECO_INPUTS),$(ECO_SETTINGS),$(FLOW_RESULTS)/5_route.odb,do-5_route.sdc run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=5_4_eco && $(ORFS) NUM_CORES=$(ROUTE_CORES) $(ECO_EDITS_ARG) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_apply.tcl RUN_LOG_NAME_STEM=5_5_eco_apply && $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_report.tcl RUN_LOG_NAME_STEM=5_6_eco_report)
 
 finish: eco
 	$(call run_stage,finish,$(FINISH_INPUTS),$(FINISH_SETTINGS),$(FLOW_RESULTS)/6_final.gds,do-finish do-gds)

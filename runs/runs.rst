@@ -232,6 +232,17 @@ estimates.
      -
      - 6,855 (cells and taps)
      - `closure-96`_
+   * - eco-96c-b
+     - 96
+     - ECO stage on the routed database of ``route-96c``: 37 cells added, 45
+       Vt swaps; stopped in router iteration 1
+     - +0.7 (estimated)
+     - 0
+     - +5.1 (estimated)
+     -
+     - 268 after iteration 0 (stopped)
+     - 6,741 (cells and taps)
+     - `eco-stage`_
 
 .. _trial-128: trial_128.rst
 .. _place-96: place_96.rst
@@ -240,3 +251,4 @@ estimates.
 .. _route-96: route_96.rst
 .. _signoff-96c: signoff_96.rst
 .. _closure-96: closure_96.rst
+.. _eco-stage: eco_stage.rst
