@@ -1,12 +1,4 @@
 #!/usr/bin/env python3
-"""Write the database edits of a functional ECO as Tcl data.
-
-The ECO synthesis and the base synthesis are hashed structurally from the
-same free signals (ports, register and macro outputs). Every register,
-macro or port input whose hash differs marks a changed cone. The cone is
-copied from the ECO synthesis up to the first nets that the base also has,
-and those nets become its leaves under their base names.
-"""
 
 import argparse
 import fnmatch
@@ -49,7 +41,7 @@ def function_to_python(function):
     previous = None
     for token in tokens:
         operand_start = token in ("(", "!") or re.match(r"\w", token)
-        if previous is not None and operand_start and (previous in (")", "'") or re.match(r"\w", previous)):
+        if previous is not None and operand_start and (previous == ")" or re.match(r"\w", previous)):
             out.append(" & ")
         if token == "!":
             out.append("~")
@@ -60,8 +52,7 @@ def function_to_python(function):
         elif token == "^":
             out.append(" ^ ")
         elif token == "'":
-            operand = out.pop()
-            out.append(f"~{operand}")
+            raise ValueError(f"postfix negation is not read: {function}")
         elif token in "01":
             out.append("-1" if token == "1" else "0")
         elif token in "()":
@@ -207,9 +198,11 @@ class Netlist:
 
 # SIMULATION
 # Both netlists are simulated on the same random words: every port and every
-# register or macro output of one name gets the same value in both. Nets
-# with equal words carry the same function, with high probability; the
-# equivalence check of the patched database is the proof.
+# register or macro output of one name gets the same word in both. Nets with
+# equal words are taken to carry the same function, and the equivalence
+# check of the patched database is the proof. A net that depends on a
+# register which only the ECO has is never matched, since random words
+# would hardly ever switch the new logic on.
 WIDTH = 16384
 MASK = (1 << WIDTH) - 1
 # A word with fewer ones or zeros than this says too little to match on.
@@ -329,7 +322,7 @@ def sinks(netlist, models):
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    parser = argparse.ArgumentParser(description="Write the cone data of a netlist ECO for eco/netlist_patch.tcl.")
     parser.add_argument("--eco", required=True, help="netlist of the ECO synthesis")
     parser.add_argument("--base", required=True, help="netlist of the routed base database")
     parser.add_argument("--liberty", nargs="+", required=True)
@@ -417,7 +410,7 @@ def main():
         if word not in base_by_word or rank < base_by_word[word][0]:
             base_by_word[word] = (rank, net)
 
-    new_cells = {}       # ECO instance -> None, or ("inverter", leaf net)
+    new_cells = {}       # ECO instance -> None
     new_nets = {}        # ECO net -> name in the database
     leaves = {}          # ECO net -> base net
     inverted = {}        # ECO net -> base net it is the complement of
@@ -430,10 +423,15 @@ def main():
         return net
 
     # The cone of a named register is copied down to ports and register
-    # outputs, because the words cannot tell which of its nets changed.
+    # outputs, because the words cannot tell which of its nets changed. A
+    # net that another cone took as a leaf is then copied too, and both
+    # cones use the copy.
+    visited = set()
+
     def resolve(net, strict=False):
-        if net in leaves or (net in new_nets and not strict):
+        if (net, strict) in visited or (net, True) in visited:
             return
+        visited.add((net, strict))
         word = eco_sim.values[net]
         driver = eco_sim.drivers.get(net)
         if net in eco.inputs and word in base_by_word:
@@ -451,10 +449,11 @@ def main():
                 return
             if (~word & MASK) in base_by_word:
                 inverted[net] = base_by_word[~word & MASK][1]
-                new_nets[net] = name_for(net)
+                new_nets.setdefault(net, name_for(net))
                 return
-        if net not in new_nets:
-            new_nets[net] = name_for(net)
+        leaves.pop(net, None)
+        inverted.pop(net, None)
+        new_nets.setdefault(net, name_for(net))
         if is_state(master):
             if eco_sim.stem(instance) in base_registers:
                 sys.exit(f"{net} comes from {instance}, which the base has, but differs")
@@ -545,9 +544,8 @@ def main():
         master, pins = eco.cells[instance]
         connections = [f"{pin} {reference(pins[pin])}" for pin in models[master].inputs + models[master].outputs
                        if pin in pins]
-        name = instance if is_state(master) else f"{arguments.prefix}_{index}"
-        index += 0 if is_state(master) else 1
-        lines.append(f"  {{{name}}} {master} {{{' '.join(connections)}}}")
+        lines.append(f"  {arguments.prefix}_{index} {master} {{{' '.join(connections)}}}")
+        index += 1
     for net, base_net in inverted.items():
         lines.append(f"  {arguments.prefix}_{index} {arguments.inverter} {{A {{{base_net}}} Y {{{new_nets[net]}}}}}")
         index += 1
@@ -569,8 +567,7 @@ def main():
     print(f"registers: {len(added)} new, {len({c[3] for c in changed if c[3]})} with changed inputs")
     for instance, pin, net, base_instance in changed:
         print(f"  {'new' if base_instance is None else 'changed'} {base_instance or instance} {pin}")
-    copied = [i for i in new_cells if not is_state(eco.cells[i][0])]
-    print(f"cells: {len(copied)} copied, {len(inverted)} inverters on base nets, {len(added)} registers, "
+    print(f"cells: {len(new_cells)} copied, {len(inverted)} inverters on base nets, {len(added)} registers, "
           f"{len(dead)} base cells dead; nets: {len(new_nets)} new, {len(used_leaves)} base leaves")
     return 0
 

@@ -46,3 +46,33 @@ eco-synth: eco-src
 		DONT_USE_CELLS='$(FLOW_DONT_USE)' \
 		VERILOG_FILES='$(ECO_VERILOG)' \
 		clean_synth synth
+
+# ECO REVISION DATABASE
+# The patch is made on the base's routed database by the flow's ECO stage,
+# as FLOW_VARIANT eco, and only the changed nets are routed again. The cone
+# data is generated from the base being patched, so it is never committed.
+ECO_RESULTS := $(FLOW_WORK)/results/asap7/gaillac_txc/eco
+ECO_CONE := $(CURDIR)/build/eco/netlist_cone.tcl
+ECO_LIB_DIR = $(FLOW_HOME)/platforms/asap7/lib/NLDM
+ECO_LIBERTY = $(wildcard $(ECO_LIB_DIR)/asap7sc7p5t_*_LVT_SS_nldm_*.lib*) \
+	$(wildcard $(ECO_LIB_DIR)/asap7sc7p5t_*_SLVT_SS_nldm_*.lib*) $(wildcard $(ECO_LIB_DIR)/fakeregfile_*.lib)
+# The new revision number in ID changes these read bits only when ID is read,
+# which random words do not reach.
+ECO_RARE_REGISTERS := 'ahb_hrdata\[24\]' 'ahb_hrdata\[25\]'
+ORFS_ECO = $(ORFS) FLOW_VARIANT=eco
+
+.PHONY: eco-db
+
+eco-db: eco-synth finish
+	python3 eco/cone_copy.py --eco $(ECO_FLOW_WORK)/results/asap7/gaillac_txc/eco/1_2_yosys.v \
+		--base $(FLOW_RESULTS)/6_final.v --liberty $(ECO_LIBERTY) --changed $(ECO_RARE_REGISTERS) --out $(ECO_CONE)
+	rm -rf $(ECO_RESULTS) $(FLOW_WORK)/logs/asap7/gaillac_txc/eco $(FLOW_WORK)/reports/asap7/gaillac_txc/eco
+	mkdir -p $(ECO_RESULTS)
+	cp $(FLOW_RESULTS)/5_route.odb $(ECO_RESULTS)/5_3_fillcell.odb
+	cp $(FLOW_RESULTS)/5_route.sdc $(ECO_RESULTS)/5_route.sdc
+	$(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	$(ORFS_ECO) NUM_CORES=$(ROUTE_CORES) ECO_EDITS_TCL=$(CURDIR)/eco/netlist_patch.tcl ECO_CONE_TCL=$(ECO_CONE) \
+		ECO_CHANGED_NETS=$(ECO_RESULTS)/5_5_eco_nets.txt ECO_CHANGED_CELLS=$(ECO_RESULTS)/5_5_eco_cells.txt \
+		run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_apply.tcl RUN_LOG_NAME_STEM=5_5_eco_apply
+	$(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_report.tcl RUN_LOG_NAME_STEM=5_6_eco_report
+	$(ORFS_ECO) do-finish do-gds

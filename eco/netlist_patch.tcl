@@ -1,20 +1,8 @@
-# The ECO stage sources this file with the routed base database open and the
-# global router in incremental mode. Everything stays in its own namespace,
-# since the stage's own variables (start, scripts, block) live at the top.
+# The ECO stage sources this file at its top level, with the routed base
+# database open and the global router in incremental mode. The edits run
+# inside a procedure, so that they leave the stage's own variables (start,
+# scripts, block) alone.
 namespace eval eco_patch {
-  variable block [ord::get_db_block]
-  variable db [ord::get_db]
-
-  foreach name {ECO_CONE_TCL ECO_CHANGED_NETS ECO_CHANGED_CELLS} {
-    if {![info exists ::env($name)] || $::env($name) eq ""} {
-      utl::error FLW 80 "$name is not set"
-    }
-  }
-  if {![file readable $::env(ECO_CONE_TCL)]} {
-    utl::error FLW 81 "cannot read the cone data $::env(ECO_CONE_TCL)"
-  }
-  source $::env(ECO_CONE_TCL)
-
   proc center {inst} {
     set box [$inst getBBox]
     return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
@@ -68,8 +56,7 @@ namespace eval eco_patch {
   proc clock_domain {net} {
     for {set hops 0} {$hops < 8} {incr hops} {
       set source [clock_source $net]
-      variable block
-      set gate [$block findInst $source]
+      set gate [[ord::get_db_block] findInst $source]
       if {$gate eq "NULL"} {
         return $source
       }
@@ -78,293 +65,13 @@ namespace eval eco_patch {
     return ""
   }
 
-  # CHECKS
-  # Every name that the cone data expects is checked before the first edit,
-  # so that a patch written for another base database stops here.
-  variable leaf_net
-  foreach {name driver_name driver_pin} $eco_cone_leaves {
-    set net [$block findNet $name]
-    if {$net eq "NULL"} {
-      utl::error FLW 82 "base net $name is missing"
-    }
-    if {$driver_name eq "port"} {
-      set found [expr {[$block findBTerm $driver_pin] ne "NULL" && [[$block findBTerm $driver_pin] getNet] eq $net}]
-    } else {
-      set iterm [driver $net]
-      set found [expr {$iterm ne "" && [[$iterm getInst] getName] eq $driver_name
-        && [[$iterm getMTerm] getName] eq $driver_pin}]
-    }
-    if {!$found} {
-      utl::error FLW 83 "base net $name is not driven by $driver_name/$driver_pin"
-    }
-    set leaf_net($name) $net
-  }
-  foreach {name pin source} $eco_cone_inputs {
-    set inst [$block findInst $name]
-    if {$inst eq "NULL" || [$inst findITerm $pin] eq "NULL"} {
-      utl::error FLW 84 "base register $name or its pin $pin is missing"
-    }
-  }
-  foreach name $eco_cone_nets {
-    if {[$block findNet $name] ne "NULL"} {
-      utl::error FLW 85 "net $name exists already"
-    }
-  }
-  foreach {name master_name connections} $eco_cone_cells {
-    if {[$block findInst $name] ne "NULL"} {
-      utl::error FLW 86 "cell $name exists already"
-    }
-  }
-  variable scan_enable [$block findNet scan_en]
-  if {$scan_enable eq "NULL"} {
-    utl::error FLW 87 "scan_en has no net"
-  }
-
-  # NETS AND CELLS
-  # New registers are built as the scan flop of the same drive and flavour,
-  # as the base's scan swap did. SI is tied to the flop's own QN until the
-  # chain is opened for it below.
-  variable changed_nets [dict create]
-  variable added {}
-  variable registers {}
-  foreach name $eco_cone_nets {
-    set new_net($name) [odb::dbNet_create $block $name]
-  }
-  proc lookup {name} {
-    variable new_net
-    variable leaf_net
-    if {[info exists new_net($name)]} {
-      return $new_net($name)
-    }
-    return $leaf_net($name)
-  }
-  foreach {name master_name connections} $eco_cone_cells {
-    if {[regexp {^DFFHQNx(\d)_ASAP7_75t_(L|SL)$} $master_name -> drive flavour]} {
-      set master_name SDFHx${drive}_ASAP7_75t_$flavour
-    }
-    set master [$db findMaster $master_name]
-    if {$master eq "NULL"} {
-      utl::error FLW 88 "no master $master_name for $name"
-    }
-    set inst [odb::dbInst_create $block $master $name]
-    foreach {pin net_name} $connections {
-      set net [lookup $net_name]
-      [$inst findITerm $pin] connect $net
-      dict set changed_nets [$net getName] $net
-    }
-    if {[$master isSequential]} {
-      [$inst findITerm SE] connect $scan_enable
-      [$inst findITerm SI] connect [[$inst findITerm QN] getNet]
-      dict set changed_nets scan_en $scan_enable
-      lappend registers $inst
-    }
-    lappend added $inst
-  }
-
-  # REWIRED INPUTS
-  variable released {}
-  foreach {name pin source} $eco_cone_inputs {
-    set iterm [[$block findInst $name] findITerm $pin]
-    set old [$iterm getNet]
-    $iterm disconnect
-    $iterm connect [lookup $source]
-    dict set changed_nets [$old getName] $old
-    dict set changed_nets $source [lookup $source]
-    lappend released $old
-  }
-
-  # DEAD LOGIC
-  # Logic that fed only the rewired inputs goes, back to the first net that
-  # still has a load. Repair buffers and hold cells on those nets go with it.
-  variable removed {}
-  variable destroyed_nets 0
-  set pending $released
-  while {[llength $pending]} {
-    set net [lindex $pending end]
-    set pending [lrange $pending 0 end-1]
-    if {[llength [$net getBTerms]]} {
-      continue
-    }
-    set loaded 0
-    foreach iterm [$net getITerms] {
-      if {[$iterm isInputSignal]} {
-        set loaded 1
-      }
-    }
-    set iterm [driver $net]
-    if {$loaded || $iterm eq "" || ![is_logic [$iterm getInst]]} {
-      continue
-    }
-    set inst [$iterm getInst]
-    set busy 0
-    foreach output [$inst getITerms] {
-      if {[$output isOutputSignal] && [$output getNet] ne "NULL" && [$output getNet] ne $net} {
-        set busy 1
-      }
-    }
-    if {$busy} {
-      continue
-    }
-    foreach input [$inst getITerms] {
-      if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
-        lappend pending [$input getNet]
-        dict set changed_nets [[$input getNet] getName] [$input getNet]
-      }
-    }
-    lappend removed [$inst getName]
-    odb::dbInst_destroy $inst
-    if {[llength [$net getITerms]] == 0} {
-      dict unset changed_nets [$net getName]
-      odb::dbNet_destroy $net
-      incr destroyed_nets
-    }
-  }
-
-  # PLACEMENT
-  # A new cell goes to the mean of what it connects to: the driver of a base
-  # net, or every other pin of a new net. Passes repeat until the cells that
-  # only see other new cells have settled. A new synchronizer stage goes
-  # beside the other stages of its synchronizer. The cells are left PLACED
-  # and overlapping; the stage's legaliser moves them onto free sites.
-  variable position
+  # A register's name with its last index blanked, shared by the stages of
+  # one synchronizer.
   proc sibling_key {name} {
     return [regsub {\\\[\d+\\\]([^\\]*)$} $name {\\[#\\]\1}]
   }
-  foreach inst $added {
-    if {![[$inst getMaster] isSequential]} {
-      continue
-    }
-    set key [sibling_key [$inst getName]]
-    if {$key eq [$inst getName]} {
-      continue
-    }
-    set x 0
-    set y 0
-    set count 0
-    foreach other [$block getInsts] {
-      if {[sibling_key [$other getName]] eq $key && [lsearch -exact $added $other] < 0} {
-        lassign [center $other] other_x other_y
-        incr x $other_x
-        incr y $other_y
-        incr count
-      }
-    }
-    if {$count} {
-      set position($inst) [list [expr {$x / $count}] [expr {$y / $count}] fixed]
-    }
-  }
-  for {set pass 0} {$pass < 20} {incr pass} {
-    foreach inst $added {
-      if {[info exists position($inst)] && [lindex $position($inst) 2] eq "fixed"} {
-        continue
-      }
-      set points {}
-      foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK} || $net eq $scan_enable} {
-          continue
-        }
-        if {[info exists new_net([$net getName])]} {
-          set others [$net getITerms]
-        } else {
-          set others [list [driver $net]]
-        }
-        foreach other $others {
-          if {$other eq "" || [$other getInst] eq $inst} {
-            continue
-          }
-          set neighbour [$other getInst]
-          if {[lsearch -exact $added $neighbour] >= 0} {
-            if {[info exists position($neighbour)]} {
-              lappend points [lrange $position($neighbour) 0 1]
-            }
-          } else {
-            lappend points [center $neighbour]
-          }
-        }
-      }
-      if {[llength $points]} {
-        set x 0
-        set y 0
-        foreach point $points {
-          incr x [lindex $point 0]
-          incr y [lindex $point 1]
-        }
-        set position($inst) [list [expr {$x / [llength $points]}] [expr {$y / [llength $points]}] free]
-      }
-    }
-  }
-  set rows [$block getRows]
-  set site_width [[[lindex $rows 0] getSite] getWidth]
-  foreach inst $added {
-    if {![info exists position($inst)]} {
-      utl::error FLW 89 "[$inst getName] connects to nothing that is placed"
-    }
-    lassign $position($inst) x y
-    set best ""
-    foreach row $rows {
-      set box [$row getBBox]
-      set distance [expr {abs(([$box yMin] + [$box yMax]) / 2 - $y)}]
-      if {$x >= [$box xMin] && $x <= [$box xMax] && ($best eq "" || $distance < [lindex $best 0])} {
-        set best [list $distance $row]
-      }
-    }
-    if {$best eq ""} {
-      utl::error FLW 90 "no row under [$inst getName] at ($x, $y)"
-    }
-    set row [lindex $best 1]
-    set box [$row getBBox]
-    set width [[$inst getMaster] getWidth]
-    set x [expr {$x - $width / 2}]
-    set x [expr {[$box xMin] + (($x - [$box xMin]) / $site_width) * $site_width}]
-    set x [expr {max([$box xMin], min([$box xMax] - $width, $x))}]
-    $inst setOrient [$row getOrient]
-    $inst setLocation $x [$box yMin]
-    $inst setPlacementStatus PLACED
-  }
 
-  # CLOCK LEAVES
-  # Each new register takes the leaf net of the nearest register that has
-  # the same clock source, gate included.
-  variable leaves_by_source [dict create]
-  foreach inst [$block getInsts] {
-    if {![string match SDFH* [[$inst getMaster] getName]] || [lsearch -exact $registers $inst] >= 0} {
-      continue
-    }
-    set net [[$inst findITerm CLK] getNet]
-    if {$net eq "NULL"} {
-      continue
-    }
-    if {![info exists source_of($net)]} {
-      set source_of($net) [clock_source $net]
-    }
-    dict lappend leaves_by_source $source_of($net) $inst
-  }
-  foreach {name master_name source} $eco_cone_registers {
-    set inst [$block findInst $name]
-    if {![dict exists $leaves_by_source $source]} {
-      utl::error FLW 91 "no register of the base is clocked from $source"
-    }
-    lassign [center $inst] x y
-    set best ""
-    foreach other [dict get $leaves_by_source $source] {
-      lassign [center $other] other_x other_y
-      set distance [expr {abs($other_x - $x) + abs($other_y - $y)}]
-      if {$best eq "" || $distance < [lindex $best 0]} {
-        set best [list $distance $other]
-      }
-    }
-    set leaf [[[lindex $best 1] findITerm CLK] getNet]
-    [$inst findITerm CLK] connect $leaf
-    dict set changed_nets [$leaf getName] $leaf
-    utl::info FLW 92 "$name: clock leaf [$leaf getName] (beside [[lindex $best 1] getName])"
-  }
-
-  # SCAN CHAINS
-  # Each new register is put between two neighbours of one chain of its own
-  # clock domain, where the detour is shortest. It never goes last, so no
-  # chain can end on a synchronizer's first stage. Hold cells on a hop stay
-  # in front of the new register.
+  # The register that drives a scan input, through hold cells.
   proc scan_source {net} {
     for {set hops 0} {$hops < 16} {incr hops} {
       set iterm [driver $net]
@@ -388,63 +95,359 @@ namespace eval eco_patch {
     }
     return ""
   }
-  variable chains {}
-  foreach inst $registers {
-    set domain [clock_domain [[$inst findITerm CLK] getNet]]
-    lassign [center $inst] x y
-    set best ""
-    foreach other [$block getInsts] {
-      if {![string match SDFH* [[$other getMaster] getName]] || $other eq $inst} {
-        continue
-      }
-      set hop [[$other findITerm SI] getNet]
-      set previous [scan_source $hop]
-      if {$previous eq "" || $previous eq $other} {
-        continue
-      }
-      if {[clock_domain [[$other findITerm CLK] getNet]] ne $domain
-          || [clock_domain [[$previous findITerm CLK] getNet]] ne $domain} {
-        continue
-      }
-      lassign [center $previous] previous_x previous_y
-      lassign [center $other] next_x next_y
-      set detour [expr {abs($previous_x - $x) + abs($previous_y - $y) + abs($next_x - $x) + abs($next_y - $y)
-        - abs($previous_x - $next_x) - abs($previous_y - $next_y)}]
-      if {$best eq "" || $detour < [lindex $best 0]} {
-        set best [list $detour $previous $other $hop]
-      }
-    }
-    if {$best eq ""} {
-      utl::error FLW 93 "no scan chain of $domain for [$inst getName]"
-    }
-    lassign $best detour previous next hop
-    set output [[$inst findITerm QN] getNet]
-    [$inst findITerm SI] disconnect
-    [$inst findITerm SI] connect $hop
-    [$next findITerm SI] disconnect
-    [$next findITerm SI] connect $output
-    dict set changed_nets [$hop getName] $hop
-    dict set changed_nets [$output getName] $output
-    lappend chains [list [$inst getName] [$previous getName] [$next getName]]
-    utl::info FLW 94 [format "%s: scan chain of %s between %s and %s (detour %.1f um)" [$inst getName] $domain \
-      [$previous getName] [$next getName] [ord::dbu_to_microns $detour]]
-  }
 
-  # CHANGE LISTS
-  set file [open $::env(ECO_CHANGED_NETS) w]
-  foreach name [lsort [dict keys $changed_nets]] {
-    puts $file $name
+  proc apply {} {
+    set block [ord::get_db_block]
+    set db [ord::get_db]
+    foreach name {ECO_CONE_TCL ECO_CHANGED_NETS ECO_CHANGED_CELLS} {
+      if {![info exists ::env($name)] || $::env($name) eq ""} {
+        utl::error FLW 80 "$name is not set"
+      }
+    }
+    if {![file readable $::env(ECO_CONE_TCL)]} {
+      utl::error FLW 81 "cannot read the cone data $::env(ECO_CONE_TCL)"
+    }
+    source $::env(ECO_CONE_TCL)
+
+    # CHECKS
+    # Every name that the cone data expects is checked before the first edit,
+    # so that a patch written for another base database stops here.
+    set nets [dict create]
+    foreach {name driver_name driver_pin} $eco_cone_leaves {
+      set net [$block findNet $name]
+      if {$net eq "NULL"} {
+        utl::error FLW 82 "base net $name is missing"
+      }
+      if {$driver_name eq "port"} {
+        set found [expr {[$block findBTerm $driver_pin] ne "NULL" && [[$block findBTerm $driver_pin] getNet] eq $net}]
+      } else {
+        set iterm [driver $net]
+        set found [expr {$iterm ne "" && [[$iterm getInst] getName] eq $driver_name
+          && [[$iterm getMTerm] getName] eq $driver_pin}]
+      }
+      if {!$found} {
+        utl::error FLW 83 "base net $name is not driven by $driver_name/$driver_pin"
+      }
+      dict set nets $name $net
+    }
+    foreach {name pin source} $eco_cone_inputs {
+      set inst [$block findInst $name]
+      if {$inst eq "NULL" || [$inst findITerm $pin] eq "NULL"} {
+        utl::error FLW 84 "base register $name or its pin $pin is missing"
+      }
+    }
+    foreach name $eco_cone_nets {
+      if {[$block findNet $name] ne "NULL"} {
+        utl::error FLW 85 "net $name exists already"
+      }
+    }
+    foreach {name master_name connections} $eco_cone_cells {
+      if {[$block findInst $name] ne "NULL"} {
+        utl::error FLW 86 "cell $name exists already"
+      }
+    }
+
+    # NETS AND CELLS
+    # New registers are built as the scan flop of the same drive and flavour,
+    # as the base's scan swap did. SI is tied to the flop's own QN until the
+    # chain is opened for it below, and SE waits for its placement.
+    set changed_nets [dict create]
+    set added {}
+    set registers {}
+    foreach name $eco_cone_nets {
+      set net [odb::dbNet_create $block $name]
+      dict set nets $name $net
+      set new_net($name) $net
+    }
+    foreach {name master_name connections} $eco_cone_cells {
+      if {[regexp {^DFFHQNx(\d)_ASAP7_75t_(L|SL)$} $master_name -> drive flavour]} {
+        set master_name SDFHx${drive}_ASAP7_75t_$flavour
+      }
+      set master [$db findMaster $master_name]
+      if {$master eq "NULL"} {
+        utl::error FLW 88 "no master $master_name for $name"
+      }
+      set inst [odb::dbInst_create $block $master $name]
+      foreach {pin net_name} $connections {
+        set net [dict get $nets $net_name]
+        [$inst findITerm $pin] connect $net
+        dict set changed_nets [$net getName] $net
+      }
+      if {[$master isSequential]} {
+        [$inst findITerm SI] connect [[$inst findITerm QN] getNet]
+        lappend registers $inst
+      }
+      lappend added $inst
+    }
+
+    # REWIRED INPUTS
+    set released {}
+    foreach {name pin source} $eco_cone_inputs {
+      set iterm [[$block findInst $name] findITerm $pin]
+      set old [$iterm getNet]
+      $iterm disconnect
+      $iterm connect [dict get $nets $source]
+      dict set changed_nets [$old getName] $old
+      dict set changed_nets $source [dict get $nets $source]
+      lappend released $old
+    }
+
+    # DEAD LOGIC
+    # Logic that fed only the rewired inputs goes, back to the first net that
+    # still has a load. Repair buffers and hold cells on those nets go with it.
+    set removed {}
+    set destroyed_nets 0
+    set pending $released
+    while {[llength $pending]} {
+      set net [lindex $pending end]
+      set pending [lrange $pending 0 end-1]
+      if {[llength [$net getBTerms]]} {
+        continue
+      }
+      set loaded 0
+      foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+          set loaded 1
+        }
+      }
+      set iterm [driver $net]
+      if {$loaded || $iterm eq "" || ![is_logic [$iterm getInst]]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set busy 0
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL" && [$output getNet] ne $net} {
+          set busy 1
+        }
+      }
+      if {$busy} {
+        continue
+      }
+      foreach input [$inst getITerms] {
+        if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+          lappend pending [$input getNet]
+          dict set changed_nets [[$input getNet] getName] [$input getNet]
+        }
+      }
+      lappend removed [$inst getName]
+      odb::dbInst_destroy $inst
+      if {[llength [$net getITerms]] == 0} {
+        dict unset changed_nets [$net getName]
+        odb::dbNet_destroy $net
+        incr destroyed_nets
+      }
+    }
+
+    # PLACEMENT
+    # A new cell goes to the mean of what it connects to: the driver of a base
+    # net, or every other pin of a new net. Passes repeat until the cells that
+    # only see other new cells have settled. A new synchronizer stage goes
+    # beside the other stages of its synchronizer. The cells are left PLACED
+    # and overlapping; the stage's legaliser moves them onto free sites.
+    foreach inst $added {
+      if {![[$inst getMaster] isSequential]} {
+        continue
+      }
+      set key [sibling_key [$inst getName]]
+      if {$key eq [$inst getName]} {
+        continue
+      }
+      set x 0
+      set y 0
+      set count 0
+      foreach other [$block getInsts] {
+        if {[sibling_key [$other getName]] eq $key && [lsearch -exact $added $other] < 0} {
+          lassign [center $other] other_x other_y
+          incr x $other_x
+          incr y $other_y
+          incr count
+        }
+      }
+      if {$count} {
+        set position($inst) [list [expr {$x / $count}] [expr {$y / $count}] fixed]
+      }
+    }
+    for {set pass 0} {$pass < 20} {incr pass} {
+      foreach inst $added {
+        if {[info exists position($inst)] && [lindex $position($inst) 2] eq "fixed"} {
+          continue
+        }
+        set points {}
+        foreach iterm [$inst getITerms] {
+          set net [$iterm getNet]
+          if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} {
+            continue
+          }
+          if {[info exists new_net([$net getName])]} {
+            set others [$net getITerms]
+          } else {
+            set others [list [driver $net]]
+          }
+          foreach other $others {
+            if {$other eq "" || [$other getInst] eq $inst} {
+              continue
+            }
+            set neighbour [$other getInst]
+            if {[lsearch -exact $added $neighbour] >= 0} {
+              if {[info exists position($neighbour)]} {
+                lappend points [lrange $position($neighbour) 0 1]
+              }
+            } else {
+              lappend points [center $neighbour]
+            }
+          }
+        }
+        if {[llength $points]} {
+          set x 0
+          set y 0
+          foreach point $points {
+            incr x [lindex $point 0]
+            incr y [lindex $point 1]
+          }
+          set position($inst) [list [expr {$x / [llength $points]}] [expr {$y / [llength $points]}] free]
+        }
+      }
+    }
+    set rows [$block getRows]
+    set site_width [[[lindex $rows 0] getSite] getWidth]
+    foreach inst $added {
+      if {![info exists position($inst)]} {
+        utl::error FLW 89 "[$inst getName] connects to nothing that is placed"
+      }
+      lassign $position($inst) x y
+      set best ""
+      foreach row $rows {
+        set box [$row getBBox]
+        set distance [expr {abs(([$box yMin] + [$box yMax]) / 2 - $y)}]
+        if {$x >= [$box xMin] && $x <= [$box xMax] && ($best eq "" || $distance < [lindex $best 0])} {
+          set best [list $distance $row]
+        }
+      }
+      if {$best eq ""} {
+        utl::error FLW 90 "no row under [$inst getName] at ($x, $y)"
+      }
+      set row [lindex $best 1]
+      set box [$row getBBox]
+      set width [[$inst getMaster] getWidth]
+      set x [expr {$x - $width / 2}]
+      set x [expr {[$box xMin] + (($x - [$box xMin]) / $site_width) * $site_width}]
+      set x [expr {max([$box xMin], min([$box xMax] - $width, $x))}]
+      $inst setOrient [$row getOrient]
+      $inst setLocation $x [$box yMin]
+      $inst setPlacementStatus PLACED
+    }
+
+    # CLOCK LEAVES AND SCAN ENABLE
+    # Each new register takes the clock leaf net of the nearest register that
+    # has the same clock source, gate included, and that register's branch of
+    # the buffered scan_en.
+    set leaves_by_source [dict create]
+    foreach inst [$block getInsts] {
+      if {![string match SDFH* [[$inst getMaster] getName]] || [lsearch -exact $registers $inst] >= 0} {
+        continue
+      }
+      set net [[$inst findITerm CLK] getNet]
+      if {$net eq "NULL"} {
+        continue
+      }
+      if {![info exists source_of($net)]} {
+        set source_of($net) [clock_source $net]
+      }
+      dict lappend leaves_by_source $source_of($net) $inst
+    }
+    foreach {name master_name source} $eco_cone_registers {
+      set inst [$block findInst $name]
+      if {![dict exists $leaves_by_source $source]} {
+        utl::error FLW 91 "no register of the base is clocked from $source"
+      }
+      lassign [center $inst] x y
+      set best ""
+      foreach other [dict get $leaves_by_source $source] {
+        lassign [center $other] other_x other_y
+        set distance [expr {abs($other_x - $x) + abs($other_y - $y)}]
+        if {$best eq "" || $distance < [lindex $best 0]} {
+          set best [list $distance $other]
+        }
+      }
+      set neighbour [lindex $best 1]
+      set leaf [[$neighbour findITerm CLK] getNet]
+      set enable [[$neighbour findITerm SE] getNet]
+      if {$enable eq "NULL"} {
+        utl::error FLW 87 "[$neighbour getName] has no scan enable"
+      }
+      [$inst findITerm CLK] connect $leaf
+      [$inst findITerm SE] connect $enable
+      dict set changed_nets [$leaf getName] $leaf
+      dict set changed_nets [$enable getName] $enable
+      utl::info FLW 92 "$name: clock leaf [$leaf getName] and scan enable [$enable getName],\
+        beside [$neighbour getName]"
+    }
+
+    # SCAN CHAINS
+    # Each new register is put between two neighbours of one chain of its own
+    # clock domain, where the detour is shortest. It never goes last, so no
+    # chain can end on a synchronizer's first stage. Hold cells on a hop stay
+    # in front of the new register.
+    foreach inst $registers {
+      set domain [clock_domain [[$inst findITerm CLK] getNet]]
+      lassign [center $inst] x y
+      set best ""
+      foreach other [$block getInsts] {
+        if {![string match SDFH* [[$other getMaster] getName]] || $other eq $inst} {
+          continue
+        }
+        set hop [[$other findITerm SI] getNet]
+        set previous [scan_source $hop]
+        if {$previous eq "" || $previous eq $other} {
+          continue
+        }
+        if {[clock_domain [[$other findITerm CLK] getNet]] ne $domain
+            || [clock_domain [[$previous findITerm CLK] getNet]] ne $domain} {
+          continue
+        }
+        lassign [center $previous] previous_x previous_y
+        lassign [center $other] next_x next_y
+        set detour [expr {abs($previous_x - $x) + abs($previous_y - $y) + abs($next_x - $x) + abs($next_y - $y)
+          - abs($previous_x - $next_x) - abs($previous_y - $next_y)}]
+        if {$best eq "" || $detour < [lindex $best 0]} {
+          set best [list $detour $previous $other $hop]
+        }
+      }
+      if {$best eq ""} {
+        utl::error FLW 93 "no scan chain of $domain for [$inst getName]"
+      }
+      lassign $best detour previous next hop
+      set output [[$inst findITerm QN] getNet]
+      [$inst findITerm SI] disconnect
+      [$inst findITerm SI] connect $hop
+      [$next findITerm SI] disconnect
+      [$next findITerm SI] connect $output
+      dict set changed_nets [$hop getName] $hop
+      dict set changed_nets [$output getName] $output
+      utl::info FLW 94 [format "%s: scan chain of %s between %s and %s (detour %.1f um)" [$inst getName] $domain \
+        [$previous getName] [$next getName] [ord::dbu_to_microns $detour]]
+    }
+
+    # CHANGE LISTS
+    set file [open $::env(ECO_CHANGED_NETS) w]
+    foreach name [lsort [dict keys $changed_nets]] {
+      puts $file $name
+    }
+    close $file
+    set file [open $::env(ECO_CHANGED_CELLS) w]
+    foreach inst $added {
+      puts $file [$inst getName]
+    }
+    foreach name $removed {
+      puts $file $name
+    }
+    close $file
+    utl::info FLW 96 "removed: [lsort -dictionary $removed]"
+    utl::info FLW 95 "ECO netlist patch: [llength $added] cells added ([llength $registers] registers),\
+      [llength $removed] removed, 0 moved; [llength $eco_cone_nets] nets added, $destroyed_nets removed,\
+      [dict size $changed_nets] nets to route again"
   }
-  close $file
-  set file [open $::env(ECO_CHANGED_CELLS) w]
-  foreach inst $added {
-    puts $file [$inst getName]
-  }
-  foreach name $removed {
-    puts $file $name
-  }
-  close $file
-  utl::info FLW 95 "ECO netlist patch: [llength $added] cells added ([llength $registers] registers),\
-    [llength $removed] removed, 0 moved; [llength $eco_cone_nets] nets added, $destroyed_nets removed,\
-    [dict size $changed_nets] nets to route again"
 }
+
+eco_patch::apply
