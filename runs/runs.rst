@@ -243,6 +243,18 @@ estimates.
      - 268 after iteration 0 (stopped)
      - 6,741 (cells and taps)
      - `eco-stage`_
+   * - eco-patch-96c
+     - 96
+     - revision 2 netlist patch on the routed base of ``signoff-96c``: 121
+       cells added, 19 removed; sign-off's equiv and frozen pass; not
+       legalised, routed or timed
+     -
+     -
+     -
+     -
+     -
+     -
+     - `eco-revision`_
 
 .. _trial-128: trial_128.rst
 .. _place-96: place_96.rst
@@ -252,3 +264,4 @@ estimates.
 .. _signoff-96c: signoff_96.rst
 .. _closure-96: closure_96.rst
 .. _eco-stage: eco_stage.rst
+.. _eco-revision: eco_revision.rst
