@@ -2,8 +2,9 @@
 # Writes the feed points of the static IR-drop analysis as a TOML fragment
 # for the sign-off configuration. The bumps are those of the interface
 # specification (Power analysis): a 50 um pitch for each rail, VDD and VSS
-# alternating every 25 um along rows at y = 25 and 75 um, VDD from x = 12.5
-# and VSS from x = 37.5 um, each over a 16 um pad on M9. A bump feeds every
+# alternating every 25 um along rows at y = 25 and 75 um, staggered so that
+# the row at y = 25 um starts with VDD at x = 12.5 um and the row at
+# y = 75 um with VSS, each over a 16 um pad on M9. A bump feeds every
 # M9 strap of its own net that crosses its pad, at three points on the
 # strap's centre line: the pad's middle and 7 um either side.
 #
@@ -13,9 +14,9 @@
 read_db $::env(SOURCES_ODB)
 set block [ord::get_db_block]
 set pad 16.0
-set rows {25.0 75.0}
-set first [dict create VDD 12.5 VSS 37.5]
 set pitch 50.0
+# First bump of each rail in each row
+set rows [dict create 25.0 {VDD 12.5 VSS 37.5} 75.0 {VDD 37.5 VSS 12.5}]
 
 set die [$block getDieArea]
 set die_w [ord::dbu_to_microns [$die xMax]]
@@ -40,8 +41,8 @@ foreach net_name {VDD VSS} {
   if {![llength $straps]} { error "$net_name has no M9 straps" }
   set points {}
   set bumps 0
-  for {set bx [dict get $first $net_name]} {$bx < $die_w} {set bx [expr {$bx + $pitch}]} {
-    foreach by $rows {
+  dict for {by first} $rows {
+    for {set bx [dict get $first $net_name]} {$bx < $die_w} {set bx [expr {$bx + $pitch}]} {
       if {$by >= $die_h} { error "bump row $by lies outside the die" }
       incr bumps
       set fed 0

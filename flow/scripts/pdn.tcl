@@ -7,19 +7,19 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # CORE GRID
 # Rails on M1 and M2 are strapped on M5 and M6 as the platform does, then
 # joined through M7 to an M8 and M9 mesh. M6 and M8 both run horizontally,
-# so M7 carries the current between them, and its straps lie 2.7 um apart.
-# M8 and M9 carry no signals and are nearly solid: M8 straps are at the
-# layer's 2 um width limit less margin, and M9 straps are 4.2 um wide so
-# that each 16 um bump pad covers a strap of its own net. The drop is
-# derived in the specification (Power grid).
+# so M7 carries the current between them, and its straps lie 1.6 um apart.
+# M8 and M9 carry no signals. Their straps are 1.8 um wide, under the
+# deck's 2 um limit for both layers, and 1.2 um apart, so that each 16 um
+# bump pad covers two or three straps of its own net. The drop is derived
+# in the specification (Power).
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 2.156 -pitch 5.4 -offset 2.0
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 1.076 -pitch 3.24 -offset 2.0
 add_pdn_stripe -grid core -layer M8 -width 1.8 -spacing 1.2 -pitch 6.0 -offset 2.0
-add_pdn_stripe -grid core -layer M9 -width 4.2 -spacing 1.2 -pitch 10.8 -offset 1.5
+add_pdn_stripe -grid core -layer M9 -width 1.8 -spacing 1.2 -pitch 6.0 -offset 1.5
 
 # The deck wants 45 nm between V6 cuts and 57 nm between V8 cuts, more than
 # pdngen leaves in its default via arrays, so both get an explicit pitch.
