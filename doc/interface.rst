@@ -851,8 +851,29 @@ synchronizers.
 Power analysis
 --------------
 
-The block is fed from flip-chip bumps on a 50 um pitch for each rail, VDD
-and VSS interleaved, each over a 16 um pad on M9.
+The block is fed from flip-chip bumps in two rows, at y = 25 um and
+y = 75 um from the die's south edge. Along each row VDD and VSS alternate
+every 25 um, so each rail has a bump every 50 um, and the two rows are
+staggered: each 16 um pad lies on M9.
+
+.. list-table::
+   :header-rows: 1
+
+   * - row
+     - VDD bumps at x (um)
+     - VSS bumps at x (um)
+   * - y = 25 um
+     - 12.5, 62.5, 112.5, 162.5
+     - 37.5, 87.5, 137.5, 187.5
+   * - y = 75 um
+     - 37.5, 87.5, 137.5, 187.5
+     - 12.5, 62.5, 112.5, 162.5
+
+The rows are staggered so that every point of the die is within one pitch
+of a bump of each rail. With both rows alike, the east end of the die had
+VSS bumps only, and the log register files in the north-east corner, which
+draw 16 mW of the block's 112 mW, were fed with VDD from 30 um away. The
+chip's bump map must place the block's bumps as in the table.
 
 Revision 2: early DBID release
 ------------------------------

@@ -321,8 +321,9 @@ Signals route on M1 to M7, and M8 and M9 carry only power. The grid runs
 from the M1 and M2 rails through M5, M6 and M7 straps to M8 and M9 straps.
 M6 and M8 are both horizontal, so M7 joins them. Each macro has its own grid
 of M5 straps over its M4 supply bars. Static IR drop is analysed with feed
-points over each bump's pad on M9 (bumps on a 50 um pitch per rail, 16 um
-pads) and 3 mW for every macro, against 3% on each rail.
+points over each bump's pad on M9 (the staggered bump map of the interface
+specification, 16 um pads) and 3 mW for every macro, against 3% on each
+rail.
 
 .. list-table::
    :header-rows: 1
@@ -341,15 +342,15 @@ pads) and 3 mW for every macro, against 3% on each rail.
      - horizontal
    * - M7
      - 0.544
-     - 5.4
+     - 3.24
      - vertical
    * - M8
      - 1.8
      - 6.0
      - horizontal
    * - M9
-     - 4.2
-     - 10.8
+     - 1.8
+     - 6.0
      - vertical
    * - M5 over each macro
      - 0.12
@@ -357,13 +358,12 @@ pads) and 3 mW for every macro, against 3% on each rail.
      - vertical
 
 The first grid (M7 at 10.8 um, 1.6 um M8 straps at 21.6 um with a second
-set over the macro row, 1.6 um M9 straps) dropped 8.70% on VDD and 3.28% on
-VSS at the north-east log macro (run ``signoff-96c``). The sign-off's macro
-power is 8 mW a macro, which puts 96 mW of the block's 112 mW in the twelve
-macros, and each bump feeds its pad's M9 straps at three points. We split
-that drop by layer with the flow's own analysis on the routed database and
-the sign-off's power of each instance, setting one group of layers at a time
-to a negligible resistance:
+set over the macro row, 1.6 um M9 straps at 10.8 um) dropped 8.70% on VDD
+and 3.28% on VSS at the north-east log macro (run ``signoff-96c``). The
+sign-off counts 8 mW a macro, which puts 96 mW of the block's 112 mW in
+the twelve macros. We split that drop by layer with the flow's own
+analysis on the routed database and the sign-off's power of each instance,
+setting one group of layers at a time to a negligible resistance:
 
 .. list-table::
    :header-rows: 1
@@ -389,14 +389,12 @@ to a negligible resistance:
 
 Most of the drop lay in the lateral spread from the bumps through M9, M8
 and M7 to the macro row and the log column. M8 and M9 carry no signals, so
-their straps are made as wide as the layer rules allow (M8 has a 2 um
-maximum width), and M7 straps are twice as dense. With the same bumps and
-power the analysis then gives 2.23% on VDD and 1.52% on VSS. Denser M7
-alone accounts for 0.3 points of that. A staggered bump pattern (each row's
-rails swapped at every other bump) gave 1.83% and 2.22%, no better at the
-worst point, so the bump map of the interface specification is kept.
-Denser M7 costs signal tracks on M7, whose use at global routing is
-recorded in the run records.
+their straps are made as wide and as close as the rules allow (2 um at
+most on both layers, 1 um apart), and M7 straps are three times as dense.
+The east end had VSS bumps only, so the bump rows are staggered. With these
+the analysis gives 2.03% on VDD and 2.25% on VSS (run ``ir-grid``). Denser
+M7 costs signal tracks on M7, whose use at global routing is recorded in
+the run records.
 
 Scan
 ----

@@ -63,33 +63,49 @@ the macros, not in the macros' own M4 bars or the rails. The trials:
      - VDD
      - VSS
    * - first grid
-     - as specified
+     - as first specified (rows alike)
      - 8.70%
      - 3.28%
    * - first grid
-     - staggered (rails swapped in the row at y = 75 um)
+     - staggered
      - 4.67%
      - 5.06%
    * - M9 4.2 um at 10.8 um, M8 1.8 um at 6.0 um, M7 as before
-     - as specified
+     - rows alike
      - 2.55%
      - 1.81%
-   * - the same with M7 at 5.4 um per rail
-     - as specified
+   * - the same with M7 at 5.4 um
+     - rows alike
      - 2.23%
      - 1.52%
-   * - the same with M7 at 5.4 um per rail
+   * - M9 and M8 1.8 um at 6.0 um, M7 at 5.4 um
+     - rows alike
+     - 2.85%
+     - 1.70%
+   * - the same
      - staggered
-     - 1.83%
-     - 2.22%
+     - 2.16%
+     - 2.53%
+   * - the same with M7 at 3.24 um
+     - rows alike
+     - 2.60%
+     - 1.59%
+   * - the same with M7 at 3.24 um
+     - staggered
+     - 2.03%
+     - 2.25%
 
-The last grid but one was taken: M8 and M9 carry no signals, so their
-straps are as wide as the rules allow (M8 has a 2 um width limit and wants
-1 um between wide straps), and M7 straps stand 2.7 um apart. The staggered
-bumps move the worst point from one rail to the other without lowering it,
-so the bump map of the interface specification stays. The floorplan's
-feed points were written again (``make power-sources``): 42 on each rail,
-against 36, since the wider M9 straps put more of them under each pad.
+The 4.2 um M9 straps were taken first, and the placed database was routed
+to global route with them. A trial DRC on that placement, streamed out
+without signal wires (``signoff run --only drc`` on its GDS), then found 32
+markers of ``M9.W.5`` (M9 at most 2 um wide), which the technology LEF
+does not state. The grid was made again within that limit: M8 and M9
+straps of 1.8 um, 1.2 um apart, M7 straps on a 3.24 um pitch per rail, and
+the two bump rows staggered, so that each rail has a bump at the east end.
+That is the last row of the table. M8 and M9 carry no signals, and M7
+used 6.2% of its tracks at global route on the earlier grid, so the denser
+M7 costs little. The floorplan's feed points were written again
+(``make power-sources``): 69 on VDD and 66 on VSS, against 36 each.
 
 Hold, slew and setup before routing (run ``grt-96d``)
 -----------------------------------------------------
@@ -114,8 +130,8 @@ The flow now:
 
 The margins stand in one section of ``flow/config.mk`` that the placement
 stage hashes, so every stage that uses them runs again when they change.
-Figures of the global-route database on the new grid (``make grt`` at
-commit 4fbb78e, four threads):
+Figures of the global-route database on the intermediate grid with 4.2 um
+M9 straps and M7 at 5.4 um (``make grt`` at commit 4fbb78e, four threads):
 
 .. list-table::
    :header-rows: 1
@@ -135,7 +151,7 @@ commit 4fbb78e, four threads):
        (24 buffers, 6 resized), ``RSZ-0032 Inserted 346 hold buffers``;
        setup +10.19 ps, no slew violation; 50,129 cells
 
-The new M7 straps took M7's routing resource down by 13.04% at global
+The M7 straps at 5.4 um took M7's routing resource down by 13.04% at global
 route, against 12.03% with the first grid; M5 lost 25.56% in both.
 
 The record of ``signoff-96c`` gave the tap capture registers' late leaf as

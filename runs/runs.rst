@@ -214,7 +214,8 @@ estimates.
    * - ir-grid
      - 96
      - drop analysis on the routed database of ``signoff-96c`` with the
-       grid rebuilt: VDD 8.70% to 2.23%, VSS 3.28% to 1.52%
+       grid rebuilt and the bumps staggered: VDD 8.70% to 2.03%, VSS 3.28%
+       to 2.25%
      -
      -
      -
@@ -224,7 +225,7 @@ estimates.
      - `closure-96`_
    * - grt-96d
      - 96
-     - global route on the new grid, repair after it
+     - global route on the intermediate grid (4.2 um M9), repair after it
      - +10.2
      - 0
      - +15.0 (after the tree)
