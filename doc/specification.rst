@@ -235,11 +235,22 @@ macro gets a ``BUFx12f`` in the channel beside its clock pins, fed from the
 register tree at the buffer whose latency brings the pins nearest 50 ps
 ahead of the registers' mean at the slow corner. A macro pin hung straight
 on a distant tree net came out 280 ps late, because the wire to the macro's
-large clock pin load dominates, so the buffer stands at the pins.
+large clock pin load dominates, so the buffer stands at the pins. The
+buffer is then stepped through the sizes from ``BUFx4f`` to ``BUFx24``
+toward the aim, and a macro still more than 12 ps early gets up to two
+``BUFx4f`` in series ahead of it. The tree's levels lie far apart, so the
+leads still spread (see the closure record).
+
+The tap capture registers' hold budget counts from the registers' mean
+arrival, so a capture register that the tree clocks more than 5 ps late is
+moved to a nearby ungated leaf clocked up to 15 ps early, where one lies
+within 20 um.
 
 The constraints are read again once the tree is built, because the port
 budgets count from the registers' mean arrival, and timing is then repaired
-at both corners.
+at both corners. Slew is repaired after scan stitching, after the tree and
+after global route, and setup and hold after the tree and after global
+route, with the margins that the flow's configuration states.
 
 Floorplan
 ---------
