@@ -103,5 +103,5 @@ export ECO_EDITS_TCL ?=
 # FINISHING
 # The register files have no layout in the kit, so the GDS keeps them as
 # empty cells of their LEF size.
-export PRE_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/layer_rc.tcl
+export PRE_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/final_pre.tcl
 export GDS_ALLOW_EMPTY = fakeregfile_.*

@@ -42,7 +42,7 @@ ROUTE_INPUTS := $(STAMPS)/grt
 ROUTE_SETTINGS := $(call config_section,DETAILED ROUTE)
 ECO_INPUTS := $(STAMPS)/route $(sort $(wildcard flow/scripts/eco*.tcl)) $(ECO_EDITS_TCL)
 ECO_SETTINGS := $(call config_section,ECO)
-FINISH_INPUTS := $(STAMPS)/eco flow/scripts/layer_rc.tcl
+FINISH_INPUTS := $(STAMPS)/eco flow/scripts/final_pre.tcl
 FINISH_SETTINGS := $(call config_section,FINISHING)
 
 # A stage runs again only when the content of its inputs changed. Dates are

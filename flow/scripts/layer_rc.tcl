@@ -1,4 +1,0 @@
-# The platform gives M8 and M9 no resistance, which stops the flow's own
-# drop analysis. These are the values of the extraction rules.
-set_layer_rc -layer M8 -resistance 8.4e-3
-set_layer_rc -layer M9 -resistance 8.9e-3
