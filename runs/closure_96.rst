@@ -177,3 +177,43 @@ buffer and so delay the whole register tree. A trial
 that allowed only sources within 35 um left the macros -51 to +51 ps from
 the aim, worse, and was not kept. The spread stays open; the macro input
 paths are repaired for hold and setup at every stage as they are.
+
+Closing run (run ``signoff-96e``)
+---------------------------------
+
+``signoff-96e`` started from a fresh clone of the repository with an empty
+``build/`` at commit f4337bf, with ``make route`` (four threads, fourteen
+for detailed routing), and went on with ``make finish`` and
+``make signoff SIGNOFF_FLAGS=--record`` after the ECO stage and the finish
+stage had been mended (commits below); every stage up to routing kept its
+stamp, since none of its inputs changed. Synthesis gave the same netlist as
+the working build apart from source paths, and the placed database had the
+same hash as a placement of the same commit in the working build before
+the grid changed (``3_5_place_dp``, 2b0e419 on both), so a stage repeats at
+fixed thread counts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - time
+     - result
+   * - synthesis to placement
+     - 17 min
+     - the netlist and placement described above
+   * - clock tree
+     - 14 min
+     - 2,217 hold buffers; setup +13.0 ps, hold +15.0 ps (estimate);
+       insertion 267.1 ps, skew 61.0 ps, macro lead 10.5 to 69.1 ps at SS
+       (``make check-clock`` on the tree database, estimated)
+   * - global route
+     - 12 min
+     - 0 overflow at 31.82% of the tracks, 602,018 um; after its repair
+       (8 slew buffers, 6 setup buffers, 10 cells resized, 275 hold
+       buffers) setup +11.9 ps and no slew violation; 49,866 cells, design
+       area 10,109 um2 with the macros
+   * - detailed route
+     - 91 min, 27.0 GB
+     - 0 violations after nine iterations
+       (29,181, 8,864, 7,878, 533, 63, 30, 28, 28, 0); 510,418 um, 691,051
+       vias
