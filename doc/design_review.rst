@@ -114,9 +114,9 @@ Bench runs are named by their plusargs (``+test=NAME``) in ``design.json``.
      - The flow's constraints leave ``scan_en`` free, and sign-off's
        ``shift`` mode holds it at 1.
      - sign-off timing in mode ``shift`` at both corners (``make signoff``),
-       with the hold repair of the clock-tree stage; in run ``signoff-96c``
-       shift setup passes and shift hold misses by 9.2 ps at one scan input,
-       which ``signoff/pending`` lists
+       with hold repaired after the tree and after global route; in the
+       closing run ``signoff-96e`` shift hold passes at SS, TT and FF
+       (+27.7, +19.5 and +10.6 ps)
    * - R10
      - medium
      - A DAT in flit for a never-allocated entry reads a never-written word
@@ -135,9 +135,10 @@ Bench runs are named by their plusargs (``+test=NAME``) in ``design.json``.
      - M7 straps, denser M8 and M9 over the macro row, feed points over each
        bump's pad, bump pitch stated.
      - sign-off check ``ir`` with the feed points of
-       ``signoff/power_sources.toml`` (``make signoff``); it fails in run
-       ``signoff-96c`` (VDD 8.70%, VSS 3.28% at the north-east log macro),
-       which ``signoff/pending`` lists
+       ``signoff/power_sources.toml`` (``make signoff``); it failed in run
+       ``signoff-96c`` (VDD 8.70%, VSS 3.28% at the north-east log macro)
+       and passes in the closing run ``signoff-96e`` (VDD 1.95%, VSS 2.24%)
+       on the grid and staggered bumps of the specification's Power section
    * - R12
      - medium
      - Hold buffers at about 1,080 macro inputs and on scan hops make a

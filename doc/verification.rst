@@ -193,8 +193,8 @@ retries or the early DBID release.
 Netlist checks
 --------------
 
-On the routed database, the whole sign-off run by ``make signoff`` (run
-``signoff-96c``) passes structure (7 items, with the unread inputs and the
+On the routed database, the whole sign-off run by ``make signoff`` (runs
+``signoff-96c`` and ``signoff-96e``) passes structure (7 items, with the unread inputs and the
 constant ``ahb_hresp`` listed), equivalence with the synthesized netlist and
 with the RTL (scan held off by ``scan_en = 0``, ``scan_out`` not compared),
 gate simulation of the twelve runs from random and all-ones starts (24
@@ -246,9 +246,10 @@ its functional enable drops during the test.
 Layout and timing sign-off
 --------------------------
 
-The same run passes placement, macros, grid, routing, parasitics, DRC, LVS,
-clocks, corners, port budgets, exceptions, constrained paths and power. It
-leaves three checks open, each listed in ``signoff/pending``: IR drop at
-the north-east log macro (VDD 8.70%), hold after routing (9.6 ps at FF)
-and slew (45 pins at SS). Our own checks pass on the final database
-(``runs/signoff_96.rst``).
+The closing run ``signoff-96e`` (``make signoff`` on a fresh clone) passes
+every check that applies: placement, macros, grid, routing, parasitics,
+DRC, LVS, IR drop, clocks, corners, slack and electrical rules in both
+modes at every corner, port budgets, exceptions, constrained paths and
+power. ``signoff/pending`` is empty. Our own checks pass on the final
+database (``runs/closure_96.rst``). ``make check-faults`` last ran on the
+database of ``signoff-96c``.

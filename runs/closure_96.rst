@@ -217,3 +217,84 @@ fixed thread counts.
      - 0 violations after nine iterations
        (29,181, 8,864, 7,878, 533, 63, 30, 28, 28, 0); 510,418 um, 691,051
        vias
+   * - ECO stage
+     - 56 min, 26.4 GB
+     - on extracted parasitics the routed database missed setup by 31.5 ps
+       (TNS -165 ps, snoop-target write masks and copy 2's read address)
+       and had 11 pins over the slew limit at FF; hold +10.6 ps (flow's
+       timing). 21 Vt swaps, one slew buffer; the router stopped once on
+       ``DRT-1231`` (an untouched scan-enable pin beside the new buffer),
+       ripped up that net too and ended with no violation after seven
+       iterations (175, 90, 87, 8, 7, 7, 0). Extracted after it: setup
+       +2.5 ps, hold +10.6 ps, no slew violation
+   * - finish and sign-off
+     - 7 min, 22 min
+     - one net renamed apart from the delay-stage cell of the same name;
+       SIGNOFF PASS
+
+The first attempt of the ECO stage in this run stopped on ``DRT-1231``,
+which ``signoff help closing`` describes for this kit. The stage now reads
+the unreachable pins from its log, strips their nets' wires as well, and
+runs the router again (commit 97f26ca). Sign-off on the routed database
+before the ECO stage also stopped in Yosys on ``macro_clock_delay_12``,
+which named both a cell and a net; the finish stage renames such nets
+(commit 4b38369).
+
+The verdict of ``make signoff SIGNOFF_FLAGS=--record``::
+
+    SIGNOFF PASS gaillac_txc: 28 passed; not applicable: lock, frozen, antenna, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``signoff-96c``
+     - ``signoff-96e``
+   * - setup, func, SS
+     - +0.7 ps
+     - +2.5 ps
+   * - hold, func, SS / TT / FF
+     - -9.2 / -4.1 / -9.6 ps
+     - +14.0 / +9.2 / +1.5 ps
+   * - hold, shift, SS / TT / FF
+     - -9.2 / -4.1 / -1.9 ps
+     - +27.7 / +19.5 / +10.6 ps
+   * - IR drop VDD / VSS
+     - 8.70% / 3.28%
+     - 1.95% / 2.24%
+   * - pins over the slew limit
+     - 45 at SS
+     - 0 (worst 0.297 ns at SS)
+   * - placed cells
+     - 48,654
+     - 49,867
+   * - utilization
+     - 52.01%
+     - 52.51%
+   * - wire length
+     - 500,972 um
+     - 510,436 um
+   * - SLVT share
+     - 13.1%
+     - 12.8%
+   * - ``hn_clk`` insertion / skew at SS
+     - 257.4 / 60.9 ps
+     - 275.8 / 71.1 ps
+   * - macro lead at SS
+     - 26 to 84 ps
+     - 22.8 to 74.9 ps
+
+Our own checks on the final database (the ``checks`` and ``xprop`` steps
+of ``make signoff``)::
+
+    CHECK PASS scan: 8 chains, 5352 of 5352 scan flops, lengths 66 to 756, 8 of 8 reset synchronizer flops off chain, 512 bits per chain returned after exactly the traced length
+    CHECK PASS clock: hn_clk ps, limits 350/80 at slow; slow insertion 275.8 skew 71.1 macro lead 22.8 to 74.9; fast insertion 184.9 skew 66.1 macro lead 15.4 to 41.6; typical insertion 216.0 skew 66.1 macro lead 17.6 to 53.0; parasitics SPEF
+    CHECK PASS vt: SLVT 6361 of 49867 logic cells, 12.8% (limit 35%)
+    CHECK PASS utilization: start 48.20% (target 48 +/- 1, synthesized netlist), final 52.51% of 6_final.odb
+    XPROP PASS
+
+``make check-faults`` was not run again on this database. The lock check
+was not applicable in the clone, which has no lock folder beside it; CI
+runs it. Register skew rose from 60.9 to 71.1 ps at SS, within the 80 ps
+limit, and the macro leads still spread as the section on macro clocks
+says.

@@ -256,6 +256,17 @@ estimates.
      -
      -
      - `eco-revision`_
+   * - signoff-96e
+     - 96
+     - fresh clone to GDS, ECO stage with one buffer, the whole sign-off:
+       SIGNOFF PASS
+     - +2.5 (SS)
+     - 0
+     - +1.5 (FF)
+     - 0
+     - 0
+     - 6,740 (sign-off's cell area)
+     - `closure-96`_
 
 .. _trial-128: trial_128.rst
 .. _place-96: place_96.rst

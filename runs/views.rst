@@ -388,3 +388,16 @@ What is not checked
 - The register files have no layout in the kit and stand in the GDS as empty
   cells of their LEF size.
 - The ECO revision has not been built yet.
+
+Closing run
+-----------
+
+``make views VIEWS_STAGE=`` on the final database of ``signoff-96e`` (four
+threads) wrote every view and passed every check::
+
+    ABSTRACT PASS 702 pins
+    MODEL PASS slow: 1664 arcs within 1.0 ps
+    MODEL PASS typical: 1664 arcs within 1.0 ps
+    MODEL PASS fast: 1664 arcs within 1.0 ps
+
+``make views-faults`` was not run again on that database.

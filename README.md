@@ -13,40 +13,46 @@ file macros.
 
 ![Routed design at 96 entries](runs/routed.png)
 
-The routed design (run `route-96c`, the first grid): the ten 128-deep macros
+The routed design of the closing run `signoff-96e`: the ten 128-deep macros
 stand along the north edge above their taps, the two log macros in the
 north-east corner, and the logic fills the band below them.
-`runs/units.png` shows the placement of the closing run `signoff-96e`
-coloured by unit.
+`runs/units.png` shows its placement coloured by unit, and
+`runs/ir_VDD.png` and `runs/ir_VSS.png` its static IR drop.
 
 ## Targets
 
-The closing run `signoff-96e` started with `make route` from a fresh clone
-with an empty `build/` at commit f4337bf. Its figures up to the ECO stage
-are below; its ECO stage, finish stage and sign-off were still running at
-this commit, so the sign-off figures are those of the previous pass
-(`signoff-96c`, on the first grid, flow at 2a5ea02) and are marked so. The
-RTL was frozen at 7b594d8, with one change after the freeze at 6adb465,
-recorded in the specification. Every figure that involves the
-register-file macros rests on their typical-only Liberty view, so it is an
-estimate.
+The design is signed off: `signoff-96e` ended SIGNOFF PASS (28 checks
+passed; lock, frozen, antenna, levels, faults and record not applicable),
+and our own checks passed on the same database. The run started with
+`make route` from a fresh clone with an empty `build/` at commit f4337bf and
+went on with `make finish` and `make signoff SIGNOFF_FLAGS=--record` at
+commit 2290299, after the ECO and finish stages had been mended (97f26ca,
+4b38369). The stages up to routing kept their stamps, since none of their
+inputs changed. The RTL was frozen at 7b594d8, with one change after the
+freeze at 6adb465, recorded in the specification. Every figure that
+involves the register-file macros rests on their typical-only Liberty view,
+so it is an estimate.
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
-| `hn_clk` setup at SS, 0.63 V, 100 C, 5% OCV | 1.111 ns | -31.5 ps on the routed database before the ECO stage, +2.3 ps after its 21 Vt swaps (flow's estimate); sign-off not yet read | `signoff-96e` |
-| hold at SS, TT and FF | no violation | +1.2 ps (sign-off's timing on the routed database before the ECO stage) | `signoff-96e` |
-| slew | 0.32 ns | 11 pins over at FF on the routed database (worst 0.330 ns), one buffer added by the ECO stage | `signoff-96e` |
-| static IR drop | 3% a rail | VDD 2.03%, VSS 2.25% (flow's analysis with sign-off's instance power); sign-off: VDD 8.70%, VSS 3.28% on the first grid | `ir-grid`, `signoff-96c` |
+| `hn_clk` setup at SS, 0.63 V, 100 C, 5% OCV | 1.111 ns | +2.5 ps (func), +269 ps (shift) | `signoff-96e` |
+| setup at TT, FF (func) | met | +194 ps, +273 ps | `signoff-96e` |
+| hold at SS, TT and FF | no violation | func +14.0, +9.2, +1.5 ps; shift +27.7, +19.5, +10.6 ps | `signoff-96e` |
+| `cfg_clk` | 4.0 ns | met | `signoff-96e` |
 | throughput | 6 flits a cycle | 6.0 | bench `workload` |
 | tap to flag | at most 6 cycles | 5 | bench `rules` |
-| placed cells | about 50,000 | 49,866 after global route | `signoff-96e` |
-| starting utilization, outline | 48%, 2:1 | 48.20%, die 200.514 x 100.257 um | `make check-utilization` |
-| `hn_clk` insertion, skew at SS | 350 ps, 80 ps | 267.1 ps, 61.0 ps (tree database, estimated) | `signoff-96e` |
-| macro clocks | about 50 ps ahead of the registers | 10.5 to 69.1 ps ahead at SS (tree database, estimated) | `signoff-96e` |
-| signal layers | M1 to M7 | M2 to M7, 510,418 um of wire, no router violation | `signoff-96e` |
-| global route | no overflow | 0 at 31.82% of the tracks | `signoff-96e` |
-| coverage | 90% lines and branches | 100%, 99.4% | `signoff-96c` |
-| mutants | 85% of 30, 70% of 20 | 93.3%, 100% | `signoff-96c` |
+| placed cells | about 50,000 | 49,867 and 3,168 taps | `signoff-96e` |
+| starting utilization, outline | 48%, 2:1 | 48.20%, die 200.514 x 100.257 um (20,102.9 um2); final 52.51% | `make check-utilization` |
+| SLVT share | at most 35% | 12.8% | `make check-vt` |
+| `hn_clk` insertion, skew at SS | 350 ps, 80 ps | 275.8 ps, 71.1 ps (FF 184.9, 66.1; TT 216.0, 66.1) | `make check-clock` |
+| macro clocks | about 50 ps ahead of the registers | 22.8 to 74.9 ps ahead at SS | `make check-clock` |
+| signal layers | M1 to M7 | M2 to M7, 510,436 um of wire, no router violation | `signoff-96e` |
+| DRC, LVS | clean | clean (no marker beyond the stock block's; metal traced to every pin) | `signoff-96e` |
+| slew | 0.32 ns | 0 pins over, worst 0.297 ns at SS | `signoff-96e` |
+| static IR drop | 3% a rail | VDD 1.95%, VSS 2.24% | `signoff-96e` |
+| power | | 112.5 mW on the workload (95.8 mW of it in the macros) | `signoff-96e` |
+| coverage | 90% lines and branches | 100%, 99.4% | `signoff-96e` |
+| mutants | 85% of 30, 70% of 20 | 93.3%, 100% | `signoff-96e` |
 
 `runs/runs.rst` has the table of runs and a record of each deciding run;
 `runs/closure_96.rst` is the record of this pass.
@@ -64,33 +70,39 @@ Closed:
   and checked by `scripts/check_floorplan.tcl` and the locked die-area goal.
 - Self-checking testbench against the reference model, coverage and mutants,
   all in CI.
-- The power grid, redesigned where the drop lay, with the bump rows
-  staggered (interface specification, Power analysis).
-- The flow to routing from an empty `build/`: slew repaired after scan
+- The power grid, redesigned where the drop lay, within the deck's M9 width
+  limit, with the bump rows staggered (interface specification, Power
+  analysis).
+- The flow to GDS from an empty `build/`: slew repaired after scan
   stitching, after the tree and after global route; setup and hold repaired
   after the tree and after global route with stated margins; global route
   stops on overflow; detailed routing with no violation.
 - An ECO stage that adds, resizes and moves cells on the routed database
-  and routes again only the changed nets (`runs/eco_stage.rst`).
+  and routes again only the changed nets. In the closing run it swapped 21
+  cells to SLVT, added a slew buffer, routed its nets and one net it left
+  without pin access, and the router ended with no violation
+  (`runs/closure_96.rst`).
+- `make signoff` on a fresh clone: SIGNOFF PASS, and our checks pass on the
+  final database: scan shift through all eight chains, `hn_clk` insertion
+  and skew per corner, SLVT share, utilization and the four-state check.
+- Hand-off views of the base with their own checks (`make views`): built on
+  the closing run's database, the abstract's 702 pins and each corner's
+  1,664 model arcs agree with the database and the block's timing.
 - Revision 2 (early DBID release): specification, RTL, model and bench
   patches in `eco/`, its own sign-off configuration; bench, coverage and
   mutants pass on it, and its netlist patch passes sign-off's equivalence
   and frozen checks on the routed base of `signoff-96c`
   (`runs/eco_revision.rst`).
-- Hand-off views with their own checks (`make views`, `runs/views.rst`,
-  built on the database of `signoff-96c`).
 
 Open:
 
-- The sign-off of the closing run `signoff-96e` (see above). Until it
-  reads SIGNOFF PASS the design is not signed off.
-- Revision 2's database (`make eco-db`) has not been built, so its
-  routing, timing and views are not done; its `[frozen]` exceptions name
-  the cells of the `signoff-96c` base.
-- The macro clocks still lead the registers by 10 to 70 ps instead of
-  about 50 ps, and the tap capture registers' clocks were not moved nearer
-  the mean (`runs/closure_96.rst`); hold at those inputs rests on the
-  repair margins.
+- Revision 2's database (`make eco-db`) has not been built, so its routing,
+  timing, sign-off and views are not done; its `[frozen]` exceptions name
+  the cells of the `signoff-96c` base and must follow the closing base.
+- The macro clocks lead the registers by 23 to 75 ps at SS instead of about
+  50 ps, and the tap capture registers' clocks were not moved nearer the
+  mean (`runs/closure_96.rst`); hold at those inputs rests on the repair
+  margins.
 - The write-mask fanout has no planned buffer tree; its slew is repaired
   at every stage instead.
 - The macro clock's delay stages name a cell and its net alike; the finish
