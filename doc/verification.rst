@@ -251,5 +251,5 @@ every check that applies: placement, macros, grid, routing, parasitics,
 DRC, LVS, IR drop, clocks, corners, slack and electrical rules in both
 modes at every corner, port budgets, exceptions, constrained paths and
 power. ``signoff/pending`` is empty. Our own checks pass on the final
-database (``runs/closure_96.rst``). ``make check-faults`` last ran on the
-database of ``signoff-96c``.
+database, and ``make check-faults`` gives 15 of 15 bad inputs failing
+their check on it (``runs/closure_96.rst``).

@@ -293,7 +293,11 @@ of ``make signoff``)::
     CHECK PASS utilization: start 48.20% (target 48 +/- 1, synthesized netlist), final 52.51% of 6_final.odb
     XPROP PASS
 
-``make check-faults`` was not run again on this database. The lock check
+``make check-faults`` on the same database first stopped in its own fault
+maker, which looked for ``irq$_SDFF_PN0_`` without the escape that the
+netlist writer gives it; with both spellings tried
+(``tests/cases/checks/scan_faults.py``) it reads
+``CHECK PASS faults: 15 of 15 bad inputs fail their check``. The lock check
 was not applicable in the clone, which has no lock folder beside it; CI
 runs it. Register skew rose from 60.9 to 71.1 ps at SS, within the 80 ps
 limit, and the macro leads still spread as the section on macro clocks

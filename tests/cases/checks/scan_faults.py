@@ -23,8 +23,14 @@ def written(netlist, name):
 
 def rewire(text, netlist, instance, pin, net):
     """Connects one pin of one instance to another net, in the netlist text."""
-    head = re.compile(r"^\s*\S+\s+" + re.escape(written(netlist, instance)) + r"\s*\(", re.M)
-    start = head.search(text)
+    # OpenROAD escapes some simple names too (irq$_SDFF_PN0_), so the
+    # escaped spelling is tried as well.
+    start = None
+    for spelling in (written(netlist, instance), f"\\{instance} "):
+        head = re.compile(r"^\s*\S+\s+" + re.escape(spelling) + r"\s*\(", re.M)
+        start = head.search(text)
+        if start is not None:
+            break
     if start is None:
         raise SystemExit(f"instance {instance} not found in the netlist text")
     end = text.index(";", start.end())

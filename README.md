@@ -84,7 +84,8 @@ Closed:
   (`runs/closure_96.rst`).
 - `make signoff` on a fresh clone: SIGNOFF PASS, and our checks pass on the
   final database: scan shift through all eight chains, `hn_clk` insertion
-  and skew per corner, SLVT share, utilization and the four-state check.
+  and skew per corner, SLVT share, utilization and the four-state check,
+  each failing on its bad inputs (`make check-faults`, 15 of 15).
 - Hand-off views of the base with their own checks (`make views`): built on
   the closing run's database, the abstract's 702 pins and each corner's
   1,664 model arcs agree with the database and the block's timing.
