@@ -4,7 +4,7 @@ SIGNOFF_JOBS ?= 8
 # For instance SIGNOFF_FLAGS=--record, which renews runs/signoff.csv.
 SIGNOFF_FLAGS ?=
 
-.PHONY: all model bench mutants coverage xprop early check-floorplan picture picture-routed ci power-sources signoff clean
+.PHONY: all model bench mutants coverage xprop early check-floorplan picture picture-routed ci power-sources signoff signoff-base clean
 
 all: place
 
@@ -50,7 +50,7 @@ picture-routed: finish
 		QT_QPA_PLATFORM=offscreen openroad -no_init -exit scripts/layout_picture.tcl
 	convert build/picture/routed.png -resize 1000x -colors 64 PNG8:runs/routed.png
 
-ci: mutants coverage xprop place early check-floorplan
+ci: mutants coverage xprop eco-bench pin-map-faults place early check-floorplan
 
 # SIGN-OFF
 # The IR-drop feed points follow the power grid of the floorplan; sign-off
@@ -60,11 +60,16 @@ power-sources: floorplan
 	SOURCES_ODB=$(FLOW_RESULTS)/2_floorplan.odb SOURCES_TOML=build/power/power_sources.toml \
 		openroad -no_init -exit scripts/power_sources.tcl
 
-# The own checks run even when sign-off fails, and either failure fails the
-# target.
-signoff: finish power-sources
+# Both revisions are signed off, and under -j2 the base's sign-off runs
+# while revision 2 is built. The own checks run even when sign-off fails, and
+# any failure fails the target. Two runs never write runs/signoff.csv at
+# once.
+signoff: signoff-base eco-signoff
+
+signoff-base: finish power-sources
+	@mkdir -p build/signoff
 	status=0; \
-	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
+	flock build/signoff/record.lock signoff run $(CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory checks xprop || status=1; \
 	exit $$status
 

@@ -35,17 +35,14 @@ eco-coverage: eco-src
 # what equivalence compares the ECO database with, and the source of the
 # cones that the database ECO copies.
 ECO_FLOW_WORK := $(CURDIR)/build/eco/flow
+ECO_SYNTH := $(ECO_FLOW_WORK)/results/asap7/gaillac_txc/eco/1_2_yosys.v
 ECO_VERILOG = $(CURDIR)/$(ECO_COPY)/rtl/txc_pkg.sv $(filter-out %/txc_pkg.sv,$(shell ls $(CURDIR)/$(ECO_COPY)/rtl/*.sv))
+ECO_SYNTH_INPUTS := $(ECO_COPY)/rtl/*.sv constraints/gaillac_txc.sdc flow/scripts/synth_keep.tcl
 
 eco-synth: eco-src
-	$(MAKE) --no-print-directory -C $(FLOW_HOME) \
-		DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
-		WORK_HOME=$(ECO_FLOW_WORK) \
-		FLOW_VARIANT=eco \
-		NUM_CORES=$(NUM_CORES) \
-		DONT_USE_CELLS='$(FLOW_DONT_USE)' \
-		VERILOG_FILES='$(ECO_VERILOG)' \
-		clean_synth synth
+	$(call run_command,eco_synth,$(ECO_SYNTH_INPUTS),$(SYNTH_SETTINGS),$(ECO_SYNTH),$(MAKE) -j1 --no-print-directory \
+		-C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(ECO_FLOW_WORK) FLOW_VARIANT=eco \
+		NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(FLOW_DONT_USE)' VERILOG_FILES='$(ECO_VERILOG)' clean_synth synth)
 
 # ECO REVISION DATABASE
 # The patch is made on the base's routed database by the flow's ECO stage,
@@ -60,19 +57,61 @@ ECO_LIBERTY = $(wildcard $(ECO_LIB_DIR)/asap7sc7p5t_*_LVT_SS_nldm_*.lib*) \
 # which random words do not reach.
 ECO_RARE_REGISTERS := 'ahb_hrdata\[24\]' 'ahb_hrdata\[25\]'
 ORFS_ECO = $(ORFS) FLOW_VARIANT=eco
+ECO_DB_INPUTS := $(STAMPS)/eco $(STAMPS)/finish $(STAMPS)/eco_synth eco/cone_copy.py eco/netlist_patch.tcl constraints/gaillac_txc.sdc \
+	$(sort $(wildcard flow/scripts/eco*.tcl)) flow/scripts/final_pre.tcl
+ECO_DB_SETTINGS := $(call config_section,ECO); $(call config_section,FINISHING); echo $(ECO_RARE_REGISTERS)
 
-.PHONY: eco-db
+.PHONY: eco-db eco-db-run eco-signoff eco-checks
 
 eco-db: eco-synth finish
-	python3 eco/cone_copy.py --eco $(ECO_FLOW_WORK)/results/asap7/gaillac_txc/eco/1_2_yosys.v \
-		--base $(FLOW_RESULTS)/6_final.v --liberty $(ECO_LIBERTY) --changed $(ECO_RARE_REGISTERS) --out $(ECO_CONE)
+	$(call run_command,eco_db,$(ECO_DB_INPUTS),$(ECO_DB_SETTINGS),$(ECO_RESULTS)/6_final.gds,$(MAKE) --no-print-directory eco-db-run)
+
+eco-db-run:
+	python3 eco/cone_copy.py --eco $(ECO_SYNTH) --base $(FLOW_RESULTS)/6_final.v --liberty $(ECO_LIBERTY) \
+		--changed $(ECO_RARE_REGISTERS) --out $(ECO_CONE)
 	rm -rf $(ECO_RESULTS) $(FLOW_WORK)/logs/asap7/gaillac_txc/eco $(FLOW_WORK)/reports/asap7/gaillac_txc/eco
 	mkdir -p $(ECO_RESULTS)
 	cp $(FLOW_RESULTS)/5_route.odb $(ECO_RESULTS)/5_3_fillcell.odb
 	cp $(FLOW_RESULTS)/5_route.sdc $(ECO_RESULTS)/5_route.sdc
+	grep -E '^set_(max_delay|false_path) .*first_stage' constraints/gaillac_txc.sdc >> $(ECO_RESULTS)/5_route.sdc
 	$(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
-	$(ORFS_ECO) NUM_CORES=$(ROUTE_CORES) ECO_EDITS_TCL=$(CURDIR)/eco/netlist_patch.tcl ECO_CONE_TCL=$(ECO_CONE) \
+	$(ORFS_ECO) NUM_CORES=$(ROUTE_CORES) ECO_EDITS_TCL=$(CURDIR)/eco/netlist_patch.tcl ECO_CONE_TCL=$(ECO_CONE) ECO_PROJECT_SDC=$(CURDIR)/constraints/gaillac_txc.sdc \
 		ECO_CHANGED_NETS=$(ECO_RESULTS)/5_5_eco_nets.txt ECO_CHANGED_CELLS=$(ECO_RESULTS)/5_5_eco_cells.txt \
 		run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_apply.tcl RUN_LOG_NAME_STEM=5_5_eco_apply
 	$(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_report.tcl RUN_LOG_NAME_STEM=5_6_eco_report
 	$(ORFS_ECO) do-finish do-gds
+
+# SIGN-OFF
+eco-signoff: eco-db power-sources
+	@mkdir -p build/signoff
+	status=0; \
+	flock build/signoff/record.lock signoff run $(ECO_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) --no-print-directory eco-checks || status=1; \
+	exit $$status
+
+# Our layout checks on revision 2. Its starting utilization is the base's.
+eco-checks:
+	$(MAKE) --no-print-directory checks CHECKS_OUT=build/checks/eco FLOW_RESULTS=$(ECO_RESULTS) \
+		CHECK_SYNTH=$(FLOW_RESULTS)/1_synth.odb CHECK_FLOORPLAN=$(FLOW_RESULTS)/2_floorplan.odb
+
+# RULE ENGINE PATHS
+# Worst setup and hold at SS into the registers whose next state the early
+# release changes, and into the whole rule engine, on both revisions.
+ECO_PATH_OUT := build/checks/eco_path
+ECO_PATH_REGISTERS := u_datapath.u_rule_engine.rule_vector\[0\]\[0\]* u_datapath.u_rule_engine.rule_vector\[3\]\[8\]* \
+	u_datapath.u_rule_engine.rule_vector\[3\]\[9\]* u_datapath.u_rule_engine.rule_vector\[3\]\[11\]*
+
+.PHONY: eco-path
+
+eco-path:
+	@mkdir -p $(ECO_PATH_OUT)
+	@set -o pipefail; for revision in base eco; do \
+		results=$(FLOW_WORK)/results/asap7/gaillac_txc/$$revision; \
+		FLOW_HOME=$(FLOW_HOME) PATH_ODB=$$results/6_final.odb PATH_SPEF=$$results/6_final.spef \
+		PATH_SDC=constraints/gaillac_txc.sdc PATH_REGISTERS='$(ECO_PATH_REGISTERS)' \
+		openroad -no_init -exit -threads 1 scripts/eco/path_slack.tcl > $(ECO_PATH_OUT)/$$revision.log 2>&1 \
+			|| { tail -5 $(ECO_PATH_OUT)/$$revision.log; exit 1; }; \
+		[ $$(grep -c '^FIGURE' $(ECO_PATH_OUT)/$$revision.log) -eq 5 ] \
+			|| { echo "eco-path: $$revision gave no complete set of figures"; exit 1; }; \
+		grep '^FIGURE' $(ECO_PATH_OUT)/$$revision.log | sed "s/^FIGURE/$$revision/"; \
+	done

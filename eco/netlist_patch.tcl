@@ -448,6 +448,128 @@ namespace eval eco_patch {
       [llength $removed] removed, 0 moved; [llength $eco_cone_nets] nets added, $destroyed_nets removed,\
       [dict size $changed_nets] nets to route again"
   }
+
+  # The edits leave the estimator with nets it has not brought up to date,
+  # and the repair refuses to start so (EST-0104). Every net is estimated
+  # again, and the extraction of the routed base is read back for the nets
+  # whose pins the patch left alone.
+  proc reload_parasitics {} {
+    set changed {}
+    set file [open $::env(ECO_CHANGED_NETS)]
+    foreach name [split [read $file] \n] {
+      if {$name ne ""} {
+        dict set changed $name 1
+      }
+    }
+    close $file
+
+    set spef $::env(RESULTS_DIR)/5_5_eco_kept.spef
+    set input [open $::env(RESULTS_DIR)/5_4_eco_before.spef]
+    set output [open $spef w]
+    set dropped {}
+    set skip 0
+    set section ""
+    while {[gets $input line] >= 0} {
+      if {[string match "\\*NAME_MAP*" $line]} {
+        set section map
+      } elseif {$section eq "map" && [regexp {^\*(\d+) (\S+)$} $line -> index name]} {
+        if {[dict exists $changed [string map {\\ {}} $name]]} {
+          dict set dropped "*$index" 1
+        }
+      } elseif {[regexp {^\*D_NET (\S+) } $line -> key]} {
+        set section nets
+        set skip [dict exists $dropped $key]
+      }
+      if {!$skip} {
+        puts $output $line
+      }
+      if {$skip && $line eq "*END"} {
+        set skip 0
+      }
+    }
+    close $input
+    close $output
+    if {[dict size $dropped] == 0} {
+      utl::error FLW 97 "none of the changed nets is in the base's extraction"
+    }
+
+    log_cmd estimate_parasitics -placement
+    foreach corner {slow fast} {
+      log_cmd read_spef -corner $corner $spef
+    }
+    utl::info FLW 98 "[dict size $dropped] changed nets estimated from placement, the others read from the base's extraction"
+  }
 }
 
 eco_patch::apply
+eco_patch::reload_parasitics
+
+# The routed base's SDC names each synchronizer input on its own, so a new
+# first stage would be timed as a path from cfg_clk. Its crossing exceptions
+# are read again from the project's SDC, where they are patterns.
+set sdc [open $::env(ECO_PROJECT_SDC)]
+foreach line [split [read $sdc] \n] {
+  if {[regexp {^set_(max_delay|false_path) .*first_stage} $line]} {
+    puts $line
+    uplevel #0 $line
+  }
+}
+close $sdc
+
+# ROUTER RETRIES
+# On this revision the router ends with violations that its later
+# iterations never reach, between the changed nets and their neighbours and
+# between neighbours in the windows that the changed nets opened. The ECO
+# stage's router call is wrapped here, for this revision only, so that every
+# net named in a leftover violation loses its wires and the router runs
+# again, twice at most. The stage's own count of violations still decides.
+# The retry belongs in the stage's router script, where it would make the
+# base's ECO stage run again, so it moves there with the next full run.
+namespace eval eco_patch {
+  proc violation_nets {report} {
+    if {![file exists $report]} {
+      return {}
+    }
+    set file [open $report]
+    set text [read $file]
+    close $file
+    set nets {}
+    foreach {match sources} [regexp -all -inline -line {^\s*srcs: (.*)$} $text] {
+      foreach {match name} [regexp -all -inline {net:(\S+)} $sources] {
+        # Names that the tree builder made from escaped names keep their
+        # backslashes in the database.
+        set net [[ord::get_db_block] findNet $name]
+        if {$net eq "NULL"} {
+          set net [[ord::get_db_block] findNet [string map {\\ {}} $name]]
+        }
+        if {$net eq "NULL"} {
+          utl::error FLW 99 "net $name of the router's report is not in the database"
+        }
+        if {[$net getSigType] ni {POWER GROUND}} {
+          dict set nets [$net getName] $net
+        }
+      }
+    }
+    return [dict values $nets]
+  }
+}
+
+rename ::detailed_route ::eco_patch::route_once
+proc ::detailed_route {args} {
+  set report [lindex $args [expr {[lsearch -exact $args -output_drc] + 1}]]
+  for {set attempt 1} {1} {incr attempt} {
+    ::eco_patch::route_once {*}$args
+    set nets [eco_patch::violation_nets $report]
+    if {[llength $nets] == 0 || $attempt > 2} {
+      return
+    }
+    set ripped 0
+    foreach net $nets {
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr ripped
+      }
+    }
+    utl::info FLW 100 "router attempt $attempt left violations on [llength $nets] nets, $ripped of them routed again"
+  }
+}

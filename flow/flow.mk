@@ -15,7 +15,8 @@ ROUTE_CORES ?= 14
 # extend it. DFFHQx4 has no scan twin and must stay out of the netlist.
 FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 
-ORFS := $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+# ORFS's own steps must not run side by side, whatever -j this make has.
+ORFS := $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) \
 	DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
 	WORK_HOME=$(FLOW_WORK) \
 	NUM_CORES=$(NUM_CORES) \
@@ -47,15 +48,17 @@ FINISH_SETTINGS := $(call config_section,FINISHING)
 
 # A stage runs again only when the content of its inputs changed. Dates are
 # not looked at.
-define run_stage
+define run_command
 	@mkdir -p $(FLOW_STAMPS)
 	@hash=$$({ tail -n +1 $(2); $(3); } | sha256sum | cut -d' ' -f1); \
 	if [ -f $(4) ] && [ "$$hash" = "$$(cat $(FLOW_STAMPS)/$(1) 2>/dev/null)" ]; then \
 		echo "$(1): inputs unchanged, keeping $(notdir $(4))"; \
 	else \
-		rm -f $(FLOW_STAMPS)/$(1) && $(ORFS) $(5) && echo $$hash > $(FLOW_STAMPS)/$(1); \
+		rm -f $(FLOW_STAMPS)/$(1) && $(5) && echo $$hash > $(FLOW_STAMPS)/$(1); \
 	fi
 endef
+
+run_stage = $(call run_command,$(1),$(2),$(3),$(4),$(ORFS) $(5))
 
 .PHONY: synth floorplan place cts grt route eco finish
 

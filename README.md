@@ -130,11 +130,14 @@ Open:
 | `make checks` | our scan, clock, SLVT and utilization checks on the final database (`make checks-trial` on the clock-tree database) |
 | `make check-faults` | each of those checks on its bad inputs, which must fail |
 | `make power-sources` | the IR-drop feed points for sign-off (`signoff/power_sources.toml` is its committed output) |
-| `make signoff` | every stage to GDS, the whole `signoff run`, our checks and `make xprop` |
-| `make views` | the hand-off views into `build/views/base` and their checks (`make views-faults`: the checks on bad views) |
+| `make signoff` | both revisions to GDS, the whole `signoff run` of each, our checks on each final database and `make xprop` |
+| `make views` | the hand-off views of the base into `build/views/base` and their checks; `FLOW_VARIANT=eco` for revision 2 (`make views-faults`: the checks on bad views) |
+| `make pin-map` | `doc/pin_map.csv` from the base's abstract (generated; `make pin-map-faults` shows it stop on bad abstracts) |
 | `make eco-src`, `eco-bench`, `eco-mutants`, `eco-coverage`, `eco-synth` | revision 2 (early DBID release): the patched copy in `build/eco/src`, its function checks and its synthesis |
-| `make eco-db` | revision 2's database: the netlist patch on the base's routed database through the ECO stage (not run yet) |
-| `make ci` | mutants, coverage, xprop, place, early, check-floorplan |
+| `make eco-db` | revision 2's database: the netlist patch on the base's routed database through the ECO stage, to GDS |
+| `make eco-signoff`, `make eco-checks` | sign-off of revision 2 alone, and our checks on its final database |
+| `make eco-path` | worst setup and hold at SS into the registers that revision 2 changes and into the rule engine, on both revisions |
+| `make ci` | mutants, coverage, xprop, revision 2's bench, the pin-map faults, place, early, check-floorplan |
 | `python3 scripts/design_json.py` | writes `design.json` (generated; edit the script, not the file) |
 
 CI runs `.ci/run`, which checks the tools and runs the targets of `make ci`
