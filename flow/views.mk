@@ -24,7 +24,7 @@ VIEWS_FILES := $(VIEWS)/gaillac_txc.gds $(VIEWS)/gaillac_txc.lef $(VIEWS)/gailla
 	$(VIEWS)/gaillac_txc_func.sdc $(VIEWS)/gaillac_txc_shift.sdc
 VIEWS_CHECKS := $(VIEWS_WORK)/abstract.pass $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_WORK)/model_$(corner).pass)
 
-.PHONY: views views-check views-faults
+.PHONY: views views-check views-faults pin-map pin-map-faults
 
 views: $(VIEWS_STAGE)
 	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) views-check
@@ -99,5 +99,32 @@ $(VIEWS_WORK)/model_%.pass: $(VIEWS)/gaillac_txc_%.lib $(VIEWS)/gaillac_txc_%.sp
 	touch $@
 
 # Every check must fail on bad views made from the good ones.
-views-faults: views-check
+views-faults: views-check pin-map-faults
 	bash tests/cases/views/run_faults.sh $(VIEWS) $(VIEWS_RESULTS) '$(VIEWS_LIBERTY_slow)' '$(VIEWS_LIBERTY_fast)'
+
+# PIN MAP
+# doc/pin_map.csv is committed and written again from the abstract here.
+pin-map: $(VIEWS)/gaillac_txc.lef scripts/views/pin_map.py
+	python3 scripts/views/pin_map.py --lef $< --csv doc/pin_map.csv
+
+# Each hand-made bad abstract must stop the map with a message and leave no
+# file. These need no flow results.
+PIN_MAP_FAULTS := tests/cases/views/no_pins.lef tests/cases/views/pin_off_edge.lef
+PIN_MAP_FAULTS_OUT := $(VIEWS_WORK)/pin_map_faults
+
+pin-map-faults: scripts/views/pin_map.py $(PIN_MAP_FAULTS)
+	@rm -rf $(PIN_MAP_FAULTS_OUT) && mkdir -p $(PIN_MAP_FAULTS_OUT)
+	@missed=0; \
+	for lef in $(PIN_MAP_FAULTS); do \
+		name=pin_map_$$(basename $$lef .lef); \
+		out=$(PIN_MAP_FAULTS_OUT)/$$name; \
+		if python3 scripts/views/pin_map.py --lef $$lef --csv $$out.csv > $$out.log 2>&1; then \
+			echo "MISSED $$name: the map was written"; missed=$$((missed + 1)); \
+		elif [ -e $$out.csv ] || ! grep -q 'FAIL' $$out.log; then \
+			echo "MISSED $$name: the map stopped without a verdict or left a file"; missed=$$((missed + 1)); \
+		else \
+			echo "caught $$name: $$(grep -m1 'FAIL' $$out.log)"; \
+		fi; \
+	done; \
+	[ $$missed -eq 0 ] || { echo "PIN MAP FAULTS FAIL: $$missed bad abstracts passed"; exit 1; }; \
+	echo "PIN MAP FAULTS PASS: every bad abstract stopped the map"
