@@ -106,7 +106,11 @@ Bench runs are named by their plusargs (``+test=NAME``) in ``design.json``.
        on revision 2 the same case with the enable bit cleared and 15
        directed cases of the early release, all in the rule engine's LOOK
        stage (``make eco-bench``); the synthesis of revision 2 adds three
-       flops and changes seven registers' input logic
+       flops and changes seven registers' input logic; on the closing base
+       the four rule-vector registers that it changes had +218.1 ps of setup
+       at SS, the rule engine +56.4 ps and the block +2.5 ps elsewhere
+       (``make eco-path``), and the patch adds 121 cells and moves none
+       (run ``eco-96e``)
    * - R9
      - medium
      - With ``scan_en`` held at 1 in the flow, every clock gate passes no

@@ -688,9 +688,11 @@ Known weaknesses and open items
 - The testbench of revision 2 does not exercise a change of ``EARLY_DBID`` within two
   cycles of an early release, SNP out or DAT in beside one, or a check of
   the reissue against the new request.
-- Revision 2's database, its routing, timing, sign-off and views are not
-  done. Its frozen-design exceptions name cells of an earlier base and must
-  follow the closing one.
+- Revision 2's database on the closing base does not pass the ECO stage's
+  routing (125 router violations left), so its sign-off, timing and views
+  are not done. The
+  netlist patch removes the same 19 base cells there as on the earlier
+  base, so its frozen-design exceptions stand.
 - The macro clocks lead the registers' mean by 22.8 to 74.9 ps at SS
   instead of about 50 ps, and the tap capture registers were not moved
   nearer the mean. Hold at those inputs rests on the repair margins.

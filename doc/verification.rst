@@ -198,7 +198,9 @@ On the routed database, the whole sign-off run by ``make signoff`` (runs
 constant ``ahb_hresp`` listed), equivalence with the synthesized netlist and
 with the RTL (scan held off by ``scan_en = 0``, ``scan_out`` not compared),
 gate simulation of the twelve runs from random and all-ones starts (24
-items) and crossings (219, every one listed). The same checks had passed on
+items) and crossings (219, every one listed). ``signoff run --release`` on
+the same base database at commit 2beb132 passed them again, and its figures
+lay within the record's 2%. The same checks had passed on
 the clock-tree database of run ``cts-96`` before the change after the RTL
 freeze.
 

@@ -184,13 +184,15 @@ Results
 Open points
 -----------
 
-- Nothing was routed, extracted or timed: the setup goal of the revision
-  and the frozen layers are judged only after the ECO stage.
+- Nothing was routed, extracted or timed here: the setup goal of the
+  revision and the frozen layers are judged only after the ECO stage. The
+  database ECO on the closing base is recorded with release 1.0.
 - The list of nets to route again holds the two ``hn_clk`` leaves (26 and
   23 pins), the ``cfg_clk`` leaf (9 pins) and two ``scan_en`` branches (46
   and 30 pins), which the stage reroutes whole.
 - The removed cells are listed by name in the ``[frozen]`` exceptions of the
   ECO configuration. A new base database can remove others, and the patch's
-  log line FLW-0096 then gives the list.
+  log line FLW-0096 then gives the list. On the closing base the list was
+  the same (run ``eco-96e``, in the record of release 1.0).
 - The scan shift simulation and the crossings check were not run on the
   patched database.

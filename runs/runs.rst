@@ -267,6 +267,30 @@ estimates.
      - 0
      - 6,740 (sign-off's cell area)
      - `closure-96`_
+   * - release-1.0 (base)
+     - 96
+     - ``signoff run --release`` on the base of ``signoff-96e`` at commit
+       2beb132: SIGNOFF PASS, 29 checks, the record among them
+     - +2.5 (SS)
+     - 0
+     - +1.5 (FF)
+     - 0
+     - 0
+     - 6,740 (sign-off's cell area)
+     - `release-1`_
+   * - eco-96e
+     - 96
+     - revision 2 on the routed base of ``signoff-96e`` (``make eco-db`` at
+       commit 2beb132): 121 cells added, 19 removed, 0 moved; the router
+       ended at 125 violations, and at the same 125 after a rip-up of the
+       nets involved; no database
+     - +1.5 (estimated)
+     - 0
+     - +10.6 (estimated)
+     -
+     - 125
+     -
+     - `release-1`_
 
 .. _trial-128: trial_128.rst
 .. _place-96: place_96.rst
@@ -277,3 +301,4 @@ estimates.
 .. _closure-96: closure_96.rst
 .. _eco-stage: eco_stage.rst
 .. _eco-revision: eco_revision.rst
+.. _release-1: release_1.rst

@@ -387,7 +387,6 @@ What is not checked
   the helper; they were not read back in another tool.
 - The register files have no layout in the kit and stand in the GDS as empty
   cells of their LEF size.
-- The ECO revision has not been built yet.
 
 Closing run
 -----------
@@ -400,4 +399,18 @@ threads) wrote every view and passed every check::
     MODEL PASS typical: 1664 arcs within 1.0 ps
     MODEL PASS fast: 1664 arcs within 1.0 ps
 
-``make views-faults`` was not run again on that database.
+``make views-faults`` on the same views (commit 2beb132, with the pin map's
+two bad abstracts added) caught every bad view::
+
+    caught pin_map_no_pins: PIN MAP FAIL: macro gaillac_txc in tests/cases/views/no_pins.lef has no pins
+    caught pin_map_pin_off_edge: PIN MAP FAIL: pin irq at (150.466, 31.404) um touches no edge of the 200.514 x 100.257 um outline
+    caught abstract_size: FAIL size 199998 x 100257 dbu, database die 200514 x 100257 dbu
+    caught abstract_missing_pin: FAIL 1 database pins missing from the abstract ['irq']
+    caught abstract_pin_layer: FAIL 1 pins differ in layer or shape ['ras_valid']
+    caught model_slow_as_fast: MODEL FAIL fast: 1649 of 1664 arcs differ by more than 1.0 ps
+    caught model_driving_cell: MODEL FAIL slow: 1659 of 1664 arcs differ by more than 1.0 ps
+    VIEWS FAULTS PASS: every bad view failed its check
+
+``doc/pin_map.csv`` was written from this abstract (``make pin-map``):
+702 pins, 520 on the south edge, 163 on the east, 17 on the west and the two
+supply pins.

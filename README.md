@@ -21,17 +21,19 @@ north-east corner, and the logic fills the band below them.
 
 ## Targets
 
-The design is signed off: `signoff-96e` ended SIGNOFF PASS (28 checks
-passed; lock, frozen, antenna, levels, faults and record not applicable),
-and our own checks passed on the same database. The run started with
-`make route` from a fresh clone with an empty `build/` at commit f4337bf and
-went on with `make finish` and `make signoff SIGNOFF_FLAGS=--record` at
-commit 2290299, after the ECO and finish stages had been mended (97f26ca,
-4b38369). The stages up to routing kept their stamps, since none of their
-inputs changed. The RTL was frozen at 7b594d8, with one change after the
-freeze at 6adb465, recorded in the specification. Every figure that
-involves the register-file macros rests on their typical-only Liberty view,
-so it is an estimate.
+The base revision is signed off. The closing run `signoff-96e` ended
+SIGNOFF PASS (28 checks passed), and our own checks passed on the same
+database. The run started with `make route` from a fresh clone with an
+empty `build/` at commit f4337bf and went on with `make finish` and `make
+signoff SIGNOFF_FLAGS=--record` at commit 2290299, after the ECO and finish
+stages had been mended (97f26ca, 4b38369). The stages up to routing kept
+their stamps, since none of their inputs changed. In the same clone at
+commit 2beb132, with every base stage still keeping its stamp, `signoff run
+--release` on the base gave SIGNOFF PASS with 29 checks passed, the record
+among them (`runs/release_1.rst`). The RTL was frozen at 7b594d8, with one
+change after the freeze at 6adb465, recorded in the specification. Every
+figure that involves the register-file macros rests on their typical-only
+Liberty view, so it is an estimate.
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
@@ -88,18 +90,32 @@ Closed:
   each failing on its bad inputs (`make check-faults`, 15 of 15).
 - Hand-off views of the base with their own checks (`make views`): built on
   the closing run's database, the abstract's 702 pins and each corner's
-  1,664 model arcs agree with the database and the block's timing.
+  1,664 model arcs agree with the database and the block's timing, and
+  every bad view fails its check (`make views-faults`, 7 of 7, the pin
+  map's two among them). `doc/pin_map.csv` is written from that abstract.
 - Revision 2 (early DBID release): specification, RTL, model and bench
   patches in `eco/`, its own sign-off configuration; bench, coverage and
-  mutants pass on it, and its netlist patch passes sign-off's equivalence
-  and frozen checks on the routed base of `signoff-96c`
-  (`runs/eco_revision.rst`).
+  mutants pass on it (`runs/eco_revision.rst`). `make eco-db` makes its
+  database from the base's routed database through the ECO stage, and
+  `make signoff` builds and signs off both revisions; revision 2 stops in
+  the ECO stage's routing today (below).
 
 Open:
 
-- Revision 2's database (`make eco-db`) has not been built, so its routing,
-  timing, sign-off and views are not done; its `[frozen]` exceptions name
-  the cells of the `signoff-96c` base and must follow the closing base.
+- Revision 2 on the closing base (run `eco-96e`, `runs/release_1.rst`) is
+  not routed. The netlist patch (121 cells added, the same 19 removed as on
+  the `signoff-96c` base, so the `[frozen]` exceptions stand) and the
+  repair passed, but the router ends at 125 violations (59 spacing, 38
+  shorts, 28 end-of-line and cut rules) and leaves them through iteration
+  64. Ripping up every net named in them and routing again gave exactly the
+  same 125 (a second retry was still running when this was written), so the
+  cause lies in geometry the router does not move, likely the new cells'
+  placement or pin access, and is not found yet. The stage then stops
+  (FLW-0073) and writes no database, so revision 2 has no sign-off verdict,
+  no release run and no views.
+- Release 1.0 is named as commit 2beb132 for the base only. A single
+  `make signoff` from an empty `build/` at one commit, building both
+  revisions, has not been run: it takes about five and a half hours here.
 - The macro clocks lead the registers by 23 to 75 ps at SS instead of about
   50 ps, and the tap capture registers' clocks were not moved nearer the
   mean (`runs/closure_96.rst`); hold at those inputs rests on the repair
@@ -110,7 +126,8 @@ Open:
   stage renames the net, and the source is to be mended with the next full
   run.
 - CI took 25 to 30 minutes in two lanes on a loaded machine, against the
-  aim of 20.
+  aim of 20, before revision 2's bench and the pin-map faults joined it;
+  its time has not been measured since.
 - Known weaknesses, R17 among them, are listed in `doc/verification.rst`.
 
 ## Using it
@@ -130,7 +147,7 @@ Open:
 | `make checks` | our scan, clock, SLVT and utilization checks on the final database (`make checks-trial` on the clock-tree database) |
 | `make check-faults` | each of those checks on its bad inputs, which must fail |
 | `make power-sources` | the IR-drop feed points for sign-off (`signoff/power_sources.toml` is its committed output) |
-| `make signoff` | both revisions to GDS, the whole `signoff run` of each, our checks on each final database and `make xprop` |
+| `make signoff` | both revisions to GDS, the whole `signoff run` of each, our checks on each final database and `make xprop`; with `-j2` the base's sign-off runs while revision 2 is built (`make signoff-base`: the base alone) |
 | `make views` | the hand-off views of the base into `build/views/base` and their checks; `FLOW_VARIANT=eco` for revision 2 (`make views-faults`: the checks on bad views) |
 | `make pin-map` | `doc/pin_map.csv` from the base's abstract (generated; `make pin-map-faults` shows it stop on bad abstracts) |
 | `make eco-src`, `eco-bench`, `eco-mutants`, `eco-coverage`, `eco-synth` | revision 2 (early DBID release): the patched copy in `build/eco/src`, its function checks and its synthesis |
