@@ -57,7 +57,7 @@ ECO_LIBERTY = $(wildcard $(ECO_LIB_DIR)/asap7sc7p5t_*_LVT_SS_nldm_*.lib*) \
 # which random words do not reach.
 ECO_RARE_REGISTERS := 'ahb_hrdata\[24\]' 'ahb_hrdata\[25\]'
 ORFS_ECO = $(ORFS) FLOW_VARIANT=eco
-ECO_DB_INPUTS := $(STAMPS)/eco $(STAMPS)/finish $(STAMPS)/eco_synth eco/cone_copy.py eco/netlist_patch.tcl constraints/gaillac_txc.sdc \
+ECO_DB_INPUTS := $(STAMPS)/eco $(STAMPS)/finish $(STAMPS)/eco_synth eco/cone_copy.py eco/netlist_patch.tcl eco/drc_windows.tcl constraints/gaillac_txc.sdc \
 	$(sort $(wildcard flow/scripts/eco*.tcl)) flow/scripts/final_pre.tcl
 ECO_DB_SETTINGS := $(call config_section,ECO); $(call config_section,FINISHING); echo $(ECO_RARE_REGISTERS)
 
