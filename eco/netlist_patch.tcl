@@ -153,7 +153,7 @@ namespace eval eco_patch {
     # chain is opened for it below, and SE waits for its placement.
     set changed_nets [dict create]
     set added {}
-    set registers {}
+    variable registers {}
     foreach name $eco_cone_nets {
       set net [odb::dbNet_create $block $name]
       dict set nets $name $net
@@ -182,7 +182,9 @@ namespace eval eco_patch {
 
     # REWIRED INPUTS
     set released {}
+    variable rewired {}
     foreach {name pin source} $eco_cone_inputs {
+      lappend rewired $name
       set iterm [[$block findInst $name] findITerm $pin]
       set old [$iterm getNet]
       $iterm disconnect
@@ -511,6 +513,30 @@ namespace eval eco_patch {
 
 eco_patch::apply
 eco_patch::reload_parasitics
+
+# SETUP MARGIN OF THE CHANGED REGISTERS
+# The stage repairs setup on placement estimates of the changed nets. On the
+# closing base the three rule-vector registers that the early release
+# qualifies then read -50.7, -16.0 and -11.4 ps after routing (run record of
+# revision 2), where the estimate had them above the block's +1.5 ps: the new
+# gates stand at the means of what they join, and their wires zigzag through
+# the rule engine. The registers whose next state the patch changed, and the
+# new registers, get 60 ps more setup uncertainty for the repair in this
+# session (90 ps in place of the functional SDC's 30 ps), so that the Vt
+# swaps and sizing of the repair work on their paths. The routed database's
+# SDC is the stage's own, without it.
+set margin_pins 0
+set margin_registers [lsort -unique [concat $eco_patch::rewired [lmap inst $eco_patch::registers {$inst getName}]]]
+foreach name $margin_registers {
+  foreach pin [get_pins -quiet "$name/CLK"] {
+    set_clock_uncertainty -setup 90 $pin
+    incr margin_pins
+  }
+}
+if {$margin_pins != [llength $margin_registers]} {
+  utl::error FLW 107 "found $margin_pins clock pins for [llength $margin_registers] changed or new registers"
+}
+utl::info FLW 108 "$margin_pins changed or new registers get 90 ps of setup uncertainty for the repair"
 
 # The routed base's SDC names each synchronizer input on its own, so a new
 # first stage would be timed as a path from cfg_clk. Its crossing exceptions
