@@ -17,6 +17,15 @@ namespace eval eco_patch {
     return ""
   }
 
+  proc driver_of_inst {inst} {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal]} {
+        return $iterm
+      }
+    }
+    return ""
+  }
+
   proc is_logic {inst} {
     set master [$inst getMaster]
     return [expr {[$master getType] eq "CORE" && ![$master isSequential]
@@ -128,7 +137,36 @@ namespace eval eco_patch {
       if {!$found} {
         utl::error FLW 83 "base net $name is not driven by $driver_name/$driver_pin"
       }
+      # An input port reaches the logic through its input buffer, and the
+      # hold buffers in front of it. New gates join behind the last buffer
+      # of that chain, as the base's own logic does, and never the port.
+      if {$driver_name eq "port"} {
+        set port_net $net
+        while {1} {
+          set loads {}
+          foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal]} {
+              lappend loads $iterm
+            }
+          }
+          if {[llength $loads] != 1 || ![regexp {^(BUF|HB)} [[[lindex $loads 0] getInst] getMaster] getName]]} {
+            break
+          }
+          set output [driver_of_inst [[lindex $loads 0] getInst]]
+          if {$output eq "" || [$output getNet] eq "NULL"} {
+            break
+          }
+          set net [$output getNet]
+        }
+        if {$net eq $port_net} {
+          utl::error FLW 109 "input port $name reaches no buffer"
+        }
+        dict lappend buffered [$port_net getName] [$net getName]
+      }
       dict set nets $name $net
+    }
+    if {[info exists buffered]} {
+      utl::info FLW 110 "[dict size $buffered] input ports joined behind their buffers"
     }
     foreach {name pin source} $eco_cone_inputs {
       set inst [$block findInst $name]
@@ -190,7 +228,7 @@ namespace eval eco_patch {
       $iterm disconnect
       $iterm connect [dict get $nets $source]
       dict set changed_nets [$old getName] $old
-      dict set changed_nets $source [dict get $nets $source]
+      dict set changed_nets [[dict get $nets $source] getName] [dict get $nets $source]
       lappend released $old
     }
 
