@@ -149,7 +149,7 @@ namespace eval eco_patch {
               lappend loads $iterm
             }
           }
-          if {[llength $loads] != 1 || ![regexp {^(BUF|HB)} [[[lindex $loads 0] getInst] getMaster] getName]]} {
+          if {[llength $loads] != 1 || ![regexp {^(BUF|HB)} [[[[lindex $loads 0] getInst] getMaster] getName]]} {
             break
           }
           set output [driver_of_inst [[lindex $loads 0] getInst]]
