@@ -159,9 +159,21 @@ namespace eval eco_patch {
           set net [$output getNet]
         }
         if {$net eq $port_net} {
-          utl::error FLW 109 "input port $name reaches no buffer"
+          # A port that the base leaves unread gets an input buffer of its
+          # own, made as the flow makes them, at the port.
+          set loads 0
+          foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal]} {
+              incr loads
+            }
+          }
+          if {$loads} {
+            utl::error FLW 109 "input port $name feeds $loads loads with no buffer in front"
+          }
+          lappend port_buffers [list $name $port_net]
+        } else {
+          dict lappend buffered [$port_net getName] [$net getName]
         }
-        dict lappend buffered [$port_net getName] [$net getName]
       }
       dict set nets $name $net
     }
@@ -192,6 +204,32 @@ namespace eval eco_patch {
     set changed_nets [dict create]
     set added {}
     variable registers {}
+    # PORT BUFFERS
+    if {[info exists port_buffers]} {
+      set master [$db findMaster BUFx2_ASAP7_75t_L]
+      set index 0
+      foreach entry $port_buffers {
+        lassign $entry name port_net
+        incr index
+        set net [odb::dbNet_create $block eco_dbid_input_net_$index]
+        set inst [odb::dbInst_create $block $master eco_dbid_input_$index]
+        [$inst findITerm A] connect $port_net
+        [$inst findITerm Y] connect $net
+        set box [[lindex [[$block findBTerm $name] getBPins] 0] getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+        $inst setLocation $x $y
+        $inst setPlacementStatus PLACED
+        dict set nets $name $net
+        set new_net([$net getName]) $net
+        dict set changed_nets [$net getName] $net
+        dict set changed_nets [$port_net getName] $port_net
+        lappend added $inst
+        set position($inst) [list $x $y fixed]
+        utl::info FLW 111 "input port $name, which the base leaves unread, gets the buffer [$inst getName]"
+      }
+    }
+
     foreach name $eco_cone_nets {
       set net [odb::dbNet_create $block $name]
       dict set nets $name $net
