@@ -218,6 +218,11 @@ namespace eval eco_patch {
         set box [[lindex [[$block findBTerm $name] getBPins] 0] getBBox]
         set x [expr {([$box xMin] + [$box xMax]) / 2}]
         set y [expr {([$box yMin] + [$box yMax]) / 2}]
+        # The pin sits on the die's edge; the buffer goes to the nearest
+        # point of the core.
+        set core [$block getCoreArea]
+        set x [expr {min(max($x, [$core xMin]), [$core xMax] - [$master getWidth])}]
+        set y [expr {min(max($y, [$core yMin]), [$core yMax] - [$master getHeight])}]
         $inst setLocation $x $y
         $inst setPlacementStatus PLACED
         dict set nets $name $net
