@@ -110,7 +110,12 @@ Bench runs are named by their plusargs (``+test=NAME``) in ``design.json``.
        the four rule-vector registers that it changes had +218.1 ps of setup
        at SS, the rule engine +56.4 ps and the block +2.5 ps elsewhere
        (``make eco-path``), and the patch adds 121 cells and moves none
-       (run ``eco-96e``)
+       (run ``eco-96e``); on revision 2 of ``eco-96g`` the patch adds 122
+       cells (an input buffer for the new register bit among them) and
+       moves none, and the changed registers have +5.4 ps of setup at SS,
+       the rule engine's tightest path (``make eco-path``); without a
+       setup margin on those registers in the ECO stage's repair they read
+       -50.7 ps after routing (``eco-96f``), which sign-off failed
    * - R9
      - medium
      - With ``scan_en`` held at 1 in the flow, every clock gate passes no

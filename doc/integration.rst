@@ -556,6 +556,8 @@ release) adds ``EARLY_DBID`` in ``RULE_ENABLE[16]``, which is set by
 writes the upper bits as zero, turns the release off. Software that keeps
 it on writes bit 16 as 1 with every write. Revision 2 keeps every port,
 pin, the outline, the clock tree and the power grid of revision 1.
+``ahb_hwdata[16]``, which revision 1 leaves unread, drives an input buffer
+(BUFx2) in revision 2, so its pin capacitance is that buffer's input.
 
 Scan
 ----
@@ -654,7 +656,11 @@ Views
 On the final database of ``signoff-96e`` the abstract's 702 pins and each
 corner's 1,664 model arcs agreed with the block (``make views``). The
 timing models carry no OCV derate and no clock uncertainty, so the top
-applies its own. The views of revision 2 have not been checked yet.
+applies its own. On revision 2's final database (run ``eco-96g``) the
+abstract's 702 pins and each corner's 1,668 model arcs agreed with the
+block. Revision 2's tap inputs need up to 34.9 ps more setup at SS than
+the base's, and its AHB address up to 24.5 ps more (Hand-off views run
+record), so the top takes each revision's own views.
 
 Estimates
 ---------
@@ -688,11 +694,14 @@ Known weaknesses and open items
 - The testbench of revision 2 does not exercise a change of ``EARLY_DBID`` within two
   cycles of an early release, SNP out or DAT in beside one, or a check of
   the reissue against the new request.
-- Revision 2's database on the closing base does not pass the ECO stage's
-  routing (125 router violations left), so its sign-off, timing and views
-  are not done. The
-  netlist patch removes the same 19 base cells there as on the earlier
-  base, so its frozen-design exceptions stand.
+- Revision 2's route on the closing base (run ``eco-96g``) rests on a
+  second check of the router's leftover violations, on the written
+  database in a session of its own, and its clock trunks were routed
+  again near the changed cells without their non-default rule (release
+  record). The netlist patch removes the same 19 base cells there as on
+  the earlier base, so its frozen-design exceptions stand. It adds an
+  input buffer, ``eco_dbid_input_1``, behind ``ahb_hwdata[16]``, which the
+  base leaves unread.
 - The macro clocks lead the registers' mean by 22.8 to 74.9 ps at SS
   instead of about 50 ps, and the tap capture registers were not moved
   nearer the mean. Hold at those inputs rests on the repair margins.

@@ -186,7 +186,11 @@ Open points
 
 - Nothing was routed, extracted or timed here: the setup goal of the
   revision and the frozen layers are judged only after the ECO stage. The
-  database ECO on the closing base is recorded with release 1.0.
+  database ECO on the closing base, and the changes that its routing and
+  sign-off needed (padding of the new cells, the clock trunks' rule, a
+  fresh check of the router's leftover violations, a setup margin on the
+  changed registers and buffers at the AHB inputs), are recorded with
+  release 1.0.
 - The list of nets to route again holds the two ``hn_clk`` leaves (26 and
   23 pins), the ``cfg_clk`` leaf (9 pins) and two ``scan_en`` branches (46
   and 30 pins), which the stage reroutes whole.

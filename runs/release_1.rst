@@ -1,13 +1,16 @@
 Release 1.0
 ===========
 
-Release 1.0 is commit 2beb132. Both revisions were built and signed off
-from it in the clone of the closing run ``signoff-96e``, whose ``build/``
-started empty at commit f4337bf. Every base stage kept its stamp, since
-none of its inputs changed after that run, so the base database is the one
-that ``signoff-96e`` signed off. Revision 2 was built on it by ``make
-eco-db`` (run ``eco-96e``). The runs used four threads, fourteen for
-detailed routing, and six for sign-off.
+Release 1.0 rests on two builds in the clone of the closing run
+``signoff-96e``, whose ``build/`` started empty at commit f4337bf. The base
+is the database that ``signoff-96e`` signed off: every base stage kept its
+stamp through the commits below, since none of its inputs changed. Its
+release run was made at commit 2beb132. Revision 2 was built on that base
+by ``make eco-db`` at commit 8ae25cb (run ``eco-96g``) and signed off from
+it. No single ``make signoff`` from an empty ``build/`` at one commit has
+built both revisions: that takes about five and a half hours here, and was
+not run. The runs used four threads, fourteen for detailed routing, and
+four or six for sign-off.
 
 Runs
 ----
@@ -19,31 +22,37 @@ Runs
      - command
      - result
    * - base, release
-     - ``signoff run signoff/gaillac_txc.toml --release``
+     - ``signoff run signoff/gaillac_txc.toml --release`` (2beb132)
      - SIGNOFF PASS, 29 checks passed, the record among them
    * - ``eco-96e``
-     - ``make -j2 signoff`` up to ``make eco-db``
-     - 121 cells added, 19 removed, none moved; repair and legalisation
-       passed; the router ended at 125 violations, and again at 125 after
-       a full rip-up of the nets involved; the last retry was still
-       running, and the stage stops (FLW-0073) without a database on
-       any violation
+     - ``make -j2 signoff`` up to ``make eco-db`` (2beb132)
+     - 121 cells added, 19 removed, none moved; the router ended at 125
+       violations, and the stage stopped (FLW-0073) without a database
+   * - ``eco-96e-b``
+     - ``make eco-db`` (3762a87)
+     - the router ended at 76 violations, and at the same 76 after a full
+       route; no database
+   * - ``eco-96f``
+     - ``make eco-db`` (a3625e1), then ``signoff run
+       signoff/gaillac_txc_eco.toml -j 4`` on a copy of its results
+     - to GDS; SIGNOFF FAIL: setup -50.7 ps at SS, 14 AHB inputs with no
+       buffer, 26 checks passed
+   * - ``eco-96g``
+     - ``make eco-db`` (8ae25cb)
+     - to GDS: 122 cells added, 19 removed, none moved; after the ECO,
+       setup +1.4 ps and hold +10.6 ps by the stage's own extraction
    * - revision 2, record
-     - ``make eco-signoff SIGNOFF_FLAGS=--record``
-     - not run: no database
+     - ``make eco-signoff SIGNOFF_FLAGS=--record`` on ``eco-96g``
+     - SIGNOFF PASS, 29 checks passed; our scan, clock, SLVT and utilization checks pass
    * - revision 2, release
      - ``signoff run signoff/gaillac_txc_eco.toml --release``
-     - not run: no database
+     - not run when this record was written
 
 Sign-off refuses ``--release`` together with ``--record``, since a release
-compares its figures with the record. The base's record dates from
-``signoff-96e``, and revision 2's was written by its own run first. The
-first ``make -j2 signoff SIGNOFF_FLAGS="--release --record"`` therefore
-stopped at both sign-off steps with ``SIGNOFF ERROR: CI and releases
-compare figures with the record; write it in a run of your own``, after it
-had built revision 2. The lock check is not applicable in that clone, which
-has no copy of the locked limits beside it; ``signoff lock`` in the
-working checkout gave ``LOCK PASS``.
+compares its figures with the record, so each configuration's record and
+release are runs of their own. The lock check is not applicable in that
+clone, which has no copy of the locked limits beside it; ``signoff lock``
+in the working checkout gave ``LOCK PASS``.
 
 The base's release run::
 
@@ -51,8 +60,8 @@ The base's release run::
     figures: ... setup_slack_ns=0.002539 hold_slack_ns=0.001526 timed_endpoints=28822 ...
     SIGNOFF PASS gaillac_txc: 29 passed; not applicable: lock, frozen, antenna, levels, faults
 
-Revision 2 on the closing base (run ``eco-96e``)
-------------------------------------------------
+Revision 2 on the closing base
+------------------------------
 
 The netlist patch found the same changes as on the ``signoff-96c`` base and
 removed the same 19 cells, so the ``[frozen]`` exceptions of the revision's
@@ -60,83 +69,170 @@ configuration stand as written::
 
     registers: 3 new, 7 with changed inputs
     [INFO FLW-0096] removed: _76811_ _76812_ _76813_ _76820_ _76822_ _76843_ _76844_ _76845_ _80541_ _80757_ _80762_ _80767_ _80772_ _80773_ _80774_ _80856_ _80857_ _80858_ _80860_
-    [INFO FLW-0095] ECO netlist patch: 121 cells added (3 registers), 19 removed, 0 moved; 121 nets added, 19 removed, 232 nets to route again
 
-Three faults of the ECO stage on this revision were found and mended in
-``eco/`` only, so that the base's ECO stage keeps its stamp:
+Two faults of the ECO stage on this revision were found in ``eco-96e`` and
+mended in ``eco/`` only, so that the base's ECO stage keeps its stamp:
 
 - The repair refused to start (``EST-0104 inconsistent parasitics state``),
   because the edits leave nets that the estimator has not updated. The
-  patch now estimates every net again and reads the routed base's
-  extraction back for the nets whose pins it left alone (111 changed nets
-  estimated, the rest extracted).
+  patch estimates every net again and reads the routed base's extraction
+  back for the nets whose pins it left alone.
 - The routed base's SDC names each synchronizer input one by one, so the
   new first stage ``u_cdc.u_static_sync.first_stage[15]`` was timed as a
-  path from ``cfg_clk`` and showed a hold miss of 121 ps, which the hold
-  repair could not mend. The patch reads the crossing exceptions of the
-  project's SDC again after the edits, and the revision's copy of the SDC
-  carries them for the later sessions. Hold before repair was then +10.6 ps.
-- The router ended at 125 violations after seven iterations and left them
-  through iteration 64: shorts and spacing between the changed nets and
-  their neighbours, and between neighbours, clock roots with their
-  non-default rule among them, in the windows that the changed nets opened.
-  Its later iterations took under a second each. The patch wraps the
-  stage's router call so that every net named in a leftover violation
-  loses its wires and the router runs again, twice at most. The stage's own
-  count of violations still decides. The wrapper belongs in the stage's
-  router script, where it would make the base's ECO stage run again, so it
-  moves there with the next full run.
+  path from ``cfg_clk`` and showed a hold miss of 121 ps. The patch reads
+  the crossing exceptions of the project's SDC again after the edits, and
+  the revision's copy of the SDC carries them for the later sessions.
 
-The third fault is not mended. The first retry ripped up the 125 nets named
-in the report and routed them again, and ended at the same 125 violations
-of the same kinds. The second and last retry was still running when this
-record was written::
+In ``eco-96e`` the router then ended at 125 violations after seven
+iterations and left them through iteration 64; ripping up every net named
+in them and routing again gave the same 125. Of the first run's 125, 32
+lay between two unchanged nets, a clock trunk with its non-default rule in
+most, 28 between ``clknet_0_hn_clk_regs`` and ``VDD``, 51 between a changed
+net and an unchanged one, 10 between two changed nets, and 3 were shorts of
+``clknet_leaf_118_hn_clk_regs`` with the new flop ``early_dbid_cfg``.
 
-    [INFO FLW-0100] router attempt 1 left violations on 125 nets, 125 of them routed again
-    [INFO FLW-0100] router attempt 2 left violations on 125 nets, 125 of them routed again
+Routing revision 2
+------------------
 
-.. list-table::
-   :header-rows: 1
+Three runs on the closing base found why the ECO stage's router could not
+finish revision 2, and what it took. Each ran ``make eco-db`` in the clone
+of ``signoff-96e``, with every base stage keeping its stamp.
 
-   * - kind
-     - violations
-   * - metal spacing
-     - 59
-   * - short
-     - 38
-   * - end-of-line keep-out and spacing (Lef58EolKeepOut, Lef58SpacingEndOfLine)
-     - 22
-   * - cut spacing and cut short
-     - 6
+``eco-96e-b`` (commit 3762a87) changed three things in ``eco/`` only:
 
-They lie on M1 to M5 and V2 to V5, mostly around the rule engine (x 120
-to 150 um, y 40 um) and the AHB read mux (x 180 to 200 um, y 20 to 30 um),
-where the new cells stand. The first run of the router had the same kinds:
-32 lay between two unchanged nets, a clock root with its non-default rule
-in most of them, one more within a single gated clock net, 28 between
-``clknet_0_hn_clk_regs`` and ``VDD`` at the north-east log macros, 51
-between a changed net and an unchanged one, 10 between two changed nets,
-and 3 were shorts between
-``clknet_leaf_118_hn_clk_regs`` and the new flop ``early_dbid_cfg``. That a
-full rip-up of every net involved ends in the same markers points at
-geometry that the router does not move, such as the new cells' pins and
-their access, rather than at the wires. We have not found the cause. The
-next steps are to write the database with the violations and look at
-them in the layout, to compare the unchanged-net markers with the base's
-own routing, and to legalise the new cells with padding away from the
-clock roots. The stage wrote no database, so sign-off was not run on
-revision 2.
+- The new cells keep one free site on either side when the stage's
+  legaliser places them (total displacement 92.3 um, at most 2.4 um).
+- The 33 clock trunks lose their non-default rule (double spacing on M2 to
+  M5) for the ECO route. The router's first passes rip up and route again
+  the trunks that cross the changed windows, and the rule then left some 60
+  spacing violations at pins beside the rails all over the die, as it had
+  on the base's own ECO stage, where 87 of the 90 violations after the
+  first pass were on clock nets and the tile passes then cleared them. The
+  router's tile passes start only at 100 violations or fewer; with the
+  trunks' rest and the changed nets' own, revision 2 had stayed above that
+  through all 64 iterations. With the rule off, no clock net was left in a
+  violation, and the count fell to 83 after the fourth iteration.
+- Leftover violations send every signal net back to its guides for one
+  full route.
 
-The router's first run also stopped once on ``DRT-1231`` at
-``u_datapath.u_rule_engine.rule_phase[2][12]/SI``, an unchanged pin beside
-the new cells, which the stage mends as on the base.
+The router again stopped on a pin without access point
+(``u_datapath.u_rule_engine.rule_phase[2][12]/SI``, beside the new cells)
+in its third iteration; the stage routed that pin's net again and ran the
+router once more, which ended at 76 violations, all between changed nets
+and their neighbours, and left them through iteration 64, each later
+iteration taking no time. The full route of all 50,188 signal nets from
+their guides then ended at the same 76 violations, at the same coordinates
+to the nanometre. On the database written after it, the router's own
+checker (``drt::check_drc``), run in a session of its own over the four
+windows that hold most of them, found none. We take the 76 to be state
+that the router keeps within one session after the restart, not geometry
+of the database; we have not traced it in the router's code. The same
+checker run in 33 tiles over the whole die reports single-net spacing and
+end-of-line markers along the tiles' edges, as it does on the signed-off
+base, so the tiled check is not used as a verdict.
 
-Figures of the repair, by the stage's estimate::
+``eco-96f`` (commit a3625e1): when the router reports violations, the
+patch now writes the database, runs that checker in a session of its own
+over a window 2 um around each group of them (``eco/drc_windows.tcl``),
+and keeps in the report that the stage counts only what the checker finds
+inside a reported violation's box. The router's own report stays beside
+it (``5_4_eco_drc_router.rpt``). A bad input shows it fail: with the new
+cell ``eco_dbid_23`` moved one gate pitch onto its neighbour and one
+violation reported there, the confirmation keeps 3 of the 8 violations that
+the checker finds in the window (``tests/cases/eco/drc_confirm_fault.tcl``,
+run on the database of ``eco-96e-b``). In ``eco-96f`` the router reported
+the same 76, the checker found none in nine windows, and the stage went on
+to GDS::
 
-    [INFO FLW-0060] after the edits: setup WNS 2.5 ps, TNS 0.0 ps, hold WNS 10.6 ps, 0 slew and 0 capacitance violations
-    [INFO FLW-0060] after the hold repair: setup WNS 1.5 ps, TNS 0.0 ps, hold WNS 10.6 ps, 0 slew and 0 capacitance violations
     [INFO FLW-0070] ECO cells: 121 added, 19 removed, 0 resized, 0 moved, 0 swapped to a Vt twin in place
-    [INFO FLW-0071] ECO nets: 232 changed, 232 to route
+    [INFO FLW-0101] 33 clock trunks lose their non-default rule for this route
+    [INFO FLW-0106] the router reported 76 violations; its checker, in a session of its own on the written database, found 0 in 9 windows around them, 0 of them inside a reported violation
+    [INFO FLW-0069] session took 3258 s, peak memory 26.3 GB
+    [INFO FLW-0060] after the ECO: setup WNS -50.7 ps, TNS -78.1 ps, hold WNS 10.6 ps, 0 slew and 0 capacitance violations
+
+Sign-off of ``eco-96f`` (``signoff run signoff/gaillac_txc_eco.toml -j 4``
+on a copy of its results, build/signoff/eco_a) ended ``SIGNOFF FAIL``: 26
+passed, and DRC (0 violations), LVS, frozen (121 cells added, none moved,
+350 nets routed again), equivalence, crossings, gate simulation and
+mutants among them. It failed on:
+
+- ``slack``: setup at SS -50.7 ps, from
+  ``u_datapath.u_phase_table.g_copy[2].offset[1]`` to
+  ``u_datapath.u_rule_engine.rule_vector[3][11]``; 3 of 16,986 endpoints
+  miss, 78.1 ps in all. The stage's repair had worked on placement
+  estimates of the new nets, which put these paths above the block's
+  +1.5 ps. The new gates stand at the means of what they join, so the
+  path zigzags through the rule engine (x 113 to 133 um), and its last new
+  gate drives 10.4 fF with a 197 ps slew.
+- ``electrical``: 14 AHB input ports met new gates with no buffer between,
+  since the cone data names the port nets, which in the base feed only
+  their input (and hold) buffers, and ``ahb_hwdata[16]``, which the base
+  leaves unread, has no buffer at all.
+- ``goals`` (the setup goal) and ``record`` (revision 2 had no row yet).
+
+Hold at FF was +1.1 ps (base +1.5 ps), and ``make eco-path``'s script on
+that database read -50.7 ps into the changed registers.
+
+The patch then got three more changes, all in ``eco/``:
+
+- The registers whose next state the patch changes, and the new ones,
+  get 60 ps more setup uncertainty for the stage's repair (90 ps in place
+  of the SDC's 30 ps, in that session only). The repair then swapped seven
+  cells on those paths to SLVT (six of them in place) and left an
+  estimated +0.6 ps with the margin.
+- New gates join an input port behind the last buffer of its input chain.
+- A port that the base leaves unread gets an input buffer of its own
+  (``eco_dbid_input_1``, BUFx2), placed at the nearest point of the core.
+
+Revision 2 sign-off (``eco-96g``)
+---------------------------------
+
+``make eco-db`` at commit 8ae25cb built revision 2 to GDS::
+
+    [INFO FLW-0110] 14 input ports joined behind their buffers
+    [INFO FLW-0111] input port ahb_hwdata[16], which the base leaves unread, gets the buffer eco_dbid_input_1
+    [INFO FLW-0095] ECO netlist patch: 122 cells added (3 registers), 19 removed, 0 moved; 121 nets added, 19 removed, 233 nets to route again
+    [INFO FLW-0108] 10 changed or new registers get 90 ps of setup uncertainty for the repair
+    [INFO FLW-0060] after the setup repair: setup WNS 0.6 ps, TNS 0.0 ps, hold WNS 10.6 ps, 0 slew and 0 capacitance violations
+    [INFO FLW-0070] ECO cells: 122 added, 19 removed, 0 resized, 0 moved, 6 swapped to a Vt twin in place
+    [INFO FLW-0071] ECO nets: 233 changed, 247 to route
+    [INFO FLW-0106] the router reported 72 violations; its checker, in a session of its own on the written database, found 17 in 11 windows around them, 0 of them inside a reported violation
+    [INFO FLW-0069] session took 3376 s, peak memory 26.9 GB
+    [INFO FLW-0060] after the ECO: setup WNS 1.4 ps, TNS 0.0 ps, hold WNS 10.6 ps, 0 slew and 0 capacitance violations
+
+The repair's setup figures include the 60 ps margin on the ten changed and
+new registers. The router stopped once more on DRT-1231 at
+``rule_phase[2][12]/SI`` in its third iteration and was run again by the
+stage. The 17 findings of the second check lie along the windows' edges,
+away from every reported violation.
+
+``make eco-signoff SIGNOFF_FLAGS=--record SIGNOFF_JOBS=6`` at the same
+commit::
+
+    PASS  frozen       11 of 11 items passed, 293 s
+            note: clock_tree: frozen.except allows 3 changes
+            note: placement: frozen.except allows 19 changes
+    PASS  electrical   13 of 13 items passed, 405 s
+    PASS  slack        42 of 42 items passed, 408 s
+    PASS  drc          3 of 3 items passed, 1438 s
+    PASS  goals        6 of 6 items passed, 0 s
+    N/A   record       16 figures were written to runs/signoff.csv, not compared
+    figures: ... cell_area_um2=6748.6 wire_length_um=5.1139e+05 power_mw=112.57 period_ns=1.111 setup_slack_ns=0.001355 hold_slack_ns=0.001104 timed_endpoints=28837 ... eco_cells_added_or_moved=122
+    SIGNOFF PASS gaillac_txc-eco: 29 passed; not applicable: lock, antenna, levels, faults, record
+
+Sign-off counted 122 cells added, 19 removed, 6 resized (the in-place SLVT
+swaps), 0 moved and 372 nets routed again. Setup at SS, TT and FF was
++1.4, +194.8 and +272.9 ps (func) and +269.2 ps at SS in shift; hold was
++14.0, +9.3 and +1.1 ps (func) and +28.1, +19.3 and +10.6 ps (shift). IR
+drop 2.24%, power 112.57 mW on the workload, 0 DRC violations. Our checks
+on the same database::
+
+    CHECK PASS scan: 8 chains, 5355 of 5355 scan flops, lengths 67 to 758, 8 of 8 reset synchronizer flops off chain, 512 bits per chain returned after exactly the traced length
+    CHECK PASS clock: hn_clk ps, limits 350/80 at slow; slow insertion 276.3 skew 71.6 macro lead 22.9 to 75.4; fast insertion 185.2 skew 66.4 macro lead 15.6 to 42.0; typical insertion 216.3 skew 66.4 macro lead 17.8 to 53.4; parasitics SPEF
+    CHECK PASS vt: SLVT 6380 of 49970 logic cells, 12.8% (limit 35%); not counted: 30537 fill, 39729 decap, 3168 tap, 0 physical-only, 12 macro
+    CHECK PASS utilization: start 48.20% (target 48 +/- 1, synthesized netlist), final 52.55% of 6_final.odb; standard cells, taps and macros over the core
+
+``make xprop`` was not run on revision 2.
 
 Rule engine paths
 -----------------
@@ -157,5 +253,22 @@ The block's worst setup equals sign-off's (+2.5 ps). The registers that the
 ECO changes are not on the block's tightest path: they had 218.1 ps of setup
 slack before the change. The script stops with an error when a register
 pattern matches nothing (tried once with ``rule_vector[9][0]``, which does
-not exist). The figures after the change wait for a routed database of revision 2.
+not exist).
+
+After the change, on revision 2 of ``eco-96g`` (``make eco-path`` at
+commit 8ae25cb)::
+
+    eco changed_registers setup 5.4 ps at u_datapath.u_rule_engine.rule_vector[3][11]$_SDFF_PN0_/D
+    eco changed_registers hold 146.2 ps at u_datapath.u_rule_engine.rule_vector[3][11]$_SDFF_PN0_/D
+    eco rule_engine setup 5.4 ps at u_datapath.u_rule_engine.rule_vector[3][11]$_SDFF_PN0_/D
+    eco rule_engine hold 42.2 ps at u_datapath.u_rule_engine.rule_tgt[0][5]$_DFF_P_/D
+    eco block setup 1.4 ps at u_datapath.u_req_table.g_copy[2].u_address.u_macro/raddr_in[5]
+
+The early release takes 212.7 ps of the changed registers' setup slack, and
+they became the rule engine's tightest path (+5.4 ps, against +56.4 ps
+before). On ``eco-96f``, without the repair margin, the same script read
+-50.7 ps there. The block's worst path is still the request table's read
+address, 1.1 ps less than on the base; that path is not in the change, so
+the difference comes from the routing around it, which the router redid
+near the changed windows and on the clock trunks it routed again.
 

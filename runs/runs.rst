@@ -291,6 +291,45 @@ estimates.
      - 125
      -
      - `release-1`_
+   * - eco-96e-b
+     - 96
+     - revision 2 (commit 3762a87): new cells padded, clock trunks without
+       their non-default rule for the route; the router left 76
+       violations, and the same 76 after a full route of every signal net
+       from its guides; a fresh check of the written database found none
+       of them
+     -
+     -
+     -
+     -
+     - 76 (router's count)
+     -
+     - `release-1`_
+   * - eco-96f
+     - 96
+     - revision 2 (commit a3625e1) to GDS: 121 cells added, 0 moved; the
+       router's 76 not found by its checker in a session of its own; sign-off
+       FAIL on setup and on 14 unbuffered AHB ports, 26 checks passed
+     - -50.7 (SS)
+     - -78.1
+     - +1.1 (FF)
+     - 0
+     - 0
+     - 6,748.5 (sign-off's cell area)
+     - `release-1`_
+   * - eco-96g
+     - 96
+     - revision 2 (commit 8ae25cb) to GDS and ``make eco-signoff
+       SIGNOFF_FLAGS=--record``: 122 cells added, 0 moved, 6 swapped to
+       SLVT in place, 372 nets routed again; SIGNOFF PASS, 29 checks; our
+       checks pass
+     - +1.4 (SS)
+     - 0
+     - +1.1 (FF)
+     - 0
+     - 0
+     - 6,748.6 (sign-off's cell area)
+     - `release-1`_
 
 .. _trial-128: trial_128.rst
 .. _place-96: place_96.rst

@@ -14,3 +14,19 @@ gaillac_txc,setup_slack_ns,0.002539
 gaillac_txc,synth_cells,46727
 gaillac_txc,timed_endpoints,28822
 gaillac_txc,wire_length_um,510436
+gaillac_txc-eco,bench_flag_latency_cycles,5
+gaillac_txc-eco,bench_flits_per_cycle,6
+gaillac_txc-eco,cell_area_um2,6748.62
+gaillac_txc-eco,core_area_um2,19254.3
+gaillac_txc-eco,die_area_um2,20102.9
+gaillac_txc-eco,eco_cells_added_or_moved,122
+gaillac_txc-eco,excepted_endpoints,11739
+gaillac_txc-eco,exceptions,25
+gaillac_txc-eco,hold_slack_ns,0.001104
+gaillac_txc-eco,max_delays_ns,3
+gaillac_txc-eco,period_ns,1.111
+gaillac_txc-eco,power_mw,112.57
+gaillac_txc-eco,setup_slack_ns,0.001355
+gaillac_txc-eco,synth_cells,47059
+gaillac_txc-eco,timed_endpoints,28837
+gaillac_txc-eco,wire_length_um,511388

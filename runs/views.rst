@@ -1,5 +1,5 @@
-Hand-off views of the base revision
-===================================
+Hand-off views
+==============
 
 ``make views`` writes the views that chip integration takes for each
 revision into ``build/views/REVISION/``, from that revision's final flow
@@ -414,3 +414,71 @@ two bad abstracts added) caught every bad view::
 ``doc/pin_map.csv`` was written from this abstract (``make pin-map``):
 702 pins, 520 on the south edge, 163 on the east, 17 on the west and the two
 supply pins.
+
+Revision 2
+----------
+
+``make views FLOW_VARIANT=eco`` (four threads, commit 8ae25cb) on revision
+2's final database of run ``eco-96g`` wrote every view into
+``build/views/eco`` and passed every check::
+
+    ABSTRACT PASS 702 pins
+    MODEL PASS slow: 1668 arcs within 1.0 ps
+    MODEL PASS typical: 1668 arcs within 1.0 ps
+    MODEL PASS fast: 1668 arcs within 1.0 ps
+
+The abstract's size, pins, layers and blockages equal the base's. The
+models hold four arcs more than the base's: the setup and hold of
+``ahb_hwdata[16]``, which revision 2 reads. At SS, each model's largest
+figures, and what they were on the base:
+
+.. list-table:: SS, 0.63 V, 100 C
+   :header-rows: 1
+
+   * - interface
+     - check
+     - revision 2 (ps)
+     - port
+     - base (ps)
+   * - taps
+     - setup
+     - -14.23
+     - ``tap_req_in_flit[49]`` rise
+     - -49.15
+   * - taps
+     - hold
+     - 159.76
+     - ``tap_req_in_flit[103]`` fall
+     - 151.93
+   * - record stream
+     - clock-to-output
+     - 389.90
+     - ``ras_valid`` fall
+     - 392.30
+   * - AHB-Lite
+     - setup
+     - 366.36
+     - ``ahb_haddr[3]`` rise
+     - 341.87
+   * - AHB-Lite
+     - hold
+     - -15.62
+     - ``ahb_hwdata[11]`` rise
+     - 1.84
+   * - AHB-Lite
+     - clock-to-output
+     - 174.34
+     - ``ahb_hrdata[8]`` rise
+     - 172.48
+   * - scan
+     - clock-to-output
+     - 485.90
+     - ``scan_out[6]`` fall
+     - 545.17
+
+The tap inputs' largest setup grew by 34.9 ps and the AHB address setup by
+24.5 ps. The early release's new logic reads REQ in and AHB fields, and the
+ECO stage's router routed again clock trunks and neighbours of the changed
+windows; which of the two moved each arc was not traced. The top must take
+revision 2's own views, not the base's, for its port timing.
+``make views-faults`` was not run on revision 2's views.

@@ -59,6 +59,19 @@ Liberty view, so it is an estimate.
 `runs/runs.rst` has the table of runs and a record of each deciding run;
 `runs/closure_96.rst` is the record of this pass.
 
+Revision 2 (early DBID release, interface specification, Revision 2) was
+built on the routed base of `signoff-96e` by `make eco-db` at commit
+8ae25cb (run `eco-96g`, `runs/release_1.rst`). `make eco-signoff SIGNOFF_FLAGS=--record` on it gave SIGNOFF PASS with 29 checks passed, and our scan, clock, SLVT and utilization checks passed on its final database. Its release run is recorded in `runs/release_1.rst`.
+
+| target (revision 2) | specification | measured | run |
+| --- | --- | --- | --- |
+| cells added or moved | at most 300 | 122 added (3 flops, 1 input buffer), 19 removed, 0 moved, 6 swapped to SLVT in place | `eco-96g` |
+| nets routed again | only the changed nets | 247 by the stage; 372 by sign-off's count | `eco-96g` |
+| rule engine setup at SS, before and after | met | changed registers +218.1 ps before, +5.4 ps after; rule engine +56.4, then +5.4 ps | `make eco-path` |
+| `hn_clk` setup at SS | 1.111 ns | +1.4 ps (func), +269 ps (shift) | `eco-96g` |
+| hold at SS, TT and FF | no violation | func +14.0, +9.3, +1.1 ps; shift +28.1, +19.3, +10.6 ps | `eco-96g` |
+| DRC, LVS | clean | clean (no router violation by sign-off's count; deck and metal trace pass) | `eco-96g` |
+
 ## What is closed and what is open
 
 Closed:
@@ -97,25 +110,27 @@ Closed:
   patches in `eco/`, its own sign-off configuration; bench, coverage and
   mutants pass on it (`runs/eco_revision.rst`). `make eco-db` makes its
   database from the base's routed database through the ECO stage, and
-  `make signoff` builds and signs off both revisions; revision 2 stops in
-  the ECO stage's routing today (below).
+  `make signoff` builds and signs off both revisions. Revision 2 on the
+  closing base adds 122 cells and moves none; its sign-off gave SIGNOFF PASS (run `eco-96g`), and its hand-off views pass their checks (`runs/views.rst`).
 
 Open:
 
-- Revision 2 on the closing base (run `eco-96e`, `runs/release_1.rst`) is
-  not routed. The netlist patch (121 cells added, the same 19 removed as on
-  the `signoff-96c` base, so the `[frozen]` exceptions stand) and the
-  repair passed, but the router ends at 125 violations (59 spacing, 38
-  shorts, 28 end-of-line and cut rules) and leaves them through iteration
-  64. Ripping up every net named in them and routing again gave exactly the
-  same 125 (a second retry was still running when this was written), so the
-  cause lies in geometry the router does not move, likely the new cells'
-  placement or pin access, and is not found yet. The stage then stops
-  (FLW-0073) and writes no database, so revision 2 has no sign-off verdict,
-  no release run and no views.
-- Release 1.0 is named as commit 2beb132 for the base only. A single
-  `make signoff` from an empty `build/` at one commit, building both
-  revisions, has not been run: it takes about five and a half hours here.
+- Revision 2's route on the closing base rests on three measures taken in
+  `eco/` for this revision only (`runs/release_1.rst`): the clock trunks
+  lose their non-default rule for the ECO route, the new cells are padded,
+  and the router's leftover violations are checked again on the written
+  database in a session of its own, which found none of them (72 in
+  `eco-96g`). Why the router keeps those violations after its DRT-1231
+  restart is not traced. The route wrapper, the re-estimate and the SDC
+  exceptions still live in `eco/netlist_patch.tcl` and belong in the ECO
+  stage's own scripts, where moving them makes the base's ECO stage run
+  again.
+- Revision 2 has 1.4 ps of setup at SS and 1.1 ps of hold at FF, and its tap and AHB input arcs moved by up to 35 ps against the base's views; `make views-faults` was not run on its views.
+- Release 1.0 is the pair of builds in the clone of `signoff-96e`: the base
+  with its stamps kept (release run at 2beb132) and revision 2 made at
+  8ae25cb. A single `make signoff` from an empty `build/` at one commit,
+  building both revisions, has not been run: it takes about five and a half
+  hours here.
 - The macro clocks lead the registers by 23 to 75 ps at SS instead of about
   50 ps, and the tap capture registers' clocks were not moved nearer the
   mean (`runs/closure_96.rst`); hold at those inputs rests on the repair
