@@ -6,8 +6,9 @@ Release 1.0 rests on two builds in the clone of the closing run
 is the database that ``signoff-96e`` signed off: every base stage kept its
 stamp through the commits below, since none of its inputs changed. Its
 release run was made at commit 2beb132. Revision 2 was built on that base
-by ``make eco-db`` at commit 8ae25cb (run ``eco-96g``) and signed off from
-it. No single ``make signoff`` from an empty ``build/`` at one commit has
+by ``make eco-db`` at commit 8ae25cb (run ``eco-96g``), signed off with its
+record at that commit, and its release run was made at commit e76b768, the
+release commit of revision 2. No single ``make signoff`` from an empty ``build/`` at one commit has
 built both revisions: that takes about five and a half hours here, and was
 not run. The runs used four threads, fourteen for detailed routing, and
 four or six for sign-off.
@@ -46,7 +47,8 @@ Runs
      - SIGNOFF PASS, 29 checks passed; our scan, clock, SLVT and utilization checks pass
    * - revision 2, release
      - ``signoff run signoff/gaillac_txc_eco.toml --release``
-     - not run when this record was written
+     - SIGNOFF PASS, 30 checks passed, the record among them (18 of 18),
+       at commit e76b768
 
 Sign-off refuses ``--release`` together with ``--record``, since a release
 compares its figures with the record, so each configuration's record and
@@ -233,6 +235,13 @@ on the same database::
     CHECK PASS utilization: start 48.20% (target 48 +/- 1, synthesized netlist), final 52.55% of 6_final.odb; standard cells, taps and macros over the core
 
 ``make xprop`` was not run on revision 2.
+
+The release run, ``signoff run signoff/gaillac_txc_eco.toml --release -j 8``
+at commit e76b768, with that record committed::
+
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS gaillac_txc-eco: 30 passed; not applicable: lock, antenna, levels, faults
+
 
 Rule engine paths
 -----------------

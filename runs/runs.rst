@@ -330,6 +330,18 @@ estimates.
      - 0
      - 6,748.6 (sign-off's cell area)
      - `release-1`_
+   * - release-1.0 (revision 2)
+     - 96
+     - ``signoff run signoff/gaillac_txc_eco.toml --release`` on revision 2
+       of ``eco-96g`` at commit e76b768: SIGNOFF PASS, 30 checks, the
+       record among them
+     - +1.4 (SS)
+     - 0
+     - +1.1 (FF)
+     - 0
+     - 0
+     - 6,748.6 (sign-off's cell area)
+     - `release-1`_
 
 .. _trial-128: trial_128.rst
 .. _place-96: place_96.rst

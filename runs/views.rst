@@ -481,4 +481,14 @@ The tap inputs' largest setup grew by 34.9 ps and the AHB address setup by
 ECO stage's router routed again clock trunks and neighbours of the changed
 windows; which of the two moved each arc was not traced. The top must take
 revision 2's own views, not the base's, for its port timing.
-``make views-faults`` was not run on revision 2's views.
+``make views-faults FLOW_VARIANT=eco`` on revision 2's views (commit
+e76b768) caught every bad view::
+
+    caught pin_map_no_pins: PIN MAP FAIL: macro gaillac_txc in tests/cases/views/no_pins.lef has no pins
+    caught pin_map_pin_off_edge: PIN MAP FAIL: pin irq at (150.466, 31.404) um touches no edge of the 200.514 x 100.257 um outline
+    caught abstract_size: FAIL size 199998 x 100257 dbu, database die 200514 x 100257 dbu
+    caught abstract_missing_pin: FAIL 1 database pins missing from the abstract ['irq']
+    caught abstract_pin_layer: FAIL 1 pins differ in layer or shape ['ras_valid']
+    caught model_slow_as_fast: MODEL FAIL fast: 1650 of 1668 arcs differ by more than 1.0 ps
+    caught model_driving_cell: MODEL FAIL slow: 1663 of 1668 arcs differ by more than 1.0 ps
+    VIEWS FAULTS PASS: every bad view failed its check

@@ -61,7 +61,7 @@ Liberty view, so it is an estimate.
 
 Revision 2 (early DBID release, interface specification, Revision 2) was
 built on the routed base of `signoff-96e` by `make eco-db` at commit
-8ae25cb (run `eco-96g`, `runs/release_1.rst`). `make eco-signoff SIGNOFF_FLAGS=--record` on it gave SIGNOFF PASS with 29 checks passed, and our scan, clock, SLVT and utilization checks passed on its final database. Its release run is recorded in `runs/release_1.rst`.
+8ae25cb (run `eco-96g`, `runs/release_1.rst`). `make eco-signoff SIGNOFF_FLAGS=--record` on it gave SIGNOFF PASS with 29 checks passed, and our scan, clock, SLVT and utilization checks passed on its final database. `signoff run signoff/gaillac_txc_eco.toml --release` at commit e76b768 gave SIGNOFF PASS with 30 checks passed, the record among them (`runs/release_1.rst`).
 
 | target (revision 2) | specification | measured | run |
 | --- | --- | --- | --- |
@@ -111,7 +111,7 @@ Closed:
   mutants pass on it (`runs/eco_revision.rst`). `make eco-db` makes its
   database from the base's routed database through the ECO stage, and
   `make signoff` builds and signs off both revisions. Revision 2 on the
-  closing base adds 122 cells and moves none; its sign-off gave SIGNOFF PASS (run `eco-96g`), and its hand-off views pass their checks (`runs/views.rst`).
+  closing base adds 122 cells and moves none; its sign-off gave SIGNOFF PASS (run `eco-96g`), and its hand-off views pass their checks, which fail on every bad view (`runs/views.rst`, 7 of 7).
 
 Open:
 
@@ -125,10 +125,10 @@ Open:
   exceptions still live in `eco/netlist_patch.tcl` and belong in the ECO
   stage's own scripts, where moving them makes the base's ECO stage run
   again.
-- Revision 2 has 1.4 ps of setup at SS and 1.1 ps of hold at FF, and its tap and AHB input arcs moved by up to 35 ps against the base's views; `make views-faults` was not run on its views.
+- Revision 2 has 1.4 ps of setup at SS and 1.1 ps of hold at FF, and its tap and AHB input arcs moved by up to 35 ps against the base's views, so the top takes each revision's own views.
 - Release 1.0 is the pair of builds in the clone of `signoff-96e`: the base
   with its stamps kept (release run at 2beb132) and revision 2 made at
-  8ae25cb. A single `make signoff` from an empty `build/` at one commit,
+  8ae25cb (release run at e76b768). Both release runs gave SIGNOFF PASS. A single `make signoff` from an empty `build/` at one commit,
   building both revisions, has not been run: it takes about five and a half
   hours here.
 - The macro clocks lead the registers by 23 to 75 ps at SS instead of about
