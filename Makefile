@@ -50,7 +50,7 @@ picture-routed: finish
 		QT_QPA_PLATFORM=offscreen openroad -no_init -exit scripts/layout_picture.tcl
 	convert build/picture/routed.png -resize 1000x -colors 64 PNG8:runs/routed.png
 
-ci: mutants coverage xprop eco-bench pin-map-faults place early check-floorplan
+ci: mutants coverage xprop eco-bench eco-xprop pin-map-faults place early check-floorplan
 
 # SIGN-OFF
 # The IR-drop feed points follow the power grid of the floorplan; sign-off

@@ -139,6 +139,11 @@ asserts. The kit ships Verilog only for its RVT sequential cells, so the
 script renames those models to the LVT names that the RTL uses and drops
 their timing blocks.
 
+``make eco-xprop`` runs the same check, with the same testbench, on revision
+2's patched RTL (``build/eco/src/rtl``): it passed, and it failed (1,380
+unknown output samples, exit status 1) on a copy of that RTL whose reset
+synchronizer never asserts. CI runs it after revision 2's bench.
+
 Protocol models
 ---------------
 

@@ -8,7 +8,7 @@ ECO_PATCHES := eco/rtl.patch eco/model.patch eco/tb.patch
 ECO_CONFIG := signoff/gaillac_txc_eco.toml
 ECO_SIGNOFF_JOBS ?= 4
 
-.PHONY: eco-src eco-bench eco-mutants eco-coverage eco-synth
+.PHONY: eco-src eco-bench eco-mutants eco-coverage eco-xprop eco-synth
 
 # A hunk that does not apply exactly, without fuzz, fails the target.
 eco-src:
@@ -29,6 +29,11 @@ eco-mutants: eco-src
 
 eco-coverage: eco-src
 	signoff run $(ECO_CONFIG) -j $(ECO_SIGNOFF_JOBS) --only lock,design,bench,coverage --out build/signoff/eco_coverage
+
+# The four-state check after reset, on the patched RTL with the base's
+# testbench.
+eco-xprop: eco-src
+	XPROP_RTL=$(CURDIR)/$(ECO_COPY)/rtl XPROP_OUT=$(CURDIR)/build/tb/eco_xprop bash tests/xprop/run.sh
 
 # SYNTHESIS
 # The patched RTL is synthesized with the flow's own settings. Its netlist is

@@ -234,7 +234,9 @@ on the same database::
     CHECK PASS vt: SLVT 6380 of 49970 logic cells, 12.8% (limit 35%); not counted: 30537 fill, 39729 decap, 3168 tap, 0 physical-only, 12 macro
     CHECK PASS utilization: start 48.20% (target 48 +/- 1, synthesized netlist), final 52.55% of 6_final.odb; standard cells, taps and macros over the core
 
-``make xprop`` was not run on revision 2.
+``make xprop`` was not run on revision 2 in that build. Its four-state
+check was added later as ``make eco-xprop`` (after the release commit) and
+passed on revision 2's patched RTL; it reads the RTL, not the database.
 
 The release run, ``signoff run signoff/gaillac_txc_eco.toml --release -j 8``
 at commit e76b768, with that record committed::

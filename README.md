@@ -152,7 +152,7 @@ Open:
 | `make bench` | design checks and the twelve bench runs |
 | `make mutants` | the same with mutants |
 | `make coverage` | the same with coverage |
-| `make xprop` | four-state Icarus check after reset |
+| `make xprop` | four-state Icarus check after reset (`make eco-xprop`: the same on revision 2's RTL) |
 | `make model` | both Murphi models (not run in CI; about six minutes) |
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make grt`, `make route`, `make eco`, `make finish` | ORFS stages into `build/flow/`, up to GDS; a stage reruns only when its inputs' content changes |
 | `make early` | `signoff run --early` on the placed database |
@@ -169,7 +169,7 @@ Open:
 | `make eco-db` | revision 2's database: the netlist patch on the base's routed database through the ECO stage, to GDS |
 | `make eco-signoff`, `make eco-checks` | sign-off of revision 2 alone, and our checks on its final database |
 | `make eco-path` | worst setup and hold at SS into the registers that revision 2 changes and into the rule engine, on both revisions |
-| `make ci` | mutants, coverage, xprop, revision 2's bench, the pin-map faults, place, early, check-floorplan |
+| `make ci` | mutants, coverage, xprop, revision 2's bench and xprop, the pin-map faults, place, early, check-floorplan |
 | `python3 scripts/design_json.py` | writes `design.json` (generated; edit the script, not the file) |
 
 CI runs `.ci/run`, which checks the tools and runs the targets of `make ci`
