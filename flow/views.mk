@@ -8,6 +8,8 @@ VIEWS := build/views/$(FLOW_VARIANT)
 VIEWS_WORK := $(VIEWS)/work
 VIEWS_CORNERS := slow typical fast
 VIEWS_THREADS ?= 4
+# Python with the klayout module
+PYTHON_EXE ?= python3
 # Largest difference allowed between a model arc and the block's own timing
 VIEWS_TOLERANCE_PS ?= 1.0
 
@@ -22,7 +24,7 @@ VIEWS_LIBERTY_fast = $(call platform_files,BC_NLDM_LIB_FILES) $(VIEWS_MACRO_LIBE
 VIEWS_FILES := $(VIEWS)/gaillac_txc.gds $(VIEWS)/gaillac_txc.lef $(VIEWS)/gaillac_txc.v \
 	$(foreach corner,$(VIEWS_CORNERS),$(VIEWS)/gaillac_txc_$(corner).lib $(VIEWS)/gaillac_txc_$(corner).spef) \
 	$(VIEWS)/gaillac_txc_func.sdc $(VIEWS)/gaillac_txc_shift.sdc
-VIEWS_CHECKS := $(VIEWS_WORK)/abstract.pass $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_WORK)/model_$(corner).pass)
+VIEWS_CHECKS := $(VIEWS_WORK)/abstract.pass $(VIEWS_WORK)/edge_strip.pass $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_WORK)/model_$(corner).pass)
 
 .PHONY: views views-check views-faults pin-map pin-map-faults
 
@@ -89,6 +91,12 @@ $(VIEWS)/gaillac_txc_%.lib: $(VIEWS_RESULTS)/6_final.odb $(VIEWS_RESULTS)/6_fina
 $(VIEWS_WORK)/abstract.pass: $(VIEWS)/gaillac_txc.lef $(VIEWS_RESULTS)/6_final.odb scripts/views/check_abstract.py
 	set -o pipefail; openroad -python -exit -threads 1 scripts/views/check_abstract.py --odb $(word 2,$^) --lef $< \
 		2>&1 | grep -v '^swig/python' | tee $(VIEWS_WORK)/abstract_check.log
+	touch $@
+
+# The strips between the abstract's obstructions and the block's edges hold
+# no shape of the GDS, so the top may route there.
+$(VIEWS_WORK)/edge_strip.pass: $(VIEWS)/gaillac_txc.lef $(VIEWS)/gaillac_txc.gds scripts/views/edge_strip.py
+	set -o pipefail; $(PYTHON_EXE) scripts/views/edge_strip.py --lef $< --gds $(word 2,$^) | tee $(VIEWS_WORK)/edge_strip.log
 	touch $@
 
 $(VIEWS_WORK)/model_%.pass: $(VIEWS)/gaillac_txc_%.lib $(VIEWS)/gaillac_txc_%.spef $(VIEWS_RESULTS)/6_final.odb \

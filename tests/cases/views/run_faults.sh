@@ -46,6 +46,20 @@ awk '/^  PIN ras_valid$/ {pin = 1} pin && /LAYER M4/ {sub(/M4/, "M6")} {print} /
   "$views/gaillac_txc.lef" > "$faults/ras_valid_m6.lef"
 expect_failure abstract_pin_layer check_abstract "$faults/ras_valid_m6.lef"
 
+# A wire drawn on M3 in the strip north of the abstract's obstructions, where
+# the top could route.
+${PYTHON_EXE:-python3} - "$views/gaillac_txc.gds" "$faults/north_wire.gds" <<'PY'
+import sys
+import klayout.db as kdb
+layout = kdb.Layout()
+layout.read(sys.argv[1])
+top = layout.top_cell()
+height = top.dbbox().top
+top.shapes(layout.layer(30, 0)).insert(kdb.DBox(50.0, height - 0.1, 60.0, height - 0.05))
+layout.write(sys.argv[2])
+PY
+expect_failure edge_strip_wire "${PYTHON_EXE:-python3}" "$checks/edge_strip.py" --lef "$views/gaillac_txc.lef" --gds "$faults/north_wire.gds"
+
 # TIMING MODELS
 # The slow model handed over as the fast one, which is what the fast view
 # shows when both corners are loaded in one session.
