@@ -717,5 +717,6 @@ Known weaknesses and open items
 - Insertion and skew over all ``cfg_clk`` registers, leakage at SS,
   dynamic IR drop and fault coverage are not measured.
 - The abstract's obstructions end at y = 99.98 um, 0.277 um short of the
-  north edge. We have not checked the layout in that strip, so the top
-  should keep its wires out of it.
+  north edge. The GDS of both revisions holds no shape in that strip but
+  the boundary, so the top may route there (``make views``, edge strip
+  check; ``runs/views.rst``, Edge strips).

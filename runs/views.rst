@@ -492,3 +492,23 @@ e76b768) caught every bad view::
     caught model_slow_as_fast: MODEL FAIL fast: 1650 of 1668 arcs differ by more than 1.0 ps
     caught model_driving_cell: MODEL FAIL slow: 1663 of 1668 arcs differ by more than 1.0 ps
     VIEWS FAULTS PASS: every bad view failed its check
+
+Edge strips
+-----------
+
+The abstract's obstructions end at y = 99.98 um, 0.277 um short of the north
+edge, and reach the other three edges. ``scripts/views/edge_strip.py``
+reads the strip between the obstructions and each edge from the GDS and
+fails if any layer but the boundary (235/0) holds a shape there. ``make
+views`` now runs it on each revision. At commit 181e390, on the views of
+both revisions above (``make views-faults`` and ``make views-faults
+FLOW_VARIANT=eco`` in the clone of ``signoff-96e``)::
+
+    north: strip of 0.277 um holds no shape but the boundary
+    EDGE STRIP PASS
+    caught edge_strip_wire: EDGE STRIP FAIL: shapes outside the abstract's obstructions
+
+The bad view adds a 10 um M3 wire inside the north strip of the GDS. The
+other seven bad views were caught again on both revisions, with the figures
+above, so ``make views-faults`` catches 8 of 8 on each. The strip is free
+for the top's wires, at the spacing that the obstruction's edge asks.

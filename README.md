@@ -104,14 +104,14 @@ Closed:
 - Hand-off views of the base with their own checks (`make views`): built on
   the closing run's database, the abstract's 702 pins and each corner's
   1,664 model arcs agree with the database and the block's timing, and
-  every bad view fails its check (`make views-faults`, 7 of 7, the pin
+  every bad view fails its check (`make views-faults`, 8 of 8 at commit 181e390, the pin
   map's two among them). `doc/pin_map.csv` is written from that abstract.
 - Revision 2 (early DBID release): specification, RTL, model and bench
   patches in `eco/`, its own sign-off configuration; bench, coverage and
   mutants pass on it (`runs/eco_revision.rst`). `make eco-db` makes its
   database from the base's routed database through the ECO stage, and
   `make signoff` builds and signs off both revisions. Revision 2 on the
-  closing base adds 122 cells and moves none; its sign-off gave SIGNOFF PASS (run `eco-96g`), and its hand-off views pass their checks, which fail on every bad view (`runs/views.rst`, 7 of 7).
+  closing base adds 122 cells and moves none; its sign-off gave SIGNOFF PASS (run `eco-96g`), and its hand-off views pass their checks, which fail on every bad view (`runs/views.rst`, 8 of 8 at commit 181e390).
 
 Open:
 
