@@ -140,9 +140,10 @@ Open:
 - The macro clock's delay stages name a cell and its net alike; the finish
   stage renames the net, and the source is to be mended with the next full
   run.
-- CI took 25 to 30 minutes in two lanes on a loaded machine, against the
-  aim of 20, before revision 2's bench and the pin-map faults joined it;
-  its time has not been measured since.
+- CI takes longer than its aim of 20 minutes. With revision 2's bench and
+  the pin-map faults in it, CI passed in 1,434 s on commit 64f304f. Its
+  longest lane is synthesis and placement (about 21 minutes of the flow's
+  own steps in the closing run's logs).
 - Known weaknesses, R17 among them, are listed in `doc/verification.rst`.
 
 ## Using it
