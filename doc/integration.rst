@@ -712,8 +712,8 @@ Known weaknesses and open items
 - The snoop-target write-mask fanout has no planned buffer tree. Its slew
   is repaired at every stage instead.
 - The macro clock's delay stages name a cell and its net alike. The finish
-  stage renames the net, and the source is to be mended with the next full
-  run.
+  stage renames the net. The source is not mended, and release 1.0 was
+  built with it.
 - Insertion and skew over all ``cfg_clk`` registers, leakage at SS,
   dynamic IR drop and fault coverage are not measured.
 - The abstract's obstructions end at y = 99.98 um, 0.277 um short of the

@@ -198,5 +198,7 @@ Open points
   ECO configuration. A new base database can remove others, and the patch's
   log line FLW-0096 then gives the list. On the closing base the list was
   the same (run ``eco-96e``, in the record of release 1.0).
-- The scan shift simulation and the crossings check were not run on the
-  patched database.
+- The scan shift simulation and the crossings check were not run in this
+  record. On revision 2's final database both later passed (``make
+  eco-checks`` and sign-off's crossings group, in the record of release
+  1.0).

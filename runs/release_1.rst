@@ -1,17 +1,97 @@
 Release 1.0
 ===========
 
-Release 1.0 rests on two builds in the clone of the closing run
-``signoff-96e``, whose ``build/`` started empty at commit f4337bf. The base
-is the database that ``signoff-96e`` signed off: every base stage kept its
-stamp through the commits below, since none of its inputs changed. Its
-release run was made at commit 2beb132. Revision 2 was built on that base
-by ``make eco-db`` at commit 8ae25cb (run ``eco-96g``), signed off with its
-record at that commit, and its release run was made at commit e76b768, the
-release commit of revision 2. No single ``make signoff`` from an empty ``build/`` at one commit has
-built both revisions: that takes about five and a half hours here, and was
-not run. The runs used four threads, fourteen for detailed routing, and
-four or six for sign-off.
+Release 1.0 is commit 64f304f. In a new clone at that commit, with an
+empty ``build/``, one ``make -j2 signoff`` (run ``release-1.0``) built both
+revisions from the RTL to GDS, signed each off and ran our checks on each
+final database. It took 4 h 58 min, on four threads, fourteen for
+detailed routing and eight for sign-off. Both revisions gave SIGNOFF PASS, and our
+checks passed on both.
+
+The run's databases are byte for byte those of the earlier builds below
+(the closing run ``signoff-96e`` and the ECO run ``eco-96g``) by their MD5
+sums: for the base ``3_place``, ``4_cts``, ``5_1_grt``, ``5_2_route``,
+``5_3_fillcell``, ``5_route``, ``6_1_fill`` and ``6_final.odb`` and the
+final netlist, for revision 2 ``6_final.odb`` and its netlist. The
+synthesized netlist differs only in its source-path attributes, and the
+SPEF only in its date line. The final GDS of each revision has the same
+9.9 million records as before, and only the timestamps of the library and
+of its 150 structures differ. So the figures in the README and in this
+record, measured on those builds, are the release's figures. ``signoff run
+--release`` on each configuration, in the same clone at the same commit,
+gave SIGNOFF PASS.
+
+The earlier builds: the base was built in the clone of ``signoff-96e``,
+whose ``build/`` started empty at commit f4337bf, and every base stage kept
+its stamp through the later commits, since none of its inputs changed. Its
+first release run was made at commit 2beb132. Revision 2 was built on that
+base by ``make eco-db`` at commit 8ae25cb (run ``eco-96g``), signed off
+with its record at that commit, and its first release run was made at
+commit e76b768.
+
+One build from an empty ``build/``
+----------------------------------
+
+The verdicts of ``make -j2 signoff`` at 64f304f::
+
+    SIGNOFF PASS gaillac_txc: 29 passed; not applicable: lock, frozen, antenna, levels, faults
+    CHECK PASS scan: 8 chains, 5352 of 5352 scan flops, lengths 66 to 756, 8 of 8 reset synchronizer flops off chain, 512 bits per chain returned after exactly the traced length
+    CHECK PASS clock: hn_clk ps, limits 350/80 at slow; slow insertion 275.8 skew 71.1 macro lead 22.8 to 74.9; fast insertion 184.9 skew 66.1 macro lead 15.4 to 41.6; typical insertion 216.0 skew 66.1 macro lead 17.6 to 53.0; parasitics SPEF
+    CHECK PASS vt: SLVT 6361 of 49867 logic cells, 12.8% (limit 35%); not counted: 30398 fill, 39765 decap, 3168 tap, 0 physical-only, 12 macro
+    CHECK PASS utilization: start 48.20% (target 48 +/- 1, synthesized netlist), final 52.51% of 6_final.odb; standard cells, taps and macros over the core
+    XPROP PASS
+    SIGNOFF PASS gaillac_txc-eco: 30 passed; not applicable: lock, antenna, levels, faults
+    CHECK PASS scan: 8 chains, 5355 of 5355 scan flops, lengths 67 to 758, 8 of 8 reset synchronizer flops off chain, 512 bits per chain returned after exactly the traced length
+    CHECK PASS clock: hn_clk ps, limits 350/80 at slow; slow insertion 276.3 skew 71.6 macro lead 22.9 to 75.4; fast insertion 185.2 skew 66.4 macro lead 15.6 to 42.0; typical insertion 216.3 skew 66.4 macro lead 17.8 to 53.4; parasitics SPEF
+    CHECK PASS vt: SLVT 6380 of 49970 logic cells, 12.8% (limit 35%); not counted: 30537 fill, 39729 decap, 3168 tap, 0 physical-only, 12 macro
+    CHECK PASS utilization: start 48.20% (target 48 +/- 1, synthesized netlist), final 52.55% of 6_final.odb; standard cells, taps and macros over the core
+
+The base's sign-off read the same figures as its record::
+
+    figures: bench_flits_per_cycle=6 bench_flag_latency_cycles=5 synth_cells=46727 die_area_um2=20103 core_area_um2=19254 cell_area_um2=6740.2 wire_length_um=5.1044e+05 power_mw=112.55 period_ns=1.111 setup_slack_ns=0.002539 hold_slack_ns=0.001526 timed_endpoints=28822 exceptions=25 excepted_endpoints=11728 max_delays_ns=3
+
+The flow's stage metrics up to global route equal those of
+``signoff-96e``, and the router's violation count at each step of detailed
+routing is the same. The base ECO stage stopped once on ``DRT-1231`` and
+routed again, as it did in ``signoff-96e``. In revision 2's ECO stage the
+router's counts and the stage's own messages repeat those of ``eco-96g``,
+except the session's time. Stage times in this run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - time
+   * - base: synthesis, floorplan, placement
+     - 5, 2 and 11 min
+   * - base: clock tree, global route
+     - 13 and 14 min
+   * - base: detailed route and fill
+     - 102 min
+   * - base: ECO stage, finish
+     - 57 and 5 min
+   * - base: sign-off (beside revision 2's build)
+     - 22 min
+   * - revision 2: synthesis of the patched RTL
+     - 5 min
+   * - revision 2: ECO stage, finish
+     - 62 and 6 min
+   * - revision 2: sign-off
+     - 19 min
+
+The release runs in the same clone at 64f304f, after the build::
+
+    signoff run signoff/gaillac_txc.toml --release -j 4
+    SIGNOFF PASS gaillac_txc: 29 passed; not applicable: lock, frozen, antenna, levels, faults
+    signoff run signoff/gaillac_txc_eco.toml --release -j 4
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS gaillac_txc-eco: 30 passed; not applicable: lock, antenna, levels, faults
+
+The lock check is not applicable in that clone, which has no copy of the
+locked limits beside it. ``signoff lock`` in the working checkout gave
+``LOCK PASS``. ``make views`` and ``make eco-path`` were not run again in
+this clone: they read the same final databases, and their records stand
+(Hand-off views run record, and Rule engine paths below).
 
 Runs
 ----

@@ -342,6 +342,20 @@ estimates.
      - 0
      - 6,748.6 (sign-off's cell area)
      - `release-1`_
+   * - release-1.0
+     - 96
+     - ``make -j2 signoff`` at commit 64f304f from an empty ``build/`` in a
+       new clone: both revisions to GDS, SIGNOFF PASS for the base (29
+       checks) and revision 2 (30 checks), our checks pass; its databases
+       are byte for byte those of ``signoff-96e`` and ``eco-96g``.
+       ``--release`` on each at 64f304f: SIGNOFF PASS, 29 and 30 checks
+     - +2.5, +1.4 (SS)
+     - 0
+     - +1.5, +1.1 (FF)
+     - 0
+     - 0
+     - 6,740.2, 6,748.6 (sign-off's cell area)
+     - `release-1`_
 
 .. _trial-128: trial_128.rst
 .. _place-96: place_96.rst

@@ -21,7 +21,21 @@ north-east corner, and the logic fills the band below them.
 
 ## Targets
 
-The base revision is signed off. The closing run `signoff-96e` ended
+Both revisions are signed off, and release 1.0 is commit 64f304f. In a new
+clone at that commit, with an empty `build/`, one `make -j2 signoff` (run
+`release-1.0`, 4 h 58 min) built both revisions from the RTL to GDS and gave
+SIGNOFF PASS for the base (29 checks) and for revision 2 (30 checks), and
+our checks passed on both final databases. The base's databases from
+placement to the final one, and revision 2's final database, are byte for
+byte those of the closing run `signoff-96e` and of the ECO run `eco-96g`,
+so the figures below, measured on those runs, are the release's. `signoff
+run --release` in that clone at 64f304f gave SIGNOFF PASS for the base (29
+checks) and for revision 2 (30 checks, the record 18 of 18), as
+`runs/release_1.rst` records. The commits after 64f304f add records,
+revision 2's four-state check (`make eco-xprop`) and the views' edge-strip
+check, and change no input of the flow's stages.
+
+The closing run `signoff-96e` ended
 SIGNOFF PASS (28 checks passed), and our own checks passed on the same
 database. The run started with `make route` from a fresh clone with an
 empty `build/` at commit f4337bf and went on with `make finish` and `make
@@ -110,7 +124,8 @@ Closed:
   patches in `eco/`, its own sign-off configuration; bench, coverage and
   mutants pass on it (`runs/eco_revision.rst`). `make eco-db` makes its
   database from the base's routed database through the ECO stage, and
-  `make signoff` builds and signs off both revisions. Revision 2 on the
+  `make signoff` builds and signs off both revisions (release 1.0, run
+  `release-1.0`). Revision 2 on the
   closing base adds 122 cells and moves none; its sign-off gave SIGNOFF PASS (run `eco-96g`), and its hand-off views pass their checks, which fail on every bad view (`runs/views.rst`, 8 of 8 at commit 181e390).
 
 Open:
@@ -126,11 +141,6 @@ Open:
   stage's own scripts, where moving them makes the base's ECO stage run
   again.
 - Revision 2 has 1.4 ps of setup at SS and 1.1 ps of hold at FF, and its tap and AHB input arcs moved by up to 35 ps against the base's views, so the top takes each revision's own views.
-- Release 1.0 is the pair of builds in the clone of `signoff-96e`: the base
-  with its stamps kept (release run at 2beb132) and revision 2 made at
-  8ae25cb (release run at e76b768). Both release runs gave SIGNOFF PASS. A single `make signoff` from an empty `build/` at one commit,
-  building both revisions, has not been run: it takes about five and a half
-  hours here.
 - The macro clocks lead the registers by 23 to 75 ps at SS instead of about
   50 ps, and the tap capture registers' clocks were not moved nearer the
   mean (`runs/closure_96.rst`); hold at those inputs rests on the repair
@@ -138,12 +148,13 @@ Open:
 - The write-mask fanout has no planned buffer tree; its slew is repaired
   at every stage instead.
 - The macro clock's delay stages name a cell and its net alike; the finish
-  stage renames the net, and the source is to be mended with the next full
-  run.
+  stage renames the net. The source is not mended: the release build kept
+  it, since a change there makes every stage from the clock tree on run
+  again.
 - CI takes longer than its aim of 20 minutes. With revision 2's bench and
   the pin-map faults in it, CI passed in 1,434 s on commit 64f304f. Its
-  longest lane is synthesis and placement (about 21 minutes of the flow's
-  own steps in the closing run's logs).
+  longest lane is synthesis and placement (18 minutes of the flow's own
+  steps in the release build).
 - Known weaknesses, R17 among them, are listed in `doc/verification.rst`.
 
 ## Using it
