@@ -1,13 +1,3 @@
-"""Shapes in the GDS between the abstract's obstructions and the block's edge.
-
-The LEF abstract obstructs the area that its OBS rectangles span. Where that
-span stops short of an edge, the top may route in the strip left over. This
-reads the strips of all four edges from the GDS and fails if any layer but the
-boundary holds a shape there. A missing file, an abstract without OBS or SIZE,
-or an unreadable GDS fails too.
-
-    python edge_strip.py --lef gaillac_txc.lef --gds gaillac_txc.gds
-"""
 import argparse
 import re
 import sys
@@ -61,6 +51,8 @@ def main():
     top = tops[0]
     dbu = layout.dbu
 
+    # The top may route in a strip that the obstructions leave open, so it
+    # must hold no shape but the boundary.
     strips = {
         "south": (0.0, 0.0, width, y0),
         "north": (0.0, y1, width, height),
