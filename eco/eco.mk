@@ -62,8 +62,8 @@ ECO_LIBERTY = $(wildcard $(ECO_LIB_DIR)/asap7sc7p5t_*_LVT_SS_nldm_*.lib*) \
 # which random words do not reach.
 ECO_RARE_REGISTERS := 'ahb_hrdata\[24\]' 'ahb_hrdata\[25\]'
 ORFS_ECO = $(ORFS) FLOW_VARIANT=eco
-ECO_DB_INPUTS := $(STAMPS)/eco $(STAMPS)/finish $(STAMPS)/eco_synth eco/cone_copy.py eco/netlist_patch.tcl eco/drc_windows.tcl constraints/gaillac_txc.sdc \
-	$(sort $(wildcard flow/scripts/eco*.tcl)) flow/scripts/final_pre.tcl
+ECO_DB_INPUTS := $(STAMPS)/eco $(STAMPS)/finish $(STAMPS)/eco_synth eco/cone_copy.py eco/netlist_patch.tcl constraints/gaillac_txc.sdc \
+	$(sort $(wildcard flow/scripts/eco*.tcl)) flow/scripts/eco_corners.sh flow/scripts/final_pre.tcl
 ECO_DB_SETTINGS := $(call config_section,ECO); $(call config_section,FINISHING); echo $(ECO_RARE_REGISTERS)
 
 .PHONY: eco-db eco-db-run eco-signoff eco-checks
@@ -79,11 +79,9 @@ eco-db-run:
 	cp $(FLOW_RESULTS)/5_route.odb $(ECO_RESULTS)/5_3_fillcell.odb
 	cp $(FLOW_RESULTS)/5_route.sdc $(ECO_RESULTS)/5_route.sdc
 	grep -E '^set_(max_delay|false_path) .*first_stage' constraints/gaillac_txc.sdc >> $(ECO_RESULTS)/5_route.sdc
-	$(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
-	$(ORFS_ECO) NUM_CORES=$(ROUTE_CORES) ECO_EDITS_TCL=$(CURDIR)/eco/netlist_patch.tcl ECO_CONE_TCL=$(ECO_CONE) ECO_PROJECT_SDC=$(CURDIR)/constraints/gaillac_txc.sdc \
-		ECO_CHANGED_NETS=$(ECO_RESULTS)/5_5_eco_nets.txt ECO_CHANGED_CELLS=$(ECO_RESULTS)/5_5_eco_cells.txt \
-		run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_apply.tcl RUN_LOG_NAME_STEM=5_5_eco_apply
-	$(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_report.tcl RUN_LOG_NAME_STEM=5_6_eco_report
+	$(call eco_sessions,$(ECO_RESULTS),eco,ECO_EDITS_TCL=$(CURDIR)/eco/netlist_patch.tcl ECO_CONE_TCL=$(ECO_CONE) \
+		ECO_PROJECT_SDC=$(CURDIR)/constraints/gaillac_txc.sdc ECO_CHANGED_NETS=$(ECO_RESULTS)/5_5_eco_nets.txt \
+		ECO_CHANGED_CELLS=$(ECO_RESULTS)/5_5_eco_cells.txt)
 	$(ORFS_ECO) do-finish do-gds
 
 # SIGN-OFF
@@ -97,7 +95,8 @@ eco-signoff: eco-db power-sources
 # Our layout checks on revision 2. Its starting utilization is the base's.
 eco-checks:
 	$(MAKE) --no-print-directory checks CHECKS_OUT=build/checks/eco FLOW_RESULTS=$(ECO_RESULTS) \
-		CHECK_SYNTH=$(FLOW_RESULTS)/1_synth.odb CHECK_FLOORPLAN=$(FLOW_RESULTS)/2_floorplan.odb
+		CHECK_SYNTH=$(FLOW_RESULTS)/1_synth.odb CHECK_FLOORPLAN=$(FLOW_RESULTS)/2_floorplan.odb \
+		CHECK_START=$(ECO_RESULTS)/5_3_fillcell.odb
 
 # RULE ENGINE PATHS
 # Worst setup and hold at SS into the registers whose next state the early

@@ -630,186 +630,3 @@ foreach line [split [read $sdc] \n] {
   }
 }
 close $sdc
-
-# ROUTER RETRIES
-# The stage's router call is wrapped here, for this revision only; the
-# wrapper belongs in the stage's router script, where it would make the
-# base's ECO stage run again, so it moves there with the next full run. The
-# stage's own count of violations still decides.
-#
-# Before the first attempt the clock trunks lose their non-default rule
-# (double spacing on M2 to M5). The router's first passes rip up and route
-# again the trunks that pass the changed windows, and their rule then left
-# some 60 spacing violations at pins beside the rails all over the die. The
-# router's tile passes, which clear such a rest, start only below 100
-# violations, and with the changed nets' own rest this revision stayed
-# above that through all 64 iterations. The trunks keep their wires where
-# the router leaves them; where it routes them again they get the default
-# spacing. The base keeps the rule.
-#
-# Once the router has stopped on a pin without access point (DRT-1231) and
-# the stage has run it again in the same session, the router kept reporting
-# the same 76 violations through every later iteration, each taking no
-# time, and again after a full route of every signal net; its checker, run
-# on the written database in a session of its own, found none of them
-# (run record of revision 2). So when the router reports violations, the
-# database is written and that checker runs in a session of its own over a
-# window around each; only what it finds there, inside a reported
-# violation's box, stays in the report that the stage counts. The router's
-# own report is kept beside it.
-#
-# If violations are confirmed, every signal net but the clock nets loses its
-# wires, keeping its guides, and the router routes them all again, as the
-# flow's own router did from the same guides. Clock nets keep their wires.
-namespace eval eco_patch {
-  proc read_markers {report} {
-    set markers {}
-    if {![file exists $report]} {
-      return $markers
-    }
-    set file [open $report]
-    set text [read $file]
-    close $file
-    set pattern {violation type: ([^\n]*)\n\s*srcs: ([^\n]*)\n\s*bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\) on Layer (\S+)}
-    foreach {match type sources x1 y1 x2 y2 layer} [regexp -all -inline $pattern $text] {
-      lappend markers [list $type $sources $x1 $y1 $x2 $y2 $layer]
-    }
-    if {[llength $markers] != [regexp -all -line {^violation type} $text]} {
-      utl::error FLW 103 "cannot read every violation of $report"
-    }
-    return $markers
-  }
-
-  proc overlaps {a b} {
-    lassign $a ax1 ay1 ax2 ay2
-    lassign $b bx1 by1 bx2 by2
-    return [expr {$ax1 <= $bx2 && $bx1 <= $ax2 && $ay1 <= $by2 && $by1 <= $ay2}]
-  }
-
-  # Returns the number of reported violations that the checker finds again
-  # in a session of its own, and leaves only those in the report.
-  proc confirm {report} {
-    set markers [read_markers $report]
-    if {[llength $markers] == 0} {
-      return 0
-    }
-    set folder $::env(RESULTS_DIR)/5_5_eco_drc_check
-    file delete -force $folder
-    file mkdir $folder
-    file copy -force $report $::env(REPORTS_DIR)/5_4_eco_drc_router.rpt
-    write_db $folder/check.odb
-
-    # One window for each group of violations within 4 um of one another,
-    # 2 um beyond them on every side.
-    set windows {}
-    foreach marker $markers {
-      lassign $marker type sources x1 y1 x2 y2
-      lappend windows [list [expr {$x1 - 2}] [expr {$y1 - 2}] [expr {$x2 + 2}] [expr {$y2 + 2}]]
-    }
-    set merged 1
-    while {$merged} {
-      set merged 0
-      set result {}
-      foreach window $windows {
-        set placed 0
-        for {set i 0} {$i < [llength $result]} {incr i} {
-          if {[overlaps $window [lindex $result $i]]} {
-            lassign [lindex $result $i] x1 y1 x2 y2
-            lassign $window wx1 wy1 wx2 wy2
-            lset result $i [list [expr {min($x1, $wx1)}] [expr {min($y1, $wy1)}] [expr {max($x2, $wx2)}] [expr {max($y2, $wy2)}]]
-            set placed 1
-            set merged 1
-            break
-          }
-        }
-        if {!$placed} {
-          lappend result $window
-        }
-      }
-      set windows $result
-    }
-    set file [open $folder/windows.txt w]
-    foreach window $windows {
-      puts $file $window
-    }
-    close $file
-
-    set openroad [expr {[info exists ::env(OPENROAD_EXE)] ? $::env(OPENROAD_EXE) : "openroad"}]
-    set script [file join [file dirname $::env(ECO_EDITS_TCL)] drc_windows.tcl]
-    if {[catch {exec env DRC_ODB=$folder/check.odb DRC_WINDOWS=$folder/windows.txt DRC_OUT=$folder \
-        $openroad -no_init -exit -threads 4 $script > $folder/check.log 2>@1} message]} {
-      utl::error FLW 104 "the router's checker on the written database failed: $message (see $folder/check.log)"
-    }
-
-    set found {}
-    for {set i 0} {$i < [llength $windows]} {incr i} {
-      if {![file exists $folder/window_$i.rpt]} {
-        utl::error FLW 105 "no report for window $i in $folder"
-      }
-      foreach marker [read_markers $folder/window_$i.rpt] {
-        lappend found $marker
-      }
-    }
-    set kept {}
-    foreach marker $found {
-      lassign $marker type sources x1 y1 x2 y2 layer
-      foreach reported $markers {
-        lassign $reported rtype rsources rx1 ry1 rx2 ry2 rlayer
-        if {$layer eq $rlayer && [overlaps [list $x1 $y1 $x2 $y2] \
-              [list [expr {$rx1 - 0.05}] [expr {$ry1 - 0.05}] [expr {$rx2 + 0.05}] [expr {$ry2 + 0.05}]]]} {
-          lappend kept $marker
-          break
-        }
-      }
-    }
-    set file [open $report w]
-    foreach marker $kept {
-      lassign $marker type sources x1 y1 x2 y2 layer
-      puts $file "violation type: $type"
-      puts $file "\tsrcs: $sources"
-      puts $file "\tbbox = ($x1, $y1) - ($x2, $y2) on Layer $layer"
-    }
-    close $file
-    utl::info FLW 106 "the router reported [llength $markers] violations; its checker, in a session of its own on the\
-      written database, found [llength $found] in [llength $windows] windows around them, [llength $kept] of them\
-      inside a reported violation"
-    return [llength $kept]
-  }
-}
-
-rename ::detailed_route ::eco_patch::route_once
-proc ::detailed_route {args} {
-  set block [ord::get_db_block]
-  set report [lindex $args [expr {[lsearch -exact $args -output_drc] + 1}]]
-  set trunks {}
-  foreach net [$block getNets] {
-    if {[$net getNonDefaultRule] ne "NULL"} {
-      $net setNonDefaultRule NULL
-      lappend trunks [$net getName]
-    }
-  }
-  if {[llength $trunks]} {
-    utl::info FLW 101 "[llength $trunks] clock trunks lose their non-default rule for this route"
-  }
-  file delete $report
-  ::eco_patch::route_once {*}$args
-  if {[eco_patch::confirm $report] == 0} {
-    return
-  }
-  set ripped 0
-  foreach net [$block getNets] {
-    if {[$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-      incr ripped
-    }
-  }
-  utl::info FLW 100 "violations confirmed; $ripped signal nets are routed again from their guides"
-  file delete $report
-  ::eco_patch::route_once {*}$args
-  set count [eco_patch::confirm $report]
-  if {$count > 0} {
-    # For a look at what is left; the stage then stops on the count.
-    write_db $::env(RESULTS_DIR)/5_5_eco_unrouted.odb
-    utl::warn FLW 102 "$count violations left after the full route, written to 5_5_eco_unrouted.odb"
-  }
-}

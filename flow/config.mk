@@ -93,9 +93,12 @@ export SKIP_ANTENNA_REPAIR = 1
 # the nets that the repair touched are routed again, before fill and GDS.
 export ECO_REPAIR = 1
 export ECO_SETUP_MARGIN = 0
-# The new nets are timed on placement estimates until they are extracted,
-# so hold is repaired to a margin of 5 ps (in the SDC's unit).
-export ECO_HOLD_MARGIN = 5
+# Hold is repaired to 8 ps (in the SDC's unit), above the block's goal of
+# 6 ps at sign-off. The stage times both corners in one session, and on the
+# released base its hold read within 0.5 ps of sign-off's sessions of one
+# corner each; the new nets are timed on placement estimates until they are
+# extracted, which takes another 1.5 ps.
+export ECO_HOLD_MARGIN = 8
 # A functional ECO names its edit script on the command line
 # (make eco ECO_EDITS_TCL=...). It runs before the repair.
 export ECO_EDITS_TCL ?=

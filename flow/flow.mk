@@ -41,7 +41,8 @@ GRT_INPUTS := $(STAMPS)/cts flow/scripts/grt_layers.tcl
 GRT_SETTINGS := $(call config_section,GLOBAL ROUTE)
 ROUTE_INPUTS := $(STAMPS)/grt
 ROUTE_SETTINGS := $(call config_section,DETAILED ROUTE)
-ECO_INPUTS := $(STAMPS)/route $(sort $(wildcard flow/scripts/eco*.tcl)) $(ECO_EDITS_TCL)
+ECO_INPUTS := $(STAMPS)/route $(sort $(wildcard flow/scripts/eco*.tcl)) flow/scripts/eco_corners.sh \
+	constraints/gaillac_txc.sdc constraints/gaillac_txc_shift.sdc $(ECO_EDITS_TCL)
 ECO_SETTINGS := $(call config_section,ECO)
 FINISH_INPUTS := $(STAMPS)/eco flow/scripts/final_pre.tcl
 FINISH_SETTINGS := $(call config_section,FINISHING)
@@ -82,15 +83,37 @@ route: grt
 
 # The ECO stage edits and repairs the routed database and writes it as the
 # flow's 5_route.odb. The first session extracts the database as routed and
-# lists the Vt swaps, the second makes the edits and the repair and routes
-# the nets that changed, the third extracts the result. The detailed router
-# sweeps the whole die three times even for a few nets, so the second
-# session gets the router's threads. ORFS runs from its own folder, so an
-# edit script is passed with its absolute path.
+# lists the Vt swaps, the second makes the edits and the repair, the third
+# routes the nets that changed (again, where the router asks for another
+# attempt), the last extracts the result. Before and after,
+# each corner and mode is timed in a session of its own, as sign-off times
+# them. The detailed router sweeps the whole die three times even for a few
+# nets, so the routing session gets the router's threads. ORFS runs from its
+# own folder, so an edit script is passed with its absolute path.
 ECO_EDITS_ARG = $(if $(ECO_EDITS_TCL),ECO_EDITS_TCL=$(abspath $(ECO_EDITS_TCL)))
 
+# $(1): the results folder, $(2): the FLOW_VARIANT, $(3): extra settings of the second session
+define eco_sessions
+	$(ORFS) FLOW_VARIANT=$(2) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	flow/scripts/eco_corners.sh $(1)/5_3_fillcell.odb $(1)/5_4_eco_before.spef $(1)/5_4_eco_before
+	$(ORFS) FLOW_VARIANT=$(2) $(3) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_apply.tcl RUN_LOG_NAME_STEM=5_5_eco_apply
+	for attempt in 1 2 3; do \
+		$(ORFS) FLOW_VARIANT=$(2) NUM_CORES=$(ROUTE_CORES) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_droute.tcl \
+			RUN_LOG_NAME_STEM=5_5_eco_route_$$attempt && break; \
+		[ -f $(1)/5_5_eco_retry ] && [ $$attempt -lt 3 ] || exit 1; \
+	done
+	$(ORFS) FLOW_VARIANT=$(2) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_report.tcl RUN_LOG_NAME_STEM=5_6_eco_report
+	flow/scripts/eco_corners.sh $(1)/5_route.odb $(1)/5_6_eco_after.spef $(1)/5_6_eco_after
+endef
+
+.PHONY: eco-run
+
 eco: route
-	$(call run_stage,eco,$(ECO_INPUTS),$(ECO_SETTINGS),$(FLOW_RESULTS)/5_route.odb,do-5_route.sdc run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=5_4_eco && $(ORFS) NUM_CORES=$(ROUTE_CORES) $(ECO_EDITS_ARG) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_apply.tcl RUN_LOG_NAME_STEM=5_5_eco_apply && $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_report.tcl RUN_LOG_NAME_STEM=5_6_eco_report)
+	$(call run_command,eco,$(ECO_INPUTS),$(ECO_SETTINGS),$(FLOW_RESULTS)/5_route.odb,$(MAKE) --no-print-directory eco-run)
+
+eco-run:
+	$(ORFS) do-5_route.sdc
+	$(call eco_sessions,$(FLOW_RESULTS),base,$(ECO_EDITS_ARG))
 
 finish: eco
 	$(call run_stage,finish,$(FINISH_INPUTS),$(FINISH_SETTINGS),$(FLOW_RESULTS)/6_final.gds,do-finish do-gds)

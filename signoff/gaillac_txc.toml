@@ -13,6 +13,14 @@ synth = "$results/1_2_yosys.v"
 odb = "$results/$layout.odb"
 gds = "$results/$layout.gds"
 
+# TARGETS
+# A top that times the block flat reads hold inside it up to 6 ps worse than
+# the block alone (integration notes, hold margin), so the block keeps that
+# margin at every corner and mode.
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.006
+
 # MODES
 [[mode]]
 name = "func"

@@ -51,6 +51,13 @@ max = 300
 figure = "setup_slack_func_SS_ns"
 min = 0.0
 
+# A top that times the block flat reads hold inside it up to 6 ps worse than
+# the block alone (integration notes, hold margin), so the block keeps that
+# margin at every corner and mode.
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.006
+
 # MODES
 [[mode]]
 name = "func"

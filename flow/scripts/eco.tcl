@@ -1,14 +1,14 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 source [file join [file dirname [info script]] eco_util.tcl]
 set start [clock seconds]
-load_design 5_3_fillcell.odb 5_route.sdc
-set_propagated_clock [all_clocks]
+eco_load 5_3_fillcell.odb
 set_dont_use $::env(DONT_USE_CELLS)
 
 # EXTRACTED PARASITICS
 # This session writes no database. Extraction drops the detailed router's
 # patches from the block, and a database written after it has open nets.
 eco_extract $::env(RESULTS_DIR)/5_4_eco_before.spef
+eco_constrain
 eco_figures "routed"
 report_tns
 report_checks -path_delay max -group_path_count 5 -format end

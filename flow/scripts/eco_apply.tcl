@@ -2,8 +2,7 @@ source $::env(SCRIPTS_DIR)/load.tcl
 set scripts [file dirname [info script]]
 source [file join $scripts eco_util.tcl]
 set start [clock seconds]
-load_design 5_3_fillcell.odb 5_route.sdc
-set_propagated_clock [all_clocks]
+eco_load 5_3_fillcell.odb
 set_dont_use $::env(DONT_USE_CELLS)
 set block [ord::get_db_block]
 
@@ -34,6 +33,7 @@ estimate_parasitics -placement
 foreach corner {slow fast} {
   log_cmd read_spef -corner $corner $::env(RESULTS_DIR)/5_4_eco_before.spef
 }
+eco_constrain
 eco_figures "after the Vt swaps"
 
 # OPEN THE DATABASE
@@ -56,5 +56,5 @@ if {$::env(ECO_REPAIR)} {
 }
 
 source [file join $scripts eco_route.tcl]
-orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+orfs_write_db $::env(RESULTS_DIR)/5_5_eco_placed.odb
 eco_session_end $start

@@ -16,8 +16,9 @@ log_cmd repair_timing {*}$setup_args -sequence sizeup
 eco_figures "after the setup repair"
 
 # HOLD
-# The margin covers the difference between the estimate of the new nets
-# and their extraction after routing.
+# The margin lies above the block's goal by the difference between this
+# session's view and sign-off's, and by what the new nets lose from their
+# placement estimate to their extraction (flow/config.mk).
 log_cmd repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) \
   -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -verbose
 

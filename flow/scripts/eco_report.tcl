@@ -1,12 +1,12 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 source [file join [file dirname [info script]] eco_util.tcl]
 set start [clock seconds]
-load_design 5_route.odb 5_route.sdc
-set_propagated_clock [all_clocks]
+eco_load 5_route.odb
 
 # EXTRACTED PARASITICS
 # A check of the stage's result only. It writes no database.
 eco_extract $::env(RESULTS_DIR)/5_6_eco_after.spef
+eco_constrain
 eco_figures "after the ECO"
 report_tns
 report_checks -path_delay max -group_path_count 5 -format end

@@ -23,9 +23,29 @@ foreach inst [$block getInsts] {
   }
 }
 
+# HELD CLOCK NETS
+# Every clock net keeps its wiring. A leaf whose pins changed, because a
+# new register joined it, is routed whole instead.
+set held_nets {}
+set held_names [dict create]
+set excepted {}
+foreach net [eco_clock_nets] {
+  set key net,[$net getName]
+  if {[info exists eco_before($key)] && $eco_before($key) eq [eco_net_pins $net]} {
+    lappend held_nets $net
+    dict set held_names [$net getName] 1
+  } else {
+    lappend excepted [$net getName]
+  }
+}
+utl::info FLW 134 "[llength $held_nets] clock nets held, [llength $excepted] routed whole: [lsort $excepted]"
+
 # LEGALISATION
 # Every unchanged cell is locked, so the legaliser places only new and
-# resized cells. Each cell gets its own status back afterwards.
+# resized cells. Each cell gets its own status back afterwards. A held
+# clock wire cannot step aside, so a new or resized cell that lies under a
+# held shape on M1, V1 or M2 is placed again with that shape blocked, up to
+# five times.
 set locked {}
 foreach inst [$block getInsts] {
   set status [$inst getPlacementStatus]
@@ -34,7 +54,26 @@ foreach inst [$block getInsts] {
     $inst setPlacementStatus LOCKED
   }
 }
-log_cmd detailed_placement
+set held_boxes [eco_held_boxes $held_nets {M1 V1 M2}]
+set blockages {}
+for {set attempt 1} {1} {incr attempt} {
+  log_cmd detailed_placement
+  set conflicts [eco_cells_under $held_boxes [dict keys $changed]]
+  if {![llength $conflicts]} {
+    break
+  }
+  if {$attempt >= 5} {
+    utl::error FLW 135 "[llength $conflicts] new or resized cells still lie under held clock wiring: [lrange $conflicts 0 4]"
+  }
+  foreach {name box} $conflicts {
+    lassign $box x1 y1 x2 y2
+    lappend blockages [odb::dbBlockage_create $block $x1 $y1 $x2 $y2]
+  }
+  utl::info FLW 136 "attempt $attempt: [expr {[llength $conflicts] / 2}] cells under held clock wiring are placed again"
+}
+foreach blockage $blockages {
+  odb::dbBlockage_destroy $blockage
+}
 foreach {inst status} $locked {
   $inst setPlacementStatus $status
 }
@@ -78,6 +117,15 @@ foreach net [$block getNets] {
     dict set dirty [$net getName] $net
   }
 }
+set touched {}
+foreach net $held_nets {
+  if {[dict exists $dirty [$net getName]]} {
+    lappend touched [$net getName]
+  }
+}
+if {[llength $touched]} {
+  utl::error FLW 137 "a changed or moved cell sits on held clock nets [lrange $touched 0 4]"
+}
 set removed 0
 foreach key [array names eco_before inst,*] {
   if {[$block findInst [string range $key 5 end]] eq "NULL"} {
@@ -117,63 +165,11 @@ if {[llength $unguided] > 0} {
   utl::error FLW 72 "[llength $unguided] nets have no guides, among them [lrange $unguided 0 4]"
 }
 
-# DETAILED ROUTE
-# Nets that kept their wires are taken as routed, and the router's first
-# iterations connect only the others. Its first iterations still sweep the
-# whole die, so it runs only when a net changed. A pin that a new cell
-# leaves without an access point stops the router (DRT-1231) on a net that
-# was not touched: that net loses its wires too, and the router runs again,
-# up to three times.
-proc eco_unreachable_pins {} {
-  set logs [lsort -command {apply {{a b} {expr {[file mtime $a] - [file mtime $b]}}}} \
-    [glob -nocomplain $::env(LOG_DIR)/*.log]]
-  if {![llength $logs]} { return {} }
-  set file [open [lindex $logs end]]
-  set text [read $file]
-  close $file
-  set pins {}
-  foreach {match pin} [regexp -all -inline -line {Pin (\S+) does not have access point} $text] {
-    lappend pins $pin
-  }
-  return [lsort -unique $pins]
+# The detailed route runs in a session of its own, which reads the
+# changed nets from this list.
+file delete $::env(RESULTS_DIR)/5_5_eco_ripped.txt
+set changed_list [open $::env(RESULTS_DIR)/5_5_eco_changed.txt w]
+dict for {name net} $dirty {
+  puts $changed_list $name
 }
-
-if {[dict size $dirty] == 0 && $unrouted == 0} {
-  utl::info FLW 75 "no net changed, the routing is kept as it is"
-} else {
-  set drc_report $::env(REPORTS_DIR)/5_4_eco_drc.rpt
-  for {set attempt 1} {1} {incr attempt} {
-    if {![catch {log_cmd detailed_route -output_drc $drc_report -droute_end_iter 64 -drc_report_iter_step 1 -verbose 1} message]} {
-      break
-    }
-    if {![string match *DRT-1231* $message] || $attempt >= 3} {
-      error $message
-    }
-    set ripped 0
-    foreach pin [eco_unreachable_pins] {
-      set inst [$block findInst [file dirname $pin]]
-      if {$inst eq "NULL"} { error "$message: no cell for pin $pin" }
-      set net [[$inst findITerm [file tail $pin]] getNet]
-      if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-        incr ripped
-      }
-    }
-    if {!$ripped} { error "$message: no pin to free found in the log" }
-    utl::info FLW 76 "attempt $attempt stopped on a pin without access point, $ripped more nets routed again"
-  }
-  set violations 0
-  if {[file exists $drc_report]} {
-    set report [open $drc_report]
-    set violations [regexp -all -line {^violation type} [read $report]]
-    close $report
-  }
-  if {$violations > 0} {
-    utl::error FLW 73 "$violations routing violations left after the ECO, see $drc_report"
-  }
-}
-
-# FILL AND SUPPLY
-filler_placement $::env(FILL_CELLS)
-check_placement
-global_connect
+close $changed_list

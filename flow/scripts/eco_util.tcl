@@ -1,3 +1,22 @@
+# DESIGN AND CONSTRAINTS
+# The stage reads the project's SDC once the parasitics are in, as sign-off
+# does, so that every port budget refers to the mean clock arrival of this
+# database. The SDC that the flow wrote fixed its reference pins when the
+# clock tree was built, on placement estimates and before the hold buffers,
+# and on the routed base it read tap-input hold 13 ps better than sign-off.
+proc eco_load {design_file} {
+  source_env_var_if_exists PLATFORM_TCL
+  source $::env(SCRIPTS_DIR)/read_liberty.tcl
+  log_cmd read_db $::env(RESULTS_DIR)/$design_file
+  source $::env(PLATFORM_DIR)/setRC.tcl
+}
+
+proc eco_constrain {} {
+  set ::clock_tree_built 1
+  log_cmd read_sdc $::env(TXC_SDC_FILE)
+  set_propagated_clock [all_clocks]
+}
+
 # TIMING FIGURES
 proc eco_figures {label} {
   set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
@@ -7,6 +26,11 @@ proc eco_figures {label} {
   set cap [sta::max_capacitance_violation_count]
   utl::info FLW 60 [format "%s: setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps, %d slew and %d capacitance violations" \
     $label $setup $tns $hold $slew $cap]
+  foreach name [sta::scenes] {
+    set scene [sta::find_scene $name]
+    utl::info FLW 61 [format "%s: %s setup %.1f ps, hold %.1f ps" $label $name \
+      [sta::time_sta_ui [sta::worst_slack_scene $scene max]] [sta::time_sta_ui [sta::worst_slack_scene $scene min]]]
+  }
 }
 
 # ASAP7 has one set of extraction rules, which serves both corners.
@@ -77,4 +101,278 @@ proc eco_pin_shapes {master} {
     set eco_pin_shapes($name) $shapes
   }
   return $eco_pin_shapes($name)
+}
+
+# CLOCK NETS
+# Every net of both clocks, found from the ports through buffers, inverters,
+# delay cells and clock gates down to the register and macro clock pins.
+proc eco_clock_nets {} {
+  set block [ord::get_db_block]
+  set found [dict create]
+  set pending {}
+  foreach port {hn_clk cfg_clk} {
+    lappend pending [[$block findBTerm $port] getNet]
+  }
+  while {[llength $pending]} {
+    set pending [lassign $pending net]
+    if {[dict exists $found [$net getName]]} {
+      continue
+    }
+    dict set found [$net getName] $net
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      set gate [string match ICG* [$master getName]]
+      if {[$master isBlock] || ([$master isSequential] && !$gate)} {
+        continue
+      }
+      if {$gate && [[$iterm getMTerm] getName] ne "CLK"} {
+        continue
+      }
+      set inputs 0
+      foreach other [$inst getITerms] {
+        if {[$other isInputSignal] && [$other getNet] ne "NULL"} {
+          incr inputs
+        }
+      }
+      if {!$gate && $inputs != 1} {
+        continue
+      }
+      foreach other [$inst getITerms] {
+        if {[$other isOutputSignal] && [$other getNet] ne "NULL"} {
+          lappend pending [$other getNet]
+        }
+      }
+    }
+  }
+  return [dict values $found]
+}
+
+# HELD CLOCK WIRING
+# The detailed router routes again any net whose wires lie near a marker,
+# and neither wire type FIXED nor dont_touch stops it. So for the route each
+# held clock net becomes a special net: its wire is detached from it and
+# kept aside, and its shapes are copied into special wiring, which the
+# router takes as fixed. Special wiring carries no non-default rule, so each
+# rule shape on M2 to M5 is also framed by four routing obstructions as wide
+# as the rule's extra spacing, and other nets keep the rule's clearance to
+# it. One obstruction around the shape would not do: the router reads an
+# obstruction of more than the layer's width as wide metal, which wants
+# 72 nm on M4 and M5. The frame also puts metal into the end-of-line keepout
+# of wires that end facing the trunk at the rule's spacing, which the rule
+# itself allows, so frames are only put where the router will route: rule
+# shapes in the given areas, the guides of the nets to route.
+proc eco_wire_signature {wire} {
+  set words {}
+  for {set index 0} {$index < [$wire length]} {incr index} {
+    lappend words [$wire getOpcode $index] [$wire getData $index]
+  }
+  return $words
+}
+
+# The shapes of the nets on the named layers, as boxes.
+proc eco_held_boxes {nets layers} {
+  set boxes {}
+  set itr [odb::dbWirePathItr]
+  set path [odb::dbWirePath]
+  set path_shape [odb::dbWirePathShape]
+  foreach net $nets {
+    $itr begin [$net getWire]
+    while {[$itr getNextPath $path]} {
+      while {[$itr getNextShape $path_shape]} {
+        set shape [odb::dbWirePathShape_shape_get $path_shape]
+        if {![$shape isVia]} {
+          if {[[$shape getTechLayer] getName] in $layers} {
+            lappend boxes [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+          }
+          continue
+        }
+        set point [odb::dbWirePathShape_point_get $path_shape]
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} {
+          set via [$shape getVia]
+        }
+        foreach box [$via getBoxes] {
+          if {[[$box getTechLayer] getName] in $layers} {
+            lappend boxes [list [expr {[$box xMin] + [$point x]}] [expr {[$box yMin] + [$point y]}] \
+              [expr {[$box xMax] + [$point x]}] [expr {[$box yMax] + [$point y]}]]
+          }
+        }
+      }
+    }
+  }
+  return $boxes
+}
+
+# The named cells that overlap one of the boxes, each with a box to block:
+# the overlapping shapes' extent over the cell's row.
+proc eco_cells_under {boxes names} {
+  set block [ord::get_db_block]
+  set found {}
+  foreach name $names {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      continue
+    }
+    set cell [$inst getBBox]
+    set x1 [$cell xMin]
+    set y1 [$cell yMin]
+    set x2 [$cell xMax]
+    set y2 [$cell yMax]
+    set hit ""
+    foreach box $boxes {
+      lassign $box bx1 by1 bx2 by2
+      if {$bx1 < $x2 && $x1 < $bx2 && $by1 < $y2 && $y1 < $by2} {
+        if {$hit eq ""} {
+          set hit [list $bx1 $y1 $bx2 $y2]
+        } else {
+          lassign $hit hx1 hy1 hx2 hy2
+          set hit [list [expr {min($hx1, $bx1)}] $y1 [expr {max($hx2, $bx2)}] $y2]
+        }
+      }
+    }
+    if {$hit ne ""} {
+      lappend found $name $hit
+    }
+  }
+  return $found
+}
+
+proc eco_hold_wiring {nets areas} {
+  set block [ord::get_db_block]
+  set held {}
+  set obstructions {}
+  set shapes 0
+  # The areas as a set of 1 um bins.
+  set bins [dict create]
+  foreach area $areas {
+    lassign $area a b c d
+    for {set i [expr {$a / 1000}]} {$i <= $c / 1000} {incr i} {
+      for {set j [expr {$b / 1000}]} {$j <= $d / 1000} {incr j} {
+        dict set bins $i,$j 1
+      }
+    }
+  }
+  set itr [odb::dbWirePathItr]
+  set path [odb::dbWirePath]
+  set path_shape [odb::dbWirePathShape]
+  foreach net $nets {
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+      utl::error FLW 130 "clock net [$net getName] has no wire to hold"
+    }
+    set rule [$net getNonDefaultRule]
+    set special [odb::dbSWire_create $net ROUTED]
+    $itr begin $wire
+    while {[$itr getNextPath $path]} {
+      while {[$itr getNextShape $path_shape]} {
+        set shape [odb::dbWirePathShape_shape_get $path_shape]
+        set boxes {}
+        if {[$shape isVia]} {
+          set point [odb::dbWirePathShape_point_get $path_shape]
+          set via [$shape getTechVia]
+          if {$via ne "NULL"} {
+            odb::dbSBox_create $special $via [$point x] [$point y] COREWIRE
+          } else {
+            set via [$shape getVia]
+            odb::dbSBox_create $special $via [$point x] [$point y] COREWIRE
+          }
+          foreach box [$via getBoxes] {
+            lappend boxes [$box getTechLayer] [expr {[$box xMin] + [$point x]}] [expr {[$box yMin] + [$point y]}] \
+              [expr {[$box xMax] + [$point x]}] [expr {[$box yMax] + [$point y]}]
+          }
+        } else {
+          set layer [$shape getTechLayer]
+          set box [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+          lassign $box x1 y1 x2 y2
+          set direction [expr {$x2 - $x1 >= $y2 - $y1 ? $::odb::dbSBox_HORIZONTAL : $::odb::dbSBox_VERTICAL}]
+          odb::dbSBox_create $special $layer $x1 $y1 $x2 $y2 COREWIRE $direction
+          lappend boxes $layer {*}$box
+        }
+        incr shapes
+        if {$rule eq "NULL"} {
+          continue
+        }
+        foreach {layer x1 y1 x2 y2} $boxes {
+          set near 0
+          for {set i [expr {$x1 / 1000}]} {$i <= $x2 / 1000 && !$near} {incr i} {
+            for {set j [expr {$y1 / 1000}]} {$j <= $y2 / 1000} {incr j} {
+              if {[dict exists $bins $i,$j]} {
+                set near 1
+                break
+              }
+            }
+          }
+          if {!$near} {
+            continue
+          }
+          if {[$layer getType] ne "ROUTING" || [$layer getRoutingLevel] < 2 || [$layer getRoutingLevel] > 5} {
+            continue
+          }
+          set extra [expr {[[$rule getLayerRule $layer] getSpacing] - [$layer getSpacing]}]
+          if {$extra <= 0} {
+            continue
+          }
+          foreach {a b c d} [list \
+              [expr {$x1 - $extra}] [expr {$y1 - $extra}] $x1 [expr {$y2 + $extra}] \
+              $x2 [expr {$y1 - $extra}] [expr {$x2 + $extra}] [expr {$y2 + $extra}] \
+              $x1 [expr {$y1 - $extra}] $x2 $y1 \
+              $x1 $y2 $x2 [expr {$y2 + $extra}]] {
+            lappend obstructions [odb::dbObstruction_create $block $layer $a $b $c $d]
+          }
+        }
+      }
+    }
+    # The router refuses guides of a special net, so they are kept aside too.
+    set guides {}
+    foreach guide [$net getGuides] {
+      set box [$guide getBox]
+      lappend guides [list [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
+        [$guide isCongested] [$guide isJumper] [$guide isConnectedToTerm]]
+      odb::dbGuide_destroy $guide
+    }
+    lappend held [list $net $wire [eco_wire_signature $wire] $guides]
+    $wire detach
+    $net setSpecial
+  }
+  utl::info FLW 131 "[llength $held] clock nets held for the route, $shapes shapes, [llength $obstructions] rule obstructions"
+  return [list $held $obstructions]
+}
+
+proc eco_release_wiring {state} {
+  lassign $state held obstructions
+  foreach obstruction $obstructions {
+    odb::dbObstruction_destroy $obstruction
+  }
+  set changed {}
+  foreach item $held {
+    lassign $item net wire signature guides
+    foreach special [$net getSWires] {
+      odb::dbSWire_destroy $special
+    }
+    $net clearSpecial
+    foreach guide $guides {
+      lassign $guide layer via_layer x1 y1 x2 y2 congested jumper connected
+      set box [odb::Rect]
+      $box init $x1 $y1 $x2 $y2
+      set copy [odb::dbGuide_create $net $layer $via_layer $box $congested]
+      $copy setIsJumper $jumper
+      $copy setIsConnectedToTerm $connected
+    }
+    if {[$net getWire] ne "NULL"} {
+      lappend changed [$net getName]
+      odb::dbWire_destroy [$net getWire]
+    }
+    $wire attach $net
+    if {[eco_wire_signature $wire] ne $signature} {
+      lappend changed [$net getName]
+    }
+  }
+  if {[llength $changed]} {
+    utl::error FLW 132 "[llength $changed] held clock nets changed during the route, among them [lrange $changed 0 4]"
+  }
+  utl::info FLW 133 "[llength $held] clock nets released with their wiring unchanged"
 }

@@ -28,6 +28,7 @@ def main():
     parser.add_argument("--floorplan", required=True)
     parser.add_argument("--spef", default="")
     parser.add_argument("--sdc", required=True)
+    parser.add_argument("--start", required=True)
     parser.add_argument("--out", required=True)
     arguments = parser.parse_args()
     out = os.path.abspath(arguments.out)
@@ -37,6 +38,10 @@ def main():
         if not os.path.isfile(path):
             print(f"CHECK FAIL faults: good input {path} is missing")
             sys.exit(1)
+    if not os.path.isfile(arguments.start):
+        print(f"CHECK FAIL faults: good input {arguments.start} is missing")
+        sys.exit(1)
+    os.makedirs(os.path.join(out, "clock_wiring"), exist_ok=True)
 
     # BAD INPUTS
     def odb_fault(script, good, bad, extra=None):
@@ -51,6 +56,18 @@ def main():
     slvt = odb_fault("vt_slvt_swap.tcl", arguments.odb, os.path.join(out, "vt", "slvt.odb"))
     crowded = odb_fault("utilization_extra_cells.tcl", arguments.synth,
                         os.path.join(out, "utilization", "synth.odb"), {"CORE_ODB": arguments.floorplan})
+
+    # The clock wiring faults are copies of the final database, with the
+    # trunks named by the start.
+    def wiring_fault(script, name):
+        bad = os.path.join(out, "clock_wiring", name + ".odb")
+        make(["openroad", "-python", "-no_init", os.path.join(here, script)], bad + ".log",
+             {"GOOD_ODB": arguments.odb, "BAD_ODB": bad, "START_ODB": arguments.start})
+        return bad
+
+    moved = wiring_fault("clock_wiring_trunk_moved.py", "trunk_moved")
+    unruled = wiring_fault("clock_wiring_rule_dropped.py", "rule_dropped")
+    crowding = wiring_fault("clock_wiring_spacing.py", "default_spacing")
 
     # Without an extracted SPEF, the clock check writes its placement
     # estimate, and the clock nets are taken out of that.
@@ -95,6 +112,14 @@ def main():
          ["--synth", arguments.synth, "--floorplan", arguments.floorplan,
           "--odb", os.path.join(out, "utilization", "absent.odb")],
          "is missing"),
+        ("clock wiring trunk moved", "check_clock_wiring.py", ["--start", arguments.start, "--odb", moved],
+         "differ in segments"),
+        ("clock wiring rule dropped", "check_clock_wiring.py", ["--start", arguments.start, "--odb", unruled],
+         "differ in rule"),
+        ("clock wiring default spacing", "check_clock_wiring.py", ["--start", arguments.start, "--odb", crowding],
+         "closer to a rule trunk"),
+        ("clock wiring missing start", "check_clock_wiring.py",
+         ["--start", os.path.join(out, "clock_wiring", "absent.odb"), "--odb", arguments.odb], "is missing"),
     ]
 
     misses = []
