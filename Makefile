@@ -44,11 +44,12 @@ picture: place
 		QT_QPA_PLATFORM=offscreen openroad -no_init -exit scripts/layout_picture.tcl
 	convert build/picture/placed.png -resize 800x -colors 32 PNG8:runs/placed.png
 
+# Signal wiring by layer pair and the clock tree, at the README's width
+ROUTED_PICTURE ?= runs/routed.png
+
 picture-routed: finish
-	mkdir -p build/picture
-	PICTURE_ODB=$(FLOW_RESULTS)/6_final.odb PICTURE_PNG=build/picture/routed.png PICTURE_VIEW=scripts/layout_view_routed.tcl \
-		QT_QPA_PLATFORM=offscreen openroad -no_init -exit scripts/layout_picture.tcl
-	convert build/picture/routed.png -resize 1000x -colors 64 PNG8:runs/routed.png
+	set -o pipefail; openroad -python -exit -threads 1 scripts/routing_picture.py routed \
+		--odb $(FLOW_RESULTS)/6_final.odb --png $(ROUTED_PICTURE) 2>&1 | grep -v '^swig/python'
 
 ci: mutants coverage xprop eco-bench eco-xprop pin-map-faults place early check-floorplan
 

@@ -7,7 +7,7 @@ UNITS_ODB ?= $(PLACED_ODB)
 IR_RESULTS ?= build/signoff/gaillac_txc/ir
 IR_ODB ?= $(FLOW_RESULTS)/6_final.odb
 
-.PHONY: picture-units picture-ir
+.PHONY: picture-units picture-ir picture-eco
 
 # Placed cells coloured by unit
 picture-units: $(PICTURES_STAGE)
@@ -22,3 +22,9 @@ $(PICTURES)/ir_%.png: $(IR_RESULTS)/%.voltage.csv $(IR_ODB) scripts/ir_picture.p
 	@mkdir -p $(PICTURES)
 	set -o pipefail; openroad -python -exit -threads 1 scripts/ir_picture.py --odb $(IR_ODB) \
 		--voltages $< --net $* --png $@ 2>&1 | grep -v '^swig/python'
+
+# Cells and wiring that revision 2 changed, over the base's cells
+picture-eco: eco-db
+	@mkdir -p $(PICTURES)
+	set -o pipefail; openroad -python -exit -threads 1 scripts/routing_picture.py eco --base $(FLOW_RESULTS)/6_final.odb \
+		--revision $(ECO_RESULTS)/6_final.odb --png $(PICTURES)/eco.png 2>&1 | grep -v '^swig/python'
