@@ -4,7 +4,8 @@ Design review
 The plan was reviewed against the requirements before design work started.
 Each finding below was worked as a concrete case, the plan was changed as
 the fix column says, and the last column names the test or run that covers
-it. R14 to R17 come from a second reading of the plan and the requirements.
+it. R14 to R17 come from a second reading of the plan and the requirements,
+and R18 to R22 from a review of the plan for release 1.1.
 Bench runs are named by their plusargs (``+test=NAME``) in ``design.json``.
 
 .. list-table::
@@ -209,3 +210,57 @@ Bench runs are named by their plusargs (``+test=NAME``) in ``design.json``.
        service. Any later conflict is caught when the other entry is served.
        A losing candidate is not retried.
      - bench ``hazard``
+   * - R18
+     - high
+     - The ECO stage read hold at FF +10.6 ps where sign-off read +1.5 ps on
+       the same database. It timed with the SDC that the flow wrote, whose
+       reference pin for each port budget was fixed when the clock tree was
+       built, on placement estimates and before the hold buffers. A repair
+       in that view adds nothing at the tap inputs.
+     - The stage reads the project's SDC again once the parasitics are in,
+       and times each corner and mode in a session of its own before and
+       after the repair. Hold is repaired to 8 ps, above the 6 ps goal by
+       the measured difference between the stage's view and sign-off's.
+     - runs ``hold-cause`` and ``hold-96h`` (``runs/release_1_1.rst``,
+       Hold margin): the stage's figures against sign-off's on one database
+   * - R19
+     - high
+     - Held trunks made special carry no non-default rule, so changed nets
+       can route beside them at default spacing while the wiring compare,
+       the router and the deck all pass.
+     - Each rule shape on M2 to M5 gets a routing obstruction as wide as the
+       rule's extra spacing for the route. The clock-wiring check measures
+       every other net's clearance to each rule trunk.
+     - ``make check-clock-wiring``, failing on a changed wire at default
+       spacing beside a trunk (``make check-faults``)
+   * - R20
+     - high
+     - A held clock wire cannot step aside, so a new cell legalised under a
+       leaf wire shorts with it, and the DRT-1231 fallback could strip a
+       held leaf. The leaves that gain new flops change pins.
+     - New and resized cells are placed again, with the shapes blocked,
+       while they lie under held clock shapes on M1, V1 or M2. A pin of a
+       held net without access point stops the stage. Leaves whose pins
+       changed are routed whole and listed.
+     - revision 2's route with no router violation (run ``eco-held-1``),
+       the clock-wiring check and ``make check-clock`` on both revisions
+   * - R21
+     - medium
+     - The base's own ECO stage routed clock trunks again too, so a hold
+       repair through it moves the released tree. +6 ps is only the top of
+       the kit's 4 to 6 ps.
+     - One held-clock route serves both stages, and the clock-wiring check
+       runs on both. The integration notes keep the advice to time the block
+       flat and state the margin left.
+     - the clock-wiring check on the base (run ``hold-96h``), sign-off's
+       hold per corner
+   * - R22
+     - medium
+     - Proving the held route on revision 2 after the hold repair builds
+       revision 2 twice, and using the address match's low-density area
+       means a new placement under the released tree.
+     - The held route was proven on copies of release 1.0's databases,
+       then the hold repair, then revision 2 once. The low density is
+       explained in the placement record, not used.
+     - runs ``eco-held-1``, ``hold-96h`` and ``eco-96h``; the release 1.1
+       run from an empty ``build/``

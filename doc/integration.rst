@@ -384,7 +384,8 @@ The closest results at the ports in ``signoff-96e``:
        and FF)
 
 At SS the worst setup path is internal (+2.5 ps, into copy 2's read
-address). Note that the tap inputs hold with only 1.5 ps to spare at FF.
+address). Note that the tap inputs hold with only 1.5 ps to spare at FF in
+release 1.0 (Known weaknesses and open items).
 
 Resets
 ------
@@ -694,21 +695,29 @@ Known weaknesses and open items
 - The testbench of revision 2 does not exercise a change of ``EARLY_DBID`` within two
   cycles of an early release, SNP out or DAT in beside one, or a check of
   the reissue against the new request.
-- Revision 2's route on the closing base (run ``eco-96g``) rests on a
-  second check of the router's leftover violations, on the written
-  database in a session of its own, and its clock trunks were routed
-  again near the changed cells without their non-default rule (release
-  record). The netlist patch removes the same 19 base cells there as on
+- Revision 2's route in release 1.0 (run ``eco-96g``) rests on a second
+  check of the router's leftover violations, on the written database in a
+  session of its own, and its clock trunks were routed again near the
+  changed cells without their non-default rule (release record). Both ECO
+  stages now hold every clock net's wiring and rule, and a check of the
+  project's own compares them with the stage's starting database
+  (``runs/release_1_1.rst``); release 1.1, which is built that way, is not
+  cut yet. The netlist patch removes the same 19 base cells there as on
   the earlier base, so its frozen-design exceptions stand. It adds an
   input buffer, ``eco_dbid_input_1``, behind ``ahb_hwdata[16]``, which the
   base leaves unread.
 - The macro clocks lead the registers' mean by 22.8 to 74.9 ps at SS
   instead of about 50 ps, and the tap capture registers were not moved
   nearer the mean. Hold at those inputs rests on the repair margins.
-- Tap input hold is +1.5 ps at FF. Hold inside a block read flat at the top
-  has been 4 to 6 ps worse than alone on this kit, so the top should time
-  the block flat and may find misses there that the block alone does not
-  show.
+- Tap input hold is +1.5 ps at FF in release 1.0. Hold inside a block read
+  flat at the top has been 4 to 6 ps worse than alone on this kit, so the
+  top should time the block flat and may find misses there that the block
+  alone does not show. From release 1.1 the block keeps at least 6 ps of
+  hold at every corner and mode, a goal of its sign-off configurations: the
+  base's ECO stage repairs hold to 8 ps, and the working build's base read
+  +7.5 ps at FF after it (run ``hold-96h``, ``runs/release_1_1.rst``).
+  6 ps is only the top of the kit's 4 to 6 ps, so the advice to time the
+  block flat stands.
 - The snoop-target write-mask fanout has no planned buffer tree. Its slew
   is repaired at every stage instead.
 - The macro clock's delay stages name a cell and its net alike. The finish

@@ -53,3 +53,38 @@ east-west wires over the row have only M6. Setup at that global route read
 and is open.
 
 Not run here: hold repair, clock tree, routing, IR drop.
+
+Density of the address match
+----------------------------
+
+In ``runs/units.png`` (the placement of run ``signoff-96e``, the same
+database as release 1.0's) the middle of the address match, at x 10 to 40 um
+and y 40 to 70 um, is placed at about half the density of the logic around
+it. ``scripts/placement_density.py`` on that ``3_place.odb`` gives, in tiles
+of 10 x 10 um:
+
+.. list-table::
+   :header-rows: 1
+
+   * - tiles
+     - cell area
+     - wire demand (RUDY)
+     - half perimeter of their nets
+   * - middle of the address match
+     - 21 to 28%
+     - 58 to 73 um/um2
+     - 13 to 26 um
+   * - rest of the logic band
+     - 45 to 63%
+     - 15 to 50 um/um2
+     - 4 to 10 um
+
+The cells in those tiles are mostly the address match's compare and reduce
+gates (OAI22x1 and OR4x1 make up 185 of the 198 cells in one tile). Their
+nets reach the stored entry addresses and the look-up address on the rim of
+the unit, so the tiles carry the highest wire demand of the die. The placer
+runs routability driven (``GPL_ROUTABILITY_DRIVEN = 1``), and it inflates
+cells in tiles whose estimated routing overflows and spreads them, which is
+what the low density shows. The released placement was kept as it is: the
+spare area there is routing room, not area that the block could lose. No
+placement that uses it was run.

@@ -356,6 +356,69 @@ estimates.
      - 0
      - 6,740.2, 6,748.6 (sign-off's cell area)
      - `release-1`_
+   * - hold-cause
+     - 96
+     - the final database of ``signoff-96e`` timed a corner and mode a
+       session with the project's SDC read after the parasitics: every
+       slack figure of sign-off to 0.1 ps; with the flow's SDC, FF hold
+       +10.6 ps
+     - +2.5 (SS)
+     - 0
+     - +1.5 (FF)
+     -
+     -
+     -
+     - `release-1-1`_
+   * - eco-held-1 (trial)
+     - 96
+     - revision 2 with the held-clock route on copies of release 1.0's
+       databases: placement clear of held shapes, three leaves routed
+       whole; stopped by hand in its third router iteration (2,134 then
+       1,241 violations) after DRT-1231
+     -
+     -
+     -
+     -
+     - 1,241
+     -
+     - `release-1-1`_
+   * - hold-96h
+     - 96
+     - the base's ECO stage with the held-clock route and hold repaired to
+       8 ps: 35 hold buffers, 1 slew buffer, 21 SLVT swaps; router ended
+       with 0 violations in its second attempt; 378 clock nets held
+       unchanged; 110 nets routed again
+     - +2.3 (SS)
+     - 0
+     - +7.5 (FF)
+     - 0
+     - 0
+     -
+     - `release-1-1`_
+   * - signoff-96h
+     - 96
+     - ``make finish`` and ``make signoff-base`` on ``hold-96h``: SIGNOFF
+       FAIL, 29 passed, routing failed on one corner spacing on M3 between
+       a net the router routed again and a held clock leaf; the clock-wiring
+       check failed on 3 new clearance violations to one trunk
+     - +2.3 (SS)
+     - 0
+     - +7.5 (FF)
+     - 0
+     - 1
+     - 6,742.8 (sign-off's cell area)
+     - `release-1-1`_
+   * - eco-96h (started)
+     - 96
+     - revision 2 on the base of ``hold-96h``: 122 cells added, 19 removed,
+       no hold buffer; not finished by the end of this work
+     -
+     -
+     -
+     -
+     - 1,941 after the router's first iteration
+     -
+     - `release-1-1`_
 
 .. _trial-128: trial_128.rst
 .. _place-96: place_96.rst
@@ -367,3 +430,4 @@ estimates.
 .. _eco-stage: eco_stage.rst
 .. _eco-revision: eco_revision.rst
 .. _release-1: release_1.rst
+.. _release-1-1: release_1_1.rst

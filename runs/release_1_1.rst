@@ -1,0 +1,329 @@
+Release 1.1: held clock wiring and hold margin
+==============================================
+
+Release 1.0 left two faults that a chip team would not accept in the
+hand-off. The ECO stage let the router route clock trunks again, without
+their non-default rule in revision 2, although the requirements freeze the
+clock tree for the functional ECO. And hold at the tap inputs was +1.5 ps at
+FF on the base and +1.1 ps on revision 2, while a top that times the block
+flat has read hold inside a block 4 to 6 ps worse than the block alone on
+this kit. This record covers the cause of the hold figure, the held-clock
+route that both ECO stages now use, the check that proves it, and the runs
+that built the base and revision 2 with them. RTL, outline, macros, pins,
+power grid, placement and clock tree are those of release 1.0.
+
+Hold at the tap inputs (run ``hold-cause``)
+-------------------------------------------
+
+The ECO stage timed the routed base with the SDC that the flow wrote. That
+SDC carries the port budgets with the reference pin that the project's SDC
+chose when the clock-tree step read it, on placement estimates and before
+the hold buffers. Sign-off sources the project's SDC again at each corner
+on the final extraction, and picks the register nearest the mean arrival
+of that database. On the final database of ``signoff-96e``, at FF in
+``func``, one corner per session:
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - worst hold
+     - worst hold at the tap inputs
+   * - the flow's SDC (``5_route.sdc``)
+     - +10.6 ps
+     - +14.3 ps
+   * - the project's SDC read after the parasitics (``flow/scripts/eco_corner.tcl``)
+     - +1.5 ps
+     - +1.5 ps
+   * - sign-off (``signoff-96e``)
+     - +1.5 ps (+1.526)
+     - +1.5 ps
+
+With the project's SDC the session gave every figure of sign-off's slack
+check on that database to 0.1 ps: setup +2.5, +194.1 and +272.6 ps and hold
++14.0, +9.2 and +1.5 ps in ``func``, setup +269.1, +490.1 and +613.3 ps and
+hold +27.7, +19.5 and +10.6 ps in ``shift``, at SS, TT and FF. The stage now
+reads the project's SDC once its parasitics are in, and times each corner
+and mode in a session of its own before and after the repair
+(``flow/scripts/eco_corners.sh``). Its repair session still loads both
+corners at once. There the FF hold read +1.46 ps and the SS hold +14.40 ps
+against sign-off's +1.53 and +13.96 ps, so the two views differ by up to
+0.5 ps.
+
+Held clock wiring
+-----------------
+
+The detailed router routes again any net whose wires lie near a marker, and
+neither wire type FIXED nor dont_touch stops it. Both ECO stages now route
+through one script, ``flow/scripts/eco_droute.tcl``, in a session of its
+own. Every clock net of both clocks, found from the clock ports through
+buffers, delay stages and clock gates (378 nets, the same set as the nets of
+signal type CLOCK), is held, except a leaf whose pins changed. For the route
+each held net becomes a special net: its wire is detached and kept aside,
+its guides are kept aside, and its shapes are copied into special wiring,
+which the router reads as fixed. After the route the special wiring is
+removed and the kept wire attached again, and the stage stops unless every
+held wire is word for word what it was.
+
+Special wiring carries no non-default rule for the router's checker, so
+each rule shape on M2 to M5 near the nets to route is framed by four
+obstructions as wide as the rule's extra spacing (18 nm on M2 and M3, 24 nm
+on M4 and M5). The first try put one obstruction around each shape. The
+router reads an obstruction wider than the layer's width as wide metal,
+which wants 72 nm on M4, and in a 15 x 10 um window around the ``hn_clk``
+root its checker then found 220 markers where the unheld database has 16,
+181 of them obstruction spacing on M4 and M5. With frames it found 64. The
+rest are end-of-line keepouts and corner spacings of wires that end facing
+a trunk at the rule's spacing, which the rule allows and any metal inside
+the spacing breaks. That is why frames are only put where the router will
+route, within 3 um of the guides of the nets that lost their wires.
+
+New and resized cells are placed again, with the shapes blocked, while
+they lie under a held clock shape on M1, V1 or M2, so that a held wire never
+has to step aside. A pin of a held net without access point (DRT-1231) stops
+the stage and names the net. Any other such pin's net is listed, and the
+route starts again in a new session from the same database with that net's
+wires removed, up to three times. Run again in the same session, the router
+had kept reporting violations that its own checker did not find on the
+written database (``runs/release_1.rst``). The router's reader returns at
+once when a design is already loaded (``io::Parser::readDesign`` in the
+router's source), so a second call in one session works on the design of
+the first. The
+stage lists every net that it routed again, with the reason, in
+``5_5_eco_routed.tsv``.
+
+Before the route the session clears the access points stored with the
+database, so that the router computes them all afresh. Without that, two
+base routes that ended with no violation crashed while the router wrote
+its results back (signal 11 in ``dbITerm::setAccessPoint`` under
+``io::Writer::updateDbAccessPoints``): with the clock nets special it
+computed new access points for some cell patterns, replaced the stored
+ones, and then wrote through pointers to them. A trial on the base's
+database with the stored access points cleared routed two iterations
+(282, then 64 violations) and wrote back without a crash, every held wire
+unchanged.
+
+The clock-wiring check
+----------------------
+
+``make check-clock-wiring`` (``scripts/checks/check_clock_wiring.py``)
+compares every clock net's wiring in the final database with the database
+that the ECO stage started from: the rectangles of each layer, the vias and
+the rule of the net and of each wire path. Leaves whose pins changed are
+excepted and listed, and must be leaves. It then measures every other net's
+clearance to each rule trunk on M2 to M5 and fails on any shape closer than
+the rule's spacing that the starting database does not already have. The
+release 1.0 base itself has 61 such places on 19 nets, all on M2 at the
+trunks' via pads and stubs by cell pins (18 nm over 23 to 28 nm of parallel
+run), which the flow's router left; M3 to M5 have none. ``make signoff``
+runs it on both revisions.
+
+.. list-table::
+   :header-rows: 1
+
+   * - input (starting database, final database)
+     - verdict and reason
+   * - release 1.0 base (``5_3_fillcell``, ``6_final``)
+     - FAIL: 38 clock nets differ (31 trunks and 5 leaves in segments and
+       vias, 2 trunks in their paths' rule), 20 new clearance violations
+   * - release 1.0 revision 2 (its ``5_3_fillcell``, ``6_final``)
+     - FAIL: all 33 trunks lost their rule, 3 also moved; 152 new
+       clearance violations, 51 of them on the revision's own new nets
+   * - a trunk segment moved by one track (``make check-faults``)
+     - FAIL: 1 net differs in segments
+   * - a rule dropped from one trunk (``make check-faults``)
+     - FAIL: 1 net differs in rule
+   * - a changed wire at default spacing beside a trunk (``make check-faults``)
+     - FAIL: 3 new violations at 18 nm
+   * - the starting database against itself
+     - PASS
+
+The base's ECO stage with the hold repair (run ``hold-96h``)
+-----------------------------------------------------------
+
+The run started from release 1.0's routed base (``5_3_fillcell.odb``, byte
+for byte the database of ``signoff-96e`` before its ECO stage) in the
+working build. Sign-off's slack check on that database (``signoff run
+signoff/gaillac_txc.toml -D layout=5_3_fillcell --only slack``) and the
+stage's sessions of one corner each agreed to 0.1 ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - before the ECO
+     - setup SS
+     - hold SS
+     - hold TT
+     - hold FF
+   * - sign-off, ``func``
+     - -31.5 ps
+     - +13.9 ps
+     - +9.3 ps
+     - +1.2 ps
+   * - the stage, a session a corner, ``func``
+     - -31.5 ps
+     - +13.9 ps
+     - +9.3 ps
+     - +1.2 ps
+   * - the stage's repair session, both corners loaded
+     - -31.5 ps
+     - +14.5 ps
+     -
+     - +1.5 ps
+   * - sign-off, ``shift``
+     - +269.1 ps
+     - +27.7 ps
+     - +19.6 ps
+     - +10.6 ps
+
+The repair swapped 21 cells to their SLVT twins for setup, buffered one
+slew miss and added 35 hold buffers, with ``ECO_HOLD_MARGIN`` at 8 ps
+(``scripts/eco/added_cells.py``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - cells added
+     - kind
+     - place
+   * - 13
+     - BUFx2, hold
+     - RSP in tap capture registers, x 58 to 64 um, y 3 to 5 um
+   * - 9
+     - BUFx2, hold
+     - REQ in, x 4 to 41 um, y 3 to 5 um
+   * - 6
+     - BUFx2, hold
+     - RSP out, x 86 to 97 um, y 1 to 4 um
+   * - 5
+     - BUFx2, hold
+     - DAT out, x 163 to 169 um, y 1 to 6 um
+   * - 1 and 1
+     - BUFx2, hold
+     - SNP out (x 21 um) and DAT in (x 122 um), y 3 um
+   * - 1
+     - BUFx24, slew
+     - address match, x 33 um, y 63 um
+
+Every hold buffer stands within 6 um of the south edge, in front of a tap
+capture register. Six new cells lay under held clock shapes after the first
+legalisation and were placed again.
+
+The first route stopped on ``u_datapath.u_tap_dat_in.flit_q[24]$_DFF_P_/SE``
+without access point (DRT-1231), a pin of a scan-enable net that the ECO
+did not touch and that release 1.0's base ECO met too. The second
+attempt, with that net's wires removed, routed in four iterations (282, 64,
+53, then 0 violations by the router's count) and held all 378 clock nets
+word for word. Two such second attempts crashed on writing back before the
+stored access points were cleared; the route that counts ran with the
+clearing, in a session started by hand from the stage's placed database
+(``5_5_eco_placed.odb``) with the same scripts, because the stage's make
+recipe had already stopped on the crash. The stage's own timing after the
+route, a session a corner:
+
+.. list-table::
+   :header-rows: 1
+
+   * - after the ECO
+     - setup SS
+     - setup TT
+     - setup FF
+     - hold SS
+     - hold TT
+     - hold FF
+   * - ``func``
+     - +2.3 ps
+     - +194.2 ps
+     - +272.0 ps
+     - +18.9 ps
+     - +13.4 ps
+     - +7.5 ps
+   * - ``shift``
+     - +269.1 ps
+     - +490.1 ps
+     - +613.3 ps
+     - +27.7 ps
+     - +19.6 ps
+     - +10.6 ps
+
+The repair session read +8.0 ps at FF where the sessions of one corner
+read +7.5 ps, so its margin of 8 ps left 1.5 ps above the goal. The stage
+routed 110 nets again: the 72 that the ECO changed, the scan-enable net
+without access point, and 37 that the router routed again on its own.
+
+Sign-off of the base (run ``signoff-96h``)
+------------------------------------------
+
+``make finish`` and ``make signoff-base`` on that database, in the working
+build, without ``--record``: SIGNOFF FAIL, 29 checks passed, routing failed
+on one marker of the deck::
+
+    fail rules/Corner_Spacing/M3: 1 in .../routing/violations.txt: _17888_ and
+      clknet_3_4__leaf_u_datapath.u_phase_table.g_group[7].u_gate.gated_clk at 137.187 43.668 um
+
+``_17888_`` is one of the 37 nets that the router routed again on its own,
+far from the changed cells, and the router counted no violation there. The
+other net is a held clock leaf, special during the route, so the router's
+own checker did not report the corner between its new wire and that fixed
+shape; why it skips it is not traced yet. Timing met every goal, hold the
+new one of 6 ps among them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - sign-off
+     - setup SS
+     - setup TT
+     - setup FF
+     - hold SS
+     - hold TT
+     - hold FF
+   * - ``func``
+     - +2.3 ps
+     - +194.2 ps
+     - +272.0 ps
+     - +18.9 ps
+     - +13.4 ps
+     - +7.5 ps
+   * - ``shift``
+     - +269.1 ps
+     - +490.1 ps
+     - +613.3 ps
+     - +27.7 ps
+     - +19.6 ps
+     - +10.6 ps
+
+Sign-off's hold equals the stage's sessions of one corner to 0.1 ps, so
+after the repair too the stage's view and sign-off's agree. Our scan, clock,
+SLVT and utilization checks passed (insertion 275.7 ps and skew 71.2 ps at
+SS, SLVT 12.7%, final utilization 52.52%). The clock-wiring check found all
+378 clock nets word for word as the stage started from, and failed on its
+clearance part: ``net7525``, also routed again by the router on its own,
+came within 18 nm of the ``g_group[1]`` gated-clock trunk on M2 over 0 to
+8 nm of parallel run, away from the framed areas. So holding the wires is
+closed, and keeping the rule's spacing is not: the frames cover only the
+guides of the changed nets, and the router also routes neighbours
+elsewhere.
+
+Revision 2 and the release
+--------------------------
+
+Revision 2 was started on that base (run ``eco-96h``, ``make eco-db-run``
+with ten router threads). Its netlist patch added the same 122 cells and
+removed the same 19 base cells as in release 1.0, so the frozen-design
+exceptions stand; the repair added no hold buffer (hold +8.0 ps in the
+repair session). 24 new cells lay under held clock shapes and were placed
+again, and the three leaves that gain a flop (``clknet_3_7__leaf_cfg_clk``,
+``clknet_leaf_117_hn_clk_regs``, ``clknet_leaf_122_hn_clk_regs``) are routed
+whole. Its route list was seeded by hand with ``net11914``, the scan net
+whose pin ``u_datapath.u_rule_engine.rule_phase[2][12]$_SDFF_PN0_/SI``
+stopped the router without access point in a trial on release 1.0's base
+(run ``eco-held-1``, stopped in its third iteration, 2,134 then 1,241
+violations). That trial and this run were not finished by the end of this
+work, and revision 2 has no sign-off on the new base.
+
+Open, in this order: route the router's own neighbours with frames too and
+trace the corner the router did not report, so that the base passes the
+deck and the clearance check; build revision 2 on that base; then one
+``make signoff`` from an empty ``build/`` in a new clone for release 1.1,
+and ``signoff run --release`` on each configuration.

@@ -13,9 +13,15 @@ file macros.
 
 ![Routed design at 96 entries](runs/routed.png)
 
-The routed design of the closing run `signoff-96e`: the ten 128-deep macros
-stand along the north edge above their taps, the two log macros in the
-north-east corner, and the logic fills the band below them.
+The routed design of the closing run `signoff-96e` (release 1.0), drawn by
+`make picture-routed` without the supply nets: the wire use of each pair of
+signal layers, and the clock nets with the 33 trunks that carry the
+non-default rule. The ten 128-deep macros stand along the north edge above
+their taps, the two log macros in the north-east corner, and the logic
+fills the band below them. `runs/eco.png` (`make picture-eco`) shows the
+cells and nets that revision 2 of release 1.0 (run `eco-96g`) changed over
+the base; its changed nets include the clock trunks that its route took
+the rule off.
 `runs/units.png` shows its placement coloured by unit, and
 `runs/ir_VDD.png` and `runs/ir_VSS.png` its static IR drop.
 
@@ -34,6 +40,19 @@ checks) and for revision 2 (30 checks, the record 18 of 18), as
 `runs/release_1.rst` records. The commits after 64f304f add records,
 revision 2's four-state check (`make eco-xprop`) and the views' edge-strip
 check, and change no input of the flow's stages.
+
+Release 1.1 is not cut. Since 64f304f both ECO stages hold every clock
+net's wiring and its non-default rule through their route, time each
+corner and mode with the project's SDC as sign-off does, and the base's
+stage repairs hold to 8 ps against a new goal of 6 ps at every corner and
+mode (`runs/release_1_1.rst`). In the working build, that stage on release
+1.0's routed base (run `hold-96h`) added 35 hold buffers and held all 378
+clock nets unchanged, and its sign-off (run `signoff-96h`, not recorded)
+read hold +18.9, +13.4 and +7.5 ps at SS, TT and FF and setup +2.3 ps at SS,
+but failed on one corner spacing of the deck beside a held clock leaf, and
+our clock-wiring check failed on three places where a net that the router
+routed again came within default spacing of a trunk. Revision 2 on that
+base and the release run are not done. The tables below are release 1.0's.
 
 The closing run `signoff-96e` ended
 SIGNOFF PASS (28 checks passed), and our own checks passed on the same
@@ -128,18 +147,32 @@ Closed:
   `release-1.0`). Revision 2 on the
   closing base adds 122 cells and moves none; its sign-off gave SIGNOFF PASS (run `eco-96g`), and its hand-off views pass their checks, which fail on every bad view (`runs/views.rst`, 8 of 8 at commit 181e390).
 
+- Since 64f304f, one held-clock route for both ECO stages
+  (`flow/scripts/eco_droute.tcl`): every clock net keeps its wires, vias and
+  rule, new cells are placed clear of held clock shapes, and a router stop
+  on a pin without access point starts a new session. The stage times each
+  corner and mode with the project's SDC and matched sign-off to 0.1 ps
+  before and after its repair (`runs/release_1_1.rst`). The route wrapper
+  and the second check of the router's leftovers are gone from `eco/`.
+- `make check-clock-wiring`, part of `make checks`: every clock net's
+  wiring against the ECO stage's start, and other nets' clearance to the
+  rule trunks. It fails on release 1.0's base and revision 2 and on three
+  bad inputs of `make check-faults` (a trunk segment moved, a rule dropped,
+  a wire at default spacing beside a trunk).
+
 Open:
 
-- Revision 2's route on the closing base rests on three measures taken in
-  `eco/` for this revision only (`runs/release_1.rst`): the clock trunks
-  lose their non-default rule for the ECO route, the new cells are padded,
-  and the router's leftover violations are checked again on the written
-  database in a session of its own, which found none of them (72 in
-  `eco-96g`). Why the router keeps those violations after its DRT-1231
-  restart is not traced. The route wrapper, the re-estimate and the SDC
-  exceptions still live in `eco/netlist_patch.tcl` and belong in the ECO
-  stage's own scripts, where moving them makes the base's ECO stage run
-  again.
+- Release 1.1: the base of run `hold-96h` fails sign-off on one corner
+  spacing on M3 between a net that the router routed again on its own and a
+  held clock leaf, which the router did not count, and the clock-wiring
+  check on three places where another such net came within default spacing
+  of a trunk outside the framed areas (`runs/release_1_1.rst`). Revision 2
+  on the new base (run `eco-96h`) was started but not finished, and the
+  release run from an empty `build/` is not done. Release 1.0 stays the
+  release.
+- The release 1.0 base's own router left 61 places on 19 nets where a wire
+  is at default spacing to a rule trunk on M2, at the trunks' via pads by
+  cell pins. The clock-wiring check counts them and fails only on new ones.
 - Revision 2 has 1.4 ps of setup at SS and 1.1 ps of hold at FF, and its tap and AHB input arcs moved by up to 35 ps against the base's views, so the top takes each revision's own views.
 - The macro clocks lead the registers by 23 to 75 ps at SS instead of about
   50 ps, and the tap capture registers' clocks were not moved nearer the
@@ -169,9 +202,10 @@ Open:
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make grt`, `make route`, `make eco`, `make finish` | ORFS stages into `build/flow/`, up to GDS; a stage reruns only when its inputs' content changes |
 | `make early` | `signoff run --early` on the placed database |
 | `make check-floorplan` | our floorplan and scan check on the placed database |
-| `make picture`, `make picture-routed` | the layout pictures in `runs/` |
+| `make picture`, `make picture-routed` | the placed layout picture, and the routed wiring by layer pair with the clock nets, in `runs/` |
+| `make picture-eco` | the cells and nets that revision 2 changed over the base, into `build/pictures/` |
 | `make picture-units`, `make picture-ir` | placement coloured by unit, and the IR-drop map of each rail from the last sign-off, into `build/pictures/` |
-| `make checks` | our scan, clock, SLVT and utilization checks on the final database (`make checks-trial` on the clock-tree database) |
+| `make checks` | our scan, clock, SLVT, utilization and clock-wiring checks on the final database (`make checks-trial` on the clock-tree database) |
 | `make check-faults` | each of those checks on its bad inputs, which must fail |
 | `make power-sources` | the IR-drop feed points for sign-off (`signoff/power_sources.toml` is its committed output) |
 | `make signoff` | both revisions to GDS, the whole `signoff run` of each, our checks on each final database and `make xprop`; with `-j2` the base's sign-off runs while revision 2 is built (`make signoff-base`: the base alone) |
