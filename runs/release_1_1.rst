@@ -308,22 +308,66 @@ elsewhere.
 Revision 2 and the release
 --------------------------
 
-Revision 2 was started on that base (run ``eco-96h``, ``make eco-db-run``
+Revision 2 was built on that base (run ``eco-96h``, ``make eco-db-run``
 with ten router threads). Its netlist patch added the same 122 cells and
 removed the same 19 base cells as in release 1.0, so the frozen-design
-exceptions stand; the repair added no hold buffer (hold +8.0 ps in the
+exceptions stand, and the repair added no hold buffer (hold +8.0 ps in the
 repair session). 24 new cells lay under held clock shapes and were placed
 again, and the three leaves that gain a flop (``clknet_3_7__leaf_cfg_clk``,
-``clknet_leaf_117_hn_clk_regs``, ``clknet_leaf_122_hn_clk_regs``) are routed
-whole. Its route list was seeded by hand with ``net11914``, the scan net
-whose pin ``u_datapath.u_rule_engine.rule_phase[2][12]$_SDFF_PN0_/SI``
-stopped the router without access point in a trial on release 1.0's base
-(run ``eco-held-1``, stopped in its third iteration, 2,134 then 1,241
-violations). That trial and this run were not finished by the end of this
-work, and revision 2 has no sign-off on the new base.
+``clknet_leaf_117_hn_clk_regs``, ``clknet_leaf_122_hn_clk_regs``) were routed
+whole. Its list of nets to route afresh was seeded by hand with
+``net11914``, the scan net whose pin
+``u_datapath.u_rule_engine.rule_phase[2][12]$_SDFF_PN0_/SI`` had stopped
+the router without access point in a trial on release 1.0's base (run
+``eco-held-1``, stopped by hand in its third iteration, 2,134 then 1,241
+violations). The route ended with no violation by the router's count
+(1,941, 1,169, 1,062, 21, then 0), held the other 375 clock nets word for
+word, and routed 497 nets again: the 234 that the ECO changed and 263 that
+the router routed again on its own. The stage's own timing after the
+route, a session a corner:
+
+.. list-table::
+   :header-rows: 1
+
+   * - revision 2 after the ECO
+     - setup SS
+     - setup TT
+     - setup FF
+     - hold SS
+     - hold TT
+     - hold FF
+   * - ``func``
+     - +0.9 ps
+     - +194.9 ps
+     - +272.6 ps
+     - +19.0 ps
+     - +13.9 ps
+     - +7.7 ps
+   * - ``shift``
+     - +269.2 ps
+     - +490.1 ps
+     - +613.4 ps
+     - +27.7 ps
+     - +19.5 ps
+     - +10.6 ps
+
+On revision 2's final database the clock-wiring check passed (``python3
+scripts/checks/check_clock_wiring.py`` with its ``5_3_fillcell.odb`` as the
+start): 0 of 378 clock nets differ, the three leaves excepted, and no new
+clearance violation to the 33 trunks. 24 signal shapes on 6 nets stand at
+default spacing to trunks, all of them in the start too, which had 64: the
+router routed some of the base's own offenders again at the rule's
+spacing. Revision 2 was not signed off on the new base, its other checks
+were not run, and the nets routed again were not compared with sign-off's
+count.
+
+``make check-faults`` on the base of ``hold-96h`` gave 19 of 19 bad inputs
+failing their checks. There the good pair itself fails the clearance part
+on ``net7525``, so the case of a wire at default spacing shows 6 new
+violations, its own 3 and those 3.
 
 Open, in this order: route the router's own neighbours with frames too and
 trace the corner the router did not report, so that the base passes the
-deck and the clearance check; build revision 2 on that base; then one
+deck and the clearance check; sign off revision 2 on that base; then one
 ``make signoff`` from an empty ``build/`` in a new clone for release 1.1,
 and ``signoff run --release`` on each configuration.

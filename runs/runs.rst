@@ -408,15 +408,17 @@ estimates.
      - 1
      - 6,742.8 (sign-off's cell area)
      - `release-1-1`_
-   * - eco-96h (started)
+   * - eco-96h
      - 96
      - revision 2 on the base of ``hold-96h``: 122 cells added, 19 removed,
-       no hold buffer; not finished by the end of this work
-     -
-     -
-     -
-     -
-     - 1,941 after the router's first iteration
+       no hold buffer; router ended with 0 violations, 375 clock nets held
+       unchanged, three leaves routed whole, 497 nets routed again;
+       clock-wiring check PASS; the stage's timing, not sign-off's
+     - +0.9 (SS)
+     - 0
+     - +7.7 (FF)
+     - 0
+     - 0
      -
      - `release-1-1`_
 

@@ -52,7 +52,11 @@ read hold +18.9, +13.4 and +7.5 ps at SS, TT and FF and setup +2.3 ps at SS,
 but failed on one corner spacing of the deck beside a held clock leaf, and
 our clock-wiring check failed on three places where a net that the router
 routed again came within default spacing of a trunk. Revision 2 on that
-base and the release run are not done. The tables below are release 1.0's.
+base (run `eco-96h`) routed with no router violation and its other 375
+clock nets held, with hold +7.7 ps at FF and setup +0.9 ps at SS in the
+stage's own sessions, and our clock-wiring check passed on it (0 of 378
+clock nets changed, no new clearance violation), but it was not signed
+off, and the release run is not done. The tables below are release 1.0's.
 
 The closing run `signoff-96e` ended
 SIGNOFF PASS (28 checks passed), and our own checks passed on the same
@@ -167,7 +171,7 @@ Open:
   held clock leaf, which the router did not count, and the clock-wiring
   check on three places where another such net came within default spacing
   of a trunk outside the framed areas (`runs/release_1_1.rst`). Revision 2
-  on the new base (run `eco-96h`) was started but not finished, and the
+  on the new base (run `eco-96h`) is routed but not signed off, and the
   release run from an empty `build/` is not done. Release 1.0 stays the
   release.
 - The release 1.0 base's own router left 61 places on 19 nets where a wire
