@@ -41,7 +41,7 @@ GRT_INPUTS := $(STAMPS)/cts flow/scripts/grt_layers.tcl
 GRT_SETTINGS := $(call config_section,GLOBAL ROUTE)
 ROUTE_INPUTS := $(STAMPS)/grt
 ROUTE_SETTINGS := $(call config_section,DETAILED ROUTE)
-ECO_INPUTS := $(STAMPS)/route $(sort $(wildcard flow/scripts/eco*.tcl)) flow/scripts/eco_corners.sh \
+ECO_INPUTS := $(STAMPS)/route $(sort $(wildcard flow/scripts/eco*.tcl)) flow/scripts/eco_corners.sh scripts/checks/clock_wiring.py \
 	constraints/gaillac_txc.sdc constraints/gaillac_txc_shift.sdc $(ECO_EDITS_TCL)
 ECO_SETTINGS := $(call config_section,ECO)
 FINISH_INPUTS := $(STAMPS)/eco flow/scripts/final_pre.tcl
@@ -84,8 +84,10 @@ route: grt
 # The ECO stage edits and repairs the routed database and writes it as the
 # flow's 5_route.odb. The first session extracts the database as routed and
 # lists the Vt swaps, the second makes the edits and the repair, the third
-# routes the nets that changed (again, where the router asks for another
-# attempt), the last extracts the result. Before and after,
+# routes the nets that changed and the fourth checks that route; the two run
+# again, with more nets routed afresh, where the router stops on a pin
+# without access point or the check finds a marker or a net too near a rule
+# trunk. The last extracts the result. Before and after,
 # each corner and mode is timed in a session of its own, as sign-off times
 # them. The detailed router sweeps the whole die three times even for a few
 # nets, so the routing session gets the router's threads. ORFS runs from its
@@ -97,10 +99,12 @@ define eco_sessions
 	$(ORFS) FLOW_VARIANT=$(2) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
 	flow/scripts/eco_corners.sh $(1)/5_3_fillcell.odb $(1)/5_4_eco_before.spef $(1)/5_4_eco_before
 	$(ORFS) FLOW_VARIANT=$(2) $(3) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_apply.tcl RUN_LOG_NAME_STEM=5_5_eco_apply
-	for attempt in 1 2 3; do \
+	for attempt in 1 2 3 4 5; do \
 		$(ORFS) FLOW_VARIANT=$(2) NUM_CORES=$(ROUTE_CORES) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_droute.tcl \
-			RUN_LOG_NAME_STEM=5_5_eco_route_$$attempt && break; \
-		[ -f $(1)/5_5_eco_retry ] && [ $$attempt -lt 3 ] || exit 1; \
+			RUN_LOG_NAME_STEM=5_5_eco_route_$$attempt && \
+		$(ORFS) FLOW_VARIANT=$(2) NUM_CORES=$(ROUTE_CORES) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_verify.tcl \
+			RUN_LOG_NAME_STEM=5_5_eco_verify_$$attempt && break; \
+		[ -f $(1)/5_5_eco_retry ] && [ $$attempt -lt 5 ] || exit 1; \
 	done
 	$(ORFS) FLOW_VARIANT=$(2) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_report.tcl RUN_LOG_NAME_STEM=5_6_eco_report
 	flow/scripts/eco_corners.sh $(1)/5_route.odb $(1)/5_6_eco_after.spef $(1)/5_6_eco_after

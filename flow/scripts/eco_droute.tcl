@@ -6,12 +6,15 @@ set block [ord::get_db_block]
 
 # CHANGED AND HELD NETS
 # An earlier attempt lists the nets that it found without access point in
-# its own file; they lose their wires here.
+# its own file, and the verification after it (eco_verify.tcl) the nets that
+# it found in a marker or too near a rule trunk in another; they lose their
+# wires here.
 set changed_file $::env(RESULTS_DIR)/5_5_eco_changed.txt
 set ripped_file $::env(RESULTS_DIR)/5_5_eco_ripped.txt
+set verify_file $::env(RESULTS_DIR)/5_5_eco_verify.txt
 set dirty [dict create]
-set reasons [dict create $changed_file changed $ripped_file "no access point"]
-foreach path [list $changed_file $ripped_file] {
+set reasons [dict create $changed_file changed $ripped_file "no access point" $verify_file verification]
+foreach path [list $changed_file $ripped_file $verify_file] {
   if {![file exists $path]} {
     continue
   }

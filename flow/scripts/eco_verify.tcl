@@ -1,0 +1,271 @@
+source $::env(SCRIPTS_DIR)/load.tcl
+source [file join [file dirname [info script]] eco_util.tcl]
+set start [clock seconds]
+log_cmd read_db $::env(RESULTS_DIR)/5_route.odb
+set block [ord::get_db_block]
+
+# VERIFICATION OF THE ROUTE
+# The router's own count can end at zero and still leave a marker: on the
+# base's stage a net that it routed again on its own ended at corner spacing
+# to a held clock leaf, which its checker found at once on the written
+# database. Nets that it routed again on its own, away from the framed
+# areas, can also come nearer a rule trunk than the rule allows. So the
+# written database is checked here, and each net routed again that takes
+# part in a marker or comes too near a trunk is listed, loses its wire in the
+# next attempt and gets frames around its guides there.
+set routed [dict create]
+set file [open $::env(RESULTS_DIR)/5_5_eco_routed.tsv]
+foreach line [split [read $file] \n] {
+  if {$line ne ""} {
+    lassign [split $line \t] name reason
+    dict set routed $name $reason
+  }
+}
+close $file
+set held [dict create]
+foreach net [eco_clock_nets] {
+  if {![dict exists $routed [$net getName]]} {
+    dict set held [$net getName] 1
+  }
+}
+
+proc eco_markers {path} {
+  set file [open $path]
+  set text [read $file]
+  close $file
+  set found {}
+  foreach {match type sources x1 y1 x2 y2 layer} [regexp -all -inline \
+      {violation type: ([^\n]*)\n\s*srcs:([^\n]*)\n\s*bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)} \
+      $text] {
+    set nets {}
+    foreach source [split [string trim $sources]] {
+      if {[string match net:* $source]} {
+        lappend nets [string range $source 4 end]
+      }
+    }
+    lappend found [list $type $nets $x1 $y1 $x2 $y2 $layer]
+  }
+  return $found
+}
+
+# The router's checker, in boxes around the nets routed again: over the
+# whole die at once it needed more than the machine's 47 GB. Each net's box
+# is its wiring's extent and 1 um; boxes that overlap are merged, and a
+# merged box is cut into squares of at most 40 um. Run bare, the checker also
+# reports false markers on the edges of its own tiles. A marker that involves
+# a net routed again is therefore checked once more in a box of 1.4 um
+# around it, where no tile edge crosses it, and counts only if it is found
+# there again.
+set layers {}
+foreach layer [[ord::get_db_tech] getLayers] {
+  if {[$layer getType] eq "ROUTING"} {
+    lappend layers [$layer getName]
+  }
+}
+set boxes {}
+dict for {name reason} $routed {
+  set net [$block findNet $name]
+  if {$net eq "NULL" || [$net getWire] eq "NULL"} {
+    continue
+  }
+  set shapes [eco_held_boxes [list $net] $layers]
+  if {![llength $shapes]} {
+    continue
+  }
+  lassign [lindex $shapes 0] x1 y1 x2 y2
+  foreach shape $shapes {
+    lassign $shape a b c d
+    set x1 [expr {min($x1, $a)}]
+    set y1 [expr {min($y1, $b)}]
+    set x2 [expr {max($x2, $c)}]
+    set y2 [expr {max($y2, $d)}]
+  }
+  lappend boxes [list [expr {$x1 - 1000}] [expr {$y1 - 1000}] [expr {$x2 + 1000}] [expr {$y2 + 1000}]]
+}
+set merged 1
+while {$merged} {
+  set merged 0
+  set result {}
+  foreach box $boxes {
+    lassign $box x1 y1 x2 y2
+    set kept {}
+    foreach other $result {
+      lassign $other a b c d
+      if {$a <= $x2 && $x1 <= $c && $b <= $y2 && $y1 <= $d} {
+        set x1 [expr {min($x1, $a)}]
+        set y1 [expr {min($y1, $b)}]
+        set x2 [expr {max($x2, $c)}]
+        set y2 [expr {max($y2, $d)}]
+        set merged 1
+      } else {
+        lappend kept $other
+      }
+    }
+    lappend kept [list $x1 $y1 $x2 $y2]
+    set result $kept
+  }
+  set boxes $result
+}
+set die [$block getDieArea]
+set windows {}
+foreach box $boxes {
+  lassign $box x1 y1 x2 y2
+  set x1 [expr {max($x1, [$die xMin])}]
+  set y1 [expr {max($y1, [$die yMin])}]
+  set x2 [expr {min($x2, [$die xMax])}]
+  set y2 [expr {min($y2, [$die yMax])}]
+  set nx [expr {int(ceil(($x2 - $x1) / 40000.0))}]
+  set ny [expr {int(ceil(($y2 - $y1) / 40000.0))}]
+  for {set i 0} {$i < $nx} {incr i} {
+    for {set j 0} {$j < $ny} {incr j} {
+      lappend windows [list [expr {$x1 + ($x2 - $x1) * $i / $nx}] [expr {$y1 + ($y2 - $y1) * $j / $ny}] \
+        [expr {$x1 + ($x2 - $x1) * ($i + 1) / $nx}] [expr {$y1 + ($y2 - $y1) * ($j + 1) / $ny}]]
+    }
+  }
+}
+set markers {}
+set area 0
+foreach window $windows {
+  lassign $window x1 y1 x2 y2
+  set area [expr {$area + ($x2 - $x1) / 1000.0 * ($y2 - $y1) / 1000.0}]
+}
+utl::info FLW 153 "[dict size $routed] nets routed again, checked in [llength $windows] boxes of [format %.0f $area] um2"
+set index 0
+set seen [dict create]
+foreach window $windows {
+  incr index
+  set report $::env(REPORTS_DIR)/5_5_eco_verify_drc_box$index.rpt
+  file delete $report
+  drt::check_drc -box $window -output_file $report -marker_name eco_verify_box$index
+  if {![file exists $report]} {
+    utl::error FLW 143 "the router's checker wrote no report for the box $window"
+  }
+  foreach marker [eco_markers $report] {
+    if {![dict exists $seen $marker]} {
+      dict set seen $marker 1
+      lappend markers $marker
+    }
+  }
+  file delete $report
+}
+set units [$block getDbUnitsPerMicron]
+set offenders [dict create]
+set candidates 0
+set confirmed 0
+foreach marker $markers {
+  lassign $marker type nets x1 y1 x2 y2 layer
+  set involved {}
+  foreach name $nets {
+    if {[dict exists $routed $name]} {
+      lappend involved $name
+    }
+  }
+  if {![llength $involved]} {
+    continue
+  }
+  incr candidates
+  set cx [expr {round(($x1 + $x2) / 2.0 * $units)}]
+  set cy [expr {round(($y1 + $y2) / 2.0 * $units)}]
+  set local $::env(REPORTS_DIR)/5_5_eco_verify_drc_$candidates.rpt
+  file delete $local
+  drt::check_drc -box [list [expr {$cx - 700}] [expr {$cy - 700}] [expr {$cx + 700}] [expr {$cy + 700}]] \
+    -output_file $local -marker_name eco_verify_$candidates
+  if {![file exists $local]} {
+    utl::error FLW 143 "the router's checker wrote no report for the box around $cx $cy"
+  }
+  set again 0
+  foreach other [eco_markers $local] {
+    if {[lindex $other 0] eq $type && [lindex $other 6] eq $layer && [lsort [lindex $other 1]] eq [lsort $nets]} {
+      set again 1
+    }
+  }
+  file delete $local
+  if {!$again} {
+    continue
+  }
+  incr confirmed
+  utl::warn FLW 144 "$type on $layer at $x1 $y1 between [join $nets { and }]"
+  foreach name $involved {
+    if {![dict exists $held $name]} {
+      dict set offenders $name "marker"
+    }
+  }
+}
+utl::info FLW 145 "[llength $markers] markers on the die, $candidates with a net routed again, $confirmed found again in their own box"
+
+# Clearance to the rule trunks on M2 to M5, against the stage's start, by
+# the project's own measure (scripts/checks/clock_wiring.py). A pair that
+# the start already had is not counted.
+set measure [file normalize [file join [file dirname [info script]] .. .. scripts checks clock_wiring.py]]
+set clearance $::env(REPORTS_DIR)/5_5_eco_verify_clearance.tsv
+set log $::env(REPORTS_DIR)/5_5_eco_verify_clearance.log
+file delete $clearance
+set ::env(CHECK_START) $::env(RESULTS_DIR)/5_3_fillcell.odb
+set ::env(CHECK_ODB) $::env(RESULTS_DIR)/5_route.odb
+set ::env(CHECK_REPORT) $clearance
+if {[catch {exec openroad -python -no_init $measure > $log 2>@1} message]} {
+  utl::error FLW 146 "the clearance measure stopped: $message, see $log"
+}
+set file [open $log]
+set text [read $file]
+close $file
+if {![regexp -line {^FIGURE done 1$} $text] || ![regexp -line {^FIGURE differ (\d+)$} $text -> differ]} {
+  utl::error FLW 146 "the clearance measure ended without its figures, see $log"
+}
+if {$differ != 0} {
+  utl::error FLW 147 "$differ held clock nets differ from the stage's start, see $clearance"
+}
+set near 0
+set file [open $clearance]
+foreach line [split [read $file] \n] {
+  set fields [split $line \t]
+  if {[lindex $fields 0] eq "clearance_signal" && [lindex $fields end] eq "new"} {
+    incr near
+    set name [lindex $fields 2]
+    utl::warn FLW 148 "$name at [lindex $fields 4] nm from the trunk [lindex $fields 1] on [lindex $fields 3]"
+    if {![dict exists $held $name]} {
+      dict set offenders $name "clearance"
+    }
+  }
+}
+close $file
+utl::info FLW 149 "$near new places nearer a rule trunk than its rule"
+
+set verify_file $::env(RESULTS_DIR)/5_5_eco_verify.txt
+set retry $::env(RESULTS_DIR)/5_5_eco_retry
+if {$confirmed == 0 && $near == 0} {
+  utl::info FLW 150 "the route is verified"
+} else {
+  # Nets that this attempt routed afresh already are routed afresh again
+  # in the next one, among other nets that lose their wires.
+  set listed [dict create]
+  foreach path [list $::env(RESULTS_DIR)/5_5_eco_changed.txt $::env(RESULTS_DIR)/5_5_eco_ripped.txt $verify_file] {
+    if {[file exists $path]} {
+      set file [open $path]
+      foreach name [split [read $file] \n] {
+        if {$name ne ""} {
+          dict set listed $name 1
+        }
+      }
+      close $file
+    }
+  }
+  set added {}
+  dict for {name cause} $offenders {
+    if {![dict exists $listed $name]} {
+      lappend added $name
+    }
+  }
+  if {![llength $added]} {
+    utl::error FLW 151 "$confirmed markers and $near places near trunks left on nets that were routed afresh already"
+  }
+  set file [open $verify_file a]
+  foreach name $added {
+    puts $file $name
+  }
+  close $file
+  close [open $retry w]
+  utl::error FLW 152 "$confirmed markers and $near places near trunks, [llength $added] more nets lose their wires\
+    for the next attempt: [lsort $added]"
+}
+eco_session_end $start
