@@ -83,9 +83,10 @@ route: grt
 
 # The ECO stage edits and repairs the routed database and writes it as the
 # flow's 5_route.odb. The first session extracts the database as routed and
-# lists the Vt swaps, the second makes the edits and the repair, the third
-# routes the nets that changed and the fourth checks that route; the two run
-# again, with more nets routed afresh, where the router stops on a pin
+# lists the Vt swaps, the second makes the edits and the repair. Then one
+# session finds the rule frames that would meet wiring that stays, the next
+# routes the nets that changed, and the next checks that route; the three
+# run again, with more nets routed afresh, where the router stops on a pin
 # without access point or the check finds a marker or a net too near a rule
 # trunk. The last extracts the result. Before and after,
 # each corner and mode is timed in a session of its own, as sign-off times
@@ -100,6 +101,8 @@ define eco_sessions
 	flow/scripts/eco_corners.sh $(1)/5_3_fillcell.odb $(1)/5_4_eco_before.spef $(1)/5_4_eco_before
 	$(ORFS) FLOW_VARIANT=$(2) $(3) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_apply.tcl RUN_LOG_NAME_STEM=5_5_eco_apply
 	for attempt in 1 2 3 4 5; do \
+		$(ORFS) FLOW_VARIANT=$(2) NUM_CORES=$(ROUTE_CORES) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_frames.tcl \
+			RUN_LOG_NAME_STEM=5_5_eco_frames_$$attempt && \
 		$(ORFS) FLOW_VARIANT=$(2) NUM_CORES=$(ROUTE_CORES) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_droute.tcl \
 			RUN_LOG_NAME_STEM=5_5_eco_route_$$attempt && \
 		$(ORFS) FLOW_VARIANT=$(2) NUM_CORES=$(ROUTE_CORES) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_verify.tcl \

@@ -5,47 +5,15 @@ log_cmd read_db $::env(RESULTS_DIR)/5_5_eco_placed.odb
 set block [ord::get_db_block]
 
 # CHANGED AND HELD NETS
-# An earlier attempt lists the nets that it found without access point in
-# its own file, and the verification after it (eco_verify.tcl) the nets that
-# it found in a marker or too near a rule trunk in another; they lose their
-# wires here.
-set changed_file $::env(RESULTS_DIR)/5_5_eco_changed.txt
-set ripped_file $::env(RESULTS_DIR)/5_5_eco_ripped.txt
-set verify_file $::env(RESULTS_DIR)/5_5_eco_verify.txt
-set dirty [dict create]
-set reasons [dict create $changed_file changed $ripped_file "no access point" $verify_file verification]
-foreach path [list $changed_file $ripped_file $verify_file] {
-  if {![file exists $path]} {
-    continue
-  }
-  set file [open $path]
-  foreach name [split [read $file] \n] {
-    if {$name eq ""} {
-      continue
-    }
-    dict set dirty $name [dict get $reasons $path]
-    set net [$block findNet $name]
-    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-  close $file
-}
-set held_nets {}
+set route_nets [eco_route_nets]
+set dirty [dict get $route_nets dirty]
+set held_nets [dict get $route_nets held]
 set held_names [dict create]
-foreach net [eco_clock_nets] {
-  if {![dict exists $dirty [$net getName]]} {
-    lappend held_nets $net
-    dict set held_names [$net getName] 1
-  }
+foreach net $held_nets {
+  dict set held_names [$net getName] 1
 }
-set unrouted 0
-foreach net [$block getNets] {
-  if {[$net getSigType] ni {POWER GROUND} && [llength [$net getITerms]] + [llength [$net getBTerms]] >= 2
-      && [$net getWire] eq "NULL"} {
-    incr unrouted
-  }
-}
+set unrouted [dict get $route_nets unrouted]
+set ripped_file $::env(RESULTS_DIR)/5_5_eco_ripped.txt
 utl::info FLW 140 "[dict size $dirty] changed nets, $unrouted to route, [llength $held_nets] clock nets held"
 
 # Nets that are not held keep their wires as well, but the router may route
@@ -89,17 +57,7 @@ if {[dict size $dirty] == 0 && $unrouted == 0} {
 } else {
   set drc_report $::env(REPORTS_DIR)/5_5_eco_drc.rpt
   file delete $drc_report
-  set areas {}
-  foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND} || [$net getWire] ne "NULL"} {
-      continue
-    }
-    foreach guide [$net getGuides] {
-      set box [$guide getBox]
-      lappend areas [list [expr {[$box xMin] - 3000}] [expr {[$box yMin] - 3000}] \
-        [expr {[$box xMax] + 3000}] [expr {[$box yMax] + 3000}]]
-    }
-  }
+  set areas [eco_route_areas]
   # The access points stored with the database are cleared, so that the
   # router computes them all afresh. With the clock nets special it
   # computes new ones for some cell patterns, and on writing them back it
@@ -120,7 +78,33 @@ if {[dict size $dirty] == 0 && $unrouted == 0} {
       }
     }
   }
-  set held_state [eco_hold_wiring $held_nets $areas]
+  # The frames that the session before this one found in a marker with
+  # wiring that stays are left out (eco_frames.tcl).
+  set dropped [dict create]
+  set file [open $::env(RESULTS_DIR)/5_5_eco_frames_dropped.txt]
+  foreach line [split [read $file] \n] {
+    if {$line ne ""} {
+      dict set dropped $line 1
+    }
+  }
+  close $file
+  set held_state [eco_hold_wiring $held_nets $areas $dropped]
+  # Keepouts that the verification of an earlier attempt set where the
+  # router left a marker against a held clock net.
+  set keepout_file $::env(RESULTS_DIR)/5_5_eco_keepouts.txt
+  if {[file exists $keepout_file]} {
+    set file [open $keepout_file]
+    set keepouts {}
+    foreach line [split [read $file] \n] {
+      if {$line ne ""} {
+        lassign $line layer x1 y1 x2 y2
+        lappend keepouts [odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] $x1 $y1 $x2 $y2]
+      }
+    }
+    close $file
+    lset held_state 1 [concat [lindex $held_state 1] $keepouts]
+    utl::info FLW 158 "[llength $keepouts] keepouts from earlier attempts"
+  }
   if {[catch {log_cmd detailed_route -output_drc $drc_report -droute_end_iter 64 -drc_report_iter_step 1 -verbose 1} message]} {
     eco_release_wiring $held_state
     if {![string match *DRT-1231* $message]} {

@@ -164,7 +164,13 @@ proc eco_clock_nets {} {
 # 72 nm on M4 and M5. The frame also puts metal into the end-of-line keepout
 # of wires that end facing the trunk at the rule's spacing, which the rule
 # itself allows, so frames are only put where the router will route: rule
-# shapes in the given areas, the guides of the nets to route.
+# shapes in the given areas, the guides of the nets to route. Even there a
+# frame can meet wiring that stays, at the rule's spacing from the trunk but
+# in an end-of-line or corner rule of the frame; the router then routes that
+# wiring again, and on the base 136 such markers before the route turned
+# into 37 nets routed again far from any change. A session before the route
+# (eco_frames.tcl) finds those frames with the router's checker, and they
+# are left out (skip, a dict of "LAYER x1 y1 x2 y2").
 proc eco_wire_signature {wire} {
   set words {}
   for {set index 0} {$index < [$wire length]} {incr index} {
@@ -241,11 +247,12 @@ proc eco_cells_under {boxes names} {
   return $found
 }
 
-proc eco_hold_wiring {nets areas} {
+proc eco_hold_wiring {nets areas {skip {}}} {
   set block [ord::get_db_block]
   set held {}
   set obstructions {}
   set shapes 0
+  set skipped 0
   # The areas as a set of 1 um bins.
   set bins [dict create]
   foreach area $areas {
@@ -321,6 +328,10 @@ proc eco_hold_wiring {nets areas} {
               $x2 [expr {$y1 - $extra}] [expr {$x2 + $extra}] [expr {$y2 + $extra}] \
               $x1 [expr {$y1 - $extra}] $x2 $y1 \
               $x1 $y2 $x2 [expr {$y2 + $extra}]] {
+            if {[dict exists $skip "[$layer getName] $a $b $c $d"]} {
+              incr skipped
+              continue
+            }
             lappend obstructions [odb::dbObstruction_create $block $layer $a $b $c $d]
           }
         }
@@ -338,7 +349,8 @@ proc eco_hold_wiring {nets areas} {
     $wire detach
     $net setSpecial
   }
-  utl::info FLW 131 "[llength $held] clock nets held for the route, $shapes shapes, [llength $obstructions] rule obstructions"
+  utl::info FLW 131 "[llength $held] clock nets held for the route, $shapes shapes, [llength $obstructions] rule obstructions,\
+    $skipped left out"
   return [list $held $obstructions]
 }
 
@@ -375,4 +387,120 @@ proc eco_release_wiring {state} {
     utl::error FLW 132 "[llength $changed] held clock nets changed during the route, among them [lrange $changed 0 4]"
   }
   utl::info FLW 133 "[llength $held] clock nets released with their wiring unchanged"
+}
+
+# NETS TO ROUTE
+# The ECO's changed nets, and the nets that an earlier attempt found without
+# access point or that the verification after it (eco_verify.tcl) found in a
+# marker or too near a rule trunk, lose their wires. Each keeps the reason of
+# the first list that names it. Every other clock net is held.
+proc eco_route_nets {} {
+  set block [ord::get_db_block]
+  set dirty [dict create]
+  foreach {name reason} {5_5_eco_changed.txt changed 5_5_eco_ripped.txt "no access point"
+      5_5_eco_verify.txt verification} {
+    set path $::env(RESULTS_DIR)/$name
+    if {![file exists $path]} {
+      continue
+    }
+    set file [open $path]
+    foreach net_name [split [read $file] \n] {
+      if {$net_name eq "" || [dict exists $dirty $net_name]} {
+        continue
+      }
+      dict set dirty $net_name $reason
+      set net [$block findNet $net_name]
+      if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    close $file
+  }
+  set held {}
+  foreach net [eco_clock_nets] {
+    if {![dict exists $dirty [$net getName]]} {
+      lappend held $net
+    }
+  }
+  set unrouted 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND} && [llength [$net getITerms]] + [llength [$net getBTerms]] >= 2
+        && [$net getWire] eq "NULL"} {
+      incr unrouted
+    }
+  }
+  return [dict create dirty $dirty held $held unrouted $unrouted]
+}
+
+# The guides of the nets without wire, 3 um wider on each side.
+proc eco_route_areas {} {
+  set areas {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net getWire] ne "NULL"} {
+      continue
+    }
+    foreach guide [$net getGuides] {
+      set box [$guide getBox]
+      lappend areas [list [expr {[$box xMin] - 3000}] [expr {[$box yMin] - 3000}] \
+        [expr {[$box xMax] + 3000}] [expr {[$box yMax] + 3000}]]
+    }
+  }
+  return $areas
+}
+
+# MARKERS
+# The markers of one report of the router's checker, each as type, nets,
+# bounding box in um, layer and the number of obstructions among its
+# sources.
+proc eco_markers {path} {
+  set file [open $path]
+  set text [read $file]
+  close $file
+  set found {}
+  foreach {match type sources x1 y1 x2 y2 layer} [regexp -all -inline \
+      {violation type: ([^\n]*)\n\s*srcs:([^\n]*)\n\s*bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)} \
+      $text] {
+    set nets {}
+    set obstructions 0
+    foreach source [split [string trim $sources]] {
+      if {[string match net:* $source]} {
+        lappend nets [string range $source 4 end]
+      } elseif {[string match obstruction:* $source]} {
+        incr obstructions
+      }
+    }
+    lappend found [list $type $nets $x1 $y1 $x2 $y2 $layer $obstructions]
+  }
+  return $found
+}
+
+# The router's checker in squares of at most 40 um that cover the given
+# box, with their markers merged. Over the whole die at once it needed more
+# than the machine's 47 GB.
+proc eco_check_box {box name} {
+  lassign $box x1 y1 x2 y2
+  set nx [expr {max(1, int(ceil(($x2 - $x1) / 40000.0)))}]
+  set ny [expr {max(1, int(ceil(($y2 - $y1) / 40000.0)))}]
+  set markers {}
+  set seen [dict create]
+  for {set i 0} {$i < $nx} {incr i} {
+    for {set j 0} {$j < $ny} {incr j} {
+      set window [list [expr {$x1 + ($x2 - $x1) * $i / $nx}] [expr {$y1 + ($y2 - $y1) * $j / $ny}] \
+        [expr {$x1 + ($x2 - $x1) * ($i + 1) / $nx}] [expr {$y1 + ($y2 - $y1) * ($j + 1) / $ny}]]
+      set report $::env(REPORTS_DIR)/${name}_${i}_${j}.rpt
+      file delete $report
+      drt::check_drc -box $window -output_file $report -marker_name ${name}_${i}_${j}
+      if {![file exists $report]} {
+        utl::error FLW 143 "the router's checker wrote no report for the box $window"
+      }
+      foreach marker [eco_markers $report] {
+        if {![dict exists $seen $marker]} {
+          dict set seen $marker 1
+          lappend markers $marker
+        }
+      }
+      file delete $report
+    }
+  }
+  return $markers
 }

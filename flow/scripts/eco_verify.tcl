@@ -29,29 +29,9 @@ foreach net [eco_clock_nets] {
   }
 }
 
-proc eco_markers {path} {
-  set file [open $path]
-  set text [read $file]
-  close $file
-  set found {}
-  foreach {match type sources x1 y1 x2 y2 layer} [regexp -all -inline \
-      {violation type: ([^\n]*)\n\s*srcs:([^\n]*)\n\s*bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)} \
-      $text] {
-    set nets {}
-    foreach source [split [string trim $sources]] {
-      if {[string match net:* $source]} {
-        lappend nets [string range $source 4 end]
-      }
-    }
-    lappend found [list $type $nets $x1 $y1 $x2 $y2 $layer]
-  }
-  return $found
-}
-
-# The router's checker, in boxes around the nets routed again: over the
-# whole die at once it needed more than the machine's 47 GB. Each net's box
-# is its wiring's extent and 1 um; boxes that overlap are merged, and a
-# merged box is cut into squares of at most 40 um. Run bare, the checker also
+# The router's checker, in boxes around the nets routed again. Each net's
+# box is its wiring's extent and 1 um, and boxes that overlap are merged
+# (eco_check_box cuts each into squares of at most 40 um). Run bare, the checker also
 # reports false markers on the edges of its own tiles. A marker that involves
 # a net routed again is therefore checked once more in a box of 1.4 um
 # around it, where no tile edge crosses it, and counts only if it is found
@@ -107,49 +87,21 @@ while {$merged} {
   set boxes $result
 }
 set die [$block getDieArea]
-set windows {}
-foreach box $boxes {
-  lassign $box x1 y1 x2 y2
-  set x1 [expr {max($x1, [$die xMin])}]
-  set y1 [expr {max($y1, [$die yMin])}]
-  set x2 [expr {min($x2, [$die xMax])}]
-  set y2 [expr {min($y2, [$die yMax])}]
-  set nx [expr {int(ceil(($x2 - $x1) / 40000.0))}]
-  set ny [expr {int(ceil(($y2 - $y1) / 40000.0))}]
-  for {set i 0} {$i < $nx} {incr i} {
-    for {set j 0} {$j < $ny} {incr j} {
-      lappend windows [list [expr {$x1 + ($x2 - $x1) * $i / $nx}] [expr {$y1 + ($y2 - $y1) * $j / $ny}] \
-        [expr {$x1 + ($x2 - $x1) * ($i + 1) / $nx}] [expr {$y1 + ($y2 - $y1) * ($j + 1) / $ny}]]
-    }
-  }
-}
 set markers {}
 set area 0
-foreach window $windows {
-  lassign $window x1 y1 x2 y2
-  set area [expr {$area + ($x2 - $x1) / 1000.0 * ($y2 - $y1) / 1000.0}]
-}
-utl::info FLW 153 "[dict size $routed] nets routed again, checked in [llength $windows] boxes of [format %.0f $area] um2"
 set index 0
-set seen [dict create]
-foreach window $windows {
-  incr index
-  set report $::env(REPORTS_DIR)/5_5_eco_verify_drc_box$index.rpt
-  file delete $report
-  drt::check_drc -box $window -output_file $report -marker_name eco_verify_box$index
-  if {![file exists $report]} {
-    utl::error FLW 143 "the router's checker wrote no report for the box $window"
-  }
-  foreach marker [eco_markers $report] {
-    if {![dict exists $seen $marker]} {
-      dict set seen $marker 1
-      lappend markers $marker
-    }
-  }
-  file delete $report
+foreach box $boxes {
+  lassign $box x1 y1 x2 y2
+  set box [list [expr {max($x1, [$die xMin])}] [expr {max($y1, [$die yMin])}] \
+    [expr {min($x2, [$die xMax])}] [expr {min($y2, [$die yMax])}]]
+  lassign $box x1 y1 x2 y2
+  set area [expr {$area + ($x2 - $x1) / 1000.0 * ($y2 - $y1) / 1000.0}]
+  lappend markers {*}[eco_check_box $box 5_5_eco_verify_drc_[incr index]]
 }
+utl::info FLW 153 "[dict size $routed] nets routed again, checked in [llength $boxes] boxes of [format %.0f $area] um2"
 set units [$block getDbUnitsPerMicron]
 set offenders [dict create]
+set keepouts [dict create]
 set candidates 0
 set confirmed 0
 foreach marker $markers {
@@ -188,6 +140,21 @@ foreach marker $markers {
   foreach name $involved {
     if {![dict exists $held $name]} {
       dict set offenders $name "marker"
+    }
+  }
+  # A marker against a held clock net can come back with the net routed
+  # afresh: the router did not count the corner spacing between _17888_
+  # and a held leaf on the base, routed it to the same place when it was
+  # routed afresh, and its checker found the marker at once on the written
+  # database. The marker's box, grown by the layer's spacing, is then kept
+  # clear by an obstruction in the next attempt.
+  foreach name $nets {
+    if {[dict exists $held $name]} {
+      set spacing [[[ord::get_db_tech] findLayer $layer] getSpacing]
+      dict set keepouts [format "%s %d %d %d %d" $layer [expr {round($x1 * $units) - $spacing}] \
+        [expr {round($y1 * $units) - $spacing}] [expr {round($x2 * $units) + $spacing}] \
+        [expr {round($y2 * $units) + $spacing}]] 1
+      break
     }
   }
 }
@@ -256,16 +223,39 @@ if {$confirmed == 0 && $near == 0} {
       lappend added $name
     }
   }
-  if {![llength $added]} {
-    utl::error FLW 151 "$confirmed markers and $near places near trunks left on nets that were routed afresh already"
+  set keepout_file $::env(RESULTS_DIR)/5_5_eco_keepouts.txt
+  set kept [dict create]
+  if {[file exists $keepout_file]} {
+    set file [open $keepout_file]
+    foreach line [split [read $file] \n] {
+      if {$line ne ""} {
+        dict set kept $line 1
+      }
+    }
+    close $file
+  }
+  set new_keepouts {}
+  foreach keepout [dict keys $keepouts] {
+    if {![dict exists $kept $keepout]} {
+      lappend new_keepouts $keepout
+    }
+  }
+  if {![llength $added] && ![llength $new_keepouts]} {
+    utl::error FLW 151 "$confirmed markers and $near places near trunks left on nets that were routed afresh already,\
+      with their keepouts"
   }
   set file [open $verify_file a]
   foreach name $added {
     puts $file $name
   }
   close $file
+  set file [open $keepout_file a]
+  foreach keepout $new_keepouts {
+    puts $file $keepout
+  }
+  close $file
   close [open $retry w]
   utl::error FLW 152 "$confirmed markers and $near places near trunks, [llength $added] more nets lose their wires\
-    for the next attempt: [lsort $added]"
+    for the next attempt: [lsort $added]; [llength $new_keepouts] more keepouts: $new_keepouts"
 }
 eco_session_end $start
