@@ -228,11 +228,16 @@ Bench runs are named by their plusargs (``+test=NAME``) in ``design.json``.
      - Held trunks made special carry no non-default rule, so changed nets
        can route beside them at default spacing while the wiring compare,
        the router and the deck all pass.
-     - Each rule shape on M2 to M5 gets a routing obstruction as wide as the
-       rule's extra spacing for the route. The clock-wiring check measures
-       every other net's clearance to each rule trunk.
+     - Each rule shape on M2 to M5 near the nets to route is framed by
+       routing obstructions as wide as the rule's extra spacing; frames that
+       meet wiring that stays are left out. A verification after each route
+       measures every net routed again against the trunks and sends an
+       offender back to the router with frames. The clock-wiring check
+       measures every other net's clearance to each rule trunk.
      - ``make check-clock-wiring``, failing on a changed wire at default
-       spacing beside a trunk (``make check-faults``)
+       spacing beside a trunk (``make check-faults``); the verification
+       finding ``net7525`` at 18 nm on ``hold-96h``'s route (run
+       ``verify-96h``) and no such place on ``hold-96i``'s
    * - R20
      - high
      - A held clock wire cannot step aside, so a new cell legalised under a

@@ -714,8 +714,9 @@ Known weaknesses and open items
   top should time the block flat and may find misses there that the block
   alone does not show. From release 1.1 the block keeps at least 6 ps of
   hold at every corner and mode, a goal of its sign-off configurations: the
-  base's ECO stage repairs hold to 8 ps, and the working build's base read
-  +7.5 ps at FF after it (run ``hold-96h``, ``runs/release_1_1.rst``).
+  base's ECO stage repairs hold to 8 ps, and the working build's base
+  signed off with +7.5 ps at FF after it, 1.5 ps over the goal (run
+  ``signoff-96i``, ``runs/release_1_1.rst``).
   6 ps is only the top of the kit's 4 to 6 ps, so the advice to time the
   block flat stands.
 - The snoop-target write-mask fanout has no planned buffer tree. Its slew

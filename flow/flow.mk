@@ -101,6 +101,7 @@ define eco_sessions
 	flow/scripts/eco_corners.sh $(1)/5_3_fillcell.odb $(1)/5_4_eco_before.spef $(1)/5_4_eco_before
 	$(ORFS) FLOW_VARIANT=$(2) $(3) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_apply.tcl RUN_LOG_NAME_STEM=5_5_eco_apply
 	for attempt in 1 2 3 4 5; do \
+		rm -f $(1)/5_5_eco_retry; \
 		$(ORFS) FLOW_VARIANT=$(2) NUM_CORES=$(ROUTE_CORES) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_frames.tcl \
 			RUN_LOG_NAME_STEM=5_5_eco_frames_$$attempt && \
 		$(ORFS) FLOW_VARIANT=$(2) NUM_CORES=$(ROUTE_CORES) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_droute.tcl \

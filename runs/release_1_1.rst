@@ -76,7 +76,19 @@ root its checker then found 220 markers where the unheld database has 16,
 rest are end-of-line keepouts and corner spacings of wires that end facing
 a trunk at the rule's spacing, which the rule allows and any metal inside
 the spacing breaks. That is why frames are only put where the router will
-route, within 3 um of the guides of the nets that lost their wires.
+route, within 3 um of the guides of the nets that lost their wires. Even
+there, on the base's placed database, the router's checker found 136
+markers between frames and wiring that stays, and the router then routed
+that wiring again: those are the nets that it routed again on its own. A
+session before each route (``flow/scripts/eco_frames.tcl``) now sets up
+the same held nets and frames, runs the checker over the frames, and lists
+each frame that takes part in a marker; the route leaves those frames out.
+The wiring beside them stays where it is, so no new wire can take that
+place, and the verification below measures the clearance all the same.
+The checker keeps, for the rest of a session, the design that it read
+first: a second pass after the listed frames had been removed found the
+same 316 markers, so the frames are checked once, and each check that must
+see a changed database runs in a session of its own.
 
 New and resized cells are placed again, with the shapes blocked, while
 they lie under a held clock shape on M1, V1 or M2, so that a held wire never
@@ -102,6 +114,40 @@ ones, and then wrote through pointers to them. A trial on the base's
 database with the stored access points cleared routed two iterations
 (282, then 64 violations) and wrote back without a crash, every held wire
 unchanged.
+
+Verification of each route
+---------------------------
+
+The router's own count can end at zero and still leave a marker, and the
+nets that it routes again on its own can come nearer a trunk than the rule
+allows (run ``signoff-96h`` below). So a session of its own after each
+route (``flow/scripts/eco_verify.tcl``) reads the written database and
+checks it twice:
+
+- the router's checker in boxes around the nets routed again: each net's
+  wiring extent and 1 um, overlapping boxes merged, each cut into squares
+  of at most 40 um. Over the whole die at once it needed more than the
+  machine's 47 GB and was stopped by the kernel. Run bare, the checker also
+  reports false markers on the edges of its own tiles, so a marker that
+  involves a net routed again counts only if it is found again in a box of
+  1.4 um around it. Twelve markers picked at random from a 60 x 100 um check
+  of the released base all vanished in their own box, and the corner
+  spacing that sign-off found did not;
+- the clearance to the rule trunks on M2 to M5, by the clock-wiring check's
+  own measure (``scripts/checks/clock_wiring.py``), against the stage's
+  start; a place that the start already has does not count.
+
+A net in a marker or too near a trunk loses its wire in the next attempt,
+where frames surround its guides. A marker against a held clock net also
+gets a keepout in the next attempt: an obstruction over the marker's box,
+grown by the layer's spacing. The route and its verification run up to
+five times, and a marker left on nets that were routed afresh already,
+with its keepout in place, stops the stage. On the database that the base's
+stage routed in run ``hold-96h`` (run ``verify-96h``) the verification found
+the two places that sign-off and the clock-wiring check found there: the
+corner spacing between ``_17888_`` and the held leaf (751 markers in
+14,506 um2 of boxes, 1 with a net routed again, found again in its own box)
+and ``net7525`` at 18 nm from the ``g_group[1]`` trunk on M2 (3 places).
 
 The clock-wiring check
 ----------------------
@@ -263,9 +309,12 @@ on one marker of the deck::
 
 ``_17888_`` is one of the 37 nets that the router routed again on its own,
 far from the changed cells, and the router counted no violation there. The
-other net is a held clock leaf, special during the route, so the router's
-own checker did not report the corner between its new wire and that fixed
-shape; why it skips it is not traced yet. Timing met every goal, hold the
+other net is a held clock leaf, special during the route. The router's
+checker (``drt::check_drc``) run afresh on the written database found the
+marker in a box of 1.4 um around it, both with the leaf as it is and with
+the leaf made special as in the route, so the checker sees the corner
+between a routed wire and that fixed shape; why the router's count at the
+end of the route left it out is not traced. Timing met every goal, hold the
 new one of 6 ps among them:
 
 .. list-table::
@@ -304,6 +353,103 @@ came within 18 nm of the ``g_group[1]`` gated-clock trunk on M2 over 0 to
 closed, and keeping the rule's spacing is not: the frames cover only the
 guides of the changed nets, and the router also routes neighbours
 elsewhere.
+
+The base's route again, with frames left out (run ``hold-96i``)
+----------------------------------------------------------------
+
+In the working build, from the placed database of ``hold-96h`` with its
+changed nets, sessions started by hand with the committed scripts, as the
+stage's make recipe runs them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - attempt
+     - nets routed afresh
+     - frames
+     - router's count by iteration
+     - verification
+   * - 1, ten threads
+     - the 72 changed, ``net10516`` (no access point), ``_17888_`` and
+       ``net7525`` (``verify-96h``)
+     - all 1,276
+     - 530, 286, then stopped on DRT-1231 at
+       ``u_datapath.u_rule_engine.rule_phase[2][12]$_SDFF_PN0_/SI``
+       (``net11914``)
+     - not run
+   * - 2, fourteen threads
+     - those and ``net11914``
+     - 1,194; 82 left out (316 markers over the frames, 111 with a frame)
+     - 251, 10, 5, 0; 30 nets routed again by the router
+     - the corner spacing between ``_17888_`` and the held leaf, as before;
+       a keepout set
+   * - 3, fourteen threads
+     - the same
+     - the same, and the keepout
+     - 254, 13, 8, 0; 30 nets routed again by the router
+     - verified: no marker on a net routed again (750 markers in the boxes),
+       no new place near a trunk
+
+Each route took 23 to 28 minutes and 24 GB, a frames session 2 minutes and
+a verification 6. The stage's timing after the route, a session a corner,
+was that of ``hold-96h`` to 0.1 ps (``func`` setup +2.3, +194.2, +272.0 ps
+and hold +18.9, +13.4, +7.5 ps at SS, TT, FF; ``shift`` hold +27.7, +19.6,
++10.6 ps). The stage routed 106 nets again: the 72 that the ECO changed, 2
+without access point, 2 from the verification and 30 by the router on its
+own.
+
+Sign-off of the base (run ``signoff-96i``)
+------------------------------------------
+
+The stage's report and corner sessions were then run by hand on that
+database, the stage's stamp was written with ``make eco MAKE=true`` (its
+recipe not run again, since its sessions had run by hand), and ``make
+finish`` and ``make signoff-base`` ran in the working build at commit
+eca90b3, without ``--record``: SIGNOFF PASS, 30 checks passed (the lock
+among them), frozen, antenna, levels and faults not applicable. Routing
+passed with no marker, open or short on 50,986 signal nets, and the hold
+goal of 6 ps passed at +7.5 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - sign-off
+     - setup SS
+     - setup TT
+     - setup FF
+     - hold SS
+     - hold TT
+     - hold FF
+   * - ``func``
+     - +2.3 ps
+     - +194.2 ps
+     - +272.0 ps
+     - +18.9 ps
+     - +13.4 ps
+     - +7.5 ps
+   * - ``shift``
+     - +269.1 ps
+     - +490.1 ps
+     - +613.3 ps
+     - +27.7 ps
+     - +19.6 ps
+     - +10.6 ps
+
+The worst hold in ``func`` is at the tap inputs at every corner
+(``tap_req_in_flit[105]`` at SS and TT, ``tap_dat_out_flit[10]`` at FF).
+Our checks passed: scan (8 chains, 5,352 scan flops), clock (insertion
+275.7 ps, skew 71.2 ps at SS), SLVT 12.7%, utilization 52.52%, and the
+clock-wiring check: 378 clock nets, none differs from the stage's start,
+no new clearance violation to the 33 trunks. X-propagation passed.
+
+Set against the DEF of the stage's start (``scripts/eco/rerouted_nets.py``
+on DEFs written from ``5_3_fillcell.odb`` and ``6_final.odb``), 70 nets
+changed their routing and 36 are new, which are the stage's 106 class by
+class: of the 72 changed nets 36 existed and 36 are the new buffers' nets,
+and the 2 without access point, 2 from the verification and 30 routed by
+the router on its own all differ. One more net only changed its name
+(``macro_clock_delay_12`` to ``macro_clock_delay_12_net``, in the
+finishing stage), with the same routing.
 
 Revision 2 and the release
 --------------------------
@@ -364,7 +510,11 @@ count.
 ``make check-faults`` on the base of ``hold-96h`` gave 19 of 19 bad inputs
 failing their checks. There the good pair itself fails the clearance part
 on ``net7525``, so the case of a wire at default spacing shows 6 new
-violations, its own 3 and those 3.
+violations, its own 3 and those 3. On the base of ``signoff-96i``, whose
+pair passes, it gave 19 of 19 again, the clock-wiring cases each for its
+own reason alone: a trunk segment moved and a rule dropped, 1 net differs;
+a wire at default spacing, 3 new clearance violations; no starting
+database, the check could not run.
 
 Open, in this order: route the router's own neighbours with frames too and
 trace the corner the router did not report, so that the base passes the
