@@ -247,8 +247,10 @@ Bench runs are named by their plusargs (``+test=NAME``) in ``design.json``.
        while they lie under held clock shapes on M1, V1 or M2. A pin of a
        held net without access point stops the stage. Leaves whose pins
        changed are routed whole and listed.
-     - revision 2's route with no router violation (run ``eco-held-1``),
-       the clock-wiring check and ``make check-clock`` on both revisions
+     - revision 2's route with no router violation and 24 cells placed
+       again (runs ``eco-96h``, ``eco-96i``), the clock-wiring check and
+       ``make check-clock`` on both revisions (runs ``signoff-96i``,
+       ``eco-signoff-96i``)
    * - R21
      - medium
      - The base's own ECO stage routed clock trunks again too, so a hold
@@ -257,8 +259,9 @@ Bench runs are named by their plusargs (``+test=NAME``) in ``design.json``.
      - One held-clock route serves both stages, and the clock-wiring check
        runs on both. The integration notes keep the advice to time the block
        flat and state the margin left.
-     - the clock-wiring check on the base (run ``hold-96h``), sign-off's
-       hold per corner
+     - the clock-wiring check on both revisions and sign-off's hold per
+       corner: +7.5 ps at FF on each (runs ``signoff-96i``,
+       ``eco-signoff-96i``)
    * - R22
      - medium
      - Proving the held route on revision 2 after the hold repair builds
@@ -267,5 +270,5 @@ Bench runs are named by their plusargs (``+test=NAME``) in ``design.json``.
      - The held route was proven on copies of release 1.0's databases,
        then the hold repair, then revision 2 once. The low density is
        explained in the placement record, not used.
-     - runs ``eco-held-1``, ``hold-96h`` and ``eco-96h``; the release 1.1
-       run from an empty ``build/``
+     - runs ``eco-held-1``, ``hold-96h``, ``hold-96i`` and ``eco-96i``;
+       the release 1.1 run from an empty ``build/`` is not made yet

@@ -95,7 +95,7 @@ they lie under a held clock shape on M1, V1 or M2, so that a held wire never
 has to step aside. A pin of a held net without access point (DRT-1231) stops
 the stage and names the net. Any other such pin's net is listed, and the
 route starts again in a new session from the same database with that net's
-wires removed, up to three times. Run again in the same session, the router
+wires removed; with the verification below, up to five attempts. Run again in the same session, the router
 had kept reporting violations that its own checker did not find on the
 written database (``runs/release_1.rst``). The router's reader returns at
 once when a design is already loaded (``io::Parser::readDesign`` in the
@@ -185,7 +185,7 @@ runs it on both revisions.
      - PASS
 
 The base's ECO stage with the hold repair (run ``hold-96h``)
------------------------------------------------------------
+------------------------------------------------------------
 
 The run started from release 1.0's routed base (``5_3_fillcell.odb``, byte
 for byte the database of ``signoff-96e`` before its ECO stage) in the
@@ -354,6 +354,70 @@ closed, and keeping the rule's spacing is not: the frames cover only the
 guides of the changed nets, and the router also routes neighbours
 elsewhere.
 
+Revision 2 on the base of ``hold-96h`` (run ``eco-96h``)
+--------------------------------------------------------
+
+Revision 2 was built on the base of ``hold-96h`` (``make eco-db-run``
+with ten router threads). Its netlist patch added the same 122 cells and
+removed the same 19 base cells as in release 1.0, so the frozen-design
+exceptions stand, and the repair added no hold buffer (hold +8.0 ps in the
+repair session). 24 new cells lay under held clock shapes and were placed
+again, and the three leaves that gain a flop (``clknet_3_7__leaf_cfg_clk``,
+``clknet_leaf_117_hn_clk_regs``, ``clknet_leaf_122_hn_clk_regs``) were routed
+whole. Its list of nets to route afresh was seeded by hand with
+``net11914``, the scan net whose pin
+``u_datapath.u_rule_engine.rule_phase[2][12]$_SDFF_PN0_/SI`` had stopped
+the router without access point in a trial on release 1.0's base (run
+``eco-held-1``, stopped by hand in its third iteration, 2,134 then 1,241
+violations). The route ended with no violation by the router's count
+(1,941, 1,169, 1,062, 21, then 0), held the other 375 clock nets word for
+word, and routed 497 nets again: the 234 that the ECO changed and 263 that
+the router routed again on its own. The stage's own timing after the
+route, a session a corner:
+
+.. list-table::
+   :header-rows: 1
+
+   * - revision 2 after the ECO
+     - setup SS
+     - setup TT
+     - setup FF
+     - hold SS
+     - hold TT
+     - hold FF
+   * - ``func``
+     - +0.9 ps
+     - +194.9 ps
+     - +272.6 ps
+     - +19.0 ps
+     - +13.9 ps
+     - +7.7 ps
+   * - ``shift``
+     - +269.2 ps
+     - +490.1 ps
+     - +613.4 ps
+     - +27.7 ps
+     - +19.5 ps
+     - +10.6 ps
+
+On revision 2's final database the clock-wiring check passed (``python3
+scripts/checks/check_clock_wiring.py`` with its ``5_3_fillcell.odb`` as the
+start): 0 of 378 clock nets differ, the three leaves excepted, and no new
+clearance violation to the 33 trunks. 24 signal shapes on 6 nets stand at
+default spacing to trunks, all of them in the start too, which had 64: the
+router routed some of the base's own offenders again at the rule's
+spacing. Revision 2 was not signed off on that base, since the base
+itself failed sign-off.
+
+``make check-faults`` on the base of ``hold-96h`` gave 19 of 19 bad inputs
+failing their checks. There the good pair itself fails the clearance part
+on ``net7525``, so the case of a wire at default spacing shows 6 new
+violations, its own 3 and those 3. On the base of ``signoff-96i``, whose
+pair passes, it gave 19 of 19 again, the clock-wiring cases each for its
+own reason alone: a trunk segment moved and a rule dropped, 1 net differs;
+a wire at default spacing, 3 new clearance violations; no starting
+database, the check could not run.
+
 The base's route again, with frames left out (run ``hold-96i``)
 ----------------------------------------------------------------
 
@@ -451,31 +515,33 @@ the router on its own all differ. One more net only changed its name
 (``macro_clock_delay_12`` to ``macro_clock_delay_12_net``, in the
 finishing stage), with the same routing.
 
-Revision 2 and the release
---------------------------
+Revision 2 on the signed-off base (runs ``eco-96i``, ``eco-signoff-96i``)
+-------------------------------------------------------------------------
 
-Revision 2 was built on that base (run ``eco-96h``, ``make eco-db-run``
-with ten router threads). Its netlist patch added the same 122 cells and
-removed the same 19 base cells as in release 1.0, so the frozen-design
-exceptions stand, and the repair added no hold buffer (hold +8.0 ps in the
-repair session). 24 new cells lay under held clock shapes and were placed
-again, and the three leaves that gain a flop (``clknet_3_7__leaf_cfg_clk``,
-``clknet_leaf_117_hn_clk_regs``, ``clknet_leaf_122_hn_clk_regs``) were routed
-whole. Its list of nets to route afresh was seeded by hand with
-``net11914``, the scan net whose pin
-``u_datapath.u_rule_engine.rule_phase[2][12]$_SDFF_PN0_/SI`` had stopped
-the router without access point in a trial on release 1.0's base (run
-``eco-held-1``, stopped by hand in its third iteration, 2,134 then 1,241
-violations). The route ended with no violation by the router's count
-(1,941, 1,169, 1,062, 21, then 0), held the other 375 clock nets word for
-word, and routed 497 nets again: the 234 that the ECO changed and 263 that
-the router routed again on its own. The stage's own timing after the
-route, a session a corner:
+``make eco-db`` then built revision 2 on the base of ``signoff-96i`` in the
+working build at commit eca90b3, through the stage's make recipe (68
+minutes), and ``make eco-signoff`` signed it off without ``--record``.
+The patch added the same 122 cells (3 registers, 1 input buffer) and
+removed the same 19 base cells as before, so the frozen-design exceptions,
+taken again from this base, stand; the setup repair swapped 6 cells to their
+SLVT twins in place, and the hold repair added no buffer (hold +8.0 ps in
+its session). 24 cells under held clock shapes were placed again (22,
+then 2), and the three leaves that gain a flop were routed whole. The
+frames session left 335 of 6,304 frames out. The first route ended with no
+violation (841, 133, 63, 5, 2, 2, 0; 32 minutes, 25 GB), held the other 375
+clock nets word for word, and its verification found no marker on a net
+routed again (516 markers in the boxes, 16 with such a net, none found
+again in its own box) and no new place near a trunk.
+
+Sign-off: SIGNOFF PASS, 31 checks passed (lock and frozen among them),
+antenna, levels and faults not applicable. The frozen check counts 122
+cells added, 19 removed, 6 resized, 0 moved (goal at most 300: 122), and
+the ECO setup goal and the hold goal of 6 ps passed.
 
 .. list-table::
    :header-rows: 1
 
-   * - revision 2 after the ECO
+   * - sign-off, revision 2
      - setup SS
      - setup TT
      - setup FF
@@ -483,41 +549,76 @@ route, a session a corner:
      - hold TT
      - hold FF
    * - ``func``
-     - +0.9 ps
-     - +194.9 ps
-     - +272.6 ps
-     - +19.0 ps
-     - +13.9 ps
-     - +7.7 ps
+     - +1.2 ps
+     - +194.4 ps
+     - +272.3 ps
+     - +19.4 ps
+     - +13.4 ps
+     - +7.5 ps
    * - ``shift``
      - +269.2 ps
      - +490.1 ps
      - +613.4 ps
-     - +27.7 ps
+     - +28.3 ps
      - +19.5 ps
      - +10.6 ps
 
-On revision 2's final database the clock-wiring check passed (``python3
-scripts/checks/check_clock_wiring.py`` with its ``5_3_fillcell.odb`` as the
-start): 0 of 378 clock nets differ, the three leaves excepted, and no new
-clearance violation to the 33 trunks. 24 signal shapes on 6 nets stand at
-default spacing to trunks, all of them in the start too, which had 64: the
-router routed some of the base's own offenders again at the rule's
-spacing. Revision 2 was not signed off on the new base, its other checks
-were not run, and the nets routed again were not compared with sign-off's
-count.
+The stage's sessions of one corner gave the same figures to 0.1 ps. The
+worst setup at SS, +1.2 ps, is the read address of copy 2 of the request
+table's address macro (``look_alloc_entry[4]`` to ``raddr_in[5]``), as on
+the base (+2.3 ps). Our checks passed on the final database: scan (5,355
+scan flops), clock (insertion 275.7 ps, skew 71.2 ps at SS), SLVT 12.8%,
+utilization 52.56%, and the clock-wiring check: 0 of 378 clock nets
+differ, the three leaves excepted, no new clearance violation to the 33
+trunks.
 
-``make check-faults`` on the base of ``hold-96h`` gave 19 of 19 bad inputs
-failing their checks. There the good pair itself fails the clearance part
-on ``net7525``, so the case of a wire at default spacing shows 6 new
-violations, its own 3 and those 3. On the base of ``signoff-96i``, whose
-pair passes, it gave 19 of 19 again, the clock-wiring cases each for its
-own reason alone: a trunk segment moved and a rule dropped, 1 net differs;
-a wire at default spacing, 3 new clearance violations; no starting
-database, the check could not run.
+Nets routed again: the stage listed 344, the 233 that the ECO changed and
+111 that the router routed again on its own. Sign-off's frozen check counts
+373. ``scripts/eco/rerouted_nets.py`` on sign-off's two DEFs accounts for
+both, class by class:
 
-Open, in this order: route the router's own neighbours with frames too and
-trace the corner the router did not report, so that the base passes the
-deck and the clearance check; sign off revision 2 on that base; then one
-``make signoff`` from an empty ``build/`` in a new clone for release 1.1,
-and ``signoff run --release`` on each configuration.
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - the stage
+     - sign-off
+   * - changed by the ECO, existing nets
+     - 111
+     - 111
+   * - changed by the ECO, new nets
+     - 122
+     - 122
+   * - nets of the 19 removed cells, gone from the final DEF
+     - 0
+     - 19
+   * - routed again by the router on its own
+     - 111
+     - 107
+   * - nets of the 6 cells swapped to SLVT in place
+     - 0
+     - 14
+   * - total
+     - 344
+     - 373
+
+Four of the router's 111 have the same routing in the DEF: their wire was
+written back in another order. The 14 nets of the swapped cells lost their
+wires in the stage's incremental global route and were routed by the
+detailed router, but the stage's list named only its own lists and the
+nets whose wire changed during the route, so they were missing from it, and
+from the verification's boxes. ``flow/scripts/eco_droute.tcl`` now lists a
+net that comes to the route without wire as "without wire", and the
+verification covers it; this change came after the run.
+
+Open
+----
+
+Release 1.1 is not cut. Both revisions passed sign-off and our checks in
+the working build (``signoff-96i``, ``eco-signoff-96i``), but the base's
+route there ran by hand, and the figures of a release come from one ``make
+signoff`` from an empty ``build/`` in a new clone, with ``signoff run
+--release`` on each configuration. That run is the next step; its base
+route will take its own attempts through the stage's make recipe, and its
+figures may differ from these by what the attempts route. Release 1.0
+(64f304f) stays the release until then.

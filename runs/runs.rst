@@ -421,6 +421,72 @@ estimates.
      - 0
      -
      - `release-1-1`_
+   * - verify-96h
+     - 96
+     - the route's verification (``eco_verify.tcl``) on the routed database
+       of ``hold-96h``: the corner spacing on M3 between ``_17888_`` and a
+       held leaf (751 markers in the boxes, 1 with a net routed again,
+       found again in its own box) and ``net7525`` at 18 nm from a trunk
+       on M2
+     -
+     -
+     -
+     -
+     - 1
+     -
+     - `release-1-1`_
+   * - hold-96i
+     - 96
+     - the base's route again from the placed database of ``hold-96h``, by
+       hand with the committed scripts: 82 of 1,276 frames left out, one
+       keepout; 251, 10, 5, 0 and then 254, 13, 8, 0 violations, the second
+       route verified; 106 nets routed again (30 by the router on its own)
+     - +2.3 (SS)
+     - 0
+     - +7.5 (FF)
+     - 0
+     - 0
+     -
+     - `release-1-1`_
+   * - signoff-96i
+     - 96
+     - ``make finish`` and ``make signoff-base`` on ``hold-96i`` at eca90b3:
+       SIGNOFF PASS, 30 checks; our checks pass, the clock-wiring check with
+       0 of 378 clock nets changed and no new place near a trunk
+     - +2.3 (SS)
+     - 0
+     - +7.5 (FF)
+     - 0
+     - 0
+     - 6,742.8 (sign-off's cell area)
+     - `release-1-1`_
+   * - eco-96i
+     - 96
+     - ``make eco-db`` on the base of ``signoff-96i`` at eca90b3: 122 cells
+       added, 19 removed, 6 swapped to SLVT in place, no hold buffer; 335
+       of 6,304 frames left out; first route 841 to 0 violations, verified;
+       375 clock nets held, three leaves routed whole; 344 nets routed
+       again by the stage's list
+     - +1.2 (SS)
+     - 0
+     - +7.5 (FF)
+     - 0
+     - 0
+     -
+     - `release-1-1`_
+   * - eco-signoff-96i
+     - 96
+     - ``make eco-signoff`` on ``eco-96i``: SIGNOFF PASS, 31 checks, frozen
+       among them (373 nets routed again by its count); our checks pass,
+       the clock-wiring check with 0 of 378 clock nets changed, 3 leaves
+       excepted, no new place near a trunk
+     - +1.2 (SS)
+     - 0
+     - +7.5 (FF)
+     - 0
+     - 0
+     - 6,751.2 (sign-off's cell area)
+     - `release-1-1`_
 
 .. _trial-128: trial_128.rst
 .. _place-96: place_96.rst

@@ -18,10 +18,20 @@ utl::info FLW 140 "[dict size $dirty] changed nets, $unrouted to route, [llength
 
 # Nets that are not held keep their wires as well, but the router may route
 # them again where a marker lies near; they are counted afterwards.
+# Nets to route that no list names came without wire from the session
+# before: on revision 2 the 14 nets of the six cells that its setup repair
+# swapped to their SLVT twins, whose wires the incremental global route took
+# away. They are counted apart.
 set signatures {}
+set wireless {}
 foreach net [$block getNets] {
-  if {[$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
+  if {[$net getSigType] ne "SIGNAL"} {
+    continue
+  }
+  if {[$net getWire] ne "NULL"} {
     dict set signatures [$net getName] [eco_wire_signature [$net getWire]]
+  } elseif {![dict exists $dirty [$net getName]] && [llength [$net getITerms]] + [llength [$net getBTerms]] >= 2} {
+    lappend wireless [$net getName]
   }
 }
 
@@ -148,11 +158,14 @@ if {[dict size $dirty] == 0 && $unrouted == 0} {
 }
 
 # NETS ROUTED AGAIN
-# Listed by cause: the nets that the ECO changed, and the others that the
-# router routed again on its own.
+# Listed by cause: the nets that the ECO changed, those that came without
+# wire, and the others that the router routed again on its own.
 set routed_list [open $::env(RESULTS_DIR)/5_5_eco_routed.tsv w]
 dict for {name reason} $dirty {
   puts $routed_list "$name\t$reason"
+}
+foreach name $wireless {
+  puts $routed_list "$name\twithout wire"
 }
 set rerouted 0
 dict for {name signature} $signatures {
@@ -166,7 +179,8 @@ dict for {name signature} $signatures {
   }
 }
 close $routed_list
-utl::info FLW 139 "nets routed again: [dict size $dirty] changed by the ECO and $rerouted more by the router"
+utl::info FLW 139 "nets routed again: [dict size $dirty] changed by the ECO, [llength $wireless] that came without wire\
+  and $rerouted more by the router"
 
 # FILL AND SUPPLY
 filler_placement $::env(FILL_CELLS)

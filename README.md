@@ -42,21 +42,22 @@ revision 2's four-state check (`make eco-xprop`) and the views' edge-strip
 check, and change no input of the flow's stages.
 
 Release 1.1 is not cut. Since 64f304f both ECO stages hold every clock
-net's wiring and its non-default rule through their route, time each
-corner and mode with the project's SDC as sign-off does, and the base's
-stage repairs hold to 8 ps against a new goal of 6 ps at every corner and
-mode (`runs/release_1_1.rst`). In the working build, that stage on release
-1.0's routed base (run `hold-96h`) added 35 hold buffers and held all 378
-clock nets unchanged, and its sign-off (run `signoff-96h`, not recorded)
-read hold +18.9, +13.4 and +7.5 ps at SS, TT and FF and setup +2.3 ps at SS,
-but failed on one corner spacing of the deck beside a held clock leaf, and
-our clock-wiring check failed on three places where a net that the router
-routed again came within default spacing of a trunk. Revision 2 on that
-base (run `eco-96h`) routed with no router violation and its other 375
-clock nets held, with hold +7.7 ps at FF and setup +0.9 ps at SS in the
-stage's own sessions, and our clock-wiring check passed on it (0 of 378
-clock nets changed, no new clearance violation), but it was not signed
-off, and the release run is not done. The tables below are release 1.0's.
+net's wiring and its non-default rule through their route, verify each
+route on the written database, time each corner and mode with the
+project's SDC as sign-off does, and the base's stage repairs hold to 8 ps
+against a new goal of 6 ps at every corner and mode
+(`runs/release_1_1.rst`). In the working build at commit eca90b3, on
+release 1.0's routed base, the base's stage added 35 hold buffers, 1 slew
+buffer and 21 SLVT swaps and held all 378 clock nets unchanged (runs
+`hold-96h`, `hold-96i`; its route ran in sessions started by hand), and
+revision 2 was built on it by `make eco-db` (run `eco-96i`). Both gave
+SIGNOFF PASS without `--record` (runs `signoff-96i`, 30 checks, and
+`eco-signoff-96i`, 31 checks), with hold +18.9/+13.4/+7.5 ps (base) and
++19.4/+13.4/+7.5 ps (revision 2) at SS/TT/FF in `func` and setup +2.3 and
++1.2 ps at SS, and our checks passed on both, the clock-wiring check with
+no clock net changed and no new clearance violation. Those are working-build
+figures: the release run from an empty `build/` is not done, and the tables
+below are release 1.0's.
 
 The closing run `signoff-96e` ended
 SIGNOFF PASS (28 checks passed), and our own checks passed on the same
@@ -153,31 +154,41 @@ Closed:
 
 - Since 64f304f, one held-clock route for both ECO stages
   (`flow/scripts/eco_droute.tcl`): every clock net keeps its wires, vias and
-  rule, new cells are placed clear of held clock shapes, and a router stop
-  on a pin without access point starts a new session. The stage times each
-  corner and mode with the project's SDC and matched sign-off to 0.1 ps
-  before and after its repair (`runs/release_1_1.rst`). The route wrapper
-  and the second check of the router's leftovers are gone from `eco/`.
+  rule, new cells are placed clear of held clock shapes, rule frames that
+  would meet wiring that stays are left out (`eco_frames.tcl`), and each
+  route is verified on the written database (`eco_verify.tcl`: the
+  router's checker around the nets routed again, and clearance to the rule
+  trunks), with offenders routed afresh in the next attempt. The stage
+  times each corner and mode with the project's SDC and matched sign-off
+  to 0.1 ps before and after its repair (`runs/release_1_1.rst`). The route
+  wrapper and the second check of the router's leftovers are gone from
+  `eco/`.
 - `make check-clock-wiring`, part of `make checks`: every clock net's
   wiring against the ECO stage's start, and other nets' clearance to the
   rule trunks. It fails on release 1.0's base and revision 2 and on three
   bad inputs of `make check-faults` (a trunk segment moved, a rule dropped,
-  a wire at default spacing beside a trunk).
+  a wire at default spacing beside a trunk; 19 of 19 on the working
+  build's new base).
+- In the working build at commit eca90b3 (not a release), both revisions
+  with the hold repair and the held-clock route gave SIGNOFF PASS (runs
+  `signoff-96i`, 30 checks, and `eco-signoff-96i`, 31 checks) and passed
+  our checks, the clock-wiring check with no clock net changed. Sign-off's
+  hold is +7.5 ps at FF on each and at least +13.4 ps elsewhere; setup at
+  SS is +2.3 ps on the base and +1.2 ps on revision 2
+  (`runs/release_1_1.rst`).
 
 Open:
 
-- Release 1.1: the base of run `hold-96h` fails sign-off on one corner
-  spacing on M3 between a net that the router routed again on its own and a
-  held clock leaf, which the router did not count, and the clock-wiring
-  check on three places where another such net came within default spacing
-  of a trunk outside the framed areas (`runs/release_1_1.rst`). Revision 2
-  on the new base (run `eco-96h`) is routed but not signed off, and the
-  release run from an empty `build/` is not done. Release 1.0 stays the
-  release.
+- Release 1.1 is not cut: its figures must come from one `make signoff`
+  from an empty `build/` in a new clone and `signoff run --release` on each
+  configuration, and that run is not made. The working build's base was
+  routed in sessions started by hand with the committed scripts (run
+  `hold-96i`), not by one make recipe. Release 1.0 stays the release, and
+  the tables above are its figures.
 - The release 1.0 base's own router left 61 places on 19 nets where a wire
   is at default spacing to a rule trunk on M2, at the trunks' via pads by
   cell pins. The clock-wiring check counts them and fails only on new ones.
-- Revision 2 has 1.4 ps of setup at SS and 1.1 ps of hold at FF, and its tap and AHB input arcs moved by up to 35 ps against the base's views, so the top takes each revision's own views.
+- In release 1.0, revision 2 has 1.4 ps of setup at SS and 1.1 ps of hold at FF, and its tap and AHB input arcs moved by up to 35 ps against the base's views, so the top takes each revision's own views. On the working build's new base its setup at SS is +1.2 ps (run `eco-signoff-96i`), still the thinnest margin of the block.
 - The macro clocks lead the registers by 23 to 75 ps at SS instead of about
   50 ps, and the tap capture registers' clocks were not moved nearer the
   mean (`runs/closure_96.rst`); hold at those inputs rests on the repair
