@@ -31,11 +31,11 @@ foreach net [eco_clock_nets] {
 
 # The router's checker, in boxes around the nets routed again. Each net's
 # box is its wiring's extent and 1 um, and boxes that overlap are merged
-# (eco_check_box cuts each into squares of at most 40 um). Run bare, the checker also
-# reports false markers on the edges of its own tiles. A marker that involves
-# a net routed again is therefore checked once more in a box of 1.4 um
-# around it, where no tile edge crosses it, and counts only if it is found
-# there again.
+# (eco_check_box cuts each into squares of at most 40 um). Run bare, the
+# checker also reports false markers on the edges of its own tiles. A marker
+# that involves a net routed again is therefore checked once more in a box
+# of 1.4 um around it, where no tile edge crosses it, and counts only if it
+# is found there again.
 set layers {}
 foreach layer [[ord::get_db_tech] getLayers] {
   if {[$layer getType] eq "ROUTING"} {
