@@ -611,6 +611,23 @@ from the verification's boxes. ``flow/scripts/eco_droute.tcl`` now lists a
 net that comes to the route without wire as "without wire", and the
 verification covers it; this change came after the run.
 
+The stage's make recipe on the base (run ``eco-preview-96i``)
+-------------------------------------------------------------
+
+To see what the release run's base stage will do, a new clone at commit
+72e3694 was given copies of the working build's databases and stamps up to
+``5_3_fillcell`` (those stages' inputs are unchanged since release 1.0,
+whose run rebuilt them byte for byte) and ran ``make eco``. The recipe
+took 94 minutes, part of it beside revision 2's sign-off on the same
+cores. Attempt 1 stopped on DRT-1231 at ``flit_q[24]/SE`` (``net10516``).
+Attempt 2 repeated ``hold-96h``'s route, and its verification found the
+same two places (``_17888_`` and ``net7525``) and set the keepout. Attempt 3
+routed 254, 13, 8, 0 and was verified: no marker on a net routed again, no
+new place near a trunk. It routed 105 nets again (72 changed, 1 without
+access point, 2 from the verification, 30 by the router), and the stage's
+sessions of one corner read the figures of ``signoff-96i`` to 0.1 ps. The
+finishing stage and sign-off were not run in that clone.
+
 Open
 ----
 

@@ -487,6 +487,20 @@ estimates.
      - 0
      - 6,751.2 (sign-off's cell area)
      - `release-1-1`_
+   * - eco-preview-96i
+     - 96
+     - ``make eco`` in a new clone at 72e3694 with the working build's
+       databases up to ``5_3_fillcell``: three attempts (DRT-1231; the
+       verification's two places and a keepout; 254, 13, 8, 0 and
+       verified), 94 minutes, 105 nets routed again; not finished or signed
+       off
+     - +2.3 (SS)
+     - 0
+     - +7.5 (FF)
+     - 0
+     - 0
+     -
+     - `release-1-1`_
 
 .. _trial-128: trial_128.rst
 .. _place-96: place_96.rst
