@@ -222,7 +222,9 @@ Bench runs are named by their plusargs (``+test=NAME``) in ``design.json``.
        after the repair. Hold is repaired to 8 ps, above the 6 ps goal by
        the measured difference between the stage's view and sign-off's.
      - runs ``hold-cause`` and ``hold-96h`` (``runs/release_1_1.rst``,
-       Hold margin): the stage's figures against sign-off's on one database
+       Hold margin): the stage's figures against sign-off's on one
+       database; in run ``release-1.1`` the stage's sessions after the ECO
+       read sign-off's figures to 0.1 ps on both revisions
    * - R19
      - high
      - Held trunks made special carry no non-default rule, so changed nets
@@ -237,7 +239,9 @@ Bench runs are named by their plusargs (``+test=NAME``) in ``design.json``.
      - ``make check-clock-wiring``, failing on a changed wire at default
        spacing beside a trunk (``make check-faults``); the verification
        finding ``net7525`` at 18 nm on ``hold-96h``'s route (run
-       ``verify-96h``) and no such place on ``hold-96i``'s
+       ``verify-96h``), and in run ``release-1.1`` again in the base's
+       second attempt, and no such place after the third attempt or on
+       revision 2's route
    * - R20
      - high
      - A held clock wire cannot step aside, so a new cell legalised under a
@@ -248,9 +252,9 @@ Bench runs are named by their plusargs (``+test=NAME``) in ``design.json``.
        held net without access point stops the stage. Leaves whose pins
        changed are routed whole and listed.
      - revision 2's route with no router violation and 24 cells placed
-       again (runs ``eco-96h``, ``eco-96i``), the clock-wiring check and
-       ``make check-clock`` on both revisions (runs ``signoff-96i``,
-       ``eco-signoff-96i``)
+       again (runs ``eco-96h``, ``eco-96i``, ``release-1.1``), the
+       clock-wiring check and ``make check-clock`` on both revisions (run
+       ``release-1.1``)
    * - R21
      - medium
      - The base's own ECO stage routed clock trunks again too, so a hold
@@ -260,8 +264,7 @@ Bench runs are named by their plusargs (``+test=NAME``) in ``design.json``.
        runs on both. The integration notes keep the advice to time the block
        flat and state the margin left.
      - the clock-wiring check on both revisions and sign-off's hold per
-       corner: +7.5 ps at FF on each (runs ``signoff-96i``,
-       ``eco-signoff-96i``)
+       corner: +7.5 ps at FF on each (run ``release-1.1``)
    * - R22
      - medium
      - Proving the held route on revision 2 after the hold repair builds
@@ -270,5 +273,6 @@ Bench runs are named by their plusargs (``+test=NAME``) in ``design.json``.
      - The held route was proven on copies of release 1.0's databases,
        then the hold repair, then revision 2 once. The low density is
        explained in the placement record, not used.
-     - runs ``eco-held-1``, ``hold-96h``, ``hold-96i`` and ``eco-96i``;
-       the release 1.1 run from an empty ``build/`` is not made yet
+     - runs ``eco-held-1``, ``hold-96h``, ``hold-96i`` and ``eco-96i``,
+       then run ``release-1.1``: one ``make -j2 signoff`` from an empty
+       ``build/`` that built the base and revision 2 once each

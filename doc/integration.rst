@@ -3,9 +3,11 @@ Gaillac-TXC integration notes
 
 Gaillac-TXC is delivered as one hardened block, ``gaillac_txc``, in ASAP7.
 The chip places one copy beside each of its 64 home nodes. The block is
-200.514 x 100.257 um, tracks 96 entries, and was signed off in the closing
-run ``signoff-96e`` (SIGNOFF PASS, with our own scan, clock, SLVT,
-utilization and four-state checks passing on the same database). These
+200.514 x 100.257 um, tracks 96 entries, and release 1.1 was signed off
+in run ``release-1.1`` (SIGNOFF PASS for both revisions, with our own scan,
+clock, SLVT, utilization, clock-wiring and four-state checks passing on
+the same databases). Release 1.1 keeps the RTL, pins, placement and clock
+tree of release 1.0, whose closing run was ``signoff-96e``. These
 notes give what the chip level must provide and what it receives. Port
 behaviour, registers and resets are specified in the interface
 specification, and these notes repeat only what placement, timing, power
@@ -37,7 +39,8 @@ the file again from the abstract of the base views
 abstract without pins or with a signal pin that does not touch exactly one
 edge. ``make pin-map-faults``, which ``make views-faults`` also runs, shows
 both on hand-made abstracts. The committed copy was written from the
-abstract of ``signoff-96e``. By port group:
+abstract of ``signoff-96e``, and ``make pin-map`` from the abstract of
+``release-1.1`` wrote it again unchanged. By port group:
 
 .. list-table::
    :header-rows: 1
@@ -150,7 +153,7 @@ other. The block has its own trees, which start at the clock pins, so the
 top delivers the clock to the pin and allows for the block's insertion
 delay. The specification's limits for ``hn_clk`` are 350 ps of insertion
 and 80 ps of skew among the registers at SS. ``make check-clock`` on the
-final database of ``signoff-96e`` measured, with the extracted parasitics,
+final database of ``release-1.1`` measured, with the extracted parasitics,
 no OCV derate, and the SDC's ``BUFx4_ASAP7_75t_L`` driving the pin:
 
 .. list-table::
@@ -163,30 +166,30 @@ no OCV derate, and the SDC's ``BUFx4_ASAP7_75t_L`` driving the pin:
      - skew (ps)
      - macro clock lead on the mean (ps)
    * - SS, 0.63 V, 100 C
-     - 275.8
-     - 227.0
-     - 204.7
-     - 71.1
-     - 22.8 to 74.9
+     - 275.7
+     - 226.9
+     - 204.5
+     - 71.2
+     - 23.0 to 74.8
    * - TT, 0.70 V, 0 C
-     - 216.0
-     - 168.8
-     - 149.9
-     - 66.1
-     - 17.6 to 53.0
+     - 215.8
+     - 168.6
+     - 149.8
+     - 66.0
+     - 17.8 to 52.8
    * - FF, 0.77 V, 25 C
-     - 184.9
-     - 137.0
-     - 118.8
+     - 184.7
+     - 136.9
+     - 118.7
      - 66.1
-     - 15.4 to 41.6
+     - 15.6 to 41.5
 
 The figure that the top must match is the mean arrival at the port
 registers, since every port budget counts from it. The home node's tap
 launch flops must see the edge that much after the block's ``hn_clk`` pin
 sees it, and the RAS controller's capture flops likewise. The fabric's AHB
 flops line up with the ``cfg_clk`` figure in the same way. Sign-off's clock
-check in ``signoff-96e`` gave, for the same driver:
+check in ``release-1.1`` gave, for the same driver:
 
 .. list-table::
    :header-rows: 1
@@ -197,24 +200,24 @@ check in ``signoff-96e`` gave, for the same driver:
      - ``cfg_clk`` port registers, mean (ps)
      - largest offset from the mean (ps)
    * - SS
-     - 219.7
+     - 219.6
      - 45.2
-     - 58.2
+     - 58.4
      - 0.5
    * - TT
-     - 163.8
+     - 163.7
      - 43.8
-     - 43.3
-     - 0.6
+     - 43.5
+     - 0.5
    * - FF
-     - 133.3
+     - 133.2
      - 44.7
-     - 34.8
-     - 0.7
+     - 35.0
+     - 0.6
 
 The offsets are within the 5% of the period that sign-off allows (55.6 ps
 for ``hn_clk``, 200 ps for ``cfg_clk``). The farthest ``hn_clk`` port
-register is ``u_datapath.u_tap_req_in.flit_q[75]``, at 264.9 ps at SS.
+register is ``u_datapath.u_tap_req_in.flit_q[75]``, at 264.8 ps at SS.
 Sign-off counts 486 port registers on ``hn_clk`` and 58 on ``cfg_clk``. For
 ``cfg_clk`` we have no insertion or skew figure over all its registers,
 because ``make check-clock`` measures ``hn_clk`` only.
@@ -223,7 +226,7 @@ The Liberty views carry each tree as a ``min_clock_tree_path`` and a
 ``max_clock_tree_path`` arc on the clock pin. They are written without the
 driving cell and without OCV derate, so the top adds its own driver and
 derate. The models that ``make views`` wrote from the final database of
-``signoff-96e`` hold these rising-edge arcs:
+``release-1.1`` hold these rising-edge arcs:
 
 .. list-table::
    :header-rows: 1
@@ -232,14 +235,14 @@ derate. The models that ``make views`` wrote from the final database of
      - ``hn_clk`` min, max (ps)
      - ``cfg_clk`` min, max (ps)
    * - SS
-     - 123.4, 252.0
-     - 44.3, 50.2
+     - 123.4, 251.9
+     - 44.4, 50.4
    * - TT
-     - 97.6, 201.7
-     - 33.8, 38.1
+     - 97.6, 201.5
+     - 34.0, 38.2
    * - FF
-     - 83.1, 175.8
-     - 27.9, 31.3
+     - 83.1, 175.6
+     - 28.1, 31.5
 
 The largest ``hn_clk`` arc at SS is 23.8 ps below the latest register in
 the table above, which is about the delay of the driving cell that the
@@ -253,7 +256,7 @@ Port registers
 Every tap bit that a rule reads is captured at the boundary, and every
 output comes straight from a register. Register names are those of the
 hand-off netlist. Every port has a buffer between the pin and the logic
-(sign-off's electrical check in ``signoff-96e``).
+(sign-off's electrical check in ``release-1.1``).
 
 .. list-table::
    :header-rows: 1
@@ -350,7 +353,7 @@ Both modes use 30 ps of setup and 8 ps of hold uncertainty, 5% OCV
 0 means that an input may change no earlier than the mean arrival, and that
 the receiver of an output needs no hold beyond that edge.
 
-The closest results at the ports in ``signoff-96e``:
+The closest results at the ports in ``release-1.1``:
 
 .. list-table::
    :header-rows: 1
@@ -361,11 +364,11 @@ The closest results at the ports in ``signoff-96e``:
      - FF
      - where
    * - input hold, ``func``
-     - +14.0 ps
-     - +9.2 ps
-     - +1.5 ps
-     - tap capture registers (``tap_req_in_flit[72]``,
-       ``tap_dat_out_flit[45]`` at FF)
+     - +18.9 ps
+     - +13.4 ps
+     - +7.5 ps
+     - tap capture registers (``tap_req_in_flit[105]``,
+       ``tap_dat_out_flit[10]`` at FF)
    * - output setup, ``func``
      - +225 ps
      - +311 ps
@@ -379,13 +382,14 @@ The closest results at the ports in ``signoff-96e``:
    * - setup through ``ras_ready``, ``func``
      -
      - +194 ps
-     - +273 ps
+     - +272 ps
      - ``ras_ready`` to the ``irq`` register (the worst setup path at TT
        and FF)
 
-At SS the worst setup path is internal (+2.5 ps, into copy 2's read
-address). Note that the tap inputs hold with only 1.5 ps to spare at FF in
-release 1.0 (Known weaknesses and open items).
+At SS the worst setup path is internal (+2.3 ps, into copy 2's read
+address). The tap inputs hold with 7.5 ps to spare at FF, 1.5 ps over the
+goal of 6 ps that release 1.1 set; release 1.0 had 1.5 ps there (Known
+weaknesses and open items).
 
 Resets
 ------
@@ -419,8 +423,8 @@ access to an ``hn_clk`` register completes at once and reads zero. Rule and
 interrupt enables are kept through ``hn_rst_n`` alone.
 
 The reset pins reach only the synchronizers' clear pins, within the 1 ns
-bound of the SDC. Recovery at the synchronizers had +945 ps of slack at SS
-in ``signoff-96e``.
+bound of the SDC. Recovery at the synchronizers had +948 ps of slack at SS
+in ``release-1.1``.
 
 Power
 -----
@@ -454,7 +458,7 @@ hierarchy that limit is shared between the levels, since their drops add.
 This level takes the drop from the bump pads inward, with ideal supplies at
 the feed points. The package and the chip's own bump-to-block path are not
 counted here, so the chip's budget must leave this level its 3% on each
-rail. Measured in ``signoff-96e`` (static, TT, 0.70 V):
+rail. Measured in ``release-1.1`` (static, TT, 0.70 V), as in ``signoff-96e``:
 
 .. list-table::
    :header-rows: 1
@@ -470,7 +474,7 @@ rail. Measured in ``signoff-96e`` (static, TT, 0.70 V):
      - the low log macro at (194.324, 85.008) um
 
 Power on the bench's sustained workload (all six taps valid in every
-cycle) is 112.5 mW at TT in ``signoff-96e``, of which 95.8 mW is in the
+cycle) is 112.6 mW at TT in ``release-1.1``, of which 95.8 mW is in the
 twelve register files and 1.68 mW is leakage. The kit ships no power for
 these macros beyond their typical Liberty view, so sign-off adds the 3 mW a
 macro of the specification to what that view gives, which comes to about
@@ -567,7 +571,7 @@ The block has full scan with eight chains, one clock each. Every flop is an
 ASAP7 ``SDFHx1`` on a chain, except the eight flops of the four reset
 synchronizers, which need an asynchronous clear that no ASAP7 scan flop
 has. The twelve register files are not scanned. ``make check-scan`` on the final
-database of ``signoff-96e`` traced and shifted every chain:
+database of ``release-1.1`` traced and shifted every chain:
 
 .. list-table::
    :header-rows: 1
@@ -604,7 +608,7 @@ the chain order in the netlist.
 SI and every clock gate is open through its test enable. When it is low the
 block is in functional operation, which is also the capture. The SDC
 bounds ``scan_en`` to 1 ns from the pin to every load and gives it no hold
-check, while the clock reaches the flops up to 275.8 ps after the clock
+check, while the clock reaches the flops up to 275.7 ps after the clock
 pin at SS. The tester should therefore change ``scan_en`` in the middle of
 a shift period, which leaves more than 1 ns on each side. Both resets stay
 high during shift and capture, as they did in the shift simulation,
@@ -613,8 +617,8 @@ synchronizers release within two edges of their clocks, which the first
 shift cycles provide.
 
 Shift is signed off at 100 MHz on both clocks, with 2 ns each way at every
-scan port. In ``signoff-96e`` the ``shift`` mode had +269 ps of setup at SS,
-on a crossing bounded to 1 ns rather than a scan hop, and +27.7, +19.5 and
+scan port. In ``release-1.1`` the ``shift`` mode had +269 ps of setup at SS,
+on a crossing bounded to 1 ns rather than a scan hop, and +27.7, +19.6 and
 +10.6 ps of hold at SS, TT and FF on scan paths. No faster shift was timed.
 No capture mode of its own was timed, no ATPG was run, and fault coverage
 is not measured.
@@ -654,14 +658,15 @@ Views
      - written out flat, with the port budgets counted from a register at
        the registers' mean clock arrival
 
-On the final database of ``signoff-96e`` the abstract's 702 pins and each
-corner's 1,664 model arcs agreed with the block (``make views``). The
+On the final databases of release 1.1 (run ``release-1.1``) the
+abstract's 702 pins and each corner's model arcs, 1,664 on the base and
+1,668 on revision 2, agreed with the block (``make views``). The
 timing models carry no OCV derate and no clock uncertainty, so the top
-applies its own. On revision 2's final database (run ``eco-96g``) the
-abstract's 702 pins and each corner's 1,668 model arcs agreed with the
-block. Revision 2's tap inputs need up to 34.9 ps more setup at SS than
-the base's, and its AHB address up to 24.5 ps more (Hand-off views run
-record), so the top takes each revision's own views.
+applies its own. In release 1.0, revision 2's tap inputs needed up to 34.9
+ps more setup at SS than the base's, and its AHB address up to 24.5 ps
+more (Hand-off views run record, run ``eco-96g``); release 1.1's two sets
+of views were not compared that way. The top takes each revision's own
+views.
 
 Estimates
 ---------
@@ -670,12 +675,12 @@ The kit gives the register files a typical Liberty view only, which every
 corner reads with a 10% derate. These figures rest on it and are
 estimates:
 
-- Setup at SS, whose worst path (+2.5 ps in ``signoff-96e``) ends at the
+- Setup at SS, whose worst path (+2.3 ps in ``release-1.1``) ends at the
   read address of request-table copy 2, and every other path into or out
   of a register file, at every corner.
 - The macro clock leads in the clock table, and the hold of the macro
   inputs that those leads set.
-- The 95.8 mW of the register files and so the 112.5 mW in total, and the
+- The 95.8 mW of the register files and so the 112.6 mW in total, and the
   IR drop that uses that power.
 
 By design every port arc of the Liberty views starts or ends at a boundary
@@ -701,8 +706,9 @@ Known weaknesses and open items
   changed cells without their non-default rule (release record). Both ECO
   stages now hold every clock net's wiring and rule, and a check of the
   project's own compares them with the stage's starting database
-  (``runs/release_1_1.rst``); release 1.1, which is built that way, is not
-  cut yet. The netlist patch removes the same 19 base cells there as on
+  (``runs/release_1_1.rst``). Release 1.1 is built that way, and in its run
+  (``release-1.1``) that check found no clock net changed on either
+  revision but the three leaves that gain a flop. The netlist patch removes the same 19 base cells there as on
   the earlier base, so its frozen-design exceptions stand. It adds an
   input buffer, ``eco_dbid_input_1``, behind ``ahb_hwdata[16]``, which the
   base leaves unread.
@@ -714,16 +720,16 @@ Known weaknesses and open items
   top should time the block flat and may find misses there that the block
   alone does not show. From release 1.1 the block keeps at least 6 ps of
   hold at every corner and mode, a goal of its sign-off configurations: the
-  base's ECO stage repairs hold to 8 ps, and the working build's base
-  signed off with +7.5 ps at FF after it, 1.5 ps over the goal (run
-  ``signoff-96i``, ``runs/release_1_1.rst``).
+  base's ECO stage repairs hold to 8 ps, and release 1.1's base and
+  revision 2 signed off with +7.5 ps at FF, 1.5 ps over the goal (run
+  ``release-1.1``, ``runs/release_1_1.rst``).
   6 ps is only the top of the kit's 4 to 6 ps, so the advice to time the
   block flat stands.
 - The snoop-target write-mask fanout has no planned buffer tree. Its slew
   is repaired at every stage instead.
 - The macro clock's delay stages name a cell and its net alike. The finish
-  stage renames the net. The source is not mended, and release 1.0 was
-  built with it.
+  stage renames the net. The source is not mended, and releases 1.0 and
+  1.1 were built with it.
 - Insertion and skew over all ``cfg_clk`` registers, leakage at SS,
   dynamic IR drop and fault coverage are not measured.
 - The abstract's obstructions end at y = 99.98 um, 0.277 um short of the

@@ -8,9 +8,12 @@ clock tree for the functional ECO. And hold at the tap inputs was +1.5 ps at
 FF on the base and +1.1 ps on revision 2, while a top that times the block
 flat has read hold inside a block 4 to 6 ps worse than the block alone on
 this kit. This record covers the cause of the hold figure, the held-clock
-route that both ECO stages now use, the check that proves it, and the runs
-that built the base and revision 2 with them. RTL, outline, macros, pins,
-power grid, placement and clock tree are those of release 1.0.
+route that both ECO stages now use, the check that proves it, the runs
+that built the base and revision 2 with them in the working build, and the
+release run that built both from an empty ``build/`` (run
+``release-1.1``, at the end). Release 1.1 is commit b9f490c. RTL,
+outline, macros, pins, power grid, placement and clock tree are those of
+release 1.0.
 
 Hold at the tap inputs (run ``hold-cause``)
 -------------------------------------------
@@ -628,14 +631,347 @@ access point, 2 from the verification, 30 by the router), and the stage's
 sessions of one corner read the figures of ``signoff-96i`` to 0.1 ps. The
 finishing stage and sign-off were not run in that clone.
 
+The release run (run ``release-1.1``)
+-------------------------------------
+
+Release 1.1 is commit b9f490c. In a new clone at that commit, with an
+empty ``build/``, one ``make -j2 signoff`` built both revisions from the
+RTL to GDS, signed each off and ran our checks on each final database. It
+started at 06:21 and ended at 13:01 (6 h 40 min), on four threads, fourteen
+for detailed routing and the ECO routes, and eight for sign-off. Both
+revisions gave SIGNOFF PASS, and our checks passed on both::
+
+    SIGNOFF PASS gaillac_txc: 29 passed; not applicable: lock, frozen, antenna, levels, faults
+    CHECK PASS scan: 8 chains, 5352 of 5352 scan flops, lengths 66 to 756, 8 of 8 reset synchronizer flops off chain, 512 bits per chain returned after exactly the traced length
+    CHECK PASS clock: hn_clk ps, limits 350/80 at slow; slow insertion 275.7 skew 71.2 macro lead 23.0 to 74.8; fast insertion 184.7 skew 66.1 macro lead 15.6 to 41.5; typical insertion 215.8 skew 66.0 macro lead 17.8 to 52.8; parasitics SPEF
+    CHECK PASS vt: SLVT 6361 of 49902 logic cells, 12.7% (limit 35%); not counted: 30396 fill, 39746 decap, 3168 tap, 0 physical-only, 12 macro
+    CHECK PASS utilization: start 48.20% (target 48 +/- 1, synthesized netlist), final 52.52% of 6_final.odb; standard cells, taps and macros over the core
+    CHECK PASS clock_wiring: 378 clock nets, 0 differ in wiring from the start, 0 leaves excepted; 0 new clearance violations to 33 trunks (55 in all, power 283)
+    XPROP PASS
+    SIGNOFF PASS gaillac_txc-eco: 30 passed; not applicable: lock, antenna, levels, faults
+    CHECK PASS scan: 8 chains, 5355 of 5355 scan flops, lengths 67 to 758, 8 of 8 reset synchronizer flops off chain, 512 bits per chain returned after exactly the traced length
+    CHECK PASS clock: hn_clk ps, limits 350/80 at slow; slow insertion 275.7 skew 71.2 macro lead 23.0 to 74.8; fast insertion 184.7 skew 66.1 macro lead 15.6 to 41.5; typical insertion 215.8 skew 66.0 macro lead 17.8 to 52.9; parasitics SPEF
+    CHECK PASS vt: SLVT 6380 of 50005 logic cells, 12.8% (limit 35%); not counted: 30538 fill, 39707 decap, 3168 tap, 0 physical-only, 12 macro
+    CHECK PASS utilization: start 48.20% (target 48 +/- 1, synthesized netlist), final 52.56% of 6_final.odb; standard cells, taps and macros over the core
+    CHECK PASS clock_wiring: 378 clock nets, 0 differ in wiring from the start, 3 leaves excepted; 0 new clearance violations to 33 trunks (55 in all, power 283)
+
+Stage times in this run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - time
+   * - base: synthesis, floorplan, placement
+     - 7, 3 and 17 min
+   * - base: clock tree, global route
+     - 16 and 18 min
+   * - base: detailed route and fill
+     - 130 min
+   * - base: ECO stage (three route attempts), finish
+     - 80 and 10 min
+   * - base: sign-off and our checks (beside revision 2's build)
+     - 28 min
+   * - revision 2: synthesis of the patched RTL (at the start, beside the base)
+     - 7 min
+   * - revision 2: ECO stage (two route attempts), finish
+     - 86 and 9 min
+   * - revision 2: sign-off and our checks
+     - 24 min
+
+The databases up to ``5_3_fillcell`` are byte for byte those of the
+working build and of release 1.0 by their MD5 sums (``3_5_place_dp``,
+``5_2_route`` and ``5_3_fillcell`` compared), so the base's ECO stage
+started from the same routed base as ``hold-96h``, ``hold-96i`` and
+``eco-preview-96i``. Its placed database after the repair
+(``5_5_eco_placed.odb``) equals that of ``hold-96h`` and ``hold-96i``, and
+its routed database (``5_route.odb``) equals that of ``eco-preview-96i``:
+the stage's make recipe gave the same route in both clones.
+
+The base's ECO stage
+~~~~~~~~~~~~~~~~~~~~
+
+Before the repair, the stage's sessions of one corner read, with the
+project's SDC on the stage's own extraction of the routed base (the same
+database and figures as sign-off's slack check in run ``hold-96h``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - before the ECO (``5_4_eco_before_corners.tsv``)
+     - setup SS
+     - setup TT
+     - setup FF
+     - hold SS
+     - hold TT
+     - hold FF
+   * - ``func``
+     - -31.5 ps
+     - +194.2 ps
+     - +272.3 ps
+     - +13.9 ps
+     - +9.3 ps
+     - +1.2 ps
+   * - ``shift``
+     - +269.1 ps
+     - +490.1 ps
+     - +613.3 ps
+     - +27.7 ps
+     - +19.6 ps
+     - +10.6 ps
+
+In ``func`` the worst hold at each corner is at the tap inputs, with 23
+endpoints under 6 ps at FF. The stage swapped 21 cells to their SLVT twins
+for setup, added a slew buffer and repaired hold to 8 ps with 35 buffers at
+the tap capture registers (the cells of ``hold-96h``, since the placed
+database is the same), and placed 6 cells under held clock shapes again.
+The route took three attempts:
+
+.. list-table::
+   :header-rows: 1
+
+   * - attempt
+     - frames left out
+     - router's count by iteration
+     - outcome
+   * - 1
+     - 1 of 84
+     - stopped
+     - DRT-1231 at ``u_datapath.u_tap_dat_in.flit_q[24]$_DFF_P_/SE``
+       (FLW-0076): ``net10516`` loses its wires for attempt 2
+   * - 2
+     - 8 of 200
+     - 237, 14, 9, 0
+     - verification (FLW-0152): 1 marker (the corner spacing of ``_17888_``
+       against the held leaf) and 3 places near a trunk (``net7525``);
+       both nets lose their wires, keepout ``{M3 137160 43643 137214 43693}``
+   * - 3
+     - 76 of 1,276 (82 with the keepout's frames)
+     - 254, 13, 8, 0
+     - verified (FLW-0150): 750 markers on the die, none with a net routed
+       again; no new place nearer a trunk than its rule; 378 clock nets
+       released with their wiring unchanged
+
+The router ended each finished attempt with no violation by its own
+count. The stage routed 105 nets again: 72 changed by the ECO, 1 without
+access point, 2 from the verification and 30 by the router on its own.
+``scripts/eco/rerouted_nets.py`` on DEFs written from ``5_3_fillcell.odb``
+and ``6_final.odb`` finds 69 nets with changed routing and 36 new nets,
+which are the stage's 105 class by class (36 existing and 36 new of the
+changed nets, and the 1, 2 and 30 of the other classes). One more net
+only changed its name in the finishing stage (``macro_clock_delay_12`` to
+``macro_clock_delay_12_net``), with the same routing. ``hold-96i`` routed
+one net more, ``net11914``, which lost its wires there after a DRT-1231 at
+10 threads; the release's route ran at 14 threads throughout.
+
+After the ECO the stage's sessions read the figures of sign-off below to
+0.1 ps.
+
+Sign-off of the base
+~~~~~~~~~~~~~~~~~~~~
+
+``make signoff-base`` within the run: SIGNOFF PASS, 29 checks passed;
+lock, frozen, antenna, levels and faults not applicable (the clone has no
+copy of the locked limits beside it, and the base's configuration freezes
+nothing). Routing passed with no marker, open or short, and the hold goal
+of 6 ps passed at +7.5 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - sign-off, base
+     - setup SS
+     - setup TT
+     - setup FF
+     - hold SS
+     - hold TT
+     - hold FF
+   * - ``func``
+     - +2.3 ps
+     - +194.2 ps
+     - +272.0 ps
+     - +18.9 ps
+     - +13.4 ps
+     - +7.5 ps
+   * - ``shift``
+     - +269.1 ps
+     - +490.1 ps
+     - +613.3 ps
+     - +27.7 ps
+     - +19.6 ps
+     - +10.6 ps
+
+These are the figures of ``signoff-96i`` to 0.1 ps, and of the stage's
+sessions after the ECO (``5_6_eco_after_corners.tsv``). The worst hold in
+``func`` is at the tap inputs at every corner (``tap_req_in_flit[105]`` at
+SS and TT, ``tap_dat_out_flit[10]`` at FF), and the worst setup at SS is
+copy 2's read address (``look_alloc_entry[2]`` to ``raddr_in[5]``). The
+other figures: 49,902 placed cells, 6,742.8 um2 of cell area, 510,576 um of
+wire, 112.6 mW on the workload (95.8 mW in the macros), static IR drop
+1.95% on VDD and 2.24% on VSS, no slew or capacitance violation (worst slew
+0.297 ns at SS).
+
+Revision 2
+~~~~~~~~~~
+
+``make eco-db`` built revision 2 on the base's final database within the
+run. The patch added the same 122 cells (3 registers, 1 input buffer) and
+removed the same 19 base cells as in ``eco-96g`` and ``eco-96i``, so the
+frozen-design exceptions stand; the setup repair swapped 6 cells to their
+SLVT twins in place (setup at SS +0.6 ps in its session, with 90 ps of
+uncertainty on the 10 changed registers), and the hold repair added no
+buffer (hold +8.0 ps). 24 cells under held clock shapes were placed again
+(22, then 2), and the three leaves that gain a flop were routed whole. The
+frames session left 335 of 6,304 frames out. The route took two attempts:
+
+.. list-table::
+   :header-rows: 1
+
+   * - attempt
+     - router's count by iteration
+     - outcome
+   * - 1
+     - 841, 135, then stopped in the third iteration
+     - DRT-1231 at ``rule_phase[2][12]/SI`` (FLW-0076): ``net11914`` loses
+       its wires for attempt 2
+   * - 2
+     - 841, 126, 69, 5, 2, 2, 0
+     - verified (FLW-0150): 515 markers in the boxes, 12 with a net routed
+       again, none found again in its own box; no new place nearer a trunk
+       than its rule; 375 clock nets released with their wiring unchanged
+
+``net11914`` is the net that lost its wires after the same DRT-1231 in the
+base's route of ``hold-96i``, at 10 threads; on that base ``eco-96i`` did
+not meet it. The router ended with no violation by its own count. The
+stage routed 354 nets again: 233 changed by the ECO, 1 without access point
+(``net11914``), 14 that came to the route without wire (the nets of the 6
+swapped cells, which the incremental global route stripped) and 106 by the
+router on its own. After the ECO the stage's sessions of one corner read
+the figures of sign-off below to 0.1 ps (``5_6_eco_after_corners.tsv``).
+
+``make eco-signoff`` within the run: SIGNOFF PASS, 30 checks passed, the
+frozen check among them; lock, antenna, levels and faults not applicable.
+The frozen check found no change to ports, pins, pin order, outline, clock
+tree, placement of the base's cells or the layers V7 to M9 beyond the
+listed exceptions, and counts 122 cells added or moved (goal at most 300).
+The goals on setup at SS in ``func`` and on hold (at least 6 ps) passed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - sign-off, revision 2
+     - setup SS
+     - setup TT
+     - setup FF
+     - hold SS
+     - hold TT
+     - hold FF
+   * - ``func``
+     - +1.2 ps
+     - +194.4 ps
+     - +272.3 ps
+     - +19.4 ps
+     - +13.4 ps
+     - +7.5 ps
+   * - ``shift``
+     - +269.2 ps
+     - +490.1 ps
+     - +613.4 ps
+     - +28.3 ps
+     - +19.5 ps
+     - +10.6 ps
+
+These equal ``eco-signoff-96i`` to 0.1 ps. The worst setup at SS, +1.2 ps,
+is the read address of copy 2 of the request table's address macro
+(``look_alloc_entry[4]`` to ``raddr_in[5]``). The worst hold in ``func`` is
+at the tap inputs (``tap_req_in_flit[105]`` at SS and TT,
+``tap_dat_out_flit[10]`` at FF). 50,005 placed cells, 6,751.2 um2 of cell
+area, 511,565 um of wire, 112.6 mW on the workload, IR drop 1.95% and
+2.24%. Our checks passed (above); the clock-wiring check excepted the three
+leaves that gain a flop and found the other 375 clock nets unchanged and no
+new clearance violation. ``make eco-path`` in the clone after the run:
+setup into the changed registers +218.1 ps on the base and +18.2 ps on
+revision 2, the whole rule engine +56.3 and +18.2 ps, and the block +2.3
+and +1.2 ps.
+
+Nets routed again: the stage listed 354. Sign-off's frozen check counts
+369. ``scripts/eco/rerouted_nets.py`` on sign-off's two DEFs
+(``frozen/start.def``, ``frozen/final.def``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - the stage
+     - in the DEFs
+   * - changed by the ECO, existing nets
+     - 111
+     - 111 differ
+   * - changed by the ECO, new nets
+     - 122
+     - 122 only in the final DEF
+   * - nets of the 19 removed cells
+     - 0
+     - 19 only in the start DEF
+   * - without access point (``net11914``)
+     - 1
+     - 1 differs
+   * - came to the route without wire (the 6 swapped cells' nets)
+     - 14
+     - 14 differ
+   * - routed again by the router on its own
+     - 106
+     - 103 differ, 3 with the same routing
+   * - total
+     - 354
+     - 370
+
+The stage's list now holds the 14 nets of the swapped cells (see the
+change after run ``eco-96i``). The DEFs give 229 nets that differ, 122 new
+and 19 gone, 370 in all, against sign-off's 369; the one net between the
+script's count and sign-off's was not traced. Three of the router's nets
+have the same routing in the DEF: their wire was written back in another
+order.
+
+The release runs
+~~~~~~~~~~~~~~~~
+
+The release runs in the same clone at b9f490c, after the build, each with
+its own output folder, the base's beside revision 2's build and revision
+2's beside its sign-off within the run::
+
+    signoff run signoff/gaillac_txc.toml --release -j 4 --out build/signoff/release_base
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS gaillac_txc: 29 passed; not applicable: lock, frozen, antenna, levels, faults
+    signoff run signoff/gaillac_txc_eco.toml --release -j 4 --out build/signoff/release_eco
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS gaillac_txc-eco: 30 passed; not applicable: lock, antenna, levels, faults
+
+Their figures equal those of the sign-off within the run. The record that
+they compared with, ``runs/signoff.csv``, holds release 1.0's figures; the
+largest move against it is hold, +7.5 ps against +1.5 ps on the base and
++1.1 ps on revision 2, within the record's tolerance of 2% of the period
+(22.2 ps). The lock check is not applicable in that clone, which has no
+copy of the locked limits beside it. In the same clone after the build:
+``make check-faults`` caught 19 of 19 bad inputs, ``make views`` and
+``make views FLOW_VARIANT=eco`` passed their checks (Hand-off views run
+record, Release 1.1), ``make views-faults`` caught 8 of 8 on each
+revision, ``make pin-map`` wrote ``doc/pin_map.csv`` unchanged, and ``make
+picture-routed`` and ``make picture-eco`` drew ``runs/routed.png`` and
+``runs/eco.png``.
+
 Open
 ----
 
-Release 1.1 is not cut. Both revisions passed sign-off and our checks in
-the working build (``signoff-96i``, ``eco-signoff-96i``), but the base's
-route there ran by hand, and the figures of a release come from one ``make
-signoff`` from an empty ``build/`` in a new clone, with ``signoff run
---release`` on each configuration. That run is the next step; its base
-route will take its own attempts through the stage's make recipe, and its
-figures may differ from these by what the attempts route. Release 1.0
-(64f304f) stays the release until then.
+- ``runs/signoff.csv`` holds release 1.0's figures; the release runs
+  compared with it and passed (the main figures of release 1.1 lie within
+  its 2%). The record was not renewed with release 1.1's figures
+  (``signoff run --record`` on each configuration) in the session of the
+  release run.
+- Each ECO route attempt costs 25 to 35 minutes, since every iteration of
+  the router sweeps the whole die however few the nets. The release run
+  lost one attempt in each stage to a scan pin without access point next
+  to held clock wiring (``flit_q[24]/SE``, ``rule_phase[2][12]/SI``), and
+  one in the base's stage to the corner spacing of ``_17888_``, which the
+  router does not count; its cause in the router is not traced.
+- Revision 2's setup at SS, +1.2 ps (copy 2's read address), is the block's thinnest margin.

@@ -501,6 +501,23 @@ estimates.
      - 0
      -
      - `release-1-1`_
+   * - release-1.1
+     - 96
+     - ``make -j2 signoff`` at commit b9f490c from an empty ``build/`` in a
+       new clone (6 h 40 min): both revisions to GDS with the held-clock
+       route and the hold repair, SIGNOFF PASS for the base (29 checks) and
+       revision 2 (30 checks), our checks pass, the clock-wiring check with
+       no clock net changed; the base's ECO route in three attempts and
+       revision 2's in two, each ending with no router violation.
+       ``--release`` on each: SIGNOFF PASS, 29 and 30
+       checks, the record among them
+     - +2.3, +1.2 (SS)
+     - 0
+     - +7.5, +7.5 (FF)
+     - 0
+     - 0
+     - 6,742.8, 6,751.2 (sign-off's cell area)
+     - `release-1-1`_
 
 .. _trial-128: trial_128.rst
 .. _place-96: place_96.rst

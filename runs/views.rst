@@ -512,3 +512,30 @@ The bad view adds a 10 um M3 wire inside the north strip of the GDS. The
 other seven bad views were caught again on both revisions, with the figures
 above, so ``make views-faults`` catches 8 of 8 on each. The strip is free
 for the top's wires, at the spacing that the obstruction's edge asks.
+
+Release 1.1
+-----------
+
+In the clone of run ``release-1.1`` at commit b9f490c, after ``make -j2
+signoff``, ``make views`` and ``make views FLOW_VARIANT=eco`` (four
+threads) wrote the views of both revisions from their final databases and
+passed every check::
+
+    base:       ABSTRACT PASS 702 pins
+                EDGE STRIP PASS
+                MODEL PASS slow: 1664 arcs within 1.0 ps
+                MODEL PASS typical: 1664 arcs within 1.0 ps
+                MODEL PASS fast: 1664 arcs within 1.0 ps
+    revision 2: ABSTRACT PASS 702 pins
+                EDGE STRIP PASS
+                MODEL PASS slow: 1668 arcs within 1.0 ps
+                MODEL PASS typical: 1668 arcs within 1.0 ps
+                MODEL PASS fast: 1668 arcs within 1.0 ps
+
+``make views-faults`` and ``make views-faults FLOW_VARIANT=eco`` on those
+views caught 8 of 8 bad views on each revision (the pin map's two, the
+abstract's three, the edge strip's one and the model's two), and ``make
+pin-map`` from the base's abstract wrote ``doc/pin_map.csv`` again
+unchanged (702 pins: 520 south, 163 east, 17 west, 2 supply). The two
+revisions' port arcs were not compared with each other as for release 1.0
+above.

@@ -13,102 +13,83 @@ file macros.
 
 ![Routed design at 96 entries](runs/routed.png)
 
-The routed design of the closing run `signoff-96e` (release 1.0), drawn by
-`make picture-routed` without the supply nets: the wire use of each pair of
+The routed base of release 1.1 (run `release-1.1`), drawn by `make
+picture-routed` without the supply nets: the wire use of each pair of
 signal layers, and the clock nets with the 33 trunks that carry the
 non-default rule. The ten 128-deep macros stand along the north edge above
 their taps, the two log macros in the north-east corner, and the logic
 fills the band below them. `runs/eco.png` (`make picture-eco`) shows the
-cells and nets that revision 2 of release 1.0 (run `eco-96g`) changed over
-the base; its changed nets include the clock trunks that its route took
-the rule off.
-`runs/units.png` shows its placement coloured by unit, and
-`runs/ir_VDD.png` and `runs/ir_VSS.png` its static IR drop.
+cells and nets that revision 2 of release 1.1 changed over the base; of
+the clock nets only the three leaves that gain a flop are among them.
+`runs/units.png` shows the placement coloured by unit (release 1.0's
+placement, which release 1.1 keeps), and `runs/ir_VDD.png` and
+`runs/ir_VSS.png` the static IR drop of the closing run `signoff-96e`,
+whose figures release 1.1 repeats.
 
 ## Targets
 
-Both revisions are signed off, and release 1.0 is commit 64f304f. In a new
+Both revisions are signed off, and release 1.1 is commit b9f490c. In a new
 clone at that commit, with an empty `build/`, one `make -j2 signoff` (run
-`release-1.0`, 4 h 58 min) built both revisions from the RTL to GDS and gave
-SIGNOFF PASS for the base (29 checks) and for revision 2 (30 checks), and
-our checks passed on both final databases. The base's databases from
-placement to the final one, and revision 2's final database, are byte for
-byte those of the closing run `signoff-96e` and of the ECO run `eco-96g`,
-so the figures below, measured on those runs, are the release's. `signoff
-run --release` in that clone at 64f304f gave SIGNOFF PASS for the base (29
-checks) and for revision 2 (30 checks, the record 18 of 18), as
-`runs/release_1.rst` records. The commits after 64f304f add records,
-revision 2's four-state check (`make eco-xprop`) and the views' edge-strip
-check, and change no input of the flow's stages.
+`release-1.1`, 6 h 40 min) built both revisions from the RTL to GDS and gave
+SIGNOFF PASS for the base (29 checks) and for revision 2 (30
+checks), and our checks passed on both final databases, the clock-wiring
+check among them. `signoff run --release` in that clone at b9f490c gave
+SIGNOFF PASS for the base (29 checks) and for revision 2 (30 checks),
+the record among them (`runs/release_1_1.rst`). The figures below are
+that run's. The commits after b9f490c add records only.
 
-Release 1.1 is not cut. Since 64f304f both ECO stages hold every clock
-net's wiring and its non-default rule through their route, verify each
-route on the written database, time each corner and mode with the
-project's SDC as sign-off does, and the base's stage repairs hold to 8 ps
-against a new goal of 6 ps at every corner and mode
-(`runs/release_1_1.rst`). In the working build at commit eca90b3, on
-release 1.0's routed base, the base's stage added 35 hold buffers, 1 slew
-buffer and 21 SLVT swaps and held all 378 clock nets unchanged (runs
-`hold-96h`, `hold-96i`; its route ran in sessions started by hand), and
-revision 2 was built on it by `make eco-db` (run `eco-96i`). Both gave
-SIGNOFF PASS without `--record` (runs `signoff-96i`, 30 checks, and
-`eco-signoff-96i`, 31 checks), with hold +18.9/+13.4/+7.5 ps (base) and
-+19.4/+13.4/+7.5 ps (revision 2) at SS/TT/FF in `func` and setup +2.3 and
-+1.2 ps at SS, and our checks passed on both, the clock-wiring check with
-no clock net changed and no new clearance violation. Those are working-build
-figures: the release run from an empty `build/` is not done, and the tables
-below are release 1.0's.
-
-The closing run `signoff-96e` ended
-SIGNOFF PASS (28 checks passed), and our own checks passed on the same
-database. The run started with `make route` from a fresh clone with an
-empty `build/` at commit f4337bf and went on with `make finish` and `make
-signoff SIGNOFF_FLAGS=--record` at commit 2290299, after the ECO and finish
-stages had been mended (97f26ca, 4b38369). The stages up to routing kept
-their stamps, since none of their inputs changed. In the same clone at
-commit 2beb132, with every base stage still keeping its stamp, `signoff run
---release` on the base gave SIGNOFF PASS with 29 checks passed, the record
-among them (`runs/release_1.rst`). The RTL was frozen at 7b594d8, with one
+Against release 1.0 (64f304f, `runs/release_1.rst`), both ECO stages hold
+every clock net's wiring and its non-default rule through their route,
+verify each route on the written database, and time each corner and mode
+with the project's SDC as sign-off does, and the base's stage repairs hold
+to 8 ps against a goal of 6 ps at every corner and mode. RTL, outline,
+macros, pins, power grid, placement and clock tree are release 1.0's. The
+base's stage added 35 hold buffers at the tap capture registers, 1 slew
+buffer and 21 SLVT swaps, routed 105 nets again in three attempts, and
+held all 378 clock nets unchanged. The RTL was frozen at 7b594d8, with one
 change after the freeze at 6adb465, recorded in the specification. Every
 figure that involves the register-file macros rests on their typical-only
 Liberty view, so it is an estimate.
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
-| `hn_clk` setup at SS, 0.63 V, 100 C, 5% OCV | 1.111 ns | +2.5 ps (func), +269 ps (shift) | `signoff-96e` |
-| setup at TT, FF (func) | met | +194 ps, +273 ps | `signoff-96e` |
-| hold at SS, TT and FF | no violation | func +14.0, +9.2, +1.5 ps; shift +27.7, +19.5, +10.6 ps | `signoff-96e` |
-| `cfg_clk` | 4.0 ns | met | `signoff-96e` |
+| `hn_clk` setup at SS, 0.63 V, 100 C, 5% OCV | 1.111 ns | +2.3 ps (func), +269 ps (shift) | `release-1.1` |
+| setup at TT, FF (func) | met | +194 ps, +272 ps | `release-1.1` |
+| hold at SS, TT and FF | no violation; goal 6 ps | func +18.9, +13.4, +7.5 ps; shift +27.7, +19.6, +10.6 ps | `release-1.1` |
+| `cfg_clk` | 4.0 ns | met | `release-1.1` |
 | throughput | 6 flits a cycle | 6.0 | bench `workload` |
 | tap to flag | at most 6 cycles | 5 | bench `rules` |
-| placed cells | about 50,000 | 49,867 and 3,168 taps | `signoff-96e` |
-| starting utilization, outline | 48%, 2:1 | 48.20%, die 200.514 x 100.257 um (20,102.9 um2); final 52.51% | `make check-utilization` |
-| SLVT share | at most 35% | 12.8% | `make check-vt` |
-| `hn_clk` insertion, skew at SS | 350 ps, 80 ps | 275.8 ps, 71.1 ps (FF 184.9, 66.1; TT 216.0, 66.1) | `make check-clock` |
-| macro clocks | about 50 ps ahead of the registers | 22.8 to 74.9 ps ahead at SS | `make check-clock` |
-| signal layers | M1 to M7 | M2 to M7, 510,436 um of wire, no router violation | `signoff-96e` |
-| DRC, LVS | clean | clean (no marker beyond the stock block's; metal traced to every pin) | `signoff-96e` |
-| slew | 0.32 ns | 0 pins over, worst 0.297 ns at SS | `signoff-96e` |
-| static IR drop | 3% a rail | VDD 1.95%, VSS 2.24% | `signoff-96e` |
-| power | | 112.5 mW on the workload (95.8 mW of it in the macros) | `signoff-96e` |
-| coverage | 90% lines and branches | 100%, 99.4% | `signoff-96e` |
-| mutants | 85% of 30, 70% of 20 | 93.3%, 100% | `signoff-96e` |
+| placed cells | about 50,000 | 49,902 and 3,168 taps | `release-1.1` |
+| starting utilization, outline | 48%, 2:1 | 48.20%, die 200.514 x 100.257 um (20,102.9 um2); final 52.52% | `make check-utilization` |
+| SLVT share | at most 35% | 12.7% | `make check-vt` |
+| `hn_clk` insertion, skew at SS | 350 ps, 80 ps | 275.7 ps, 71.2 ps (FF 184.7, 66.1; TT 215.8, 66.0) | `make check-clock` |
+| macro clocks | about 50 ps ahead of the registers | 23.0 to 74.8 ps ahead at SS | `make check-clock` |
+| clock tree frozen through the ECO | wiring and rule kept | 378 of 378 clock nets as at the stage's start, no new clearance violation to the 33 trunks | `make check-clock-wiring` |
+| signal layers | M1 to M7 | M2 to M7, 510,576 um of wire, no router violation | `release-1.1` |
+| DRC, LVS | clean | clean (no marker beyond the stock block's; metal traced to every pin) | `release-1.1` |
+| slew | 0.32 ns | 0 pins over, worst 0.297 ns at SS | `release-1.1` |
+| static IR drop | 3% a rail | VDD 1.95%, VSS 2.24% | `release-1.1` |
+| power | | 112.6 mW on the workload (95.8 mW of it in the macros) | `release-1.1` |
+| coverage | 90% lines and branches | 100%, 99.4% | `release-1.1` |
+| mutants | 85% of 30, 70% of 20 | 93.3%, 100% | `release-1.1` |
 
 `runs/runs.rst` has the table of runs and a record of each deciding run;
-`runs/closure_96.rst` is the record of this pass.
+`runs/release_1_1.rst` is the record of this release, and
+`runs/closure_96.rst` that of the closing pass of release 1.0.
 
-Revision 2 (early DBID release, interface specification, Revision 2) was
-built on the routed base of `signoff-96e` by `make eco-db` at commit
-8ae25cb (run `eco-96g`, `runs/release_1.rst`). `make eco-signoff SIGNOFF_FLAGS=--record` on it gave SIGNOFF PASS with 29 checks passed, and our scan, clock, SLVT and utilization checks passed on its final database. `signoff run signoff/gaillac_txc_eco.toml --release` at commit e76b768 gave SIGNOFF PASS with 30 checks passed, the record among them (`runs/release_1.rst`).
+Revision 2 (early DBID release, interface specification, Revision 2) is
+built by `make eco-db` on the routed base, through the same ECO stage, and
+signed off in the same run.
 
 | target (revision 2) | specification | measured | run |
 | --- | --- | --- | --- |
-| cells added or moved | at most 300 | 122 added (3 flops, 1 input buffer), 19 removed, 0 moved, 6 swapped to SLVT in place | `eco-96g` |
-| nets routed again | only the changed nets | 247 by the stage; 372 by sign-off's count | `eco-96g` |
-| rule engine setup at SS, before and after | met | changed registers +218.1 ps before, +5.4 ps after; rule engine +56.4, then +5.4 ps | `make eco-path` |
-| `hn_clk` setup at SS | 1.111 ns | +1.4 ps (func), +269 ps (shift) | `eco-96g` |
-| hold at SS, TT and FF | no violation | func +14.0, +9.3, +1.1 ps; shift +28.1, +19.3, +10.6 ps | `eco-96g` |
-| DRC, LVS | clean | clean (no router violation by sign-off's count; deck and metal trace pass) | `eco-96g` |
+| cells added or moved | at most 300 | 122 added (3 flops, 1 input buffer), 19 removed, 0 moved, 6 swapped to SLVT in place | `release-1.1` |
+| nets routed again | only the changed nets | 354 by the stage (233 changed, 1 without pin access, 14 of the swapped cells, 106 by the router); 369 by sign-off's count | `release-1.1` |
+| rule engine setup at SS, before and after | met | changed registers +218.1 ps before, +18.2 ps after; rule engine +56.3, then +18.2 ps | `make eco-path` |
+| `hn_clk` setup at SS | 1.111 ns | +1.2 ps (func), +269 ps (shift) | `release-1.1` |
+| hold at SS, TT and FF | no violation; goal 6 ps | func +19.4, +13.4, +7.5 ps; shift +28.3, +19.5, +10.6 ps | `release-1.1` |
+| clock tree frozen through the ECO | wiring and rule kept | 375 clock nets as at the stage's start, the 3 leaves that gain a flop routed whole; no new clearance violation | `make eco-checks` |
+| DRC, LVS | clean | clean (no router violation by sign-off's count; deck and metal trace pass) | `release-1.1` |
 
 ## What is closed and what is open
 
@@ -131,78 +112,87 @@ Closed:
   after the tree and after global route with stated margins; global route
   stops on overflow; detailed routing with no violation.
 - An ECO stage that adds, resizes and moves cells on the routed database
-  and routes again only the changed nets. In the closing run it swapped 21
-  cells to SLVT, added a slew buffer, routed its nets and one net it left
-  without pin access, and the router ended with no violation
-  (`runs/closure_96.rst`).
-- `make signoff` on a fresh clone: SIGNOFF PASS, and our checks pass on the
-  final database: scan shift through all eight chains, `hn_clk` insertion
-  and skew per corner, SLVT share, utilization and the four-state check,
-  each failing on its bad inputs (`make check-faults`, 15 of 15).
-- Hand-off views of the base with their own checks (`make views`): built on
-  the closing run's database, the abstract's 702 pins and each corner's
-  1,664 model arcs agree with the database and the block's timing, and
-  every bad view fails its check (`make views-faults`, 8 of 8 at commit 181e390, the pin
-  map's two among them). `doc/pin_map.csv` is written from that abstract.
-- Revision 2 (early DBID release): specification, RTL, model and bench
-  patches in `eco/`, its own sign-off configuration; bench, coverage and
-  mutants pass on it (`runs/eco_revision.rst`). `make eco-db` makes its
-  database from the base's routed database through the ECO stage, and
-  `make signoff` builds and signs off both revisions (release 1.0, run
-  `release-1.0`). Revision 2 on the
-  closing base adds 122 cells and moves none; its sign-off gave SIGNOFF PASS (run `eco-96g`), and its hand-off views pass their checks, which fail on every bad view (`runs/views.rst`, 8 of 8 at commit 181e390).
-
-- Since 64f304f, one held-clock route for both ECO stages
-  (`flow/scripts/eco_droute.tcl`): every clock net keeps its wires, vias and
-  rule, new cells are placed clear of held clock shapes, rule frames that
-  would meet wiring that stays are left out (`eco_frames.tcl`), and each
-  route is verified on the written database (`eco_verify.tcl`: the
-  router's checker around the nets routed again, and clearance to the rule
-  trunks), with offenders routed afresh in the next attempt. The stage
-  times each corner and mode with the project's SDC and matched sign-off
-  to 0.1 ps before and after its repair (`runs/release_1_1.rst`). The route
-  wrapper and the second check of the router's leftovers are gone from
-  `eco/`.
+  and routes again only the changed nets and the nets that the router
+  must route again. One held-clock route serves the base's stage and
+  revision 2's (`flow/scripts/eco_droute.tcl`): every clock net keeps its
+  wires, vias and rule, new cells are placed clear of held clock shapes,
+  rule frames that would meet wiring that stays are left out
+  (`eco_frames.tcl`), and each route is verified on the written database
+  (`eco_verify.tcl`: the router's checker around the nets routed again,
+  and clearance to the rule trunks), with offenders routed afresh in the
+  next attempt. The stage times each corner and mode with the project's
+  SDC and reads sign-off's figures to 0.1 ps before and after its repair.
+  In release 1.1 the base's stage swapped 21 cells to SLVT, added a slew
+  buffer and 35 hold buffers, took three route attempts (a pin without
+  access point, then one marker and one net too near a trunk found by the
+  verification), and the router ended with no violation by its own count
+  (`runs/release_1_1.rst`).
+- `make signoff` on a fresh clone: SIGNOFF PASS for both revisions, and our
+  checks pass on each final database: scan shift through all eight
+  chains, `hn_clk` insertion and skew per corner, SLVT share, utilization,
+  the clock wiring against the ECO stage's start, and the four-state
+  check, each failing on its bad inputs (`make check-faults`, 19 of 19 in
+  the release clone).
 - `make check-clock-wiring`, part of `make checks`: every clock net's
   wiring against the ECO stage's start, and other nets' clearance to the
   rule trunks. It fails on release 1.0's base and revision 2 and on three
   bad inputs of `make check-faults` (a trunk segment moved, a rule dropped,
-  a wire at default spacing beside a trunk; 19 of 19 on the working
-  build's new base).
-- In the working build at commit eca90b3 (not a release), both revisions
-  with the hold repair and the held-clock route gave SIGNOFF PASS (runs
-  `signoff-96i`, 30 checks, and `eco-signoff-96i`, 31 checks) and passed
-  our checks, the clock-wiring check with no clock net changed. Sign-off's
-  hold is +7.5 ps at FF on each and at least +13.4 ps elsewhere; setup at
-  SS is +2.3 ps on the base and +1.2 ps on revision 2
-  (`runs/release_1_1.rst`).
+  a wire at default spacing beside a trunk).
+- Hand-off views of both revisions with their own checks (`make views`,
+  `make views FLOW_VARIANT=eco`): on release 1.1's final databases the
+  abstract's 702 pins and each corner's model arcs (1,664 on the base,
+  1,668 on revision 2) agree with the database and the block's timing,
+  and every bad view fails its check (`make views-faults`, 8 of 8 on each
+  revision's views of release 1.1, the pin map's two among them).
+  `doc/pin_map.csv` is written from the base's abstract.
+- Revision 2 (early DBID release): specification, RTL, model and bench
+  patches in `eco/`, its own sign-off configuration; bench, coverage and
+  mutants pass on it (`runs/eco_revision.rst`). `make eco-db` makes its
+  database from the base's routed database through the ECO stage, and
+  `make signoff` builds and signs off both revisions. In release 1.1 it
+  adds 122 cells and moves none, its route took two attempts (a pin
+  without access point, then verified), and the router ended with no
+  violation by its own count.
 
 Open:
 
-- Release 1.1 is not cut: its figures must come from one `make signoff`
-  from an empty `build/` in a new clone and `signoff run --release` on each
-  configuration, and that run is not made. The working build's base was
-  routed in sessions started by hand with the committed scripts (run
-  `hold-96i`), not by one make recipe. Release 1.0 stays the release, and
-  the tables above are its figures.
 - The release 1.0 base's own router left 61 places on 19 nets where a wire
   is at default spacing to a rule trunk on M2, at the trunks' via pads by
-  cell pins. The clock-wiring check counts them and fails only on new ones.
-- In release 1.0, revision 2 has 1.4 ps of setup at SS and 1.1 ps of hold at FF, and its tap and AHB input arcs moved by up to 35 ps against the base's views, so the top takes each revision's own views. On the working build's new base its setup at SS is +1.2 ps (run `eco-signoff-96i`), still the thinnest margin of the block.
+  cell pins; 55 on 18 nets remain in release 1.1's base. The clock-wiring
+  check counts them and fails only on new ones.
+- Revision 2's setup at SS is +1.2 ps (copy 2's read address), the
+  thinnest margin of the block; in release 1.0 it was +1.4 ps. Its tap and
+  AHB input arcs moved by up to 35 ps against the base's views in release
+  1.0, so the top takes each revision's own views.
+- The base's ECO route lost one attempt to a scan pin without access point
+  next to held clock wiring (`flit_q[24]/SE`), and revision 2's lost one
+  (`rule_phase[2][12]/SI`, `net11914`). Finding such pins before the route
+  was not tried. Each route iteration sweeps the whole die, about 9
+  minutes at 14 threads however few the nets, so one attempt costs about
+  25 to 35 minutes.
+- The router did not count the corner spacing between `_17888_` and a held
+  leaf on M3 and routed it to the same place when routed afresh; the
+  verification found it and a keepout cleared it. The cause in the router
+  is not traced.
+- `runs/signoff.csv`, the record that sign-off compares with, still holds
+  release 1.0's figures (hold +1.5 ps at FF on the base); release 1.1's lie
+  within its 2% and passed the record check, and the record was not
+  renewed.
 - The macro clocks lead the registers by 23 to 75 ps at SS instead of about
   50 ps, and the tap capture registers' clocks were not moved nearer the
-  mean (`runs/closure_96.rst`); hold at those inputs rests on the repair
-  margins.
+  mean (`runs/closure_96.rst`); hold at those inputs rests on the hold
+  buffers of the ECO stage.
 - The write-mask fanout has no planned buffer tree; its slew is repaired
   at every stage instead.
 - The macro clock's delay stages name a cell and its net alike; the finish
-  stage renames the net. The source is not mended: the release build kept
+  stage renames the net. The source is not mended: the release builds kept
   it, since a change there makes every stage from the clock tree on run
   again.
-- CI takes longer than its aim of 20 minutes. With revision 2's bench and
-  the pin-map faults in it, CI passed in 1,434 s on commit 64f304f. Its
-  longest lane is synthesis and placement (18 minutes of the flow's own
-  steps in the release build).
+- CI takes longer than its aim of 20 minutes: 1,784 s on the last landing
+  before release 1.1. Its longest lane is synthesis and placement (about
+  27 minutes of the flow's own steps in the release build).
+- A full `make -j2 signoff` now takes about 6 h 40 min, most of it detailed
+  routing (130 minutes) and the ECO routes.
 - Known weaknesses, R17 among them, are listed in `doc/verification.rst`.
 
 ## Using it
