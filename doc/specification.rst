@@ -252,6 +252,19 @@ at both corners. Slew is repaired after scan stitching, after the tree and
 after global route, and setup and hold after the tree and after global
 route, with the margins that the flow's configuration states.
 
+Revision 2 must fit in metal only, so the base leaves room on the paths
+that it lengthens. Its new gates sit between the existing cones and the D
+pins of ``rule_vector[0][0]``, ``[3][8]``, ``[3][9]`` and ``[3][11]`` in the
+rule engine. In release 1.1, with the new cells at the means of what they
+join and no repair, the change took about 300 ps of setup slack from
+``rule_vector[3][11]`` (+248.2 ps on the base, -50.7 ps after routing in run
+``eco-96f``), and only a repair with Vt swaps brought it back. A metal-only
+change can neither swap nor resize, and a spare stands farther off than a
+new cell at its mean. Every repair of the base (placement, clock tree,
+global route and the ECO stage) therefore times these four registers with
+300 ps more setup uncertainty, so that the base cells on their paths come
+out fast enough. Sign-off reads the project's SDC without it.
+
 Floorplan
 ---------
 

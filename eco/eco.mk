@@ -53,6 +53,8 @@ eco-synth: eco-src
 # The patch is made on the base's routed database by the flow's ECO stage,
 # as FLOW_VARIANT eco, and only the changed nets are routed again. The cone
 # data is generated from the base being patched, so it is never committed.
+# The base's early-release room is not applied here: the netlist patch sets
+# the margin of the changed registers itself.
 ECO_RESULTS := $(FLOW_WORK)/results/asap7/gaillac_txc/eco
 ECO_CONE := $(CURDIR)/build/eco/netlist_cone.tcl
 ECO_LIB_DIR = $(FLOW_HOME)/platforms/asap7/lib/NLDM
@@ -81,7 +83,7 @@ eco-db-run:
 	grep -E '^set_(max_delay|false_path) .*first_stage' constraints/gaillac_txc.sdc >> $(ECO_RESULTS)/5_route.sdc
 	$(call eco_sessions,$(ECO_RESULTS),eco,ECO_EDITS_TCL=$(CURDIR)/eco/netlist_patch.tcl ECO_CONE_TCL=$(ECO_CONE) \
 		ECO_PROJECT_SDC=$(CURDIR)/constraints/gaillac_txc.sdc ECO_CHANGED_NETS=$(ECO_RESULTS)/5_5_eco_nets.txt \
-		ECO_CHANGED_CELLS=$(ECO_RESULTS)/5_5_eco_cells.txt)
+		ECO_CHANGED_CELLS=$(ECO_RESULTS)/5_5_eco_cells.txt,EARLY_RELEASE_MARGIN=0)
 	$(ORFS_ECO) do-finish do-gds
 
 # SIGN-OFF

@@ -54,6 +54,11 @@ export HOLD_SLACK_MARGIN = 15
 export SETUP_SLACK_MARGIN = 10
 export SLEW_MARGIN = 15
 export CAP_MARGIN = 10
+# Extra setup uncertainty (ps) for the four rule-vector registers that
+# revision 2 changes, in every repair of the base (rule_margin.tcl). Without
+# repair the change took about 300 ps from the worst of them (specification,
+# Spare cells), which a metal-only revision must find in the base.
+export EARLY_RELEASE_MARGIN = 300
 
 # PLACEMENT
 export GPL_TIMING_DRIVEN = 1

@@ -7,8 +7,9 @@ FLOW_STAMPS := $(FLOW_WORK)/stamps
 STAMPS := build/flow/stamps
 PLACED_ODB := $(FLOW_RESULTS)/3_place.odb
 NUM_CORES ?= 4
-# Detailed routing and its ECO get more threads. Results repeat only at the
-# same counts.
+# Global and detailed routing and the ECO routes get more threads: the pin
+# access step before global routing took 9 minutes on four (run
+# release-1.1). Results repeat only at the same counts.
 ROUTE_CORES ?= 14
 
 # The platform sets DONT_USE_CELLS with '=', so only the command line can
@@ -32,16 +33,16 @@ SYNTH_SETTINGS := $(call config_section,DESIGN); $(call config_section,SYNTHESIS
 FLOORPLAN_INPUTS := $(STAMPS)/synth flow/scripts/macro_row.tcl flow/scripts/pins.tcl flow/scripts/macros.tcl \
 	flow/scripts/scan_replace.tcl flow/scripts/pdn.tcl
 FLOORPLAN_SETTINGS := $(call config_section,FLOORPLAN)
-PLACE_INPUTS := $(STAMPS)/floorplan flow/scripts/place_repair.tcl
+PLACE_INPUTS := $(STAMPS)/floorplan flow/scripts/place_repair.tcl flow/scripts/rule_margin.tcl
 PLACE_SETTINGS := $(call config_section,REPAIR); $(call config_section,PLACEMENT); $(call config_section,ROUTING)
 CTS_INPUTS := $(STAMPS)/place flow/scripts/cts_pre.tcl flow/scripts/scan_stitch.tcl flow/scripts/cts_post.tcl \
-	flow/scripts/macro_clock.tcl flow/scripts/port_clock.tcl
+	flow/scripts/macro_clock.tcl flow/scripts/port_clock.tcl flow/scripts/rule_margin.tcl
 CTS_SETTINGS := $(call config_section,CLOCK TREE)
-GRT_INPUTS := $(STAMPS)/cts flow/scripts/grt_layers.tcl
+GRT_INPUTS := $(STAMPS)/cts flow/scripts/grt_layers.tcl flow/scripts/rule_margin.tcl
 GRT_SETTINGS := $(call config_section,GLOBAL ROUTE)
 ROUTE_INPUTS := $(STAMPS)/grt
 ROUTE_SETTINGS := $(call config_section,DETAILED ROUTE)
-ECO_INPUTS := $(STAMPS)/route $(sort $(wildcard flow/scripts/eco*.tcl)) flow/scripts/eco_corners.sh scripts/checks/clock_wiring.py \
+ECO_INPUTS := $(STAMPS)/route $(sort $(wildcard flow/scripts/eco*.tcl)) flow/scripts/rule_margin.tcl flow/scripts/eco_corners.sh scripts/checks/clock_wiring.py \
 	constraints/gaillac_txc.sdc constraints/gaillac_txc_shift.sdc $(ECO_EDITS_TCL)
 ECO_SETTINGS := $(call config_section,ECO)
 FINISH_INPUTS := $(STAMPS)/eco flow/scripts/final_pre.tcl
@@ -76,7 +77,7 @@ cts: place
 	$(call run_stage,cts,$(CTS_INPUTS),$(CTS_SETTINGS),$(FLOW_RESULTS)/4_cts.odb,do-cts)
 
 grt: cts
-	$(call run_stage,grt,$(GRT_INPUTS),$(GRT_SETTINGS),$(FLOW_RESULTS)/5_1_grt.odb,do-grt)
+	$(call run_stage,grt,$(GRT_INPUTS),$(GRT_SETTINGS),$(FLOW_RESULTS)/5_1_grt.odb,NUM_CORES=$(ROUTE_CORES) do-grt)
 
 route: grt
 	$(call run_stage,route,$(ROUTE_INPUTS),$(ROUTE_SETTINGS),$(FLOW_RESULTS)/5_3_fillcell.odb,NUM_CORES=$(ROUTE_CORES) do-5_2_route do-5_3_fillcell)
@@ -95,22 +96,23 @@ route: grt
 # own folder, so an edit script is passed with its absolute path.
 ECO_EDITS_ARG = $(if $(ECO_EDITS_TCL),ECO_EDITS_TCL=$(abspath $(ECO_EDITS_TCL)))
 
-# $(1): the results folder, $(2): the FLOW_VARIANT, $(3): extra settings of the second session
+# $(1): the results folder, $(2): the FLOW_VARIANT, $(3): extra settings of the second session,
+# $(4): extra settings of every session
 define eco_sessions
-	$(ORFS) FLOW_VARIANT=$(2) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	$(ORFS) FLOW_VARIANT=$(2) $(4) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
 	flow/scripts/eco_corners.sh $(1)/5_3_fillcell.odb $(1)/5_4_eco_before.spef $(1)/5_4_eco_before
-	$(ORFS) FLOW_VARIANT=$(2) $(3) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_apply.tcl RUN_LOG_NAME_STEM=5_5_eco_apply
+	$(ORFS) FLOW_VARIANT=$(2) $(4) $(3) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_apply.tcl RUN_LOG_NAME_STEM=5_5_eco_apply
 	for attempt in 1 2 3 4 5; do \
 		rm -f $(1)/5_5_eco_retry; \
-		$(ORFS) FLOW_VARIANT=$(2) NUM_CORES=$(ROUTE_CORES) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_frames.tcl \
+		$(ORFS) FLOW_VARIANT=$(2) $(4) NUM_CORES=$(ROUTE_CORES) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_frames.tcl \
 			RUN_LOG_NAME_STEM=5_5_eco_frames_$$attempt && \
-		$(ORFS) FLOW_VARIANT=$(2) NUM_CORES=$(ROUTE_CORES) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_droute.tcl \
+		$(ORFS) FLOW_VARIANT=$(2) $(4) NUM_CORES=$(ROUTE_CORES) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_droute.tcl \
 			RUN_LOG_NAME_STEM=5_5_eco_route_$$attempt && \
-		$(ORFS) FLOW_VARIANT=$(2) NUM_CORES=$(ROUTE_CORES) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_verify.tcl \
+		$(ORFS) FLOW_VARIANT=$(2) $(4) NUM_CORES=$(ROUTE_CORES) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_verify.tcl \
 			RUN_LOG_NAME_STEM=5_5_eco_verify_$$attempt && break; \
 		[ -f $(1)/5_5_eco_retry ] && [ $$attempt -lt 5 ] || exit 1; \
 	done
-	$(ORFS) FLOW_VARIANT=$(2) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_report.tcl RUN_LOG_NAME_STEM=5_6_eco_report
+	$(ORFS) FLOW_VARIANT=$(2) $(4) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_report.tcl RUN_LOG_NAME_STEM=5_6_eco_report
 	flow/scripts/eco_corners.sh $(1)/5_route.odb $(1)/5_6_eco_after.spef $(1)/5_6_eco_after
 endef
 

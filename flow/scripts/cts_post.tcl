@@ -9,6 +9,7 @@ source [file join [file dirname [info script]] port_clock.tcl]
 # Slew and capacitance are repaired again here, since scan stitching and the
 # tree changed the loads that placement repaired for.
 set_dont_use $::env(DONT_USE_CELLS)
+source [file join [file dirname [info script]] rule_margin.tcl]
 repair_design_helper
 repair_timing_helper
 detailed_placement

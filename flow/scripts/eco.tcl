@@ -10,6 +10,9 @@ set_dont_use $::env(DONT_USE_CELLS)
 eco_extract $::env(RESULTS_DIR)/5_4_eco_before.spef
 eco_constrain
 eco_figures "routed"
+if {$::env(EARLY_RELEASE_MARGIN) > 0} {
+  source [file join [file dirname [info script]] rule_margin.tcl]
+}
 report_tns
 report_checks -path_delay max -group_path_count 5 -format end
 report_checks -path_delay min -group_path_count 5 -format end

@@ -34,6 +34,9 @@ foreach corner {slow fast} {
   log_cmd read_spef -corner $corner $::env(RESULTS_DIR)/5_4_eco_before.spef
 }
 eco_constrain
+if {$::env(EARLY_RELEASE_MARGIN) > 0} {
+  source [file join $scripts rule_margin.tcl]
+}
 eco_figures "after the Vt swaps"
 
 # OPEN THE DATABASE

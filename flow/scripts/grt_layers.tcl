@@ -9,3 +9,6 @@ set_global_routing_layer_adjustment M3 0.20
 set_global_routing_layer_adjustment M4 0.10
 set_global_routing_layer_adjustment M5 0.20
 set_global_routing_layer_adjustment M6-M7 0.05
+
+# The repair after global routing keeps the early-release room.
+source [file join [file dirname [info script]] rule_margin.tcl]

@@ -184,7 +184,7 @@ dict for {macro pin_names} $macros {
   set pin [sta_pin $macro [lindex $pin_names 0]]
   for {set stage 0} {$stage < 2 && $target - [hn_latency $pin] > 12e-12} {incr stage} {
     set delay [odb::dbInst_create $post_block [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L] "macro_clock_delay_${index}"]
-    set delay_net [odb::dbNet_create $post_block "macro_clock_delay_${index}"]
+    set delay_net [odb::dbNet_create $post_block "macro_clock_delay_net_${index}"]
     $delay_net setSigType CLOCK
     incr index
     $delay setLocation [expr {$x + ($x < [[[$post_block findInst $macro] getBBox] xMin] ? -1 : 1) * ($stage + 1) * 1000}] $y

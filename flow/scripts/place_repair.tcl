@@ -4,6 +4,7 @@
 # and the legalization and reports of the stage follow it.
 set_dont_use $::env(DONT_USE_CELLS)
 estimate_parasitics -placement
+source [file join [file dirname [info script]] rule_margin.tcl]
 repair_timing_helper -setup
 
 # SUPPLIES OF NEW CELLS
