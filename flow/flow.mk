@@ -32,7 +32,7 @@ SYNTH_SETTINGS := $(call config_section,DESIGN); $(call config_section,SYNTHESIS
 FLOORPLAN_INPUTS := $(STAMPS)/synth flow/scripts/macro_row.tcl flow/scripts/pins.tcl flow/scripts/macros.tcl \
 	flow/scripts/scan_replace.tcl flow/scripts/pdn.tcl
 FLOORPLAN_SETTINGS := $(call config_section,FLOORPLAN)
-PLACE_INPUTS := $(STAMPS)/floorplan flow/scripts/place_repair.tcl
+PLACE_INPUTS := $(STAMPS)/floorplan flow/scripts/place_repair.tcl flow/scripts/spares.tcl flow/spares.tsv
 PLACE_SETTINGS := $(call config_section,REPAIR); $(call config_section,PLACEMENT); $(call config_section,ROUTING)
 CTS_INPUTS := $(STAMPS)/place flow/scripts/cts_pre.tcl flow/scripts/scan_stitch.tcl flow/scripts/cts_post.tcl \
 	flow/scripts/macro_clock.tcl flow/scripts/port_clock.tcl

@@ -6,7 +6,10 @@ set_dont_use $::env(DONT_USE_CELLS)
 estimate_parasitics -placement
 repair_timing_helper -setup
 
+# SPARE CELLS
+source [file join [file dirname [info script]] spares.tcl]
+
 # SUPPLIES OF NEW CELLS
-# Buffers and resized cells added in this stage come without supply
+# Buffers, resized cells and spares added in this stage come without supply
 # connections, which the flow would only make in its final report.
 global_connect
