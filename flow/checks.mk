@@ -11,14 +11,19 @@ CHECK_START ?= $(FLOW_RESULTS)/5_3_fillcell.odb
 # Set to 1 to let the clock check estimate parasitics from placement when
 # CHECK_SPEF is empty.
 CHECK_TRIAL ?=
+SPARE_PLAN := flow/spares.tsv
+# A metal-only change names the spare pins that it uses (instance, pin and
+# net on each line, tab separated). The listed spares are then held to those
+# connections, and every spare to its master and place in CHECK_START.
+CHECK_SPARES_USED ?=
 
 CHECK_LOG = set -o pipefail; mkdir -p $(CHECKS_OUT); $(1) 2>&1 | tee $(CHECKS_OUT)/$(2).log
 
-.PHONY: checks check-scan check-clock check-vt check-utilization check-clock-wiring check-faults checks-trial
+.PHONY: checks check-scan check-clock check-vt check-utilization check-clock-wiring check-spares check-faults checks-trial
 
 checks:
 	@status=0; \
-	for check in scan clock vt utilization clock-wiring; do \
+	for check in scan clock vt utilization clock-wiring spares; do \
 		$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-$$check || status=1; \
 	done; \
 	exit $$status
@@ -42,17 +47,21 @@ check-vt:
 
 check-utilization:
 	@$(call CHECK_LOG,python3 scripts/checks/check_utilization.py --synth $(CHECK_SYNTH) --floorplan $(CHECK_FLOORPLAN) \
-		--odb $(CHECK_ODB) --out $(CHECKS_OUT)/utilization,utilization)
+		--odb $(CHECK_ODB) --plan $(SPARE_PLAN) --out $(CHECKS_OUT)/utilization,utilization)
 
 check-clock-wiring:
 	@$(call CHECK_LOG,python3 scripts/checks/check_clock_wiring.py --start $(CHECK_START) --odb $(CHECK_ODB) \
 		--out $(CHECKS_OUT)/clock_wiring,clock_wiring)
 
+check-spares:
+	@$(call CHECK_LOG,python3 scripts/checks/check_spares.py --odb $(CHECK_ODB) --plan $(SPARE_PLAN) \
+		$(if $(CHECK_SPARES_USED),--used $(CHECK_SPARES_USED) --start $(CHECK_START)) --out $(CHECKS_OUT)/spares,spares)
+
 # Every check must fail on its bad inputs, which are made from the good
 # build named by the variables above.
 check-faults: $(filter $(CHECKS_OUT)/%,$(CHECK_NETLIST))
 	@$(call CHECK_LOG,python3 tests/cases/checks/run_faults.py --netlist $(CHECK_NETLIST) --odb $(CHECK_ODB) \
-		--synth $(CHECK_SYNTH) --floorplan $(CHECK_FLOORPLAN) --spef '$(CHECK_SPEF)' --sdc $(CHECK_SDC) --start $(CHECK_START) --out $(CHECKS_OUT)/faults,faults)
+		--synth $(CHECK_SYNTH) --floorplan $(CHECK_FLOORPLAN) --spef '$(CHECK_SPEF)' --sdc $(CHECK_SDC) --start $(CHECK_START) --plan $(SPARE_PLAN) --out $(CHECKS_OUT)/faults,faults)
 
 # Before routing: the clock-tree database, with estimated parasitics.
 checks-trial:
