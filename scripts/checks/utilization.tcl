@@ -15,6 +15,10 @@ if {[info exists env(CHECK_CORE_ODB)] && $env(CHECK_CORE_ODB) ne ""} {
 } else {
   set core [area_um2 [$block getCoreArea]]
 }
+# Spares and their ties are standard cells too, and are also summed apart.
+set named [split [string trim [expr {[info exists env(CHECK_SPARE_NAMES)] ? $env(CHECK_SPARE_NAMES) : ""}]] \n]
+set spares_um2 0.0
+set spares 0
 set areas [dict create cells 0.0 taps 0.0 macros 0.0 fill 0.0]
 set counts [dict create cells 0 taps 0 macros 0 fill 0]
 foreach inst [$block getInsts] {
@@ -29,8 +33,13 @@ foreach inst [$block getInsts] {
   } else {
     set kind cells
   }
-  dict set areas $kind [expr {[dict get $areas $kind] + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+  set area [expr {[ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+  dict set areas $kind [expr {[dict get $areas $kind] + $area}]
   dict incr counts $kind
+  if {[string match spare_* [$inst getName]] || [$inst getName] in $named} {
+    set spares_um2 [expr {$spares_um2 + $area}]
+    incr spares
+  }
 }
 set used [expr {[dict get $areas cells] + [dict get $areas taps] + [dict get $areas macros]}]
 
@@ -39,5 +48,7 @@ foreach kind {cells taps macros fill} {
   puts [format "FIGURE %s_um2 %.1f" $kind [dict get $areas $kind]]
   puts "FIGURE ${kind}_count [dict get $counts $kind]"
 }
+puts [format "FIGURE spares_um2 %.2f" $spares_um2]
+puts "FIGURE spares_count $spares"
 puts [format "FIGURE utilization_pct %.2f" [expr {100.0 * $used / $core}]]
 puts "FIGURE done 1"
