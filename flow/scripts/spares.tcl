@@ -249,7 +249,8 @@ set entries {}
 while {[gets $plan line] >= 0} {
   if {$line eq ""} continue
   set fields [split $line \t]
-  if {[llength $fields] != 6 || ![string is integer -strict [lindex $fields 2]]} {
+  if {[llength $fields] != 6 || ![string is integer -strict [lindex $fields 2]]
+      || [lindex $fields 0] ni {collision ahb sync grid} || [lindex $fields 3] ni {- hn_clk cfg_clk}} {
     utl::error FLW 48 "cannot read '$line' in $plan_file"
   }
   lappend entries $fields
