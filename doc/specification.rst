@@ -241,6 +241,10 @@ toward the aim, and a macro still more than 12 ps early gets up to two
 ``BUFx4f`` in series ahead of it. The tree's levels lie far apart, so the
 leads still spread (see the closure record).
 
+The spare flops (Spare cells) hang on the ungated ``hn_clk`` and
+``cfg_clk`` nets when they are placed, so the tree builder gives each one
+a free-running leaf like any other register of its clock.
+
 The tap capture registers' hold budget counts from the registers' mean
 arrival, so a capture register that the tree clocks more than 5 ps late is
 moved to a nearby ungated leaf clocked up to 15 ps early, where one lies
@@ -310,6 +314,213 @@ The figures of the placed design at 96 entries (run ``place-96``):
 
 Pins are placed by our own script and fixed, so placement does not move
 them.
+
+Spare cells
+~~~~~~~~~~~
+
+Revision 2 (interface specification, Revision 2: early DBID release) will
+be made as a metal-only change. Every gate and flop that it adds must then
+come from a spare cell that the base already holds, and no base cell may
+be added, moved, resized or given another threshold voltage. The placement
+step adds the spares once global placement and its setup repair are done,
+and the flow's detailed placement legalizes them with the other cells. The
+plan is kept in ``flow/spares.tsv``, which the placing script
+(``flow/scripts/spares.tcl``) and ``make check-spares`` both read.
+
+We size the spares from revision 2's patch of release 1.1, where it was an
+all-layer change of 122 cells. Its 38 cells that rebuilt the read cones of
+``ahb_hrdata[24]`` and ``[25]`` are no longer needed, because the revision
+field of ``ID`` moves to a wrapper of tie cells. That leaves 83 cells,
+three of them flops. Traced through the patch, 75 of its cells feed the
+four collision registers of the rule engine and 21 feed ``ahb_hrdata[16]``
+(6 of them both), and the two synchronizer stages of ``EARLY_DBID`` join
+the static-control synchronizer. Inverters were the largest kind (43 of
+122, most of them on base nets whose complement alone was found), then AND3
+and OR3 (21) and buffers (9).
+
+- Each focused region holds about three times what revision 2 took there
+  (244 spares for 75 cells at the collision logic, 74 for 21 at the AHB
+  registers, 26 for the synchronizer pair and the few gates beside it). A
+  patch can use only the kinds that stand within reach of its nets, and a
+  later change of the same logic must still find spares.
+- The grid holds 220 spares, about two and a half times the whole
+  revision, for a change elsewhere.
+- The collision spares are SLVT, in x1 and x2 where the library has both,
+  since the change lies on the tightest path. The other regions use LVT,
+  the base's main flavour.
+- The library has no two-input multiplexer, so AO22 and AOI22 serve as one.
+  AND4, OR4, AOI211 and OA211 stand only at the collision logic, where the
+  patch used them.
+- Every spare flop is the base's scan flop, ``SDFHx1_ASAP7_75t_L``.
+
+The count is taken against the 50,000 placed cells of the requirements.
+The 564 spares are 1.13% of that, and with their 174 tie cells 738 cells or
+1.48%. On release 1.1's base, whose placement holds 46,684 standard cells
+before the spares (taps aside), they are 1.21% and 1.58%. Together they
+take 64.4 um2, 0.33% of the core.
+
+.. list-table::
+   :header-rows: 1
+
+   * - region
+     - found from
+     - place
+     - spares
+     - reason
+   * - collision
+     - the registers ``u_datapath.u_rule_engine.rule_vector[0][0]``,
+       ``[3][8]``, ``[3][9]`` and ``[3][11]`` with four levels of the logic
+       that feeds them
+     - groups 3 um apart around the centroid of those cells, nearest first,
+       with distances scaled by the cells' spread
+     - 238 gates, 6 ``hn_clk`` flops
+     - same-cycle collision logic of the early release, the densest region
+   * - ``ahb``
+     - the ``cfg_clk`` registers outside ``u_cdc`` with four levels of the
+       logic that feeds ``ahb_hrdata``
+     - as above, 4 um apart
+     - 70 gates, 4 ``cfg_clk`` flops
+     - ``EARLY_DBID``, its write and the read multiplexer by the east edge
+   * - ``sync``
+     - the registers of ``u_cdc.u_static_sync``
+     - as above, 5 um apart
+     - 22 gates, 4 ``hn_clk`` flops
+     - the synchronizer of a new static control
+   * - ``grid``
+     - the core outside the macros, 2 um around them and the channel
+       blockages
+     - an even grid, one group about every 13 um, clear of the groups above
+     - 208 gates, 12 ``hn_clk`` flops
+     - a change anywhere else
+
+.. list-table::
+   :header-rows: 1
+
+   * - kind
+     - collision (SLVT)
+     - ``ahb``
+     - ``sync``
+     - ``grid``
+   * - ``INVx1``, ``INVx2``
+     - 40, 12
+     - 16, 0
+     - 6, 0
+     - 40, 8
+   * - ``BUFx2``, ``BUFx4``, ``BUFx6f``
+     - 10, 6, 0
+     - 4, 2, 0
+     - 2, 0, 0
+     - 12, 8, 4
+   * - ``NAND2x1``, ``NAND2x2``
+     - 12, 4
+     - 6, 0
+     - 2, 0
+     - 16, 0
+   * - ``NOR2x1``, ``NOR2x2``
+     - 12, 4
+     - 6, 0
+     - 2, 0
+     - 16, 0
+   * - ``AND2x2``, ``OR2x2``
+     - 10, 10
+     - 4, 4
+     - 2, 2
+     - 12, 12
+   * - ``AND3x1``, ``AND3x2``
+     - 20, 4
+     - 4, 0
+     - 0, 0
+     - 12, 0
+   * - ``OR3x1``, ``OR3x2``
+     - 20, 4
+     - 4, 0
+     - 0, 0
+     - 12, 0
+   * - ``AOI21x1``, ``OAI21x1``
+     - 6, 6
+     - 2, 2
+     - 0, 0
+     - 8, 8
+   * - ``AO21x1``, ``AO21x2``, ``OA21x2``
+     - 12, 4, 8
+     - 4, 0, 2
+     - 2, 0, 2
+     - 10, 0, 8
+   * - ``XOR2x1``, ``XOR2x2``
+     - 4, 2
+     - 0, 2
+     - 0, 0
+     - 0, 8
+   * - ``AO22x1``, ``AO22x2``, ``AOI22x1``
+     - 6, 2, 0
+     - 6, 0, 2
+     - 2, 0, 0
+     - 8, 0, 6
+   * - ``AND4x1``, ``OR4x1``, ``AOI211x1``, ``OA211x2``
+     - 6, 6, 4, 4
+     - 0
+     - 0
+     - 0
+   * - ``SDFHx1`` (LVT)
+     - 6
+     - 4
+     - 4
+     - 12
+   * - all
+     - 244
+     - 74
+     - 26
+     - 220
+
+The spares of a region are formed into groups, each with its own
+``TIELOx1_ASAP7_75t_L`` and kinds taken in turn, so that every group holds
+a mix. The placing script finds every region by unit, register name and
+connectivity in the placed database, never by a gate's number, because the
+base will be synthesized afresh. These rules hold for every spare and are
+checked on the final database:
+
+- Every input of a spare gate is on the tie net of its own group. A tie
+  feeds at most eight inputs and stands within 10 um of each of them
+  (centre to centre, x plus y). The gate's output is left unconnected.
+- Spare gates and ties are dont_touch, so that no repair, buffer removal
+  or fill takes them. They get their supplies first, because
+  ``global_connect`` skips a cell that is dont_touch. A change that uses a
+  spare must lift dont_touch to rewire it, since odb refuses every edit of
+  such a cell (ODB-0369, ODB-0370), and set it again.
+- Spare flops are not dont_touch, because the tree builder stops on a
+  sink that is. Each one's D is tied like a gate input, its clock is the
+  ungated ``hn_clk`` or ``cfg_clk`` net before the tree, so that it gets a
+  free-running leaf, and its scan enable is the branch of the nearest scan
+  flop. Its QN drives only its scan chain, which is one of its own clock.
+
+Three spare flops carry the names that revision 2's synthesis gives its
+new registers. The constraints' synchronizer patterns and revision 2's
+crossing entries then already cover them, and the clock tree's sinks,
+which revision 2 keeps, stay the same once they are used.
+
+.. list-table::
+   :header-rows: 1
+
+   * - flop
+     - clock
+     - placed beside
+   * - ``early_dbid_cfg$_SDFFE_PN1P_``
+     - ``cfg_clk``
+     - the ``rule_enable_cfg`` registers
+   * - ``u_cdc.u_static_sync.first_stage\[15\]$_DFF_P_``
+     - ``hn_clk``
+     - the other first stages
+   * - ``u_cdc.u_static_sync.data_out\[15\]$_DFF_P_``
+     - ``hn_clk``
+     - the other second stages
+
+A metal-only change lists the spare pins that it connects in a text file,
+one line a pin with the instance, the pin and the net, separated by tabs,
+and lines that begin with ``#`` are comments. Revision 2's checks pass the
+file to ``make check-spares`` (``CHECK_SPARES_USED``). Every listed pin
+must then be on exactly its listed net, the unlisted pins of every spare
+follow the rules above, and every spare keeps its master, place and
+orientation from the database that the change started from.
 
 Routing
 -------
@@ -430,17 +641,19 @@ east, one a chain. Inside a chain the flops go by clock leaf (the
    * - chain
      - clock
      - flops
-   * - 0 to 5
+   * - 0 to 2, 4 and 5
      - ``hn_clk``
-     - 755 each
-   * - 6
+     - 758 each
+   * - 3 and 6
      - ``hn_clk``
-     - 756
+     - 759 each
    * - 7
      - ``cfg_clk``
-     - 66
+     - 70
 
-The eight reset-synchronizer flops stay out of the chains.
+The counts are those of release 1.1's base with its 26 spare flops (22 on
+``hn_clk``, 4 on ``cfg_clk``), which are stitched like any other flop. The
+eight reset-synchronizer flops stay out of the chains.
 
 Size
 ----
@@ -461,7 +674,8 @@ came out larger than estimated (about 41,700 cells together). At 96 entries
 synthesis counts 46,466 cells (6,004 um2 of standard cells) and placement
 48,337, before the hold buffers of the clock-tree stage. ``ENTRIES`` is
 therefore 96, the value that comes nearest 50,000 placed cells within the
-allowed range. The records are in ``runs/``.
+allowed range. The records are in ``runs/``. The spare cells add 564 cells
+and 174 ties of 64.4 um2 at placement (Spare cells).
 
 RTL freeze
 ----------

@@ -221,9 +221,9 @@ freeze.
 Our own layout checks
 ---------------------
 
-``make checks`` runs four scripts on the final database, and
-``make check-faults`` runs each on bad inputs made from a good build (15
-cases, all of which must fail with the expected reason).
+``make checks`` runs these scripts on the final database, and
+``make check-faults`` runs each on bad inputs made from a good build, all
+of which must fail with the expected reason.
 
 .. list-table::
    :header-rows: 1
@@ -252,8 +252,21 @@ cases, all of which must fail with the expected reason).
      - a swap to 44% SLVT, no database
    * - ``check-utilization``
      - starting utilization of the synthesized netlist over the core
-       within 48 +/- 1%, final figure reported
+       within 48 +/- 1%, the spares' count and area and the starting
+       figure with them, final figure reported
      - a netlist with five points of extra cells, no final database
+   * - ``check-spares``
+     - the spares of every region and kind of the plan, and the rules of
+       the specification (Spare cells): tied inputs, free outputs,
+       dont_touch gates, supplies, and flops with a tied D on a
+       free-running leaf and a complete chain of their clock; for a
+       metal-only change the listed pins on their nets and every spare's
+       master and place unchanged from the start
+     - a spare removed, an input untied, an output driving a net, a gate
+       without dont_touch, a flop's D untied, a flop off its chain or on
+       the other clock, a used spare not listed, a listed connection that
+       is absent, an unparsed list, a spare moved, no database; a use
+       that matches its list must pass
 
 The scan simulation is zero delay, so shift timing rests on sign-off's
 ``shift`` mode. A clock gate whose test enable is stuck is caught only if
