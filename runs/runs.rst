@@ -518,6 +518,17 @@ estimates.
      - 0
      - 6,742.8, 6,751.2 (sign-off's cell area)
      - `release-1-1`_
+   * - spares-96
+     - 96
+     - clock tree and repair, from release 1.1's placement with 564 spare
+       cells and 174 ties
+     - 0 (+10.4)
+     - 0
+     - +15.0 (15 ps margin)
+     -
+     -
+     - 6,897.9 (cells and taps)
+     - `spares-96`_
 
 .. _trial-128: trial_128.rst
 .. _place-96: place_96.rst
@@ -530,3 +541,4 @@ estimates.
 .. _eco-revision: eco_revision.rst
 .. _release-1: release_1.rst
 .. _release-1-1: release_1_1.rst
+.. _spares-96: spares_96.rst
