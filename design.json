@@ -12,6 +12,7 @@
     "rtl/txc_phase_table.sv",
     "rtl/txc_req_table.sv",
     "rtl/txc_reset_sync.sv",
+    "rtl/txc_revision.sv",
     "rtl/txc_rule_engine.sv",
     "rtl/txc_snoop_table.sv",
     "rtl/txc_sram_128x64.sv",

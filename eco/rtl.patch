@@ -48,7 +48,7 @@
    output logic        irq_enable,
  
    // HN_CLK REGISTER ACCESS
-@@ -62,10 +63,12 @@
+@@ -70,10 +71,12 @@
    // A write ending its data phase at this edge is forwarded to a read of the
    // same register whose address phase ends here.
    logic [RULES-1:0] rule_value;
@@ -61,7 +61,7 @@
    assign irq_value = irq_write_pending ? ahb_hwdata[0] : irq_enable;
  
    always_comb begin
-@@ -75,6 +78,7 @@
+@@ -83,6 +86,7 @@
      end
      if (select_rule) begin
        read_value = 32'(rule_value);
@@ -69,7 +69,7 @@
      end
      if (select_irq) begin
        read_value = 32'(irq_value);
-@@ -85,12 +89,14 @@
+@@ -93,12 +97,14 @@
    always_ff @(posedge clk) begin
      if (!rst_n) begin
        rule_enable <= '1;
@@ -84,7 +84,7 @@
        end
        if (irq_write_pending) begin
          irq_enable <= ahb_hwdata[0];
-@@ -140,7 +146,8 @@
+@@ -148,7 +154,8 @@
    // Ignored address, transfer and data bits
    logic unused_bits;
  

@@ -30,7 +30,15 @@ module txc_ahb_regs
   input  logic [31:0] access_data
 );
 
-  localparam logic [31:0] ID_VALUE = {ID_REVISION, 8'(RULES), 8'(TAPS), 8'(ENTRIES)};
+  // ID
+  logic [7:0]  revision;
+  logic [31:0] id_value;
+
+  txc_revision #(.REVISION(ID_REVISION)) u_revision (
+    .revision (revision)
+  );
+
+  assign id_value = {revision, 8'(RULES), 8'(TAPS), 8'(ENTRIES)};
 
   logic        access_write;
   logic        rule_write_pending;
@@ -71,7 +79,7 @@ module txc_ahb_regs
   always_comb begin
     read_value = '0;
     if (select_id) begin
-      read_value = ID_VALUE;
+      read_value = id_value;
     end
     if (select_rule) begin
       read_value = 32'(rule_value);

@@ -8,7 +8,7 @@ stdcell=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell
 
 command -v iverilog >/dev/null || { echo "XPROP FAIL: iverilog not found"; exit 1; }
 command -v vvp >/dev/null || { echo "XPROP FAIL: vvp not found"; exit 1; }
-kit_models=$(ls "$stdcell"/asap7sc7p5t_SEQ_RVT_*.v)
+kit_models=$(ls "$stdcell"/asap7sc7p5t_*_RVT_*.v)
 mkdir -p "$out"
 
 # The kit ships Verilog only for its RVT cells. The LVT cells named in the RTL
