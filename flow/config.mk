@@ -32,6 +32,8 @@ export ABC_CLOCK_PERIOD_IN_PS = 1111
 # netlist (specification, RTL freeze).
 export DIE_AREA = 0 0 200.514 100.257
 export CORE_AREA = 2.052 1.080 198.504 99.090
+# The revision ties are marked dont_touch before the tie fan-out repair.
+export PRE_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/revision_ties.tcl
 # The pin script runs as the footprint step, right after rows and tracks
 # are made.
 export FOOTPRINT_TCL = $(FLOW_SCRIPTS)/pins.tcl

@@ -29,8 +29,8 @@ config_section = awk '/^\# $(1)$$/ {keep = 1; next} /^\# [A-Z ]+$$/ {keep = 0} k
 
 SYNTH_INPUTS := $(sort $(wildcard rtl/*.sv)) constraints/gaillac_txc.sdc flow/scripts/synth_keep.tcl
 SYNTH_SETTINGS := $(call config_section,DESIGN); $(call config_section,SYNTHESIS); echo '$(FLOW_DONT_USE)'
-FLOORPLAN_INPUTS := $(STAMPS)/synth flow/scripts/macro_row.tcl flow/scripts/pins.tcl flow/scripts/macros.tcl \
-	flow/scripts/scan_replace.tcl flow/scripts/pdn.tcl
+FLOORPLAN_INPUTS := $(STAMPS)/synth flow/scripts/revision_ties.tcl flow/scripts/macro_row.tcl flow/scripts/pins.tcl \
+	flow/scripts/macros.tcl flow/scripts/scan_replace.tcl flow/scripts/pdn.tcl
 FLOORPLAN_SETTINGS := $(call config_section,FLOORPLAN)
 PLACE_INPUTS := $(STAMPS)/floorplan flow/scripts/place_repair.tcl
 PLACE_SETTINGS := $(call config_section,REPAIR); $(call config_section,PLACEMENT); $(call config_section,ROUTING)
