@@ -128,7 +128,7 @@ Units
        handshake with a held snapshot; static-control synchronizers
    * - wrappers
      - ``txc_sram_128x64``, ``txc_sram_64x64``, ``txc_clock_gate``,
-       ``txc_sync``, ``txc_reset_sync``
+       ``txc_sync``, ``txc_reset_sync``, ``txc_revision``
      - the only places where kit cells or macros are named
    * - pipeline
      - ``txc_datapath``
@@ -192,6 +192,26 @@ figure in our documents is an estimate. The kit's Verilog models have other
 pins, so we simulate our own 1R1W models (``rtl/models``) with the LEF's
 pins, an active-high write mask and the old word on a read at the writing
 edge.
+
+Revision number
+~~~~~~~~~~~~~~~
+
+The revision field of ``ID`` (bits 31:24) is driven by ``txc_revision``
+inside ``txc_ahb_regs``. Each bit has one ``TIEHIx1_ASAP7_75t_L`` and one
+``TIELOx1_ASAP7_75t_L``, the LVT ties that the flow itself uses, named
+``u_ahb_regs.u_revision.g_bit[i].u_high`` and ``u_low``. The parameter
+``REVISION``, set from ``ID_REVISION`` of the package, selects the tie that
+drives the bit, and the other tie's output has no load. The read
+multiplexer therefore takes all eight bits as inputs instead of folding a
+constant into its logic.
+
+Both ties of every bit must survive to the routed database, so that a later
+revision number can be set by a metal-only change that moves the bit's load
+to the other tie. Synthesis deletes a cell whose output has no load, so the
+ties carry the keep attribute. The floorplan step marks all 16 dont_touch
+before the flow's tie fan-out repair, which would otherwise replace each
+used tie by a new one beside its load and delete the unused ones. No other
+cell is dont_touch.
 
 Protocol models
 ---------------
@@ -505,3 +525,11 @@ Changes after the freeze:
        the copies kept apart, placement wirelength fell from 603,155 um to
        415,328 um and the nets across the middle of the die from 2,945 to
        1,326.
+   * - The revision field of ``ID`` is driven by a pair of kept tie cells
+       for each bit (``txc_revision``) instead of the constant
+       ``ID_REVISION`` in the read multiplexer. ``ID`` reads as before.
+     - Revision 2's netlist patch spent 38 of its cells on rebuilding the
+       read cones of ``ahb_hrdata[24]`` and ``[25]`` for the new revision
+       number (run ``eco-patch-96c`` in the ECO revision record, What the
+       patch changes). A metal-only revision adds no cells, so each bit
+       must be set by moving one connection.

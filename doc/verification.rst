@@ -135,9 +135,9 @@ Four-state check
 resets, runs idle cycles and a few flits, and fails if ``ras_valid``,
 ``ras_last``, ``irq``, ``ahb_hreadyout`` or ``ahb_hresp`` is X or Z after
 reset has acted. It fails on a copy of the RTL whose reset synchronizer never
-asserts. The kit ships Verilog only for its RVT sequential cells, so the
-script renames those models to the LVT names that the RTL uses and drops
-their timing blocks.
+asserts. The kit ships Verilog only for its RVT cells, so the script renames
+the models of the cells named in the RTL to their LVT names and drops their
+timing blocks.
 
 ``make eco-xprop`` runs the same check, with the same testbench, on revision
 2's patched RTL (``build/eco/src/rtl``): it passed, and it failed (1,380
