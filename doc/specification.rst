@@ -211,7 +211,13 @@ to the other tie. Synthesis deletes a cell whose output has no load, so the
 ties carry the keep attribute. The floorplan step marks all 16 dont_touch
 before the flow's tie fan-out repair, which would otherwise replace each
 used tie by a new one beside its load and delete the unused ones. No other
-cell is dont_touch.
+cell is dont_touch. Because ``global_connect`` skips dont_touch cells, the
+power-grid script lifts the mark while it connects the supply pins.
+
+The unused tie of a bit has no net, so global placement has nothing to
+place it by. In a first placement every unused tie went to the west edge,
+190 um from its pair. It is now moved onto the used tie before
+legalization, and both ties of every bit lie within 2 um of its load.
 
 Protocol models
 ---------------
