@@ -226,6 +226,10 @@ def is_buffer(master):
     return master.startswith(("BUF", "HB", "CKBUF"))
 
 
+def is_tie(master):
+    return master.startswith(("TIEHI", "TIELO"))
+
+
 def free_word(key):
     return random.Random(repr(key)).getrandbits(WIDTH)
 
@@ -321,8 +325,125 @@ def sinks(netlist, models):
                 yield instance, pin, net
 
 
+# TIE CELLS
+# A constant that the RTL builds from its own tie cells keeps their names in
+# both netlists, and a revision change moves a bit's loads from one tie cell
+# to its twin of the other value. Each move is found here and applied to the
+# base before the simulation, so that those loads are not taken as changed.
+# The flow's own tie cells (synthesis names such as _87294_) are not paired.
+def tie_output(netlist, instance, models):
+    master, pins = netlist.cells[instance]
+    for pin in models[master].outputs:
+        if pin in pins:
+            return pin, pins[pin]
+    return models[master].outputs[0], None
+
+
+def move_ties(base, eco, models):
+    def read_nets(netlist):
+        nets = set(netlist.outputs)
+        for master, pins in netlist.cells.values():
+            model = models.get(master)
+            if model is not None:
+                nets.update(net for pin, net in pins.items() if pin_base(pin) in model.inputs)
+        return nets
+
+    base_read = read_nets(base)
+    eco_read = read_nets(eco)
+    named = [i for i, (m, _) in eco.cells.items() if is_tie(m) and not re.match(r"^_\d+_$", i)]
+    missing = [i for i in named if i not in base.cells]
+    if missing:
+        sys.exit(f"tie cells of the ECO synthesis missing from the base netlist: {sorted(missing)[:8]}")
+    released = []
+    taken = []
+    for instance in named:
+        in_base = tie_output(base, instance, models)[1] in base_read
+        in_eco = tie_output(eco, instance, models)[1] in eco_read
+        if in_base and not in_eco:
+            released.append(instance)
+        elif in_eco and not in_base:
+            taken.append(instance)
+
+    # The twins of one bit share the indices in their names.
+    def key(instance):
+        return tuple(re.findall(r"\d+", instance))
+
+    moves = []
+    for instance in released:
+        twins = [t for t in taken if key(t) == key(instance) and base.cells[t][0][:5] != base.cells[instance][0][:5]]
+        if len(twins) != 1:
+            sys.exit(f"tie cell {instance} loses its loads, and {len(twins)} tie cells of the other value "
+                     f"with the same indices gain loads")
+        moves.append((instance, twins[0]))
+    if len(moves) != len(taken) or len({t for _, t in moves}) != len(taken):
+        sys.exit(f"{len(taken)} tie cells gain loads, {len(moves)} pair with one that loses them")
+    for old, new in moves:
+        old_pin, net = tie_output(base, old, models)
+        new_pin, _ = tie_output(base, new, models)
+        del base.cells[old][1][old_pin]
+        base.cells[new][1][new_pin] = net
+    return moves
+
+
+def write_verilog(path, eco, models, arguments, changed, added, new_cells, inverted, leaves, new_nets):
+    """The new logic as a module: base nets and new register outputs in,
+    the changed and new register inputs out. The port of each is named in a
+    comment, which eco/spare_map.py reads."""
+    names = {}
+    ports = []
+    comments = []
+    counts = {}
+
+    def port(key, kind, label):
+        if key not in names:
+            names[key] = f"{kind}_{counts.setdefault(kind, 0)}"
+            counts[kind] += 1
+            ports.append((kind, names[key]))
+            comments.append(f"// {kind} {names[key]} {label}")
+        return names[key]
+
+    for net, base_net in sorted(leaves.items(), key=lambda item: item[1]):
+        names[net] = port(("base", base_net), "leaf", base_net)
+    for net, base_net in sorted(inverted.items(), key=lambda item: item[1]):
+        port(("base", base_net), "leaf", base_net)
+    for instance in added:
+        master, pins = eco.cells[instance]
+        if pins.get("QN") in new_nets:
+            names[pins["QN"]] = port(("state", instance), "state", f"{instance} QN")
+
+    def wire(net):
+        if net not in names:
+            names[net] = f"n_{counts.setdefault('n', 0)}"
+            counts["n"] += 1
+        return names[net]
+
+    lines = []
+    assigns = []
+    sinks = [(base_instance, pin, net) for instance, pin, net, base_instance in changed
+             if base_instance is not None] + [(i, "D", eco.cells[i][1]["D"]) for i in added]
+    for instance, pin, net in sinks:
+        name = port(("sink", instance, pin), "sink", f"{instance} {pin}")
+        assigns.append(f"  assign {name} = {wire(net)};")
+    for index, instance in enumerate(new_cells):
+        master, pins = eco.cells[instance]
+        connections = ", ".join(f".{pin}({wire(pins[pin])})" for pin in models[master].inputs + models[master].outputs
+                                if pin in pins)
+        lines.append(f"  {master} g_{index} ({connections});")
+    for index, (net, base_net) in enumerate(inverted.items()):
+        lines.append(f"  {arguments.inverter} i_{index} (.A({names[('base', base_net)]}), .Y({wire(net)}));")
+
+    declared = sorted({n for n in names.values() if n.startswith("n_")}, key=lambda n: int(n[2:]))
+    text = ["// Generated by eco/cone_copy.py from the ECO synthesis and the base netlist.", *comments,
+            f"module eco_cone ({', '.join(name for _, name in ports)});"]
+    text += [f"  {'output' if kind == 'sink' else 'input'} {name};" for kind, name in ports]
+    text += [f"  wire {name};" for name in declared]
+    text += lines + assigns + ["endmodule", ""]
+    Path(path).write_text("\n".join(text))
+
+
 def main():
-    parser = argparse.ArgumentParser(description="Write the cone data of a netlist ECO for eco/netlist_patch.tcl.")
+    parser = argparse.ArgumentParser(description="Write the cone data of a netlist ECO for eco/netlist_patch.tcl "
+                                     "and eco/spare_map.py.")
     parser.add_argument("--eco", required=True, help="netlist of the ECO synthesis")
     parser.add_argument("--base", required=True, help="netlist of the routed base database")
     parser.add_argument("--liberty", nargs="+", required=True)
@@ -333,11 +454,13 @@ def main():
     parser.add_argument("--changed", nargs="*", default=[],
                         help="registers whose inputs change only under a condition that random words miss")
     parser.add_argument("--out", required=True)
+    parser.add_argument("--verilog", help="also write the new logic as a module, for mapping onto spare cells")
     arguments = parser.parse_args()
 
     models = {name: CellModel(name, pins) for name, pins in read_liberty([Path(p) for p in arguments.liberty]).items()}
     eco = Netlist(arguments.eco)
     base = Netlist(arguments.base)
+    tie_moves = move_ties(base, eco, models)
     base_sim = Simulation(base, models, "base")
 
     # Registers that Yosys left unnamed get their base names through the
@@ -559,8 +682,14 @@ def main():
         if base_instance is not None:
             lines.append(f"  {{{base_instance}}} {pin} {reference(net)}")
     lines += ["}", "", "# DEAD BASE CELLS", "# expected from the base netlist; the patch finds them itself",
-              f"set eco_cone_dead {len(dead)}", ""]
+              f"set eco_cone_dead {len(dead)}", "", "# TIE MOVES", "# tie cell whose loads move, tie cell that takes them",
+              "set eco_cone_ties {"]
+    for old, new in tie_moves:
+        lines.append(f"  {{{old}}} {{{new}}}")
+    lines += ["}", ""]
     Path(arguments.out).write_text("\n".join(lines))
+    if arguments.verilog:
+        write_verilog(arguments.verilog, eco, models, arguments, changed, added, new_cells, inverted, leaves, new_nets)
 
     print(f"unnamed ECO registers matched by their inputs: {len(renamed)}")
     print(f"new registers that nothing reads, left out: {len(skipped)}")
@@ -569,6 +698,7 @@ def main():
         print(f"  {'new' if base_instance is None else 'changed'} {base_instance or instance} {pin}")
     print(f"cells: {len(new_cells)} copied, {len(inverted)} inverters on base nets, {len(added)} registers, "
           f"{len(dead)} base cells dead; nets: {len(new_nets)} new, {len(used_leaves)} base leaves")
+    print(f"tie cells whose loads move: {len(tie_moves)}")
     return 0
 
 
