@@ -463,6 +463,42 @@ def main():
     tie_moves = move_ties(base, eco, models)
     base_sim = Simulation(base, models, "base")
 
+    # SPARE FLOPS
+    # A base flop whose D is tied and whose output feeds only scan inputs,
+    # through hold buffers or not, is a spare, kept for a register that only
+    # the ECO has. It counts as new: its output word is no base function, so
+    # that logic which reads it is never matched to a base net.
+    readers = {}
+    for instance, (master, pins) in base.cells.items():
+        model = models.get(master)
+        if model is None:
+            continue
+        for pin, net in pins.items():
+            if pin_base(pin) in model.inputs:
+                readers.setdefault(net, []).append((instance, pin))
+    base_outputs = set(base.outputs)
+
+    def scan_only(net, depth=0):
+        if net in base_outputs or depth > 16:
+            return False
+        for instance, pin in readers.get(net, []):
+            master, pins = base.cells[instance]
+            if pin == "SI":
+                continue
+            if not is_buffer(master) or not all(scan_only(n, depth + 1) for p, n in pins.items()
+                                                if p in models[master].outputs):
+                return False
+        return True
+
+    spares = set()
+    for instance, (master, pins) in base.cells.items():
+        if not is_state(master) or pins.get("D") is None:
+            continue
+        if base_sim.values.get(pins["D"]) in (0, MASK) and all(
+                scan_only(net) for pin, net in pins.items() if pin in models[master].outputs):
+            spares.add(base_sim.stem(instance))
+    base_sim.free_keys = {key for key in base_sim.free_keys if not (key[0] == "state" and key[1] in spares)}
+
     # Registers that Yosys left unnamed get their base names through the
     # words on their inputs.
     def unnamed(netlist):
@@ -477,7 +513,8 @@ def main():
             renamed[instance] = match
     eco_sim = Simulation(eco, models, "eco", base_sim.free_keys, renamed) if renamed else first
 
-    base_registers = {base_sim.stem(i): i for i, (m, _) in base.cells.items() if is_state(m)}
+    base_registers = {base_sim.stem(i): i for i, (m, _) in base.cells.items()
+                      if is_state(m) and base_sim.stem(i) not in spares}
 
     # CHANGED INPUTS
     # A new register that nothing reads is left out, as the base flow left
@@ -698,7 +735,7 @@ def main():
         print(f"  {'new' if base_instance is None else 'changed'} {base_instance or instance} {pin}")
     print(f"cells: {len(new_cells)} copied, {len(inverted)} inverters on base nets, {len(added)} registers, "
           f"{len(dead)} base cells dead; nets: {len(new_nets)} new, {len(used_leaves)} base leaves")
-    print(f"tie cells whose loads move: {len(tie_moves)}")
+    print(f"tie cells whose loads move: {len(tie_moves)}; spare flops in the base: {len(spares)}")
     return 0
 
 
