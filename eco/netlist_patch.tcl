@@ -539,61 +539,12 @@ namespace eval eco_patch {
       [llength $removed] removed, 0 moved; [llength $eco_cone_nets] nets added, $destroyed_nets removed,\
       [dict size $changed_nets] nets to route again"
   }
-
-  # The edits leave the estimator with nets it has not brought up to date,
-  # and the repair refuses to start so (EST-0104). Every net is estimated
-  # again, and the extraction of the routed base is read back for the nets
-  # whose pins the patch left alone.
-  proc reload_parasitics {} {
-    set changed {}
-    set file [open $::env(ECO_CHANGED_NETS)]
-    foreach name [split [read $file] \n] {
-      if {$name ne ""} {
-        dict set changed $name 1
-      }
-    }
-    close $file
-
-    set spef $::env(RESULTS_DIR)/5_5_eco_kept.spef
-    set input [open $::env(RESULTS_DIR)/5_4_eco_before.spef]
-    set output [open $spef w]
-    set dropped {}
-    set skip 0
-    set section ""
-    while {[gets $input line] >= 0} {
-      if {[string match "\\*NAME_MAP*" $line]} {
-        set section map
-      } elseif {$section eq "map" && [regexp {^\*(\d+) (\S+)$} $line -> index name]} {
-        if {[dict exists $changed [string map {\\ {}} $name]]} {
-          dict set dropped "*$index" 1
-        }
-      } elseif {[regexp {^\*D_NET (\S+) } $line -> key]} {
-        set section nets
-        set skip [dict exists $dropped $key]
-      }
-      if {!$skip} {
-        puts $output $line
-      }
-      if {$skip && $line eq "*END"} {
-        set skip 0
-      }
-    }
-    close $input
-    close $output
-    if {[dict size $dropped] == 0} {
-      utl::error FLW 97 "none of the changed nets is in the base's extraction"
-    }
-
-    log_cmd estimate_parasitics -placement
-    foreach corner {slow fast} {
-      log_cmd read_spef -corner $corner $spef
-    }
-    utl::info FLW 98 "[dict size $dropped] changed nets estimated from placement, the others read from the base's extraction"
-  }
 }
 
 eco_patch::apply
-eco_patch::reload_parasitics
+set file [open $::env(ECO_CHANGED_NETS)]
+eco_reload_parasitics [split [string trim [read $file]] \n]
+close $file
 
 # SETUP MARGIN OF THE CHANGED REGISTERS
 # The stage repairs setup on placement estimates of the changed nets. On the

@@ -43,6 +43,80 @@ proc eco_extract {spef} {
   }
 }
 
+# PARASITICS AFTER AN EDIT
+# An edit leaves the estimator with nets it has not brought up to date, and
+# the repair refuses to start so (EST-0104). The nets whose pins the edit
+# changed are estimated from placement, and the others keep the extraction
+# of the routed base. With two corners loaded, read_spef -corner drops the
+# estimates of every net that its file lacks (the changed nets then carry
+# their pin loads alone, and a new rule-vector path read 110 ps too good),
+# and a second file for one corner replaces the first. So the estimates of
+# the changed nets are written out, turned into the extraction's units and
+# appended to a copy of it without those nets, one file a corner. Names are
+# compared without their escapes, which the two files write differently.
+proc eco_spef_copy {input_path output names mode} {
+  set input [open $input_path]
+  set dropped {}
+  set take [expr {$mode eq "drop"}]
+  set section ""
+  set count 0
+  while {[gets $input line] >= 0} {
+    if {[string match "\\*NAME_MAP*" $line]} {
+      set section map
+    } elseif {$section eq "map" && [regexp {^\*(\d+) (\S+)$} $line -> index name]} {
+      if {[dict exists $names [string map {\\ {}} $name]]} {
+        dict set dropped "*$index" 1
+      }
+    } elseif {[regexp {^\*D_NET (\S+) (\S+)$} $line -> key total]} {
+      set named [expr {[dict exists $dropped $key] || [dict exists $names [string map {\\ {}} $key]]}]
+      set take [expr {$mode eq "drop" ? !$named : $named}]
+      if {$take && $mode eq "take"} {
+        set line "*D_NET $key [expr {$total * 1e-3}]"
+      }
+      set section net
+      incr count $take
+    } elseif {$mode eq "take" && $take} {
+      # fF to pF and kOhm to Ohm
+      if {[regexp {^\*(CAP|RES)$} $line -> section]} {
+      } elseif {$section eq "CAP" && [regexp {^(.*) (\S+)$} $line -> head value]} {
+        set line "$head [expr {$value * 1e-3}]"
+      } elseif {$section eq "RES" && [regexp {^(.*) (\S+)$} $line -> head value]} {
+        set line "$head [expr {$value * 1e3}]"
+      }
+    }
+    if {$take} {
+      puts $output $line
+    }
+    if {$mode eq "take" && $line eq "*END"} {
+      set take 0
+    }
+  }
+  close $input
+  return $count
+}
+
+proc eco_reload_parasitics {names} {
+  set changed {}
+  foreach name $names {
+    dict set changed [string map {\\ {}} $name] 1
+  }
+  set kept $::env(RESULTS_DIR)/5_5_eco_kept.spef
+  set output [open $kept w]
+  eco_spef_copy $::env(RESULTS_DIR)/5_4_eco_before.spef $output $changed drop
+  close $output
+
+  log_cmd estimate_parasitics -placement -spef_file $::env(RESULTS_DIR)/5_5_eco_estimate.spef
+  foreach corner {slow fast} {
+    set spef $::env(RESULTS_DIR)/5_5_eco_kept_$corner.spef
+    file copy -force $kept $spef
+    set output [open $spef a]
+    set count [eco_spef_copy $::env(RESULTS_DIR)/5_5_eco_estimate_$corner.spef $output $changed take]
+    close $output
+    log_cmd read_spef -corner $corner $spef
+  }
+  utl::info FLW 98 "$count changed nets estimated from placement, the others read from the base's extraction"
+}
+
 proc eco_session_end {start} {
   set peak 0
   set status [open /proc/self/status]
