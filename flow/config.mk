@@ -102,6 +102,10 @@ export ECO_HOLD_MARGIN = 8
 # A functional ECO names its edit script on the command line
 # (make eco ECO_EDITS_TCL=...). It runs before the repair.
 export ECO_EDITS_TCL ?=
+# A metal-only change keeps every cell where it is, fill included: no filler
+# is removed or placed again, and the stage stops if a cell was added,
+# removed, moved, resized or swapped to another Vt.
+export ECO_METAL_ONLY ?= 0
 
 # FINISHING
 # The register files have no layout in the kit, so the GDS keeps them as

@@ -95,22 +95,23 @@ route: grt
 # own folder, so an edit script is passed with its absolute path.
 ECO_EDITS_ARG = $(if $(ECO_EDITS_TCL),ECO_EDITS_TCL=$(abspath $(ECO_EDITS_TCL)))
 
-# $(1): the results folder, $(2): the FLOW_VARIANT, $(3): extra settings of the second session
+# $(1): the results folder, $(2): the FLOW_VARIANT, $(3): extra settings of the second session, $(4): settings
+# of every session
 define eco_sessions
-	$(ORFS) FLOW_VARIANT=$(2) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	$(ORFS) FLOW_VARIANT=$(2) $(4) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
 	flow/scripts/eco_corners.sh $(1)/5_3_fillcell.odb $(1)/5_4_eco_before.spef $(1)/5_4_eco_before
-	$(ORFS) FLOW_VARIANT=$(2) $(3) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_apply.tcl RUN_LOG_NAME_STEM=5_5_eco_apply
+	$(ORFS) FLOW_VARIANT=$(2) $(4) $(3) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_apply.tcl RUN_LOG_NAME_STEM=5_5_eco_apply
 	for attempt in 1 2 3 4 5; do \
 		rm -f $(1)/5_5_eco_retry; \
-		$(ORFS) FLOW_VARIANT=$(2) NUM_CORES=$(ROUTE_CORES) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_frames.tcl \
+		$(ORFS) FLOW_VARIANT=$(2) $(4) NUM_CORES=$(ROUTE_CORES) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_frames.tcl \
 			RUN_LOG_NAME_STEM=5_5_eco_frames_$$attempt && \
-		$(ORFS) FLOW_VARIANT=$(2) NUM_CORES=$(ROUTE_CORES) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_droute.tcl \
+		$(ORFS) FLOW_VARIANT=$(2) $(4) NUM_CORES=$(ROUTE_CORES) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_droute.tcl \
 			RUN_LOG_NAME_STEM=5_5_eco_route_$$attempt && \
-		$(ORFS) FLOW_VARIANT=$(2) NUM_CORES=$(ROUTE_CORES) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_verify.tcl \
+		$(ORFS) FLOW_VARIANT=$(2) $(4) NUM_CORES=$(ROUTE_CORES) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_verify.tcl \
 			RUN_LOG_NAME_STEM=5_5_eco_verify_$$attempt && break; \
 		[ -f $(1)/5_5_eco_retry ] && [ $$attempt -lt 5 ] || exit 1; \
 	done
-	$(ORFS) FLOW_VARIANT=$(2) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_report.tcl RUN_LOG_NAME_STEM=5_6_eco_report
+	$(ORFS) FLOW_VARIANT=$(2) $(4) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_report.tcl RUN_LOG_NAME_STEM=5_6_eco_report
 	flow/scripts/eco_corners.sh $(1)/5_route.odb $(1)/5_6_eco_after.spef $(1)/5_6_eco_after
 endef
 

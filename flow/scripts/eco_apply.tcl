@@ -39,8 +39,11 @@ eco_figures "after the Vt swaps"
 # OPEN THE DATABASE
 # Cells changed through the resizer crash it in GlobalRouter::addDirtyNet
 # unless the global router is in incremental mode. The snapshot is taken
-# without the fillers, which are placed again after routing.
-remove_fillers
+# without the fillers, which are placed again after routing. A metal-only
+# change keeps them where they are.
+if {!$::env(ECO_METAL_ONLY)} {
+  remove_fillers
+}
 log_cmd global_route -start_incremental
 eco_snapshot
 

@@ -183,7 +183,9 @@ utl::info FLW 139 "nets routed again: [dict size $dirty] changed by the ECO, [ll
   and $rerouted more by the router"
 
 # FILL AND SUPPLY
-filler_placement $::env(FILL_CELLS)
+if {!$::env(ECO_METAL_ONLY)} {
+  filler_placement $::env(FILL_CELLS)
+}
 check_placement
 global_connect
 orfs_write_db $::env(RESULTS_DIR)/5_route.odb

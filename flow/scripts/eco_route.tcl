@@ -45,39 +45,41 @@ utl::info FLW 134 "[llength $held_nets] clock nets held, [llength $excepted] rou
 # resized cells. Each cell gets its own status back afterwards. A held
 # clock wire cannot step aside, so a new or resized cell that lies under a
 # held shape on M1, V1 or M2 is placed again with that shape blocked, up to
-# five times.
-set locked {}
-foreach inst [$block getInsts] {
-  set status [$inst getPlacementStatus]
-  if {$status in {PLACED FIRM} && ![dict exists $changed [$inst getName]]} {
-    lappend locked $inst $status
-    $inst setPlacementStatus LOCKED
+# five times. A metal-only change has nothing to place.
+if {!$::env(ECO_METAL_ONLY)} {
+  set locked {}
+  foreach inst [$block getInsts] {
+    set status [$inst getPlacementStatus]
+    if {$status in {PLACED FIRM} && ![dict exists $changed [$inst getName]]} {
+      lappend locked $inst $status
+      $inst setPlacementStatus LOCKED
+    }
   }
-}
-set held_boxes [eco_held_boxes $held_nets {M1 V1 M2}]
-set blockages {}
-for {set attempt 1} {1} {incr attempt} {
-  log_cmd detailed_placement
-  set conflicts [eco_cells_under $held_boxes [dict keys $changed]]
-  if {![llength $conflicts]} {
-    break
+  set held_boxes [eco_held_boxes $held_nets {M1 V1 M2}]
+  set blockages {}
+  for {set attempt 1} {1} {incr attempt} {
+    log_cmd detailed_placement
+    set conflicts [eco_cells_under $held_boxes [dict keys $changed]]
+    if {![llength $conflicts]} {
+      break
+    }
+    if {$attempt >= 5} {
+      utl::error FLW 135 "[llength $conflicts] new or resized cells still lie under held clock wiring: [lrange $conflicts 0 4]"
+    }
+    foreach {name box} $conflicts {
+      lassign $box x1 y1 x2 y2
+      lappend blockages [odb::dbBlockage_create $block $x1 $y1 $x2 $y2]
+    }
+    utl::info FLW 136 "attempt $attempt: [expr {[llength $conflicts] / 2}] cells under held clock wiring are placed again"
   }
-  if {$attempt >= 5} {
-    utl::error FLW 135 "[llength $conflicts] new or resized cells still lie under held clock wiring: [lrange $conflicts 0 4]"
+  foreach blockage $blockages {
+    odb::dbBlockage_destroy $blockage
   }
-  foreach {name box} $conflicts {
-    lassign $box x1 y1 x2 y2
-    lappend blockages [odb::dbBlockage_create $block $x1 $y1 $x2 $y2]
+  foreach {inst status} $locked {
+    $inst setPlacementStatus $status
   }
-  utl::info FLW 136 "attempt $attempt: [expr {[llength $conflicts] / 2}] cells under held clock wiring are placed again"
+  check_placement
 }
-foreach blockage $blockages {
-  odb::dbBlockage_destroy $blockage
-}
-foreach {inst status} $locked {
-  $inst setPlacementStatus $status
-}
-check_placement
 
 # NETS TO ROUTE AGAIN
 # A net loses its wires when its pins changed, or when one of its cells is
@@ -133,6 +135,10 @@ foreach key [array names eco_before inst,*] {
   }
 }
 utl::info FLW 70 "ECO cells: $added added, $removed removed, $resized resized, $moved moved, $swapped swapped to a Vt twin in place"
+if {$::env(ECO_METAL_ONLY) && $added + $removed + $resized + $moved + $swapped} {
+  utl::error FLW 188 "a metal-only change added, removed, resized, moved or swapped\
+    [expr {$added + $removed + $resized + $moved + $swapped}] cells"
+}
 
 # GLOBAL ROUTE
 # The router reroutes the nets that it saw change and destroys their
