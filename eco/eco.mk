@@ -51,37 +51,74 @@ eco-synth: eco-src
 
 # ECO REVISION DATABASE
 # The patch is made on the base's routed database by the flow's ECO stage,
-# as FLOW_VARIANT eco, and only the changed nets are routed again. The cone
-# data is generated from the base being patched, so it is never committed.
+# as FLOW_VARIANT eco, and only the changed nets are routed again. Revision 2
+# is a metal-only change: the new logic is mapped onto the base's spare
+# cells, which keep their masters and places, and no repair runs. With
+# ECO_METHOD = cells the new logic is built of new cells instead, as for
+# release 1.1, on a base without spares. The cone data and the spare mapping
+# are generated from the base being patched, so they are never committed.
+ECO_METHOD ?= metal
 ECO_RESULTS := $(FLOW_WORK)/results/asap7/gaillac_txc/eco
 ECO_CONE := $(CURDIR)/build/eco/netlist_cone.tcl
+ECO_CONE_VERILOG := $(CURDIR)/build/eco/netlist_cone.v
+ECO_SPARE_SITES := $(CURDIR)/build/eco/spare_sites.tsv
+ECO_SPARE_DATA := $(CURDIR)/build/eco/spare_map.tcl
+ECO_SPARE_REPORT := $(CURDIR)/build/eco/spare_map.rpt
 ECO_LIB_DIR = $(FLOW_HOME)/platforms/asap7/lib/NLDM
 ECO_LIBERTY = $(wildcard $(ECO_LIB_DIR)/asap7sc7p5t_*_LVT_SS_nldm_*.lib*) \
 	$(wildcard $(ECO_LIB_DIR)/asap7sc7p5t_*_SLVT_SS_nldm_*.lib*) $(wildcard $(ECO_LIB_DIR)/fakeregfile_*.lib)
 # The new revision number in ID changes these read bits only when ID is read,
-# which random words do not reach.
+# which random words do not reach. On the spare base the number comes from
+# tie cells, whose moves the cone data lists, so no cone is copied for them.
 ECO_RARE_REGISTERS := 'ahb_hrdata\[24\]' 'ahb_hrdata\[25\]'
 ORFS_ECO = $(ORFS) FLOW_VARIANT=eco
-ECO_DB_INPUTS := $(STAMPS)/eco $(STAMPS)/finish $(STAMPS)/eco_synth eco/cone_copy.py eco/netlist_patch.tcl constraints/gaillac_txc.sdc \
+ECO_DB_INPUTS := $(STAMPS)/eco $(STAMPS)/finish $(STAMPS)/eco_synth eco/cone_copy.py eco/netlist_patch.tcl \
+	eco/spare_sites.tcl eco/spare_map.py eco/spare_patch.tcl constraints/gaillac_txc.sdc \
 	$(sort $(wildcard flow/scripts/eco*.tcl)) flow/scripts/eco_corners.sh flow/scripts/final_pre.tcl
-ECO_DB_SETTINGS := $(call config_section,ECO); $(call config_section,FINISHING); echo $(ECO_RARE_REGISTERS)
+ECO_DB_SETTINGS := $(call config_section,ECO); $(call config_section,FINISHING); echo $(ECO_METHOD) $(ECO_RARE_REGISTERS)
 
-.PHONY: eco-db eco-db-run eco-signoff eco-checks
+ifeq ($(ECO_METHOD),metal)
+ECO_EDIT_SETTINGS = ECO_EDITS_TCL=$(CURDIR)/eco/spare_patch.tcl ECO_CONE_TCL=$(ECO_CONE) ECO_SPARE_TCL=$(ECO_SPARE_DATA) \
+	ECO_CHANGED_NETS=$(ECO_RESULTS)/5_5_eco_nets.txt
+ECO_SESSION_SETTINGS = ECO_REPAIR=0 ECO_METAL_ONLY=1
+else
+ECO_EDIT_SETTINGS = ECO_EDITS_TCL=$(CURDIR)/eco/netlist_patch.tcl ECO_CONE_TCL=$(ECO_CONE) \
+	ECO_PROJECT_SDC=$(CURDIR)/constraints/gaillac_txc.sdc ECO_CHANGED_NETS=$(ECO_RESULTS)/5_5_eco_nets.txt \
+	ECO_CHANGED_CELLS=$(ECO_RESULTS)/5_5_eco_cells.txt
+ECO_SESSION_SETTINGS =
+endif
+
+.PHONY: eco-db eco-db-run eco-cone eco-spares eco-signoff eco-checks
 
 eco-db: eco-synth finish
 	$(call run_command,eco_db,$(ECO_DB_INPUTS),$(ECO_DB_SETTINGS),$(ECO_RESULTS)/6_final.gds,$(MAKE) --no-print-directory eco-db-run)
 
-eco-db-run:
+eco-cone:
+	@mkdir -p build/eco
+ifeq ($(ECO_METHOD),metal)
+	python3 eco/cone_copy.py --eco $(ECO_SYNTH) --base $(FLOW_RESULTS)/6_final.v --liberty $(ECO_LIBERTY) \
+		--verilog $(ECO_CONE_VERILOG) --out $(ECO_CONE)
+else
 	python3 eco/cone_copy.py --eco $(ECO_SYNTH) --base $(FLOW_RESULTS)/6_final.v --liberty $(ECO_LIBERTY) \
 		--changed $(ECO_RARE_REGISTERS) --out $(ECO_CONE)
+endif
+
+# The spare mapping fails when a kind has too few free spares, and names it.
+# The rule-vector registers' paths take SLVT x2 spares where there are any.
+eco-spares: eco-cone
+	SPARE_ODB=$(FLOW_RESULTS)/5_route.odb ECO_CONE_TCL=$(ECO_CONE) SPARE_SITES=$(ECO_SPARE_SITES) \
+		openroad -no_init -exit -threads 1 eco/spare_sites.tcl > build/eco/spare_sites.log 2>&1 \
+		|| { tail -5 build/eco/spare_sites.log; exit 1; }
+	python3 eco/spare_map.py --cone $(ECO_CONE_VERILOG) --liberty $(ECO_LIBERTY) --sites $(ECO_SPARE_SITES) \
+		--critical $(foreach register,$(ECO_PATH_REGISTERS),'$(register)') --out $(ECO_SPARE_DATA) --report $(ECO_SPARE_REPORT)
+
+eco-db-run: $(if $(filter metal,$(ECO_METHOD)),eco-spares,eco-cone)
 	rm -rf $(ECO_RESULTS) $(FLOW_WORK)/logs/asap7/gaillac_txc/eco $(FLOW_WORK)/reports/asap7/gaillac_txc/eco
 	mkdir -p $(ECO_RESULTS)
 	cp $(FLOW_RESULTS)/5_route.odb $(ECO_RESULTS)/5_3_fillcell.odb
 	cp $(FLOW_RESULTS)/5_route.sdc $(ECO_RESULTS)/5_route.sdc
 	grep -E '^set_(max_delay|false_path) .*first_stage' constraints/gaillac_txc.sdc >> $(ECO_RESULTS)/5_route.sdc
-	$(call eco_sessions,$(ECO_RESULTS),eco,ECO_EDITS_TCL=$(CURDIR)/eco/netlist_patch.tcl ECO_CONE_TCL=$(ECO_CONE) \
-		ECO_PROJECT_SDC=$(CURDIR)/constraints/gaillac_txc.sdc ECO_CHANGED_NETS=$(ECO_RESULTS)/5_5_eco_nets.txt \
-		ECO_CHANGED_CELLS=$(ECO_RESULTS)/5_5_eco_cells.txt)
+	$(call eco_sessions,$(ECO_RESULTS),eco,$(ECO_EDIT_SETTINGS),$(ECO_SESSION_SETTINGS))
 	$(ORFS_ECO) do-finish do-gds
 
 # SIGN-OFF

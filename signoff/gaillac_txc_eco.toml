@@ -18,30 +18,23 @@ odb = "$results/$layout.odb"
 gds = "$results/$layout.gds"
 
 # FROZEN
-# Clock tree, power grid, macros and pins stay as the base revision left
-# them. The exceptions are the three new flops, which hang on existing leaves
-# of the clock trees: the EARLY_DBID register on a cfg_clk leaf and its two
-# synchronizer stages on an hn_clk leaf beside the other static-control
-# synchronizers. The numbered cells are the base gates that fed only the
-# old next state of the changed registers, which the netlist patch removes
-# (run record of the ECO revision). M8, M9 and the vias onto them carry only
-# the power grid.
+# Revision 2 is a metal-only change on the base's spare cells: every cell,
+# fill included, keeps its master and place, and the clock tree keeps its
+# cells and sinks, since the three new registers are spare flops that hang
+# on their clock leaves and scan chains in the base already. Only the
+# connections of the used spares, the rewired register inputs and the
+# revision bits' tie cells change (interface specification, Revision 2:
+# early DBID release). M8, M9 and the vias onto them carry only the power
+# grid.
 [frozen]
 start = "build/flow/results/asap7/gaillac_txc/base/6_final.odb"
-keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
+keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement", "base_layers"]
 layers = ["V7", "M8", "V8", "M9"]
-except = [
-  "early_dbid_cfg*", "u_cdc.u_static_sync.first_stage[15]*", "u_cdc.u_static_sync.data_out[15]*",
-  "_76811_", "_76812_", "_76813_", "_76820_", "_76822_", "_76843_", "_76844_", "_76845_", "_80541_",
-  "_80757_", "_80762_", "_80767_", "_80772_", "_80773_", "_80774_", "_80856_", "_80857_", "_80858_",
-  "_80860_",
-]
-reason = "the ECO adds the EARLY_DBID flop in cfg_clk and its two-flop synchronizer in hn_clk, on existing clock leaves and scan chains, and removes the base gates that fed only the old next state of the registers it changes (interface specification, Revision 2: early DBID release)"
 
 # ECO TARGETS
-# Up to 300 cells may be added or moved, and the rule engine's LOOK path,
-# which the early release lengthens, must still meet hn_clk at the slow
-# corner.
+# Up to 300 cells may be added or moved (none are in a metal-only change),
+# and the rule engine's LOOK path, which the early release lengthens, must
+# still meet hn_clk at the slow corner.
 [[goal]]
 figure = "eco_cells_added_or_moved"
 value = "cells_added + cells_moved"

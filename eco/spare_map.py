@@ -1,0 +1,508 @@
+#!/usr/bin/env python3
+
+import argparse
+import gzip
+import re
+import subprocess
+import sys
+from collections import Counter
+from pathlib import Path
+
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+from cone_copy import Netlist  # noqa: E402
+
+CELL = re.compile(r"^(?P<function>[A-Z]+\d*)x(?P<drive>\d+(?:p\d+)?)_ASAP7_75t_(?P<flavour>L|SL|R)$")
+# The kinds that the spare plan names, for a mapping without a database.
+PLANNED = "INV BUF NAND2 NOR2 AND2 OR2 AND3 OR3 AOI21 OAI21 AO21 OA21 AO22 XOR2"
+# The smallest drive of each kind that the flow may use (x1p5 and the xp
+# cells are barred by the flow's DONT_USE_CELLS).
+SMALLEST = {"AND2": "2", "OR2": "2", "OA21": "2", "BUF": "2"}
+
+
+def kind(master):
+    match = CELL.match(master)
+    if match is None:
+        return None
+    return match["function"], float(match["drive"].replace("p", ".")), match["flavour"]
+
+
+def matches(name, pattern):
+    """A name against a pattern whose only wildcard is *."""
+    return re.fullmatch(".*".join(re.escape(part) for part in pattern.split("*")), name) is not None
+
+
+def master_name(function, drive, flavour):
+    text = f"{drive:g}".replace(".", "p")
+    return f"{function}x{text}_ASAP7_75t_{flavour}"
+
+
+# MAPPING
+# The new logic is mapped by ABC onto the smallest drive of each spare kind,
+# SLVT for the delays; drive and flavour are chosen when a spare is assigned.
+def map_cone(cone, liberty, functions, work):
+    logic = [p for p in liberty if re.search(r"_(SIMPLE|INVBUF|AO|OA)_", Path(p).name)]
+    mapping = [p for p in logic if "_SLVT_" in Path(p).name]
+    if not mapping:
+        sys.exit("no SLVT view of the logic cells among the Liberty files")
+    cells = []
+    for path in mapping:
+        opener = gzip.open if path.endswith(".gz") else open
+        with opener(path, "rt") as handle:
+            cells += re.findall(r'\bcell\s*\(\s*"?(\w+)"?\s*\)', handle.read())
+    allowed = {master_name(f, float(SMALLEST.get(f, "1")), "SL") for f in functions}
+    missing = allowed - set(cells)
+    if missing:
+        sys.exit(f"no such cells in the SLVT views: {sorted(missing)}")
+    script = [f"read_liberty -wb -ignore_miss_func {path}" for path in logic]
+    script += [f"read_verilog {cone}", "hierarchy -top eco_cone", "flatten -wb", "opt", "techmap", "opt",
+               "abc " + " ".join(f"-liberty {path}" for path in mapping) + " "
+               + " ".join(f"-dont_use {cell}" for cell in cells if cell not in allowed),
+               "opt_clean -purge", f"write_verilog -noattr {work}/cone_mapped.v"]
+    (work / "cone_mapped.ys").write_text("\n".join(script) + "\n")
+    result = subprocess.run(["yosys", "-q", "-l", str(work / "cone_mapped.log"), "-s", str(work / "cone_mapped.ys")],
+                            capture_output=True, text=True)
+    if result.returncode != 0:
+        sys.exit(f"yosys failed, see {work / 'cone_mapped.log'}")
+    return Netlist(work / "cone_mapped.v")
+
+
+# CONE PORTS
+def read_ports(cone):
+    ports = {}
+    for line in Path(cone).read_text().splitlines():
+        match = re.match(r"^// (leaf|state|sink) (\w+) (.+)$", line)
+        if match:
+            ports[match[2]] = (match[1], match[3].split())
+    return ports
+
+
+class Logic:
+    """The mapped gates and their nets, with the cone's ports."""
+
+    def __init__(self, netlist, ports):
+        parent = dict(netlist.aliases)
+
+        def canonical(net):
+            seen = set()
+            while net in parent and net not in seen:
+                seen.add(net)
+                net = parent[net]
+            return net
+
+        self.ports = ports
+        self.gates = {}
+        self.driver = {}
+        for name, (master, pins) in netlist.cells.items():
+            found = kind(master)
+            if found is None:
+                sys.exit(f"mapped cell {name} is a {master}, which is no spare kind")
+            output = "Y" if "Y" in pins else None
+            if output is None:
+                sys.exit(f"mapped cell {name} ({master}) has no output Y")
+            inputs = {pin: canonical(net) for pin, net in pins.items() if pin != output}
+            self.gates[name] = {"master": master, "function": found[0], "inputs": inputs,
+                                "output": canonical(pins[output])}
+            self.driver[canonical(pins[output])] = name
+        for net in list(self.driver) + [canonical(n) for g in self.gates.values() for n in g["inputs"].values()]:
+            if net.startswith("1'b"):
+                sys.exit("the mapped logic has a constant, which no spare can give")
+        self.sinks = {}
+        for port, (kind_name, label) in ports.items():
+            if kind_name == "sink":
+                self.sinks[port] = canonical(port)
+        for gate in self.gates.values():
+            for net in gate["inputs"].values():
+                if net not in self.driver and net not in ports:
+                    sys.exit(f"net {net} of the mapped logic has no driver")
+
+    def fan_in(self, nets):
+        found = set()
+        pending = list(nets)
+        while pending:
+            net = pending.pop()
+            name = self.driver.get(net)
+            if name is None or name in found:
+                continue
+            found.add(name)
+            pending.extend(self.gates[name]["inputs"].values())
+        return found
+
+
+def count_report(logic, critical):
+    counts = Counter(gate["function"] for gate in logic.gates.values())
+    on_path = Counter(logic.gates[name]["function"] for name in critical)
+    lines = ["kind      needed  on the rule-vector paths"]
+    for function in sorted(counts):
+        lines.append(f"{function:<9} {counts[function]:>6}  {on_path.get(function, 0):>6}")
+    lines.append(f"{'total':<9} {sum(counts.values()):>6}  {sum(on_path.values()):>6}")
+    return lines
+
+
+# ASSIGNMENT
+# A gate may take a spare of its own kind with at least its drive. On the
+# rule-vector paths an SLVT x2 spare is preferred; elsewhere the smallest
+# drive, so that the stronger spares stay free. The penalties are in um of
+# distance.
+PENALTY_SLOW = 40.0
+PENALTY_WEAK = 8.0
+PENALTY_STRONG = 3.0
+PENALTY_FAST = 1.0
+
+
+def cost(gate, spare, position, critical):
+    function, drive, flavour = spare["kind"]
+    distance = abs(position[0] - spare["x"]) + abs(position[1] - spare["y"])
+    if critical:
+        penalty = (PENALTY_SLOW if flavour != "SL" else 0.0) + (PENALTY_WEAK if drive < gate["best_drive"] else 0.0)
+    else:
+        penalty = (PENALTY_STRONG if drive > gate["drive"] else 0.0) + (PENALTY_FAST if flavour == "SL" else 0.0)
+    return distance + penalty, distance
+
+
+def hungarian(costs):
+    """Minimum-cost assignment of every row to a distinct column (rows <= columns)."""
+    rows = len(costs)
+    columns = len(costs[0])
+    infinity = float("inf")
+    u = [0.0] * (rows + 1)
+    v = [0.0] * (columns + 1)
+    owner = [0] * (columns + 1)
+    way = [0] * (columns + 1)
+    for row in range(1, rows + 1):
+        owner[0] = row
+        column0 = 0
+        least = [infinity] * (columns + 1)
+        used = [False] * (columns + 1)
+        while True:
+            used[column0] = True
+            row0 = owner[column0]
+            delta = infinity
+            column1 = 0
+            for column in range(1, columns + 1):
+                if used[column]:
+                    continue
+                current = costs[row0 - 1][column - 1] - u[row0] - v[column]
+                if current < least[column]:
+                    least[column] = current
+                    way[column] = column0
+                if least[column] < delta:
+                    delta = least[column]
+                    column1 = column
+            if delta == infinity:
+                return None
+            for column in range(columns + 1):
+                if used[column]:
+                    u[owner[column]] += delta
+                    v[column] -= delta
+                else:
+                    least[column] -= delta
+            column0 = column1
+            if owner[column0] == 0:
+                break
+        while column0:
+            column1 = way[column0]
+            owner[column0] = owner[column1]
+            column0 = column1
+    result = [None] * rows
+    for column in range(1, columns + 1):
+        if owner[column]:
+            result[owner[column] - 1] = column - 1
+    return result
+
+
+def has_matching(allowed, columns):
+    match = [-1] * columns
+
+    def augment(row, seen):
+        for column in allowed[row]:
+            if column in seen:
+                continue
+            seen.add(column)
+            if match[column] < 0 or augment(match[column], seen):
+                match[column] = row
+                return True
+        return False
+
+    return all(augment(row, set()) for row in range(len(allowed)))
+
+
+def assign(gates, spares, positions, critical):
+    """Bottleneck first, then the least total cost under that bound."""
+    table = [[cost(gate, spare, positions[gate["name"]], gate["name"] in critical)[0]
+              if spare["kind"][1] >= gate["drive"] else float("inf") for spare in spares] for gate in gates]
+    bounds = sorted({value for row in table for value in row if value < float("inf")})
+    low, high = 0, len(bounds) - 1
+    if not has_matching([[c for c, v in enumerate(row) if v < float("inf")] for row in table], len(spares)):
+        return None
+    while low < high:
+        middle = (low + high) // 2
+        allowed = [[c for c, v in enumerate(row) if v <= bounds[middle]] for row in table]
+        if has_matching(allowed, len(spares)):
+            high = middle
+        else:
+            low = middle + 1
+    bound = bounds[low]
+    limited = [[v if v <= bound else 1e9 for v in row] for row in table]
+    return hungarian(limited)
+
+
+def assign_greedy(gates, spares, positions, critical):
+    taken = set()
+    worst = 0.0
+    for gate in sorted(gates, key=lambda g: g["name"]):
+        options = [(cost(gate, s, positions[gate["name"]], gate["name"] in critical), index)
+                   for index, s in enumerate(spares) if index not in taken and s["kind"][1] >= gate["drive"]]
+        if not options:
+            return None
+        (_, distance), index = min(options)
+        taken.add(index)
+        worst = max(worst, distance)
+    return worst
+
+
+def read_sites(path):
+    sites = {"leaf": {}, "unread": {}, "sink": {}, "flop": {}, "spare": []}
+    for line in Path(path).read_text().splitlines():
+        fields = line.split("\t")
+        if fields[0] == "leaf":
+            sites["leaf"][fields[1]] = (fields[2], float(fields[3]), float(fields[4]))
+        elif fields[0] == "unread":
+            sites["unread"][fields[1]] = (fields[2], float(fields[3]), float(fields[4]))
+        elif fields[0] == "sink":
+            sites["sink"][(fields[1], fields[2])] = (float(fields[3]), float(fields[4]))
+        elif fields[0] == "flop":
+            sites["flop"][fields[1]] = (fields[2], float(fields[3]), float(fields[4]), fields[5])
+        elif fields[0] == "spare":
+            found = kind(fields[2])
+            if found is not None:
+                sites["spare"].append({"name": fields[1], "master": fields[2], "kind": found,
+                                       "x": float(fields[3]), "y": float(fields[4])})
+    return sites
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Map the new logic of an ECO onto the base's spare cells.")
+    parser.add_argument("--cone", required=True, help="the cone module that eco/cone_copy.py wrote")
+    parser.add_argument("--liberty", nargs="+", required=True)
+    parser.add_argument("--kinds", default=PLANNED, help="spare kinds to map onto when no sites are given")
+    parser.add_argument("--sites", help="the spare sites that eco/spare_sites.tcl wrote")
+    parser.add_argument("--critical", nargs="*", default=[], help="registers whose paths prefer SLVT x2 spares")
+    parser.add_argument("--prefix", default="eco_dbid")
+    parser.add_argument("--out", help="patch data for eco/spare_patch.tcl")
+    parser.add_argument("--report", required=True)
+    arguments = parser.parse_args()
+
+    work = Path(arguments.report).resolve().parent
+    work.mkdir(parents=True, exist_ok=True)
+    sites = read_sites(arguments.sites) if arguments.sites else None
+    if sites is not None:
+        functions = sorted({spare["kind"][0] for spare in sites["spare"]})
+    else:
+        functions = arguments.kinds.split()
+    ports = read_ports(arguments.cone)
+    logic = Logic(map_cone(arguments.cone, arguments.liberty, sorted(set(functions) | {"INV", "BUF"}), work),
+                  ports)
+    critical_sinks = [port for port, (kind_name, label) in ports.items() if kind_name == "sink"
+                      and any(matches(label[0], pattern) for pattern in arguments.critical)]
+    if arguments.critical and not critical_sinks:
+        sys.exit(f"no changed register matches {arguments.critical}")
+    critical = logic.fan_in(logic.sinks[port] for port in critical_sinks)
+    report = [f"cone: {arguments.cone}", f"spare kinds: {' '.join(functions)}", ""] + count_report(logic, critical)
+    if sites is None:
+        Path(arguments.report).write_text("\n".join(report) + "\n")
+        print("\n".join(report))
+        return 0
+
+    # DATABASE NETS
+    # Base leaves by their database net; new register outputs are the spare
+    # flops' QN nets; every net that a mapped gate drives is new.
+    net_names = {}
+    new_nets = []
+    port_buffers = []
+
+    def new_net():
+        name = f"{arguments.prefix}_net_{len(new_nets)}"
+        new_nets.append(name)
+        return name
+
+    fixed = {}
+    for port, (kind_name, label) in ports.items():
+        if kind_name == "leaf":
+            if label[0] in sites["leaf"]:
+                net, x, y = sites["leaf"][label[0]]
+                net_names[port] = net
+                fixed[port] = (x, y)
+            elif label[0] in sites["unread"]:
+                port_net, x, y = sites["unread"][label[0]]
+                net_names[port] = new_net()
+                port_buffers.append({"name": f"port:{label[0]}", "port": label[0], "input": port_net,
+                                     "output_port": port, "point": (x, y)})
+            else:
+                sys.exit(f"the spare sites have no base net {label[0]}")
+        elif kind_name == "state":
+            if label[0] not in sites["flop"]:
+                sys.exit(f"the spare sites have no spare flop {label[0]}")
+            master, x, y, output = sites["flop"][label[0]]
+            net_names[port] = output if output != "-" else new_net()
+            fixed[port] = (x, y)
+    for name, gate in sorted(logic.gates.items()):
+        net_names[gate["output"]] = new_net()
+
+    sink_points = {}
+    for port, (kind_name, label) in ports.items():
+        if kind_name != "sink":
+            continue
+        if (label[0], label[1]) in sites["sink"]:
+            sink_points[port] = sites["sink"][(label[0], label[1])]
+        elif label[0] in sites["flop"]:
+            sink_points[port] = sites["flop"][label[0]][1:3]
+        else:
+            sys.exit(f"the spare sites have no register {label[0]}")
+
+    # IDEAL PLACES
+    # As the all-layer patch placed its new cells: at the mean of what each
+    # joins, the driver of a base net or every other pin of a new net, in
+    # passes until the cells that see only other new cells have settled.
+    members = {}
+    for name, gate in logic.gates.items():
+        for pin, net in gate["inputs"].items():
+            members.setdefault(net, []).append(("gate", name))
+        members.setdefault(gate["output"], []).append(("gate", name))
+    for port, net in logic.sinks.items():
+        members.setdefault(net, []).append(("sink", port))
+    for buffer in port_buffers:
+        members.setdefault(buffer["output_port"], []).append(("buffer", buffer["name"]))
+
+    positions = {buffer["name"]: buffer["point"] for buffer in port_buffers}
+
+    def point_of(member):
+        what, name = member
+        if what == "sink":
+            return sink_points[name]
+        return positions.get(name)
+
+    def is_new(net):
+        return net in logic.driver or any(b["output_port"] == net for b in port_buffers)
+
+    for _ in range(20):
+        for name, gate in sorted(logic.gates.items()):
+            points = []
+            for net in list(gate["inputs"].values()) + [gate["output"]]:
+                if is_new(net):
+                    points += [point_of(m) for m in members[net] if m != ("gate", name)]
+                else:
+                    points.append(fixed[net])
+            points = [p for p in points if p is not None]
+            if points:
+                positions[name] = (sum(p[0] for p in points) / len(points), sum(p[1] for p in points) / len(points))
+    for name in logic.gates:
+        if name not in positions:
+            sys.exit(f"mapped gate {name} joins nothing that is placed")
+
+    # SPARES
+    items = []
+    for name, gate in sorted(logic.gates.items()):
+        function = gate["function"]
+        drive = kind(gate["master"])[1]
+        drives = [s["kind"][1] for s in sites["spare"] if s["kind"][0] == function and s["kind"][2] == "SL"]
+        best = max([d for d in drives if d <= 2] or [drive])
+        items.append({"name": name, "function": function, "drive": drive, "best_drive": best})
+    for buffer in port_buffers:
+        drives = [s["kind"][1] for s in sites["spare"] if s["kind"][0] == "BUF"]
+        items.append({"name": buffer["name"], "function": "BUF", "drive": min(drives or [2.0]), "best_drive": 0})
+    choice = {}
+    greedy_worst = 0.0
+    shortages = []
+    for function in sorted({item["function"] for item in items}):
+        group = [item for item in items if item["function"] == function]
+        spares = [s for s in sites["spare"] if s["kind"][0] == function]
+        if len(spares) < len(group):
+            shortages.append(f"{function}: {len(group)} needed, {len(spares)} free")
+            continue
+        result = assign(group, spares, positions, critical)
+        if result is None:
+            shortages.append(f"{function}: {len(group)} needed, no spare of enough drive for every one")
+            continue
+        greedy = assign_greedy(group, spares, positions, critical)
+        greedy_worst = max(greedy_worst, greedy if greedy is not None else float("inf"))
+        for item, index in zip(group, result):
+            choice[item["name"]] = spares[index]
+    if shortages:
+        sys.exit("not enough spare cells: " + "; ".join(shortages))
+
+    # PATCH DATA
+    def net_of(net):
+        return net_names[net]
+
+    lines = ["# Generated by eco/spare_map.py from the cone module of eco/cone_copy.py and the",
+             "# spare sites of the base; make writes it again whenever either changes.",
+             f"#   cone: {arguments.cone}", f"#   sites: {arguments.sites}", "",
+             "# NEW NETS", "set spare_nets {"]
+    lines += [f"  {{{name}}}" for name in new_nets]
+    lines += ["}", "", "# SPARE GATES", "# spare, master, connections", "set spare_gates {"]
+    table = []
+    for name, gate in sorted(logic.gates.items()):
+        spare = choice[name]
+        connections = [f"{pin} {{{net_of(net)}}}" for pin, net in sorted(gate["inputs"].items())]
+        connections.append(f"Y {{{net_of(gate['output'])}}}")
+        lines.append(f"  {{{spare['name']}}} {spare['master']} {{{' '.join(connections)}}}")
+        ideal = positions[name]
+        distance = abs(ideal[0] - spare["x"]) + abs(ideal[1] - spare["y"])
+        table.append((name, gate["function"], spare["master"], spare["name"], distance, name in critical, ideal))
+    for buffer in port_buffers:
+        spare = choice[buffer["name"]]
+        lines.append(f"  {{{spare['name']}}} {spare['master']} "
+                     f"{{A {{{buffer['input']}}} Y {{{net_names[buffer['output_port']]}}}}}")
+        ideal = buffer["point"]
+        distance = abs(ideal[0] - spare["x"]) + abs(ideal[1] - spare["y"])
+        table.append((buffer["name"], "BUF", spare["master"], spare["name"], distance, False, ideal))
+    lines += ["}", "", "# SPARE FLOPS", "# flop, pin, net", "set spare_flops {"]
+    sink_lines = []
+    for port, net in sorted(logic.sinks.items(), key=lambda item: int(item[0].split("_")[1])):
+        register, pin = ports[port][1]
+        source = net_of(net)
+        if register in sites["flop"]:
+            lines.append(f"  {{{register}}} {pin} {{{source}}}")
+        else:
+            sink_lines.append(f"  {{{register}}} {pin} {{{source}}}")
+    for port, (kind_name, label) in ports.items():
+        if kind_name == "state" and sites["flop"][label[0]][3] == "-":
+            lines.append(f"  {{{label[0]}}} QN {{{net_names[port]}}}")
+    lines += ["}", "", "# REWIRED INPUTS", "# base register, pin, new source", "set spare_sinks {", *sink_lines, "}", ""]
+    Path(arguments.out).write_text("\n".join(lines))
+
+    # REPORT
+    by_master = Counter(row[2] for row in table)
+    report += ["", "spares used by master:"] + [f"  {master:<24} {count}" for master, count in sorted(by_master.items())]
+    report += ["", f"{'gate':<10} {'kind':<6} {'spare':<34} {'master':<24} {'distance':>8}  path  ideal (um)"]
+    for name, function, master, spare, distance, on_path, ideal in table:
+        report.append(f"{name:<10} {function:<6} {spare:<34} {master:<24} {distance:8.2f}  "
+                      f"{'yes' if on_path else '':<4}  {ideal[0]:.2f} {ideal[1]:.2f}")
+    # NEW NETS
+    # Half the perimeter of each new net's pins, on the spares' places.
+    placed = {name: (spare["x"], spare["y"]) for name, spare in choice.items()}
+    lengths = []
+    for net, net_members in members.items():
+        if not is_new(net):
+            continue
+        points = [sink_points[name] if what == "sink" else placed[name] for what, name in net_members]
+        xs = [point[0] for point in points]
+        ys = [point[1] for point in points]
+        lengths.append((max(xs) - min(xs) + max(ys) - min(ys), net_names[net], len(points)))
+    lengths.sort(reverse=True)
+    report += ["", "longest new nets (half perimeter, um):"]
+    report += [f"  {name:<18} {length:7.2f}  {pins} pins" for length, name, pins in lengths[:8]]
+    report += [f"  total over {len(lengths)} new nets: {sum(item[0] for item in lengths):.1f} um"]
+
+    distances = [row[4] for row in table]
+    report += ["", f"distance from the ideal place (Manhattan): worst {max(distances):.2f} um, "
+               f"mean {sum(distances) / len(distances):.2f} um over {len(distances)} gates; "
+               f"a greedy assignment would give a worst of {greedy_worst:.2f} um"]
+    Path(arguments.report).write_text("\n".join(report) + "\n")
+    print("\n".join(count_report(logic, critical)))
+    print(report[-1])
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
