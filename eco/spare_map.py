@@ -63,7 +63,21 @@ def map_cone(cone, liberty, functions, work):
                             capture_output=True, text=True)
     if result.returncode != 0:
         sys.exit(f"yosys failed, see {work / 'cone_mapped.log'}")
+    prove(cone, work / "cone_mapped.v", logic, work)
     return Netlist(work / "cone_mapped.v")
+
+
+# The mapped module must equal the cone module for every input.
+def prove(cone, mapped, logic, work):
+    script = [f"read_liberty -wb -ignore_miss_func {path}" for path in logic]
+    script += [f"read_verilog {cone}", "rename eco_cone gold", f"read_verilog {mapped}", "rename eco_cone gate",
+               "flatten -wb", "miter -equiv -flatten -make_assert gold gate miter", "hierarchy -top miter",
+               "sat -verify -prove-asserts miter"]
+    (work / "cone_proof.ys").write_text("\n".join(script) + "\n")
+    result = subprocess.run(["yosys", "-q", "-l", str(work / "cone_proof.log"), "-s", str(work / "cone_proof.ys")],
+                            capture_output=True, text=True)
+    if result.returncode != 0 or "SUCCESS" not in (work / "cone_proof.log").read_text():
+        sys.exit(f"the mapped logic differs from the cone, see {work / 'cone_proof.log'}")
 
 
 # CONE PORTS
