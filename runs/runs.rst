@@ -518,6 +518,20 @@ estimates.
      - 0
      - 6,742.8, 6,751.2 (sign-off's cell area)
      - `release-1-1`_
+   * - metal-standin
+     - 96
+     - revision 2 as a metal-only patch on a stand-in spare base made from
+       release 1.1's final base (1,395 spare gates): the ECO stage's first
+       two sessions, 74 spare gates and 3 spare flops used, no cell changed;
+       setup into the rule-vector registers +26.4 ps at SS on placement
+       estimates; not routed
+     - +2.3 (SS)
+     - 0
+     - +8.0 (FF)
+     -
+     -
+     -
+     - `metal-standin`_
 
 .. _trial-128: trial_128.rst
 .. _place-96: place_96.rst
@@ -530,3 +544,4 @@ estimates.
 .. _eco-revision: eco_revision.rst
 .. _release-1: release_1.rst
 .. _release-1-1: release_1_1.rst
+.. _metal-standin: eco_metal.rst

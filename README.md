@@ -217,7 +217,7 @@ Open:
 | `make views` | the hand-off views of the base into `build/views/base` and their checks; `FLOW_VARIANT=eco` for revision 2 (`make views-faults`: the checks on bad views) |
 | `make pin-map` | `doc/pin_map.csv` from the base's abstract (generated; `make pin-map-faults` shows it stop on bad abstracts) |
 | `make eco-src`, `eco-bench`, `eco-mutants`, `eco-coverage`, `eco-synth` | revision 2 (early DBID release): the patched copy in `build/eco/src`, its function checks and its synthesis |
-| `make eco-db` | revision 2's database: the netlist patch on the base's routed database through the ECO stage, to GDS |
+| `make eco-db` | revision 2's database: a metal-only patch of the base's spare cells through the ECO stage, to GDS (`ECO_METHOD=cells`: release 1.1's patch with new cells); `make eco-spares` alone writes the spare mapping and its report into `build/eco/` |
 | `make eco-signoff`, `make eco-checks` | sign-off of revision 2 alone, and our checks on its final database |
 | `make eco-path` | worst setup and hold at SS into the registers that revision 2 changes and into the rule engine, on both revisions |
 | `make ci` | mutants, coverage, xprop, revision 2's bench and xprop, the pin-map faults, place, early, check-floorplan |
