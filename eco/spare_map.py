@@ -14,8 +14,8 @@ from cone_copy import Netlist  # noqa: E402
 CELL = re.compile(r"^(?P<function>[A-Z]+\d*)x(?P<drive>\d+(?:p\d+)?)_ASAP7_75t_(?P<flavour>L|SL|R)$")
 # The kinds that the spare plan names, for a mapping without a database.
 PLANNED = "INV BUF NAND2 NOR2 AND2 OR2 AND3 OR3 AOI21 OAI21 AO21 OA21 AO22 XOR2"
-# The smallest drive of each kind that the flow may use (x1p5 and the xp
-# cells are barred by the flow's DONT_USE_CELLS).
+# The smallest drive of a kind, x1 unless listed. AND2, OR2, OA21 and BUF
+# start at x2 in the kit once the flow's DONT_USE_CELLS bars x1p5 and xp.
 SMALLEST = {"AND2": "2", "OR2": "2", "OA21": "2", "BUF": "2"}
 
 
@@ -306,6 +306,8 @@ def main():
     parser.add_argument("--report", required=True)
     arguments = parser.parse_args()
 
+    if arguments.sites and not arguments.out:
+        sys.exit("--sites needs --out for the patch data")
     work = Path(arguments.report).resolve().parent
     work.mkdir(parents=True, exist_ok=True)
     sites = read_sites(arguments.sites) if arguments.sites else None

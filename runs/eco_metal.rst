@@ -143,7 +143,7 @@ Results on the stand-in
 -----------------------
 
 The stage's first two sessions ran on the stand-in with the committed
-scripts, four threads, 2.2 and 2.8 GB. The patch's lines::
+scripts, on four threads, in 2.2 and 2.8 GB. The patch's lines::
 
     [INFO FLW-0182] standin_revision_0 moves from standin_revision_0_high to standin_revision_0_low
     [INFO FLW-0182] standin_revision_1 moves from standin_revision_1_low to standin_revision_1_high
@@ -203,28 +203,47 @@ where the stand-in has one LVT group. The new nets total 913 um, the
 longest 43 um.
 
 Setup at SS into the changed registers, with the changed nets on placement
-estimates and the others from the base's extraction. These are estimates:
-the real trial will be routed.
+estimates and the others from the base's extraction, in a session of one
+corner. These are estimates: the real trial will be routed. For
+comparison, release 1.1's patch with new cells ran through the same
+session on release 1.1's base, legalised and not repaired (``make eco-db
+ECO_METHOD=cells``, stopped before the route).
 
 .. list-table::
    :header-rows: 1
 
    * - register
-     - setup (ps)
+     - spares, stand-in (ps)
+     - new cells, release 1.1's base (ps)
    * - ``rule_vector[0][0]``
      - +42.8
+     - +83.1
    * - ``rule_vector[3][11]``
      - +31.5
+     - +3.2
    * - ``rule_vector[3][8]``
      - +27.3
+     - +37.6
    * - ``rule_vector[3][9]``
      - +26.4
+     - +39.3
    * - ``ahb_hrdata[16]``
      - +803.1
+     -
    * - ``early_dbid_cfg``
      - +1775.6
+     -
    * - ``u_cdc.u_static_sync.first_stage[15]``, ``data_out[15]``
      - +804.4, +944.4
+     -
+
+In release 1.1 the route without repair read -50.7, -16.0 and -11.4 ps on
+three of these registers, about 50 ps below such estimates. If the spares'
+wiring loses as much, the rule-vector paths end near -20 ps and need spare
+buffers or a faster mapping. The new cells' path into ``[3][11]`` takes
+four LVT gates after ``_08713_`` (AND5, AO21, OR4, AOI211 with a 156 ps
+slew) and arrives at 1237.7 ps; the spares' path takes six SLVT gates and
+arrives at 1220.1 ps.
 
 The block's worst stays +2.3 ps at SS and hold +8.0 ps at FF in the stage's
 two-corner view. All four rule-vector paths start at
