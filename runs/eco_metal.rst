@@ -205,9 +205,10 @@ longest 43 um.
 Setup at SS into the changed registers, with the changed nets on placement
 estimates and the others from the base's extraction, in a session of one
 corner. These are estimates: the real trial will be routed. For
-comparison, release 1.1's patch with new cells ran through the same
-session on release 1.1's base, legalised and not repaired (``make eco-db
-ECO_METHOD=cells``, stopped before the route).
+comparison, the stage's first two sessions ran by hand with release 1.1's
+patch on release 1.1's final base, with ``ECO_REPAIR = 0``, so legalised
+and not repaired. The patch added 122 cells and removed 19, as in release
+1.1.
 
 .. list-table::
    :header-rows: 1
