@@ -207,7 +207,7 @@ spare_patch::apply
 eco_reload_parasitics [dict keys $spare_patch::changed]
 
 # SETUP OF THE CHANGED REGISTERS
-# On placement estimates of the changed nets, at the slow corner; the
+# On placement estimates of the changed nets, at the slow corner. The
 # figures after routing come from the stage's sessions of one corner.
 foreach name [lsort -unique $spare_patch::registers] {
   set pins [get_pins -quiet "$name/D"]
