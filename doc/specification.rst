@@ -210,8 +210,8 @@ revision number can be set by a metal-only change that moves the bit's load
 to the other tie. Synthesis deletes a cell whose output has no load, so the
 ties carry the keep attribute. The floorplan step marks all 16 dont_touch
 before the flow's tie fan-out repair, which would otherwise replace each
-used tie by a new one beside its load and delete the unused ones. No other
-cell is dont_touch. Because ``global_connect`` skips dont_touch cells, the
+used tie by a new one beside its load and delete the unused ones. The
+spare cells (Spare cells) are the only other dont_touch cells. Because ``global_connect`` skips dont_touch cells, the
 power-grid script lifts the mark while it connects the supply pins.
 
 The unused tie of a bit has no net, so global placement has nothing to
