@@ -59,12 +59,18 @@ eco-synth: eco-src
 # are generated from the base being patched, so they are never committed.
 # The base's early-release room is not applied here.
 ECO_METHOD ?= metal
-ECO_RESULTS := $(FLOW_WORK)/results/asap7/gaillac_txc/eco
-ECO_CONE := $(CURDIR)/build/eco/netlist_cone.tcl
-ECO_CONE_VERILOG := $(CURDIR)/build/eco/netlist_cone.v
-ECO_SPARE_SITES := $(CURDIR)/build/eco/spare_sites.tsv
-ECO_SPARE_DATA := $(CURDIR)/build/eco/spare_map.tcl
-ECO_SPARE_REPORT := $(CURDIR)/build/eco/spare_map.rpt
+# The trial below runs the same steps as another variant, on another start.
+ECO_VARIANT ?= eco
+ECO_DATA ?= build/eco
+ECO_BASE_ODB ?= $(FLOW_RESULTS)/5_route.odb
+ECO_BASE_SDC ?= $(FLOW_RESULTS)/5_route.sdc
+ECO_BASE_NETLIST ?= $(FLOW_RESULTS)/6_final.v
+ECO_RESULTS := $(FLOW_WORK)/results/asap7/gaillac_txc/$(ECO_VARIANT)
+ECO_CONE := $(CURDIR)/$(ECO_DATA)/netlist_cone.tcl
+ECO_CONE_VERILOG := $(CURDIR)/$(ECO_DATA)/netlist_cone.v
+ECO_SPARE_SITES := $(CURDIR)/$(ECO_DATA)/spare_sites.tsv
+ECO_SPARE_DATA := $(CURDIR)/$(ECO_DATA)/spare_map.tcl
+ECO_SPARE_REPORT := $(CURDIR)/$(ECO_DATA)/spare_map.rpt
 ECO_LIB_DIR = $(FLOW_HOME)/platforms/asap7/lib/NLDM
 ECO_LIBERTY = $(wildcard $(ECO_LIB_DIR)/asap7sc7p5t_*_LVT_SS_nldm_*.lib*) \
 	$(wildcard $(ECO_LIB_DIR)/asap7sc7p5t_*_SLVT_SS_nldm_*.lib*) $(wildcard $(ECO_LIB_DIR)/fakeregfile_*.lib)
@@ -72,7 +78,7 @@ ECO_LIBERTY = $(wildcard $(ECO_LIB_DIR)/asap7sc7p5t_*_LVT_SS_nldm_*.lib*) \
 # which random words do not reach. On the spare base the number comes from
 # tie cells, whose moves the cone data lists, so no cone is copied for them.
 ECO_RARE_REGISTERS := 'ahb_hrdata\[24\]' 'ahb_hrdata\[25\]'
-ORFS_ECO = $(ORFS) FLOW_VARIANT=eco
+ORFS_ECO = $(ORFS) FLOW_VARIANT=$(ECO_VARIANT)
 ECO_DB_INPUTS := $(STAMPS)/eco $(STAMPS)/finish $(STAMPS)/eco_synth eco/cone_copy.py eco/netlist_patch.tcl \
 	eco/spare_sites.tcl eco/spare_map.py eco/spare_patch.tcl constraints/gaillac_txc.sdc \
 	$(sort $(wildcard flow/scripts/eco*.tcl)) flow/scripts/eco_corners.sh flow/scripts/final_pre.tcl
@@ -95,32 +101,61 @@ eco-db: eco-synth finish
 	$(call run_command,eco_db,$(ECO_DB_INPUTS),$(ECO_DB_SETTINGS),$(ECO_RESULTS)/6_final.gds,$(MAKE) --no-print-directory eco-db-run)
 
 eco-cone:
-	@mkdir -p build/eco
+	@mkdir -p $(ECO_DATA)
 ifeq ($(ECO_METHOD),metal)
-	python3 eco/cone_copy.py --eco $(ECO_SYNTH) --base $(FLOW_RESULTS)/6_final.v --liberty $(ECO_LIBERTY) \
+	python3 eco/cone_copy.py --eco $(ECO_SYNTH) --base $(ECO_BASE_NETLIST) --liberty $(ECO_LIBERTY) \
 		--verilog $(ECO_CONE_VERILOG) --out $(ECO_CONE)
 else
-	python3 eco/cone_copy.py --eco $(ECO_SYNTH) --base $(FLOW_RESULTS)/6_final.v --liberty $(ECO_LIBERTY) \
+	python3 eco/cone_copy.py --eco $(ECO_SYNTH) --base $(ECO_BASE_NETLIST) --liberty $(ECO_LIBERTY) \
 		--changed $(ECO_RARE_REGISTERS) --out $(ECO_CONE)
 endif
 
 # The spare mapping fails when a kind has too few free spares, and names it.
 # The rule-vector registers' paths take SLVT x2 spares where there are any.
 eco-spares: eco-cone
-	SPARE_ODB=$(FLOW_RESULTS)/5_route.odb ECO_CONE_TCL=$(ECO_CONE) SPARE_SITES=$(ECO_SPARE_SITES) \
-		openroad -no_init -exit -threads 1 eco/spare_sites.tcl > build/eco/spare_sites.log 2>&1 \
-		|| { tail -5 build/eco/spare_sites.log; exit 1; }
+	SPARE_ODB=$(ECO_BASE_ODB) ECO_CONE_TCL=$(ECO_CONE) SPARE_SITES=$(ECO_SPARE_SITES) \
+		openroad -no_init -exit -threads 1 eco/spare_sites.tcl > $(ECO_DATA)/spare_sites.log 2>&1 \
+		|| { tail -5 $(ECO_DATA)/spare_sites.log; exit 1; }
 	python3 eco/spare_map.py --cone $(ECO_CONE_VERILOG) --liberty $(ECO_LIBERTY) --sites $(ECO_SPARE_SITES) \
 		--critical $(foreach register,$(ECO_PATH_REGISTERS),'$(register)') --out $(ECO_SPARE_DATA) --report $(ECO_SPARE_REPORT)
 
-eco-db-run: $(if $(filter metal,$(ECO_METHOD)),eco-spares,eco-cone)
-	rm -rf $(ECO_RESULTS) $(FLOW_WORK)/logs/asap7/gaillac_txc/eco $(FLOW_WORK)/reports/asap7/gaillac_txc/eco
-	mkdir -p $(ECO_RESULTS)
-	cp $(FLOW_RESULTS)/5_route.odb $(ECO_RESULTS)/5_3_fillcell.odb
-	cp $(FLOW_RESULTS)/5_route.sdc $(ECO_RESULTS)/5_route.sdc
-	grep -E '^set_(max_delay|false_path) .*first_stage' constraints/gaillac_txc.sdc >> $(ECO_RESULTS)/5_route.sdc
-	$(call eco_sessions,$(ECO_RESULTS),eco,$(ECO_EDIT_SETTINGS),EARLY_RELEASE_MARGIN=0 $(ECO_SESSION_SETTINGS))
+eco-db-run: eco-patch
 	$(ORFS_ECO) do-finish do-gds
+
+eco-patch: $(if $(filter metal,$(ECO_METHOD)),eco-spares,eco-cone)
+	rm -rf $(ECO_RESULTS) $(FLOW_WORK)/logs/asap7/gaillac_txc/$(ECO_VARIANT) $(FLOW_WORK)/reports/asap7/gaillac_txc/$(ECO_VARIANT)
+	mkdir -p $(ECO_RESULTS)
+	cp $(ECO_BASE_ODB) $(ECO_RESULTS)/5_3_fillcell.odb
+	cp $(ECO_BASE_SDC) $(ECO_RESULTS)/5_route.sdc
+	grep -E '^set_(max_delay|false_path) .*first_stage' constraints/gaillac_txc.sdc >> $(ECO_RESULTS)/5_route.sdc
+	$(call eco_sessions,$(ECO_RESULTS),$(ECO_VARIANT),$(ECO_EDIT_SETTINGS),EARLY_RELEASE_MARGIN=0 $(ECO_SESSION_SETTINGS))
+
+# METAL-ONLY TRIAL
+# Before the base is accepted, revision 2 is mapped onto the spares of a
+# copy of its routed database, routed through the held-clock route,
+# extracted and timed per corner as the ECO stage does, without finishing.
+# TRIAL_START names another routed database of the base, for instance
+# 5_3_fillcell.odb before the base's own ECO stage.
+TRIAL_START ?= $(FLOW_RESULTS)/5_route.odb
+TRIAL_SDC ?= $(FLOW_RESULTS)/5_1_grt.sdc
+TRIAL_DATA := build/eco_trial
+TRIAL_RESULTS := $(FLOW_WORK)/results/asap7/gaillac_txc/eco_trial
+
+.PHONY: eco-patch eco-trial
+
+eco-trial: eco-synth
+	@mkdir -p $(TRIAL_DATA)
+	CHECK_ODB=$(TRIAL_START) CHECK_NETLIST=$(TRIAL_DATA)/base.v \
+		openroad -no_init -exit -threads 1 scripts/checks/write_netlist.tcl > $(TRIAL_DATA)/base_netlist.log 2>&1 \
+		|| { tail -5 $(TRIAL_DATA)/base_netlist.log; exit 1; }
+	$(MAKE) --no-print-directory eco-patch ECO_METHOD=metal ECO_VARIANT=eco_trial ECO_DATA=$(TRIAL_DATA) \
+		ECO_BASE_ODB=$(TRIAL_START) ECO_BASE_SDC=$(TRIAL_SDC) ECO_BASE_NETLIST=$(CURDIR)/$(TRIAL_DATA)/base.v
+	@set -o pipefail; FLOW_HOME=$(FLOW_HOME) PATH_ODB=$(TRIAL_RESULTS)/5_route.odb PATH_SPEF=$(TRIAL_RESULTS)/5_6_eco_after.spef \
+		PATH_SDC=constraints/gaillac_txc.sdc PATH_REGISTERS='$(ECO_PATH_REGISTERS)' \
+		openroad -no_init -exit -threads 1 scripts/eco/path_slack.tcl > $(TRIAL_DATA)/path.log 2>&1 \
+		|| { tail -5 $(TRIAL_DATA)/path.log; exit 1; }; \
+		[ $$(grep -c '^FIGURE' $(TRIAL_DATA)/path.log) -eq 5 ] || { echo "eco-trial: no complete set of figures"; exit 1; }; \
+		grep '^FIGURE' $(TRIAL_DATA)/path.log | sed 's/^FIGURE/trial/'
 
 # SIGN-OFF
 eco-signoff: eco-db power-sources

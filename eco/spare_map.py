@@ -14,9 +14,6 @@ from cone_copy import Netlist  # noqa: E402
 CELL = re.compile(r"^(?P<function>[A-Z]+\d*)x(?P<drive>\d+(?:p\d+)?)_ASAP7_75t_(?P<flavour>L|SL|R)$")
 # The kinds that the spare plan names, for a mapping without a database.
 PLANNED = "INV BUF NAND2 NOR2 AND2 OR2 AND3 OR3 AOI21 OAI21 AO21 OA21 AO22 XOR2"
-# The smallest drive of a kind, x1 unless listed. AND2, OR2, OA21 and BUF
-# start at x2 in the kit once the flow's DONT_USE_CELLS bars x1p5 and xp.
-SMALLEST = {"AND2": "2", "OR2": "2", "OA21": "2", "BUF": "2"}
 
 
 def kind(master):
@@ -49,10 +46,15 @@ def map_cone(cone, liberty, functions, work):
         opener = gzip.open if path.endswith(".gz") else open
         with opener(path, "rt") as handle:
             cells += re.findall(r'\bcell\s*\(\s*"?(\w+)"?\s*\)', handle.read())
-    allowed = {master_name(f, float(SMALLEST.get(f, "1")), "SL") for f in functions}
-    missing = allowed - set(cells)
-    if missing:
-        sys.exit(f"no such cells in the SLVT views: {sorted(missing)}")
+    # The smallest whole drive of each kind in the SLVT views; the flow bars
+    # the x1p5 and xp cells, and some kinds start at x2 (AND2, OA211).
+    allowed = set()
+    for function in functions:
+        drives = [kind(cell)[1] for cell in cells
+                  if kind(cell) and kind(cell)[0] == function and kind(cell)[2] == "SL" and kind(cell)[1].is_integer()]
+        if not drives:
+            sys.exit(f"no SLVT cell of kind {function} in the Liberty files")
+        allowed.add(master_name(function, min(drives), "SL"))
     script = [f"read_liberty -wb -ignore_miss_func {path}" for path in logic]
     script += [f"read_verilog {cone}", "hierarchy -top eco_cone", "flatten -wb", "opt", "techmap", "opt",
                "abc " + " ".join(f"-liberty {path}" for path in mapping) + " "
@@ -311,13 +313,33 @@ def main():
     work = Path(arguments.report).resolve().parent
     work.mkdir(parents=True, exist_ok=True)
     sites = read_sites(arguments.sites) if arguments.sites else None
+    # Only kinds with SLVT spares, which stand at the collision logic, so
+    # that no gate has to take a kind that stands only on the grid.
     if sites is not None:
-        functions = sorted({spare["kind"][0] for spare in sites["spare"]})
+        functions = sorted({spare["kind"][0] for spare in sites["spare"] if spare["kind"][2] == "SL"})
     else:
         functions = arguments.kinds.split()
     ports = read_ports(arguments.cone)
-    logic = Logic(map_cone(arguments.cone, arguments.liberty, sorted(set(functions) | {"INV", "BUF"}), work),
-                  ports)
+
+    # A kind that the mapping uses more often than the base has free spares
+    # of it is left out and the logic mapped again; the two-input gates and
+    # the inverter always stay.
+    mapped_functions = sorted(set(functions) | {"INV", "BUF"})
+    left_out = []
+    while True:
+        logic = Logic(map_cone(arguments.cone, arguments.liberty, mapped_functions, work), ports)
+        if sites is None:
+            break
+        needed = Counter(gate["function"] for gate in logic.gates.values())
+        free = Counter(spare["kind"][0] for spare in sites["spare"])
+        short = [function for function, count in needed.items()
+                 if count > free[function] and function not in ("INV", "NAND2", "NOR2")]
+        if not short:
+            break
+        left_out += short
+        mapped_functions = [function for function in mapped_functions if function not in short]
+    if left_out:
+        print(f"mapped again without {' '.join(sorted(left_out))}, which had too few free spares")
     critical_sinks = [port for port, (kind_name, label) in ports.items() if kind_name == "sink"
                       and any(matches(label[0], pattern) for pattern in arguments.critical)]
     if arguments.critical and not critical_sinks:
