@@ -159,7 +159,7 @@ foreach inst $spares {
   if {[string match TIE* [$master getName]]} { incr ties }
   foreach iterm [$inst getITerms] {
     set mterm [$iterm getMTerm]
-    if {[$mterm getSigType] ne "SIGNAL"} continue
+    if {[$mterm getSigType] in {POWER GROUND}} continue
     set net [$iterm getNet]
     set direction [expr {[$iterm isOutputSignal] ? "out" : "in"}]
     puts [join [list PIN [$inst getName] [$mterm getName] $direction [expr {$net eq "NULL" ? "-" : [$net getName]}]] \t]
