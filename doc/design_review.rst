@@ -5,7 +5,8 @@ The plan was reviewed against the requirements before design work started.
 Each finding below was worked as a concrete case, the plan was changed as
 the fix column says, and the last column names the test or run that covers
 it. R14 to R17 come from a second reading of the plan and the requirements,
-and R18 to R22 from a review of the plan for release 1.1.
+R18 to R22 from a review of the plan for release 1.1, and R23 to R27 from a
+review of the plan for release 2.0 (spare cells and a metal-only revision 2).
 Bench runs are named by their plusargs (``+test=NAME``) in ``design.json``.
 
 .. list-table::
@@ -276,3 +277,61 @@ Bench runs are named by their plusargs (``+test=NAME``) in ``design.json``.
      - runs ``eco-held-1``, ``hold-96h``, ``hold-96i`` and ``eco-96i``,
        then run ``release-1.1``: one ``make -j2 signoff`` from an empty
        ``build/`` that built the base and revision 2 once each
+   * - R23
+     - high
+     - Revision 2's new paths into ``rule_vector[3][11]`` read -50.7 ps at
+       SS after routing in ``eco-96f`` where placement had them met, and
+       +18.2 ps came only from a repair with 90 ps of setup uncertainty and
+       SLVT swaps. A metal-only change can neither swap nor resize, and a
+       spare stands farther off than a new cell at its mean, so a trial
+       timed on placement estimates passes and the base is finished with
+       spares that cannot close the change.
+     - Every repair of the base times the four changed registers with 300 ps
+       more setup uncertainty. The collision logic's spares are SLVT x1 and
+       x2 near what the new cells join. The trial maps the patch onto the
+       spares of a copy of the routed base, routes, extracts and times it
+       before the base is accepted, and a miss is mended in the base.
+     - ``make eco-trial`` on the routed base (run ``trial-1``, record
+       ``runs/base_2.rst``); the margin on release 1.1's netlist (run
+       ``margin-cts``: +311.8 to +323.5 ps into the four registers after the
+       tree, against +260.8 to +289.0 ps). The trial on the base after its
+       own ECO stage and the sign-off of revision 2 are not run yet.
+   * - R24
+     - medium
+     - Revision 2 leaves 19 base cells dead; freeing each dead gate's output
+       leaves the inputs of the gates behind it on nets with no driver.
+     - The dead cone stays wired; only the connections into the changed
+       register pins move (``eco/spare_patch.tcl`` stops on a touched net
+       with loads and no driver).
+     - the patch on the stand-in spare base (run ``metal-standin``: no net
+       without a driver before or after); revision 2's structure check in
+       sign-off is not run yet
+   * - R25
+     - medium
+     - A used spare keeps its own name, so its D would be timed as an
+       ordinary ``cfg_clk`` to ``hn_clk`` path and the crossing entry would
+       match nothing, and renaming it changes the tree's sinks.
+     - The synchronizer pair and the ``cfg_clk`` spare carry revision 2's
+       register names in the base (``u_cdc.u_static_sync.first_stage[15]``,
+       ``data_out[15]``, ``early_dbid_cfg``).
+     - the three named spares on the base's placement (run ``base-2``) and
+       sign-off's structure, equivalence and crossings on release 1.1's
+       tree with spares (run ``spares-96``); revision 2's crossings on the
+       new base are not run yet
+   * - R26
+     - medium
+     - A spare check that fails on every spare that is not tied would fail
+       revision 2 on each spare it uses.
+     - The netlist patch writes the used spare pins with their nets; the
+       check holds the listed pins to exactly those nets and the other
+       spares to the spare rules.
+     - ``make check-faults`` (spare family: a used spare missing from the
+       list and a listed connection that is not in the database each fail,
+       run ``spares-96``); ``make eco-checks`` on revision 2 is not run yet
+   * - R27
+     - medium
+     - The sign-off record holds revision 2's 122 added cells; a metal-only
+       revision gives 0 and fails the record check under ``--release``.
+     - In the release clone after the build, ``--record`` on both
+       configurations, committed with its reason, then ``--release`` on each.
+     - not run yet (release 2.0)

@@ -122,3 +122,27 @@ where the cell density was highest (route record at 96 entries); this
 base's were not mapped. No change was made to the
 detailed route for this release: a trial costs two hours, and the base
 is placed again with spares in any case.
+
+Changes for release 2.0
+-----------------------
+
+- Global routing runs on the router's fourteen threads. Its pin access
+  step, which the flow runs before the global route, took 9.1 minutes on
+  four threads in ``release-1.1`` and 3.9 on fourteen in run ``base-2``;
+  the whole step took 10.3 minutes against 17.5.
+- Revision 2 becomes a metal-only change with no repair, so its ECO stage
+  loses the Vt-swap listing, the repair and the re-placement of new cells,
+  and its route has only the spare connections to make (202 nets on the
+  new base's global-route database, against 247 in release 1.1).
+- An ECO route that holds every unchanged net, not only the clock nets,
+  was tried on copies of release 1.1's revision 2 databases in a build of
+  its own (eight threads, sharing the machine). Each route session still
+  took 21 to 31 minutes, since the router's sweeps still cover the whole
+  die, and the router left 1 to 19 violations against held wiring, each of
+  which released neighbouring nets for another attempt. It was not adopted,
+  and the ECO stages keep release 1.1's route.
+
+No full build was run on these changes yet, so the five-hour aim is not
+measured. Run ``base-2`` shared the machine with other runs, and its
+stage times are longer than they would be alone: detailed routing's first
+three iterations took 30, 36 and 28 minutes against 21, 28 and 25.

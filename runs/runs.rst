@@ -543,6 +543,30 @@ estimates.
      -
      -
      - `metal-standin`_
+   * - margin-cts
+     - 96
+     - clock tree and repair, release 1.1's netlist with 300 ps more setup
+       uncertainty on the four rule-vector registers in every repair;
+       +311.8 to +323.5 ps into them at SS on estimates
+     - 0 (+12.7)
+     - 0
+     - +15.0 (15 ps margin)
+     -
+     -
+     -
+     - `base-2`_
+   * - base-2
+     - 96
+     - detailed route, from the new synthesis (revision ties, 564 spares and
+       174 ties, the early-release margin); global route 0 overflow with
+       setup +10.2 ps (10 ps margin)
+     - see record
+     -
+     - +15.0 at global route (15 ps margin)
+     - 0
+     - see record
+     - 6,838.2 (cells and taps at global route)
+     - `base-2`_
 
 .. _trial-128: trial_128.rst
 .. _place-96: place_96.rst
@@ -557,3 +581,4 @@ estimates.
 .. _release-1-1: release_1_1.rst
 .. _spares-96: spares_96.rst
 .. _metal-standin: eco_metal.rst
+.. _base-2: base_2.rst

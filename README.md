@@ -26,9 +26,33 @@ placement, which release 1.1 keeps), and `runs/ir_VDD.png` and
 `runs/ir_VSS.png` the static IR drop of the closing run `signoff-96e`,
 whose figures release 1.1 repeats.
 
+## Release 2.0 in progress
+
+The commits after release 1.1 prepare release 2.0, in which revision 2 is a
+metal-only change on a base that holds spare cells. None of it is signed
+off yet, and `make signoff` has not been run on it end to end:
+
+- The ID register's revision field comes from a wrapper of tie cells, so a
+  metal-only change sets each bit by one connection (specification,
+  Revision number and RTL freeze). Bench, mutants, coverage and the
+  four-state check pass on both revisions' RTL.
+- The base holds 564 spare cells and 174 ties placed after global placement
+  (specification, Spare cells; `flow/spares.tsv`), checked by `make
+  check-spares`, part of `make checks`, which fails on each of its 13 bad
+  inputs.
+- Every repair of the base times the four rule-vector registers that
+  revision 2 lengthens with 300 ps more setup uncertainty.
+- `make eco-db` maps revision 2 onto the spares (`ECO_METHOD=cells` keeps
+  release 1.1's patch with new cells), and `make eco-trial` runs that patch
+  on a copy of the routed base and times the changed registers.
+- Run `base-2` has built the new base through detailed routing
+  (`runs/base_2.rst`). Its own ECO stage, the trial, sign-off and revision
+  2 are the next steps. `runs/run_time.rst` holds where the time of a full
+  build goes.
+
 ## Targets
 
-Both revisions are signed off, and release 1.1 is commit b9f490c. In a new
+Both revisions of release 1.1 are signed off, and release 1.1 is commit b9f490c. In a new
 clone at that commit, with an empty `build/`, one `make -j2 signoff` (run
 `release-1.1`, 6 h 40 min) built both revisions from the RTL to GDS and gave
 SIGNOFF PASS for the base (29 checks) and for revision 2 (30
@@ -36,7 +60,7 @@ checks), and our checks passed on both final databases, the clock-wiring
 check among them. `signoff run --release` in that clone at b9f490c gave
 SIGNOFF PASS for the base (29 checks) and for revision 2 (30 checks),
 the record among them (`runs/release_1_1.rst`). The figures below are
-that run's. The commits after b9f490c add records only.
+that run's.
 
 Against release 1.0 (64f304f, `runs/release_1.rst`), both ECO stages hold
 every clock net's wiring and its non-default rule through their route,
@@ -184,10 +208,9 @@ Open:
   buffers of the ECO stage.
 - The write-mask fanout has no planned buffer tree; its slew is repaired
   at every stage instead.
-- The macro clock's delay stages name a cell and its net alike; the finish
-  stage renames the net. The source is not mended: the release builds kept
-  it, since a change there makes every stage from the clock tree on run
-  again.
+- In release 1.1 the macro clock's delay stages named a cell and its net
+  alike, and the finish stage renamed the net. The source now gives the
+  nets names of their own (used from run `base-2` on).
 - CI takes longer than its aim of 20 minutes: 1,784 s on the last landing
   before release 1.1. Its longest lane is synthesis and placement (about
   27 minutes of the flow's own steps in the release build).
@@ -210,7 +233,7 @@ Open:
 | `make picture`, `make picture-routed` | the placed layout picture, and the routed wiring by layer pair with the clock nets, in `runs/` |
 | `make picture-eco` | the cells and nets that revision 2 changed over the base, into `build/pictures/` |
 | `make picture-units`, `make picture-ir` | placement coloured by unit, and the IR-drop map of each rail from the last sign-off, into `build/pictures/` |
-| `make checks` | our scan, clock, SLVT, utilization and clock-wiring checks on the final database (`make checks-trial` on the clock-tree database) |
+| `make checks` | our scan, clock, SLVT, utilization, clock-wiring and spare-cell checks on the final database (`make checks-trial` on the clock-tree database) |
 | `make check-faults` | each of those checks on its bad inputs, which must fail |
 | `make power-sources` | the IR-drop feed points for sign-off (`signoff/power_sources.toml` is its committed output) |
 | `make signoff` | both revisions to GDS, the whole `signoff run` of each, our checks on each final database and `make xprop`; with `-j2` the base's sign-off runs while revision 2 is built (`make signoff-base`: the base alone) |
@@ -218,6 +241,7 @@ Open:
 | `make pin-map` | `doc/pin_map.csv` from the base's abstract (generated; `make pin-map-faults` shows it stop on bad abstracts) |
 | `make eco-src`, `eco-bench`, `eco-mutants`, `eco-coverage`, `eco-synth` | revision 2 (early DBID release): the patched copy in `build/eco/src`, its function checks and its synthesis |
 | `make eco-db` | revision 2's database: a metal-only patch of the base's spare cells through the ECO stage, to GDS (`ECO_METHOD=cells`: release 1.1's patch with new cells); `make eco-spares` alone writes the spare mapping and its report into `build/eco/` |
+| `make eco-trial` | revision 2's metal-only patch on a copy of the routed base (`TRIAL_START` names another routed database), routed and timed per corner by the ECO stage's sessions, with the changed registers' setup and hold at SS; no finishing |
 | `make eco-signoff`, `make eco-checks` | sign-off of revision 2 alone, and our checks on its final database |
 | `make eco-path` | worst setup and hold at SS into the registers that revision 2 changes and into the rule engine, on both revisions |
 | `make ci` | mutants, coverage, xprop, revision 2's bench and xprop, the pin-map faults, place, early, check-floorplan |
