@@ -291,11 +291,14 @@ Bench runs are named by their plusargs (``+test=NAME``) in ``design.json``.
        x2 near what the new cells join. The trial maps the patch onto the
        spares of a copy of the routed base, routes, extracts and times it
        before the base is accepted, and a miss is mended in the base.
-     - ``make eco-trial`` on the routed base (run ``trial-1``, record
-       ``runs/base_2.rst``); the margin on release 1.1's netlist (run
-       ``margin-cts``: +311.8 to +323.5 ps into the four registers after the
-       tree, against +260.8 to +289.0 ps). The trial on the base after its
-       own ECO stage and the sign-off of revision 2 are not run yet.
+     - ``make eco-trial`` on the routed base before its ECO stage (run
+       ``trial-1``, record ``runs/base_2.rst``): +23.7 to +49.2 ps into the
+       four registers at SS with the new nets on placement estimates, no
+       cell changed; its route was not finished. The margin on release
+       1.1's netlist (run ``margin-cts``: +311.8 to +323.5 ps into the four
+       registers after the tree, against +260.8 to +289.0 ps). The routed
+       trial, the trial after the base's ECO stage and revision 2's
+       sign-off are not run yet.
    * - R24
      - medium
      - Revision 2 leaves 19 base cells dead; freeing each dead gate's output

@@ -98,3 +98,84 @@ The ideal places of the 54 gates on the rule-vector paths average
 the new logic also joins comparator gates at about (105, 54) that lie
 outside the changed registers' own fan-in. Those are where the farthest
 assignments come from.
+
+Detailed route
+--------------
+
+The router ended with no violation and no antenna violation, on fourteen
+threads while two other routing runs of eight threads shared the machine
+for most of its time::
+
+    [INFO DRT-0199]   Number of violations = 0.
+    Total wire length = 512561 um.
+    Total number of vias = 700752.
+    Elapsed time: 2:50:45[h:]min:sec.
+
+.. list-table::
+   :header-rows: 1
+
+   * - iteration
+     - release 1.1: violations, minutes
+     - ``base-2``: violations, minutes
+   * - 0
+     - 29,181, 21
+     - 30,399, 30
+   * - 1
+     - 8,864, 28
+     - 9,662, 36
+   * - 2
+     - 7,878, 25
+     - 9,034, 30
+   * - 3
+     - 533, 17
+     - 878, 21
+   * - 4
+     - 63, 5
+     - 191, 8
+   * - later
+     - 0 after iteration 8 (stubborn tiles, 17 minutes)
+     - 3 after iteration 9 (12 minutes), 1 from iteration 11 to 20, 0 after
+       iteration 21
+
+The counts are 4 to 15% higher in the first four iterations and the tail
+is longer, with 1.1% more cells, 0.5 points more utilization, 0.4% more
+wire (512,561 against 510,418 um) and 1.4% more vias (700,752 against
+691,051). The times include the machine's sharing, so this run does not
+measure the route's own time.
+
+On the routed and filled database ``make check-spares`` passes (564
+spares against the plan's 564, 174 ties) and ``make check-utilization``
+reads 53.02%.
+
+The routed database before the base's own ECO stage, in the stage's first
+session (both corners, the project's SDC, extracted), reads setup -28.1 ps
+at SS (TNS -141.5 ps) at copy 2's read address of the request table
+(``raddr_in[2]``, the block's tightest path in release 1.1 too, which read
+-31.5 ps there before its stage's SLVT swaps), hold +6.9 ps at FF and 68
+pins over the slew limit. The base's ECO stage, which repairs these, has
+not run yet.
+
+Metal-only trial on estimates
+-----------------------------
+
+``make eco-trial`` with ``TRIAL_START`` at the routed database before the
+base's ECO stage (run ``trial-1``) mapped revision 2 onto the spares and
+made the patch in the ECO stage's second session, with every unchanged net
+extracted and the changed nets on placement estimates::
+
+    [INFO FLW-0184] ECO spare patch: 66 spare gates and 3 spare flops used, 5 register inputs rewired, 66 nets added, 2 revision bits moved; 202 nets to route again
+    [INFO FLW-0187] setup at the slow corner on estimates: 49.2 ps into u_datapath.u_rule_engine.rule_vector\[0\]\[0\]$_SDFF_PN0_ from u_datapath.u_phase_table.g_copy[1].offset[11]$_DFF_P_/QN
+    [INFO FLW-0187] setup at the slow corner on estimates: 23.7 ps into u_datapath.u_rule_engine.rule_vector\[3\]\[11\]$_SDFF_PN0_ from u_datapath.u_phase_table.g_copy[1].offset[11]$_DFF_P_/QN
+    [INFO FLW-0187] setup at the slow corner on estimates: 28.7 ps into u_datapath.u_rule_engine.rule_vector\[3\]\[8\]$_SDFF_PN0_ from u_datapath.u_phase_table.g_copy[0].offset[18]$_DFF_P_/QN
+    [INFO FLW-0187] setup at the slow corner on estimates: 37.0 ps into u_datapath.u_rule_engine.rule_vector\[3\]\[9\]$_SDFF_PN0_ from u_datapath.u_phase_table.g_copy[0].offset[18]$_DFF_P_/QN
+    [INFO FLW-0070] ECO cells: 0 added, 0 removed, 0 resized, 0 moved, 0 swapped to a Vt twin in place
+
+The new registers read +632.2 ps (``ahb_hrdata[16]``), +1,674.0 ps
+(``early_dbid_cfg``), +859.1 and +934.4 ps (the two synchronizer stages).
+These are placement estimates of the new nets, which in release 1.1 read
+about 50 ps better than the routed figure on these paths, so they do not
+show that the change fits. The route of the trial was started and stopped
+unfinished when the session's work was landed, so the routed, extracted
+and per-corner figures that decide whether the base is accepted are still
+to come. The trial also ran before the base's own ECO stage, whose hold
+buffers and swaps will move these paths a little.

@@ -560,12 +560,25 @@ estimates.
      - detailed route, from the new synthesis (revision ties, 564 spares and
        174 ties, the early-release margin); global route 0 overflow with
        setup +10.2 ps (10 ps margin)
-     - see record
-     -
+     - -28.1 (SS, routed, before the ECO stage)
+     - -141.5
      - +15.0 at global route (15 ps margin)
      - 0
-     - see record
+     - 0
      - 6,838.2 (cells and taps at global route)
+     - `base-2`_
+   * - trial-1
+     - 96
+     - revision 2 mapped onto base-2's spares on its routed database before
+       the base's ECO stage: 66 spare gates and 3 spare flops, no cell
+       changed; +23.7 ps into the changed registers at SS on estimates;
+       route stopped unfinished
+     - -28.1 (SS, the base's own path)
+     -
+     - +6.9 (FF, stage's view)
+     -
+     -
+     -
      - `base-2`_
 
 .. _trial-128: trial_128.rst

@@ -45,9 +45,15 @@ off yet, and `make signoff` has not been run on it end to end:
 - `make eco-db` maps revision 2 onto the spares (`ECO_METHOD=cells` keeps
   release 1.1's patch with new cells), and `make eco-trial` runs that patch
   on a copy of the routed base and times the changed registers.
-- Run `base-2` has built the new base through detailed routing
-  (`runs/base_2.rst`). Its own ECO stage, the trial, sign-off and revision
-  2 are the next steps. `runs/run_time.rst` holds where the time of a full
+- Run `base-2` has built the new base through detailed routing with no
+  router violation (`runs/base_2.rst`). Before its own ECO stage it reads
+  setup -28.1 ps at SS at copy 2's read address, as release 1.1's base did
+  before its stage's swaps. The metal-only trial on it (run `trial-1`)
+  used 66 spare gates and the 3 named spare flops with no cell changed,
+  and read +23.7 to +49.2 ps into the four changed registers at SS with the
+  new nets on placement estimates; its route was not finished. The base's
+  ECO stage, the routed trial, sign-off, revision 2 and the release build
+  are the next steps. `runs/run_time.rst` holds where the time of a full
   build goes.
 
 ## Targets
