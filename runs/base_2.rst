@@ -174,8 +174,9 @@ The new registers read +632.2 ps (``ahb_hrdata[16]``), +1,674.0 ps
 (``early_dbid_cfg``), +859.1 and +934.4 ps (the two synchronizer stages).
 These are placement estimates of the new nets, which in release 1.1 read
 about 50 ps better than the routed figure on these paths, so they do not
-show that the change fits. The route of the trial was started and stopped
-unfinished when the session's work was landed, so the routed, extracted
-and per-corner figures that decide whether the base is accepted are still
+show that the change fits. The route of the trial (186 nets to route, the
+379 clock nets held) counted 856 violations after its first iteration,
+against 841 in release 1.1's revision 2 route, and was stopped in its
+second, so the routed, extracted and per-corner figures that decide whether the base is accepted are still
 to come. The trial also ran before the base's own ECO stage, whose hold
 buffers and swaps will move these paths a little.
