@@ -135,12 +135,15 @@ Changes for release 2.0
   and its route has only the spare connections to make (202 nets on the
   new base's global-route database, against 247 in release 1.1).
 - An ECO route that holds every unchanged net, not only the clock nets,
-  was tried on copies of release 1.1's revision 2 databases in a build of
-  its own (eight threads, sharing the machine). Each route session still
-  took 21 to 31 minutes, since the router's sweeps still cover the whole
-  die, and the router left 1 to 19 violations against held wiring, each of
-  which released neighbouring nets for another attempt. It was not adopted,
-  and the ECO stages keep release 1.1's route.
+  with the router's patch rectangles, was built and tried on copies of
+  release 1.1's databases in a build of its own (eight threads, sharing
+  the machine; runs ``held-all-1`` and ``held-all-2``). Both routes
+  verified and every untouched net kept its wire. The base's three route
+  sessions took 20.7 minutes in two attempts against 68.5 in three, and
+  revision 2's 62.2 against 71.4, each with a first attempt that stops
+  early by design and releases the held nets in its markers. It is not in
+  the committed flow yet: it has to be merged with the metal-only stage's
+  changes to the same scripts and run through ``make eco`` first.
 
 No full build was run on these changes yet, so the five-hour aim is not
 measured. Run ``base-2`` shared the machine with other runs, and its
