@@ -84,15 +84,16 @@ route: grt
 # The ECO stage edits and repairs the routed database and writes it as the
 # flow's 5_route.odb. The first session extracts the database as routed and
 # lists the Vt swaps, the second makes the edits and the repair. Then one
-# session finds the rule frames that would meet wiring that stays, the next
-# routes the nets that changed, and the next checks that route; the three
-# run again, with more nets routed afresh, where the router stops on a pin
-# without access point or the check finds a marker or a net too near a rule
-# trunk. The last extracts the result. Before and after,
-# each corner and mode is timed in a session of its own, as sign-off times
-# them. The detailed router sweeps the whole die three times even for a few
-# nets, so the routing session gets the router's threads. ORFS runs from its
-# own folder, so an edit script is passed with its absolute path.
+# session finds the rule frames that would meet the wiring of a net released
+# from the hold, the next holds every net that keeps its wire and routes the
+# others, and the next checks that route. The three run again, with more
+# nets routed afresh or released, where the router stops on a pin without
+# access point or leaves markers, or the check finds a marker or a net too
+# near a rule trunk. The last extracts the result. Before and after, each
+# corner and mode is timed in a session of its own, as sign-off times them.
+# The detailed router sweeps the whole die twice even for a few nets, so the
+# routing session gets the router's threads. ORFS runs from its own folder,
+# so an edit script is passed with its absolute path.
 ECO_EDITS_ARG = $(if $(ECO_EDITS_TCL),ECO_EDITS_TCL=$(abspath $(ECO_EDITS_TCL)))
 
 # $(1): the results folder, $(2): the FLOW_VARIANT, $(3): extra settings of the second session

@@ -8,44 +8,46 @@ set block [ord::get_db_block]
 set route_nets [eco_route_nets]
 set dirty [dict get $route_nets dirty]
 set held_nets [dict get $route_nets held]
+set released [dict get $route_nets released]
 set held_names [dict create]
 foreach net $held_nets {
   dict set held_names [$net getName] 1
 }
 set unrouted [dict get $route_nets unrouted]
 set ripped_file $::env(RESULTS_DIR)/5_5_eco_ripped.txt
-utl::info FLW 140 "[dict size $dirty] changed nets, $unrouted to route, [llength $held_nets] clock nets held"
+utl::info FLW 140 "[dict size $dirty] changed nets, $unrouted to route, [llength $held_nets] nets held\
+  ([dict get $route_nets clocks] clock nets), [dict size $released] released by earlier attempts"
 
-# Nets that are not held keep their wires as well, but the router may route
-# them again where a marker lies near; they are counted afterwards.
-# Nets to route that no list names came without wire from the session
-# before: on revision 2 the 14 nets of the six cells that its setup repair
-# swapped to their SLVT twins, whose wires the incremental global route took
-# away. They are counted apart.
+# Released nets keep their wires, but the router may route them again; they
+# are counted afterwards. Nets to route that no list names came without
+# wire from the session before: on revision 2 the 14 nets of the six cells
+# that its setup repair swapped to their SLVT twins, whose wires the
+# incremental global route took away. They are counted apart.
 set signatures {}
+foreach name [dict keys $released] {
+  set net [$block findNet $name]
+  if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+    dict set signatures $name [eco_wire_signature [$net getWire]]
+  }
+}
 set wireless {}
 foreach net [$block getNets] {
-  if {[$net getSigType] ne "SIGNAL"} {
-    continue
-  }
-  if {[$net getWire] ne "NULL"} {
-    dict set signatures [$net getName] [eco_wire_signature [$net getWire]]
-  } elseif {![dict exists $dirty [$net getName]] && [llength [$net getITerms]] + [llength [$net getBTerms]] >= 2} {
+  if {[$net getSigType] ni {POWER GROUND} && ![$net isSpecial] && [$net getWire] eq "NULL"
+      && ![dict exists $dirty [$net getName]] && [llength [$net getITerms]] + [llength [$net getBTerms]] >= 2} {
     lappend wireless [$net getName]
   }
 }
 
 # DETAILED ROUTE
-# Nets that kept their wires are taken as routed, and the router's first
-# iterations connect only the others. Its first iterations still sweep the
-# whole die, so it runs only when a net changed. A pin without an access
-# point stops the router (DRT-1231), at times on a net that was not
-# touched. That net is then listed, and the make recipe starts this session
-# again, up to three times, from the same database with the listed nets'
-# wires removed. The router run again in the same session kept reporting
-# violations that its own checker did not find on the written database, and
-# a database written after the failed attempt carries that attempt's access
-# points. A pin of a held clock net stops the stage.
+# With every other net held, the router connects only the nets without
+# wire and the released ones, so it runs only when a net changed. A pin
+# without an access point stops the router (DRT-1231), at times on a net
+# that was not touched. That net is then listed, and the make recipe starts
+# this session again, up to four times, from the same database with the
+# listed nets' wires removed. The router run again in the same session kept
+# reporting violations that its own checker did not find on the written
+# database, and a database written after the failed attempt carries that
+# attempt's access points. A pin of a held net stops the stage.
 proc eco_unreachable_pins {} {
   set logs [lsort -command {apply {{a b} {expr {[file mtime $a] - [file mtime $b]}}}} \
     [glob -nocomplain $::env(LOG_DIR)/*.log]]
@@ -69,7 +71,7 @@ if {[dict size $dirty] == 0 && $unrouted == 0} {
   file delete $drc_report
   set areas [eco_route_areas]
   # The access points stored with the database are cleared, so that the
-  # router computes them all afresh. With the clock nets special it
+  # router computes them all afresh. With the held nets special it
   # computes new ones for some cell patterns, and on writing them back it
   # crashed in dbITerm::setAccessPoint through pointers to the stored ones
   # that it had replaced.
@@ -88,34 +90,34 @@ if {[dict size $dirty] == 0 && $unrouted == 0} {
       }
     }
   }
-  # The frames that the session before this one found in a marker with
-  # wiring that stays are left out (eco_frames.tcl).
+  # The frames that the session before this one found in a marker with the
+  # wiring of a released net are left out (eco_frames.tcl).
   set dropped [dict create]
-  set file [open $::env(RESULTS_DIR)/5_5_eco_frames_dropped.txt]
-  foreach line [split [read $file] \n] {
-    if {$line ne ""} {
-      dict set dropped $line 1
-    }
+  foreach line [eco_read_list 5_5_eco_frames_dropped.txt] {
+    dict set dropped $line 1
   }
-  close $file
   set held_state [eco_hold_wiring $held_nets $areas $dropped]
   # Keepouts that the verification of an earlier attempt set where the
   # router left a marker against a held clock net.
-  set keepout_file $::env(RESULTS_DIR)/5_5_eco_keepouts.txt
-  if {[file exists $keepout_file]} {
-    set file [open $keepout_file]
+  set keepout_lines [eco_read_list 5_5_eco_keepouts.txt]
+  if {[llength $keepout_lines]} {
     set keepouts {}
-    foreach line [split [read $file] \n] {
-      if {$line ne ""} {
-        lassign $line layer x1 y1 x2 y2
-        lappend keepouts [odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] $x1 $y1 $x2 $y2]
-      }
+    foreach line $keepout_lines {
+      lassign $line layer x1 y1 x2 y2
+      lappend keepouts [odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] $x1 $y1 $x2 $y2]
     }
-    close $file
     lset held_state 1 [concat [lindex $held_state 1] $keepouts]
     utl::info FLW 158 "[llength $keepouts] keepouts from earlier attempts"
   }
-  if {[catch {log_cmd detailed_route -output_drc $drc_report -droute_end_iter 64 -drc_report_iter_step 1 -verbose 1} message]} {
+  # With every neighbour held, the router ends after iteration 6, before
+  # its stubborn-tile iterations. Those work on markers against wiring that
+  # it cannot move: on revision 2 it stayed at 45 violations from iteration
+  # 4 on, and each stubborn-tile iteration after that took 4 to 7 minutes.
+  # The markers left go to the fall-back below. Once nets are released it
+  # runs to the flow's 64 iterations.
+  set end_iteration [expr {[dict size $released] ? 64 : 6}]
+  if {[catch {log_cmd detailed_route -output_drc $drc_report -droute_end_iter $end_iteration -drc_report_iter_step 1 \
+      -verbose 1} message]} {
     eco_release_wiring $held_state
     if {![string match *DRT-1231* $message]} {
       error $message
@@ -129,7 +131,7 @@ if {[dict size $dirty] == 0 && $unrouted == 0} {
         continue
       }
       if {[dict exists $held_names [$net getName]]} {
-        utl::error FLW 138 "pin $pin has no access point and belongs to the held clock net [$net getName]"
+        utl::error FLW 138 "pin $pin has no access point and belongs to the held net [$net getName]"
       }
       if {![dict exists $dirty [$net getName]]} {
         lappend ripped [$net getName]
@@ -146,20 +148,137 @@ if {[dict size $dirty] == 0 && $unrouted == 0} {
       for the next attempt: [lsort $ripped]"
   }
   eco_release_wiring $held_state
+
+  # FALL-BACK FOR MARKERS LEFT
+  # Where the router cannot finish with every neighbour held, the held
+  # signal nets in its remaining markers, and those with a shape on the
+  # marker's layer within 0.2 um of it, are released for the next attempt
+  # with their wires. A marker against a held clock net gets a keepout as in
+  # the verification. On revision 2 the nets named in the markers alone were
+  # not enough, as each released net met the next held one. Both lists only
+  # grow, and an attempt that adds to neither stops the stage, so the
+  # attempts end.
   set violations 0
+  set markers {}
   if {[file exists $drc_report]} {
     set report [open $drc_report]
     set violations [regexp -all -line {^violation type} [read $report]]
     close $report
+    set markers [eco_markers $drc_report]
   }
   if {$violations > 0} {
-    utl::error FLW 73 "$violations routing violations left after the ECO, see $drc_report"
+    if {[llength $markers] != $violations} {
+      utl::error FLW 73 "$violations routing violations left after the ECO, [llength $markers] of them read, see $drc_report"
+    }
+    set clocks [dict create]
+    foreach net [eco_clock_nets] {
+      dict set clocks [$net getName] 1
+    }
+    set units [$block getDbUnitsPerMicron]
+    set release [dict create]
+    set keepouts [dict create]
+    foreach marker $markers {
+      lassign $marker type nets x1 y1 x2 y2 layer
+      foreach name $nets {
+        if {![dict exists $held_names $name]} {
+          continue
+        }
+        if {![dict exists $clocks $name]} {
+          dict set release $name 1
+        } else {
+          set spacing [[[ord::get_db_tech] findLayer $layer] getSpacing]
+          dict set keepouts [format "%s %d %d %d %d" $layer [expr {round($x1 * $units) - $spacing}] \
+            [expr {round($y1 * $units) - $spacing}] [expr {round($x2 * $units) + $spacing}] \
+            [expr {round($y2 * $units) + $spacing}]] 1
+        }
+      }
+    }
+    set sources [dict size $release]
+
+    # Neighbours, found through their guides first
+    set windows [dict create]
+    set bins [dict create]
+    foreach marker $markers {
+      lassign $marker type nets x1 y1 x2 y2 layer
+      set window [list [expr {round($x1 * $units) - 200}] [expr {round($y1 * $units) - 200}] \
+        [expr {round($x2 * $units) + 200}] [expr {round($y2 * $units) + 200}]]
+      dict lappend windows $layer $window
+      lassign $window a b c d
+      for {set i [expr {$a / 1000}]} {$i <= $c / 1000} {incr i} {
+        for {set j [expr {$b / 1000}]} {$j <= $d / 1000} {incr j} {
+          dict set bins $i,$j 1
+        }
+      }
+    }
+    foreach item [lindex $held_state 0] {
+      lassign $item net wire signature guides
+      set name [$net getName]
+      if {[dict exists $clocks $name] || [dict exists $release $name]} {
+        continue
+      }
+      set near 0
+      foreach guide $guides {
+        lassign $guide guide_layer via_layer a b c d
+        for {set i [expr {$a / 1000}]} {$i <= $c / 1000 && !$near} {incr i} {
+          for {set j [expr {$b / 1000}]} {$j <= $d / 1000} {incr j} {
+            if {[dict exists $bins $i,$j]} {
+              set near 1
+              break
+            }
+          }
+        }
+        if {$near} {
+          break
+        }
+      }
+      if {!$near} {
+        continue
+      }
+      dict for {layer boxes} $windows {
+        foreach shape [eco_held_boxes [list $net] [list $layer]] {
+          lassign $shape a b c d
+          foreach window $boxes {
+            lassign $window x1 y1 x2 y2
+            if {$a <= $x2 && $x1 <= $c && $b <= $y2 && $y1 <= $d} {
+              dict set release $name 1
+            }
+          }
+        }
+      }
+    }
+    set kept [dict create]
+    foreach line [eco_read_list 5_5_eco_keepouts.txt] {
+      dict set kept $line 1
+    }
+    set new_keepouts {}
+    foreach keepout [dict keys $keepouts] {
+      if {![dict exists $kept $keepout]} {
+        lappend new_keepouts $keepout
+      }
+    }
+    if {![dict size $release] && ![llength $new_keepouts]} {
+      utl::error FLW 73 "$violations routing violations left after the ECO, none with a held net that can be released\
+        or a new keepout, see $drc_report"
+    }
+    set file [open $::env(RESULTS_DIR)/5_5_eco_released.txt a]
+    foreach name [dict keys $release] {
+      puts $file $name
+    }
+    close $file
+    set file [open $::env(RESULTS_DIR)/5_5_eco_keepouts.txt a]
+    foreach keepout $new_keepouts {
+      puts $file $keepout
+    }
+    close $file
+    close [open $retry w]
+    utl::error FLW 159 "$violations routing violations left, [dict size $release] held nets released for the next attempt\
+      ($sources in the markers): [lsort [dict keys $release]]; [llength $new_keepouts] more keepouts: $new_keepouts"
   }
 }
 
 # NETS ROUTED AGAIN
 # Listed by cause: the nets that the ECO changed, those that came without
-# wire, and the others that the router routed again on its own.
+# wire, and the released nets that the router routed again.
 set routed_list [open $::env(RESULTS_DIR)/5_5_eco_routed.tsv w]
 dict for {name reason} $dirty {
   puts $routed_list "$name\t$reason"
@@ -170,17 +289,17 @@ foreach name $wireless {
 set rerouted 0
 dict for {name signature} $signatures {
   set net [$block findNet $name]
-  if {$net eq "NULL" || [dict exists $dirty $name]} {
+  if {$net eq "NULL"} {
     continue
   }
   if {[$net getWire] eq "NULL" || [eco_wire_signature [$net getWire]] ne $signature} {
-    puts $routed_list "$name\trouter"
+    puts $routed_list "$name\treleased"
     incr rerouted
   }
 }
 close $routed_list
 utl::info FLW 139 "nets routed again: [dict size $dirty] changed by the ECO, [llength $wireless] that came without wire\
-  and $rerouted more by the router"
+  and $rerouted released"
 
 # FILL AND SUPPLY
 filler_placement $::env(FILL_CELLS)

@@ -151,32 +151,94 @@ proc eco_clock_nets {} {
   return [dict values $found]
 }
 
-# HELD CLOCK WIRING
+# HELD WIRING
 # The detailed router routes again any net whose wires lie near a marker,
-# and neither wire type FIXED nor dont_touch stops it. So for the route each
-# held clock net becomes a special net: its wire is detached from it and
-# kept aside, and its shapes are copied into special wiring, which the
-# router takes as fixed. Special wiring carries no non-default rule, so each
-# rule shape on M2 to M5 is also framed by four routing obstructions as wide
-# as the rule's extra spacing, and other nets keep the rule's clearance to
-# it. One obstruction around the shape would not do: the router reads an
-# obstruction of more than the layer's width as wide metal, which wants
-# 72 nm on M4 and M5. The frame also puts metal into the end-of-line keepout
-# of wires that end facing the trunk at the rule's spacing, which the rule
-# itself allows, so frames are only put where the router will route: rule
-# shapes in the given areas, the guides of the nets to route. Even there a
-# frame can meet wiring that stays, at the rule's spacing from the trunk but
-# in an end-of-line or corner rule of the frame; the router then routes that
-# wiring again, and on the base 136 such markers before the route turned
-# into 37 nets routed again far from any change. A session before the route
-# (eco_frames.tcl) finds those frames with the router's checker, and they
-# are left out (skip, a dict of "LAYER x1 y1 x2 y2").
+# and neither wire type FIXED nor dont_touch stops it. So for the route
+# every net that keeps its wire, clock and signal alike, becomes a special
+# net: its wire is detached from it and kept aside, and its shapes are
+# copied into special wiring, which the router takes as fixed. The router
+# then routes only the nets without wire and never rips a held one, and its
+# checker counts no marker between two fixed shapes. Special wiring carries
+# no non-default rule, so each clock rule shape on M2 to M5 is also framed
+# by four routing obstructions as wide as the rule's extra spacing, and new
+# wires keep the rule's clearance to it. One obstruction around the shape
+# would not do: the router reads an obstruction of more than the layer's
+# width as wide metal, which wants 72 nm on M4 and M5. The frame also puts
+# metal into the end-of-line keepout of wires that end facing the trunk at
+# the rule's spacing, which the rule itself allows, so frames are only put
+# where the router will route: rule shapes in the given areas, the guides
+# of the nets to route. A frame that meets the wiring of a net released
+# from the hold (see NETS TO ROUTE) would make the router route that wiring
+# again. A session before the route (eco_frames.tcl) finds those frames
+# with the router's checker, and they are left out (skip, a dict of
+# "LAYER x1 y1 x2 y2").
 proc eco_wire_signature {wire} {
   set words {}
   for {set index 0} {$index < [$wire length]} {incr index} {
     lappend words [$wire getOpcode $index] [$wire getData $index]
   }
   return $words
+}
+
+# The signature and the patches of a wire. The router writes a patch as a
+# rectangle relative to the point before it (PATH, X, Y, RECT), and
+# dbWirePathItr skips such rectangles, so they are decoded here from the
+# wire's own words. Held wiring without them let the router route over
+# 103,750 patches on revision 2 and count no marker.
+proc eco_wire_read {wire} {
+  global eco_layer_ids
+  if {![info exists eco_layer_ids]} {
+    foreach layer [[ord::get_db_tech] getLayers] {
+      set eco_layer_ids([$layer getId]) $layer
+    }
+  }
+  set words {}
+  set patches {}
+  set points {}
+  set x 0
+  set y 0
+  set layer NULL
+  set count [$wire length]
+  for {set index 0} {$index < $count} {incr index} {
+    set opcode [$wire getOpcode $index]
+    set data [$wire getData $index]
+    lappend words $opcode $data
+    switch [expr {$opcode & 31}] {
+      0 - 1 - 13 {
+        set layer $eco_layer_ids($data)
+      }
+      2 {
+        lassign [lindex $points $data] x y layer
+      }
+      4 {
+        set x $data
+      }
+      5 {
+        set y $data
+      }
+      7 - 8 {
+        if {($opcode & 31) == 7} {
+          set via [odb::dbVia_getVia [ord::get_db_block] $data]
+        } else {
+          set via [odb::dbTechVia_getTechVia [ord::get_db_tech] $data]
+        }
+        set layer [expr {$opcode & 128 ? [$via getTopLayer] : [$via getBottomLayer]}]
+      }
+      14 {
+        set box [list [expr {$x + $data}]]
+        foreach origin [list $y $x $y] {
+          lappend points [list $x $y $layer]
+          incr index
+          set operand [$wire getData $index]
+          lappend words [$wire getOpcode $index] $operand
+          lappend box [expr {$origin + $operand}]
+        }
+        lappend patches [list $layer {*}$box]
+      }
+    }
+    lappend points [list $x $y $layer]
+  }
+  return [list $words $patches]
 }
 
 # The shapes of the nets on the named layers, as boxes.
@@ -186,6 +248,12 @@ proc eco_held_boxes {nets layers} {
   set path [odb::dbWirePath]
   set path_shape [odb::dbWirePathShape]
   foreach net $nets {
+    foreach patch [lindex [eco_wire_read [$net getWire]] 1] {
+      lassign $patch layer x1 y1 x2 y2
+      if {[$layer getName] in $layers} {
+        lappend boxes [list $x1 $y1 $x2 $y2]
+      }
+    }
     $itr begin [$net getWire]
     while {[$itr getNextPath $path]} {
       while {[$itr getNextShape $path_shape]} {
@@ -268,75 +336,90 @@ proc eco_hold_wiring {nets areas {skip {}}} {
   set path_shape [odb::dbWirePathShape]
   foreach net $nets {
     set wire [$net getWire]
-    if {$wire eq "NULL"} {
-      utl::error FLW 130 "clock net [$net getName] has no wire to hold"
-    }
     set rule [$net getNonDefaultRule]
     set special [odb::dbSWire_create $net ROUTED]
+    lassign [eco_wire_read $wire] signature patches
+
+    # Segments, vias and patches as plain lists
+    set items {}
     $itr begin $wire
     while {[$itr getNextPath $path]} {
       while {[$itr getNextShape $path_shape]} {
         set shape [odb::dbWirePathShape_shape_get $path_shape]
-        set boxes {}
         if {[$shape isVia]} {
           set point [odb::dbWirePathShape_point_get $path_shape]
           set via [$shape getTechVia]
-          if {$via ne "NULL"} {
-            odb::dbSBox_create $special $via [$point x] [$point y] COREWIRE
-          } else {
+          if {$via eq "NULL"} {
             set via [$shape getVia]
-            odb::dbSBox_create $special $via [$point x] [$point y] COREWIRE
           }
-          foreach box [$via getBoxes] {
-            lappend boxes [$box getTechLayer] [expr {[$box xMin] + [$point x]}] [expr {[$box yMin] + [$point y]}] \
-              [expr {[$box xMax] + [$point x]}] [expr {[$box yMax] + [$point y]}]
-          }
+          lappend items via $via [$point x] [$point y] {}
         } else {
-          set layer [$shape getTechLayer]
-          set box [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
-          lassign $box x1 y1 x2 y2
-          set direction [expr {$x2 - $x1 >= $y2 - $y1 ? $::odb::dbSBox_HORIZONTAL : $::odb::dbSBox_VERTICAL}]
-          odb::dbSBox_create $special $layer $x1 $y1 $x2 $y2 COREWIRE $direction
-          lappend boxes $layer {*}$box
-        }
-        incr shapes
-        if {$rule eq "NULL"} {
-          continue
-        }
-        foreach {layer x1 y1 x2 y2} $boxes {
-          set near 0
-          for {set i [expr {$x1 / 1000}]} {$i <= $x2 / 1000 && !$near} {incr i} {
-            for {set j [expr {$y1 / 1000}]} {$j <= $y2 / 1000} {incr j} {
-              if {[dict exists $bins $i,$j]} {
-                set near 1
-                break
-              }
-            }
-          }
-          if {!$near} {
-            continue
-          }
-          if {[$layer getType] ne "ROUTING" || [$layer getRoutingLevel] < 2 || [$layer getRoutingLevel] > 5} {
-            continue
-          }
-          set extra [expr {[[$rule getLayerRule $layer] getSpacing] - [$layer getSpacing]}]
-          if {$extra <= 0} {
-            continue
-          }
-          foreach {a b c d} [list \
-              [expr {$x1 - $extra}] [expr {$y1 - $extra}] $x1 [expr {$y2 + $extra}] \
-              $x2 [expr {$y1 - $extra}] [expr {$x2 + $extra}] [expr {$y2 + $extra}] \
-              $x1 [expr {$y1 - $extra}] $x2 $y1 \
-              $x1 $y2 $x2 [expr {$y2 + $extra}]] {
-            if {[dict exists $skip "[$layer getName] $a $b $c $d"]} {
-              incr skipped
-              continue
-            }
-            lappend obstructions [odb::dbObstruction_create $block $layer $a $b $c $d]
-          }
+          lappend items box [$shape getTechLayer] [list [$shape xMin] [$shape yMin]] [$shape xMax] [$shape yMax]
         }
       }
     }
+    foreach patch $patches {
+      lassign $patch layer x1 y1 x2 y2
+      lappend items box $layer [list $x1 $y1] $x2 $y2
+    }
+
+    foreach {kind object a b c} $items {
+      incr shapes
+      if {$kind eq "via"} {
+        odb::dbSBox_create $special $object $a $b COREWIRE
+        if {$rule eq "NULL"} {
+          continue
+        }
+        set boxes {}
+        foreach box [$object getBoxes] {
+          lappend boxes [$box getTechLayer] [expr {[$box xMin] + $a}] [expr {[$box yMin] + $b}] \
+            [expr {[$box xMax] + $a}] [expr {[$box yMax] + $b}]
+        }
+      } else {
+        lassign $a x1 y1
+        set x2 $b
+        set y2 $c
+        set direction [expr {$x2 - $x1 >= $y2 - $y1 ? $::odb::dbSBox_HORIZONTAL : $::odb::dbSBox_VERTICAL}]
+        odb::dbSBox_create $special $object $x1 $y1 $x2 $y2 COREWIRE $direction
+        if {$rule eq "NULL"} {
+          continue
+        }
+        set boxes [list $object $x1 $y1 $x2 $y2]
+      }
+      foreach {layer x1 y1 x2 y2} $boxes {
+        set near 0
+        for {set i [expr {$x1 / 1000}]} {$i <= $x2 / 1000 && !$near} {incr i} {
+          for {set j [expr {$y1 / 1000}]} {$j <= $y2 / 1000} {incr j} {
+            if {[dict exists $bins $i,$j]} {
+              set near 1
+              break
+            }
+          }
+        }
+        if {!$near} {
+          continue
+        }
+        if {[$layer getType] ne "ROUTING" || [$layer getRoutingLevel] < 2 || [$layer getRoutingLevel] > 5} {
+          continue
+        }
+        set extra [expr {[[$rule getLayerRule $layer] getSpacing] - [$layer getSpacing]}]
+        if {$extra <= 0} {
+          continue
+        }
+        foreach {a b c d} [list \
+            [expr {$x1 - $extra}] [expr {$y1 - $extra}] $x1 [expr {$y2 + $extra}] \
+            $x2 [expr {$y1 - $extra}] [expr {$x2 + $extra}] [expr {$y2 + $extra}] \
+            $x1 [expr {$y1 - $extra}] $x2 $y1 \
+            $x1 $y2 $x2 [expr {$y2 + $extra}]] {
+          if {[dict exists $skip "[$layer getName] $a $b $c $d"]} {
+            incr skipped
+            continue
+          }
+          lappend obstructions [odb::dbObstruction_create $block $layer $a $b $c $d]
+        }
+      }
+    }
+
     # The router refuses guides of a special net, so they are kept aside too.
     set guides {}
     foreach guide [$net getGuides] {
@@ -345,11 +428,11 @@ proc eco_hold_wiring {nets areas {skip {}}} {
         [$guide isCongested] [$guide isJumper] [$guide isConnectedToTerm]]
       odb::dbGuide_destroy $guide
     }
-    lappend held [list $net $wire [eco_wire_signature $wire] $guides]
+    lappend held [list $net $wire $signature $guides]
     $wire detach
     $net setSpecial
   }
-  utl::info FLW 131 "[llength $held] clock nets held for the route, $shapes shapes, [llength $obstructions] rule obstructions,\
+  utl::info FLW 131 "[llength $held] nets held for the route, $shapes shapes, [llength $obstructions] rule obstructions,\
     $skipped left out"
   return [list $held $obstructions]
 }
@@ -384,28 +467,26 @@ proc eco_release_wiring {state} {
     }
   }
   if {[llength $changed]} {
-    utl::error FLW 132 "[llength $changed] held clock nets changed during the route, among them [lrange $changed 0 4]"
+    utl::error FLW 132 "[llength $changed] held nets changed during the route, among them [lrange $changed 0 4]"
   }
-  utl::info FLW 133 "[llength $held] clock nets released with their wiring unchanged"
+  utl::info FLW 133 "[llength $held] held nets released with their wiring unchanged"
 }
 
 # NETS TO ROUTE
 # The ECO's changed nets, and the nets that an earlier attempt found without
 # access point or that the verification after it (eco_verify.tcl) found in a
 # marker or too near a rule trunk, lose their wires. Each keeps the reason of
-# the first list that names it. Every other clock net is held.
+# the first list that names it. Every other net with a wire is held, except
+# the signal nets that an earlier attempt left in a marker with a net to
+# route (5_5_eco_released.txt): those keep their wires, and the router may
+# move them.
 proc eco_route_nets {} {
   set block [ord::get_db_block]
   set dirty [dict create]
   foreach {name reason} {5_5_eco_changed.txt changed 5_5_eco_ripped.txt "no access point"
       5_5_eco_verify.txt verification} {
-    set path $::env(RESULTS_DIR)/$name
-    if {![file exists $path]} {
-      continue
-    }
-    set file [open $path]
-    foreach net_name [split [read $file] \n] {
-      if {$net_name eq "" || [dict exists $dirty $net_name]} {
+    foreach net_name [eco_read_list $name] {
+      if {[dict exists $dirty $net_name]} {
         continue
       }
       dict set dirty $net_name $reason
@@ -414,22 +495,60 @@ proc eco_route_nets {} {
         odb::dbWire_destroy [$net getWire]
       }
     }
-    close $file
+  }
+  set released [dict create]
+  foreach name [eco_read_list 5_5_eco_released.txt] {
+    if {![dict exists $dirty $name]} {
+      dict set released $name 1
+    }
+  }
+  set clocks [dict create]
+  foreach net [eco_clock_nets] {
+    dict set clocks [$net getName] 1
   }
   set held {}
-  foreach net [eco_clock_nets] {
-    if {![dict exists $dirty [$net getName]]} {
-      lappend held $net
-    }
-  }
+  set held_clocks 0
   set unrouted 0
   foreach net [$block getNets] {
-    if {[$net getSigType] ni {POWER GROUND} && [llength [$net getITerms]] + [llength [$net getBTerms]] >= 2
-        && [$net getWire] eq "NULL"} {
-      incr unrouted
+    if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} {
+      continue
+    }
+    set name [$net getName]
+    if {[$net getWire] eq "NULL"} {
+      if {[dict exists $clocks $name] && ![dict exists $dirty $name]} {
+        utl::error FLW 130 "clock net $name has no wire to hold"
+      }
+      if {[llength [$net getITerms]] + [llength [$net getBTerms]] >= 2} {
+        incr unrouted
+      }
+      continue
+    }
+    if {[dict exists $released $name]} {
+      continue
+    }
+    lappend held $net
+    if {[dict exists $clocks $name]} {
+      incr held_clocks
     }
   }
-  return [dict create dirty $dirty held $held unrouted $unrouted]
+  return [dict create dirty $dirty held $held clocks $held_clocks released $released unrouted $unrouted]
+}
+
+# The names in one of the stage's lists, or none if it is not there.
+proc eco_read_list {name} {
+  set path $::env(RESULTS_DIR)/$name
+  if {![file exists $path]} {
+    return {}
+  }
+  set file [open $path]
+  set names {}
+  foreach line [split [read $file] \n] {
+    if {$line ne ""} {
+      lappend names $line
+    }
+  }
+  close $file
+  return $names
 }
 
 # The guides of the nets without wire, 3 um wider on each side.
@@ -446,6 +565,63 @@ proc eco_route_areas {} {
     }
   }
   return $areas
+}
+
+# Boxes around the wiring of the named nets, each net's extent and 1 um,
+# with boxes that overlap merged.
+proc eco_wiring_boxes {names} {
+  set block [ord::get_db_block]
+  set layers {}
+  foreach layer [[ord::get_db_tech] getLayers] {
+    if {[$layer getType] eq "ROUTING"} {
+      lappend layers [$layer getName]
+    }
+  }
+  set boxes {}
+  foreach name $names {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net getWire] eq "NULL"} {
+      continue
+    }
+    set shapes [eco_held_boxes [list $net] $layers]
+    if {![llength $shapes]} {
+      continue
+    }
+    lassign [lindex $shapes 0] x1 y1 x2 y2
+    foreach shape $shapes {
+      lassign $shape a b c d
+      set x1 [expr {min($x1, $a)}]
+      set y1 [expr {min($y1, $b)}]
+      set x2 [expr {max($x2, $c)}]
+      set y2 [expr {max($y2, $d)}]
+    }
+    lappend boxes [list [expr {$x1 - 1000}] [expr {$y1 - 1000}] [expr {$x2 + 1000}] [expr {$y2 + 1000}]]
+  }
+  set merged 1
+  while {$merged} {
+    set merged 0
+    set result {}
+    foreach box $boxes {
+      lassign $box x1 y1 x2 y2
+      set kept {}
+      foreach other $result {
+        lassign $other a b c d
+        if {$a <= $x2 && $x1 <= $c && $b <= $y2 && $y1 <= $d} {
+          set x1 [expr {min($x1, $a)}]
+          set y1 [expr {min($y1, $b)}]
+          set x2 [expr {max($x2, $c)}]
+          set y2 [expr {max($y2, $d)}]
+          set merged 1
+        } else {
+          lappend kept $other
+        }
+      }
+      lappend kept [list $x1 $y1 $x2 $y2]
+      set result $kept
+    }
+    set boxes $result
+  }
+  return $boxes
 }
 
 # MARKERS

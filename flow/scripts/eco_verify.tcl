@@ -8,84 +8,32 @@ set block [ord::get_db_block]
 # The router's own count can end at zero and still leave a marker: on the
 # base's stage a net that it routed again on its own ended at corner spacing
 # to a held clock leaf, which its checker found at once on the written
-# database. Nets that it routed again on its own, away from the framed
-# areas, can also come nearer a rule trunk than the rule allows. So the
-# written database is checked here, and each net routed again that takes
-# part in a marker or comes too near a trunk is listed, loses its wire in the
-# next attempt and gets frames around its guides there.
+# database. A released net that the router moved away from the framed
+# areas can also come nearer a rule trunk than the rule allows. So the
+# written database is checked here. Each net routed again that takes part
+# in a marker or comes too near a trunk is listed, loses its wire in the
+# next attempt and gets frames around its guides there, and a held signal
+# net in such a marker is released for the next attempt.
 set routed [dict create]
-set file [open $::env(RESULTS_DIR)/5_5_eco_routed.tsv]
-foreach line [split [read $file] \n] {
-  if {$line ne ""} {
-    lassign [split $line \t] name reason
-    dict set routed $name $reason
-  }
+foreach line [eco_read_list 5_5_eco_routed.tsv] {
+  lassign [split $line \t] name reason
+  dict set routed $name $reason
 }
-close $file
 set held [dict create]
 foreach net [eco_clock_nets] {
   if {![dict exists $routed [$net getName]]} {
     dict set held [$net getName] 1
   }
 }
+set release [dict create]
 
-# The router's checker, in boxes around the nets routed again. Each net's
-# box is its wiring's extent and 1 um, and boxes that overlap are merged
+# The router's checker, in boxes around the nets routed again
 # (eco_check_box cuts each into squares of at most 40 um). Run bare, the
 # checker also reports false markers on the edges of its own tiles. A marker
 # that involves a net routed again is therefore checked once more in a box
 # of 1.4 um around it, where no tile edge crosses it, and counts only if it
 # is found there again.
-set layers {}
-foreach layer [[ord::get_db_tech] getLayers] {
-  if {[$layer getType] eq "ROUTING"} {
-    lappend layers [$layer getName]
-  }
-}
-set boxes {}
-dict for {name reason} $routed {
-  set net [$block findNet $name]
-  if {$net eq "NULL" || [$net getWire] eq "NULL"} {
-    continue
-  }
-  set shapes [eco_held_boxes [list $net] $layers]
-  if {![llength $shapes]} {
-    continue
-  }
-  lassign [lindex $shapes 0] x1 y1 x2 y2
-  foreach shape $shapes {
-    lassign $shape a b c d
-    set x1 [expr {min($x1, $a)}]
-    set y1 [expr {min($y1, $b)}]
-    set x2 [expr {max($x2, $c)}]
-    set y2 [expr {max($y2, $d)}]
-  }
-  lappend boxes [list [expr {$x1 - 1000}] [expr {$y1 - 1000}] [expr {$x2 + 1000}] [expr {$y2 + 1000}]]
-}
-set merged 1
-while {$merged} {
-  set merged 0
-  set result {}
-  foreach box $boxes {
-    lassign $box x1 y1 x2 y2
-    set kept {}
-    foreach other $result {
-      lassign $other a b c d
-      if {$a <= $x2 && $x1 <= $c && $b <= $y2 && $y1 <= $d} {
-        set x1 [expr {min($x1, $a)}]
-        set y1 [expr {min($y1, $b)}]
-        set x2 [expr {max($x2, $c)}]
-        set y2 [expr {max($y2, $d)}]
-        set merged 1
-      } else {
-        lappend kept $other
-      }
-    }
-    lappend kept [list $x1 $y1 $x2 $y2]
-    set result $kept
-  }
-  set boxes $result
-}
+set boxes [eco_wiring_boxes [dict keys $routed]]
 set die [$block getDieArea]
 set markers {}
 set area 0
@@ -140,6 +88,13 @@ foreach marker $markers {
   foreach name $involved {
     if {![dict exists $held $name]} {
       dict set offenders $name "marker"
+    }
+  }
+  foreach name $nets {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && ![dict exists $routed $name]
+        && ![dict exists $held $name]} {
+      dict set release $name 1
     }
   }
   # A marker against a held clock net can come back with the net routed
@@ -198,7 +153,6 @@ foreach line [split [read $file] \n] {
 close $file
 utl::info FLW 149 "$near new places nearer a rule trunk than its rule"
 
-set verify_file $::env(RESULTS_DIR)/5_5_eco_verify.txt
 set retry $::env(RESULTS_DIR)/5_5_eco_retry
 if {$confirmed == 0 && $near == 0} {
   utl::info FLW 150 "the route is verified"
@@ -206,16 +160,9 @@ if {$confirmed == 0 && $near == 0} {
   # Nets that this attempt routed afresh already are routed afresh again
   # in the next one, among other nets that lose their wires.
   set listed [dict create]
-  foreach path [list $::env(RESULTS_DIR)/5_5_eco_changed.txt $::env(RESULTS_DIR)/5_5_eco_ripped.txt $verify_file] {
-    if {[file exists $path]} {
-      set file [open $path]
-      foreach name [split [read $file] \n] {
-        if {$name ne ""} {
-          dict set listed $name 1
-        }
-      }
-      close $file
-    }
+  foreach name [concat [eco_read_list 5_5_eco_changed.txt] [eco_read_list 5_5_eco_ripped.txt] \
+      [eco_read_list 5_5_eco_verify.txt]] {
+    dict set listed $name 1
   }
   set added {}
   dict for {name cause} $offenders {
@@ -223,16 +170,9 @@ if {$confirmed == 0 && $near == 0} {
       lappend added $name
     }
   }
-  set keepout_file $::env(RESULTS_DIR)/5_5_eco_keepouts.txt
   set kept [dict create]
-  if {[file exists $keepout_file]} {
-    set file [open $keepout_file]
-    foreach line [split [read $file] \n] {
-      if {$line ne ""} {
-        dict set kept $line 1
-      }
-    }
-    close $file
+  foreach line [eco_read_list 5_5_eco_keepouts.txt] {
+    dict set kept $line 1
   }
   set new_keepouts {}
   foreach keepout [dict keys $keepouts] {
@@ -240,22 +180,31 @@ if {$confirmed == 0 && $near == 0} {
       lappend new_keepouts $keepout
     }
   }
-  if {![llength $added] && ![llength $new_keepouts]} {
+  set released [dict create]
+  foreach name [eco_read_list 5_5_eco_released.txt] {
+    dict set released $name 1
+  }
+  set new_released {}
+  foreach name [dict keys $release] {
+    if {![dict exists $released $name]} {
+      lappend new_released $name
+    }
+  }
+  if {![llength $added] && ![llength $new_keepouts] && ![llength $new_released]} {
     utl::error FLW 151 "$confirmed markers and $near places near trunks left on nets that were routed afresh already,\
-      with their keepouts"
+      with their keepouts and released neighbours"
   }
-  set file [open $verify_file a]
-  foreach name $added {
-    puts $file $name
+  foreach {name lines} [list 5_5_eco_verify.txt $added 5_5_eco_keepouts.txt $new_keepouts \
+      5_5_eco_released.txt $new_released] {
+    set file [open $::env(RESULTS_DIR)/$name a]
+    foreach line $lines {
+      puts $file $line
+    }
+    close $file
   }
-  close $file
-  set file [open $keepout_file a]
-  foreach keepout $new_keepouts {
-    puts $file $keepout
-  }
-  close $file
   close [open $retry w]
   utl::error FLW 152 "$confirmed markers and $near places near trunks, [llength $added] more nets lose their wires\
-    for the next attempt: [lsort $added]; [llength $new_keepouts] more keepouts: $new_keepouts"
+    for the next attempt: [lsort $added]; [llength $new_keepouts] more keepouts: $new_keepouts;\
+    [llength $new_released] held nets released: [lsort $new_released]"
 }
 eco_session_end $start

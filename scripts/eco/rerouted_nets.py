@@ -2,13 +2,13 @@
 """Nets whose routing differs between two DEF files, by the ECO stage's class.
 
 The ECO stage lists the nets that it routed again in 5_5_eco_routed.tsv, each
-with its cause (changed, no access point, verification, router). This script
-reads the NETS section of the stage's start and of the final layout, takes a
-net as routed again when its set of routing statements (the paths between
-ROUTED and NEW, and its non-default rule) differs, and sets that list against
-the stage's, class by class. Nets that are only in one of the two files count
-apart, and a net that only changed its name, with the same routing, is listed
-as renamed.
+with its cause (changed, no access point, verification, without wire,
+released). This script reads the NETS section of the stage's start and of the
+final layout, takes a net as routed again when its set of routing statements
+(the paths between ROUTED and NEW, and its non-default rule) differs, and sets
+that list against the stage's, class by class. Nets that are only in one of
+the two files count apart, and a net that only changed its name, with the same
+routing, is listed as renamed.
 """
 import argparse
 import collections
