@@ -15,8 +15,14 @@ foreach net $held_nets {
 }
 set unrouted [dict get $route_nets unrouted]
 set ripped_file $::env(RESULTS_DIR)/5_5_eco_ripped.txt
+set on_cells 0
+foreach name [eco_read_list 5_5_eco_blocked.txt] {
+  if {[dict exists $released $name]} {
+    incr on_cells
+  }
+}
 utl::info FLW 140 "[dict size $dirty] changed nets, $unrouted to route, [llength $held_nets] nets held\
-  ([dict get $route_nets clocks] clock nets), [dict size $released] released by earlier attempts"
+  ([dict get $route_nets clocks] clock nets), [dict size $released] released ($on_cells on changed cells)"
 
 # Released nets keep their wires, but the router may route them again; they
 # are counted afterwards. Nets to route that no list names came without
@@ -113,9 +119,9 @@ if {[dict size $dirty] == 0 && $unrouted == 0} {
   # its stubborn-tile iterations. Those work on markers against wiring that
   # it cannot move: on revision 2 it stayed at 45 violations from iteration
   # 4 on, and each stubborn-tile iteration after that took 4 to 7 minutes.
-  # The markers left go to the fall-back below. Once nets are released it
-  # runs to the flow's 64 iterations.
-  set end_iteration [expr {[dict size $released] ? 64 : 6}]
+  # The markers left go to the fall-back below. Once nets are released
+  # after markers it runs to the flow's 64 iterations.
+  set end_iteration [expr {[llength [eco_read_list 5_5_eco_released.txt]] ? 64 : 6}]
   if {[catch {log_cmd detailed_route -output_drc $drc_report -droute_end_iter $end_iteration -drc_report_iter_step 1 \
       -verbose 1} message]} {
     eco_release_wiring $held_state

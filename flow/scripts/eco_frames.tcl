@@ -4,6 +4,19 @@ set start [clock seconds]
 log_cmd read_db $::env(RESULTS_DIR)/5_5_eco_placed.odb
 set block [ord::get_db_block]
 
+# HELD WIRING ON CHANGED CELLS
+# Listed once, in the first attempt after the edits (eco_blocked_nets).
+set blocked_list $::env(RESULTS_DIR)/5_5_eco_blocked.txt
+if {![file exists $blocked_list]} {
+  set blocked [eco_blocked_nets [dict get [eco_route_nets] dirty]]
+  set file [open $blocked_list w]
+  foreach name $blocked {
+    puts $file $name
+  }
+  close $file
+  utl::info FLW 163 "[llength $blocked] held nets meet the shapes of changed cells and are released: [lsort $blocked]"
+}
+
 # FRAMES THAT MEET RELEASED WIRING
 # This session sets up the route as eco_droute.tcl does, with the same nets
 # held and the same frames around the rule shapes, and runs the router's
@@ -14,7 +27,7 @@ set block [ord::get_db_block]
 # (eco_verify.tcl) measures the clearance to the trunks all the same. The
 # checker keeps the design that it read first for the rest of the session
 # (a second pass after the frames were removed found the same 316 markers),
-# so it runs once. The frames to leave out go to
+# so it is set up once. The frames to leave out go to
 # 5_5_eco_frames_dropped.txt; the database is not written.
 set route_nets [eco_route_nets]
 set boxes {}
@@ -34,18 +47,45 @@ if {![dict size [dict get $route_nets released]]} {
     set box [$frame getBBox]
     lappend boxes [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
   }
-  # The checker runs only around the released nets' wiring, which is
-  # where a frame can meet a shape that the router may move.
-  set index 0
-  foreach window [eco_wiring_boxes [dict keys [dict get $route_nets released]]] {
-    lassign $window x1 y1 x2 y2
-    foreach item $boxes {
-      lassign $item frame_layer fx1 fy1 fx2 fy2
-      if {$fx1 <= $x2 && $x1 <= $fx2 && $fy1 <= $y2 && $y1 <= $fy2} {
-        lappend markers {*}[eco_check_box $window 5_5_eco_frames_[incr index]]
-        break
+  # The checker runs only around the frames within 1 um of a released
+  # net's shape, since only there can a frame meet wiring that the router
+  # may move.
+  set released_nets {}
+  foreach name [dict keys [dict get $route_nets released]] {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      lappend released_nets $net
+    }
+  }
+  set bins [dict create]
+  foreach shape [eco_held_boxes $released_nets [eco_routing_layers]] {
+    lassign $shape a b c d
+    for {set i [expr {$a / 1000}]} {$i <= $c / 1000} {incr i} {
+      for {set j [expr {$b / 1000}]} {$j <= $d / 1000} {incr j} {
+        dict set bins $i,$j 1
       }
     }
+  }
+  set windows {}
+  foreach item $boxes {
+    lassign $item frame_layer a b c d
+    set window [list [expr {$a - 1000}] [expr {$b - 1000}] [expr {$c + 1000}] [expr {$d + 1000}]]
+    set near 0
+    for {set i [expr {[lindex $window 0] / 1000}]} {$i <= [lindex $window 2] / 1000 && !$near} {incr i} {
+      for {set j [expr {[lindex $window 1] / 1000}]} {$j <= [lindex $window 3] / 1000} {incr j} {
+        if {[dict exists $bins $i,$j]} {
+          set near 1
+          break
+        }
+      }
+    }
+    if {$near} {
+      lappend windows $window
+    }
+  }
+  set index 0
+  foreach window [eco_merge_boxes $windows] {
+    lappend markers {*}[eco_check_box $window 5_5_eco_frames_[incr index]]
   }
   if {[llength $markers]} {
     set units [$block getDbUnitsPerMicron]
@@ -72,8 +112,8 @@ if {![dict size [dict get $route_nets released]]} {
       }
     }
   }
-  utl::info FLW 155 "[llength $boxes] frames, [llength $markers] markers around the released wiring, $hits with a frame\
-    among their sources, [dict size $dropped] frames left out"
+  utl::info FLW 155 "[llength $boxes] frames, [llength $windows] near released wiring, [llength $markers] markers around\
+    them, $hits with a frame among their sources, [dict size $dropped] frames left out"
 }
 
 set file [open $::env(RESULTS_DIR)/5_5_eco_frames_dropped.txt w]

@@ -168,7 +168,8 @@ if {[llength $unguided] > 0} {
 # The detailed route runs in a session of its own, which reads the
 # changed nets from this list. The lists of earlier attempts are removed.
 file delete $::env(RESULTS_DIR)/5_5_eco_ripped.txt $::env(RESULTS_DIR)/5_5_eco_verify.txt \
-  $::env(RESULTS_DIR)/5_5_eco_keepouts.txt $::env(RESULTS_DIR)/5_5_eco_released.txt
+  $::env(RESULTS_DIR)/5_5_eco_keepouts.txt $::env(RESULTS_DIR)/5_5_eco_released.txt \
+  $::env(RESULTS_DIR)/5_5_eco_blocked.txt
 set changed_list [open $::env(RESULTS_DIR)/5_5_eco_changed.txt w]
 dict for {name net} $dirty {
   puts $changed_list $name

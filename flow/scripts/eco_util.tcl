@@ -244,41 +244,52 @@ proc eco_wire_read {wire} {
 # The shapes of the nets on the named layers, as boxes.
 proc eco_held_boxes {nets layers} {
   set boxes {}
+  foreach net $nets {
+    foreach shape [eco_net_shapes $net $layers] {
+      lappend boxes [lrange $shape 1 end]
+    }
+  }
+  return $boxes
+}
+
+# The shapes of one net on the named layers, each as layer name and box.
+proc eco_net_shapes {net layers} {
+  set shapes {}
+  foreach patch [lindex [eco_wire_read [$net getWire]] 1] {
+    lassign $patch layer x1 y1 x2 y2
+    if {[$layer getName] in $layers} {
+      lappend shapes [list [$layer getName] $x1 $y1 $x2 $y2]
+    }
+  }
   set itr [odb::dbWirePathItr]
   set path [odb::dbWirePath]
   set path_shape [odb::dbWirePathShape]
-  foreach net $nets {
-    foreach patch [lindex [eco_wire_read [$net getWire]] 1] {
-      lassign $patch layer x1 y1 x2 y2
-      if {[$layer getName] in $layers} {
-        lappend boxes [list $x1 $y1 $x2 $y2]
+  $itr begin [$net getWire]
+  while {[$itr getNextPath $path]} {
+    while {[$itr getNextShape $path_shape]} {
+      set shape [odb::dbWirePathShape_shape_get $path_shape]
+      if {![$shape isVia]} {
+        set name [[$shape getTechLayer] getName]
+        if {$name in $layers} {
+          lappend shapes [list $name [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+        }
+        continue
       }
-    }
-    $itr begin [$net getWire]
-    while {[$itr getNextPath $path]} {
-      while {[$itr getNextShape $path_shape]} {
-        set shape [odb::dbWirePathShape_shape_get $path_shape]
-        if {![$shape isVia]} {
-          if {[[$shape getTechLayer] getName] in $layers} {
-            lappend boxes [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
-          }
-          continue
-        }
-        set point [odb::dbWirePathShape_point_get $path_shape]
-        set via [$shape getTechVia]
-        if {$via eq "NULL"} {
-          set via [$shape getVia]
-        }
-        foreach box [$via getBoxes] {
-          if {[[$box getTechLayer] getName] in $layers} {
-            lappend boxes [list [expr {[$box xMin] + [$point x]}] [expr {[$box yMin] + [$point y]}] \
-              [expr {[$box xMax] + [$point x]}] [expr {[$box yMax] + [$point y]}]]
-          }
+      set point [odb::dbWirePathShape_point_get $path_shape]
+      set via [$shape getTechVia]
+      if {$via eq "NULL"} {
+        set via [$shape getVia]
+      }
+      foreach box [$via getBoxes] {
+        set name [[$box getTechLayer] getName]
+        if {$name in $layers} {
+          lappend shapes [list $name [expr {[$box xMin] + [$point x]}] [expr {[$box yMin] + [$point y]}] \
+            [expr {[$box xMax] + [$point x]}] [expr {[$box yMax] + [$point y]}]]
         }
       }
     }
   }
-  return $boxes
+  return $shapes
 }
 
 # The named cells that overlap one of the boxes, each with a box to block:
@@ -477,8 +488,9 @@ proc eco_release_wiring {state} {
 # access point or that the verification after it (eco_verify.tcl) found in a
 # marker or too near a rule trunk, lose their wires. Each keeps the reason of
 # the first list that names it. Every other net with a wire is held, except
-# the signal nets that an earlier attempt left in a marker with a net to
-# route (5_5_eco_released.txt): those keep their wires, and the router may
+# the signal nets that meet the shapes of a changed cell (5_5_eco_blocked.txt)
+# and those that an earlier attempt left in or near a marker with a net to
+# route (5_5_eco_released.txt). Those keep their wires, and the router may
 # move them.
 proc eco_route_nets {} {
   set block [ord::get_db_block]
@@ -497,7 +509,7 @@ proc eco_route_nets {} {
     }
   }
   set released [dict create]
-  foreach name [eco_read_list 5_5_eco_released.txt] {
+  foreach name [concat [eco_read_list 5_5_eco_blocked.txt] [eco_read_list 5_5_eco_released.txt]] {
     if {![dict exists $dirty $name]} {
       dict set released $name 1
     }
@@ -551,6 +563,140 @@ proc eco_read_list {name} {
   return $names
 }
 
+# HELD WIRING ON CHANGED CELLS
+# The router counts no marker between two fixed shapes, so a held wire over
+# a pin or an obstruction of a new, moved or resized cell would stay in a
+# short that it never sees. On revision 2 the D pin of the new flop
+# early_dbid_cfg has an M2 shape under the held M2 wire of net874. The held
+# signal nets whose M1, V1 or M2 shapes come within the layer's spacing of
+# such a cell's shapes are listed, and every attempt releases them. A
+# cell counts as changed when every signal pin that it has is on a changed
+# net. A held clock net there stops the stage, since the legalisation keeps
+# new cells clear of clock shapes.
+proc eco_blocked_nets {dirty} {
+  set block [ord::get_db_block]
+  set tech [ord::get_db_tech]
+  set layers {M1 V1 M2}
+  set boxes [dict create]
+  set bins [dict create]
+  set cells [dict create]
+  foreach name [dict keys $dirty] {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      dict set cells [$iterm getInst] 1
+    }
+  }
+  foreach inst [dict keys $cells] {
+    set pins 0
+    set changed 1
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+        continue
+      }
+      incr pins
+      if {![dict exists $dirty [$net getName]]} {
+        set changed 0
+        break
+      }
+    }
+    if {!$pins || !$changed} {
+      continue
+    }
+    set master [$inst getMaster]
+    set width [$master getWidth]
+    set height [$master getHeight]
+    set cell [$inst getBBox]
+    set shapes [$master getObstructions]
+    foreach mterm [$master getMTerms] {
+      foreach mpin [$mterm getMPins] {
+        lappend shapes {*}[$mpin getGeometry]
+      }
+    }
+    foreach shape $shapes {
+      set layer [$shape getTechLayer]
+      if {$layer eq "NULL" || [$layer getName] ni $layers} {
+        continue
+      }
+      set x1 [$shape xMin]
+      set y1 [$shape yMin]
+      set x2 [$shape xMax]
+      set y2 [$shape yMax]
+      switch [$inst getOrient] {
+        R0 {}
+        MX {lassign [list [expr {$height - $y2}] [expr {$height - $y1}]] y1 y2}
+        MY {lassign [list [expr {$width - $x2}] [expr {$width - $x1}]] x1 x2}
+        R180 {
+          lassign [list [expr {$width - $x2}] [expr {$width - $x1}] [expr {$height - $y2}] [expr {$height - $y1}]] x1 x2 y1 y2
+        }
+        default {utl::error FLW 161 "cell [$inst getName] has orientation [$inst getOrient]"}
+      }
+      set spacing [$layer getSpacing]
+      set box [list [expr {[$cell xMin] + $x1 - $spacing}] [expr {[$cell yMin] + $y1 - $spacing}] \
+        [expr {[$cell xMin] + $x2 + $spacing}] [expr {[$cell yMin] + $y2 + $spacing}]]
+      dict lappend boxes [$layer getName] $box
+      lassign $box a b c d
+      for {set i [expr {$a / 1000}]} {$i <= $c / 1000} {incr i} {
+        for {set j [expr {$b / 1000}]} {$j <= $d / 1000} {incr j} {
+          dict set bins $i,$j 1
+        }
+      }
+    }
+  }
+  set clocks [dict create]
+  foreach net [eco_clock_nets] {
+    dict set clocks [$net getName] 1
+  }
+  set blocked {}
+  foreach net [$block getNets] {
+    if {[$net getWire] eq "NULL" || [$net getSigType] in {POWER GROUND} || [$net isSpecial]} {
+      continue
+    }
+    set near 0
+    foreach guide [$net getGuides] {
+      set box [$guide getBox]
+      for {set i [expr {[$box xMin] / 1000}]} {$i <= [$box xMax] / 1000 && !$near} {incr i} {
+        for {set j [expr {[$box yMin] / 1000}]} {$j <= [$box yMax] / 1000} {incr j} {
+          if {[dict exists $bins $i,$j]} {
+            set near 1
+            break
+          }
+        }
+      }
+      if {$near} {
+        break
+      }
+    }
+    if {!$near} {
+      continue
+    }
+    set hit 0
+    foreach shape [eco_net_shapes $net $layers] {
+      lassign $shape layer a b c d
+      if {![dict exists $boxes $layer]} {
+        continue
+      }
+      foreach box [dict get $boxes $layer] {
+        lassign $box x1 y1 x2 y2
+        if {$a < $x2 && $x1 < $c && $b < $y2 && $y1 < $d} {
+          set hit 1
+        }
+      }
+    }
+    if {!$hit} {
+      continue
+    }
+    if {[dict exists $clocks [$net getName]]} {
+      utl::error FLW 162 "a changed cell meets the held clock net [$net getName]"
+    }
+    lappend blocked [$net getName]
+  }
+  return $blocked
+}
+
 # The guides of the nets without wire, 3 um wider on each side.
 proc eco_route_areas {} {
   set areas {}
@@ -571,19 +717,13 @@ proc eco_route_areas {} {
 # with boxes that overlap merged.
 proc eco_wiring_boxes {names} {
   set block [ord::get_db_block]
-  set layers {}
-  foreach layer [[ord::get_db_tech] getLayers] {
-    if {[$layer getType] eq "ROUTING"} {
-      lappend layers [$layer getName]
-    }
-  }
   set boxes {}
   foreach name $names {
     set net [$block findNet $name]
     if {$net eq "NULL" || [$net getWire] eq "NULL"} {
       continue
     }
-    set shapes [eco_held_boxes [list $net] $layers]
+    set shapes [eco_held_boxes [list $net] [eco_routing_layers]]
     if {![llength $shapes]} {
       continue
     }
@@ -597,6 +737,20 @@ proc eco_wiring_boxes {names} {
     }
     lappend boxes [list [expr {$x1 - 1000}] [expr {$y1 - 1000}] [expr {$x2 + 1000}] [expr {$y2 + 1000}]]
   }
+  return [eco_merge_boxes $boxes]
+}
+
+proc eco_routing_layers {} {
+  set layers {}
+  foreach layer [[ord::get_db_tech] getLayers] {
+    if {[$layer getType] eq "ROUTING"} {
+      lappend layers [$layer getName]
+    }
+  }
+  return $layers
+}
+
+proc eco_merge_boxes {boxes} {
   set merged 1
   while {$merged} {
     set merged 0

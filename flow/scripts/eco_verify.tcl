@@ -181,7 +181,7 @@ if {$confirmed == 0 && $near == 0} {
     }
   }
   set released [dict create]
-  foreach name [eco_read_list 5_5_eco_released.txt] {
+  foreach name [concat [eco_read_list 5_5_eco_blocked.txt] [eco_read_list 5_5_eco_released.txt]] {
     dict set released $name 1
   }
   set new_released {}
