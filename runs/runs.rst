@@ -3,7 +3,8 @@ Runs
 
 Every row was run from the commit named in its record. ORFS ran on six
 threads up to ``route-96`` and on four from ``route-96c``, and detailed
-routing on ten threads, then fourteen from ``route-96b``. Placement figures
+routing on ten threads, then fourteen from ``route-96b``. The ECO routes
+from ``held-trial-b`` on ran on eight threads. Placement figures
 use ideal clocks and placement parasitics. Figures that involve the
 register-file macros rest on their typical-only Liberty view and are
 estimates.
@@ -518,6 +519,46 @@ estimates.
      - 0
      - 6,742.8, 6,751.2 (sign-off's cell area)
      - `release-1-1`_
+   * - held-trial-b
+     - 96
+     - revision 2's ECO route from the placed database of ``release-1.1``
+       with every untouched net held but without the router's patches:
+       four routes, and the verification found 32 shorts on M2 against
+       the missing patches; stopped
+     -
+     -
+     -
+     -
+     - 32
+     -
+     - `eco-route-held`_
+   * - held-all-1
+     - 96
+     - revision 2's ECO route from the placed database of ``release-1.1``
+       at 5d39fcd: every untouched net held with its patches, 8 released
+       on changed cells and 59 after the first route's 19 markers; the
+       second route verified, 295 nets routed again (48 released), 62
+       minutes; the stage's timing, not sign-off's
+     - +0.2 (SS)
+     - 0
+     - +7.7 (FF)
+     -
+     - 0
+     -
+     - `eco-route-held`_
+   * - held-all-2
+     - 96
+     - the base's ECO route from the placed database of ``release-1.1``
+       at 5d39fcd: 18 nets released after the first route's 3 markers;
+       the second route verified, 82 nets routed again (10 released), 21
+       minutes; the stage's timing, not sign-off's
+     - +2.3 (SS)
+     - 0
+     - +7.5 (FF)
+     -
+     - 0
+     -
+     - `eco-route-held`_
 
 .. _trial-128: trial_128.rst
 .. _place-96: place_96.rst
@@ -530,3 +571,4 @@ estimates.
 .. _eco-revision: eco_revision.rst
 .. _release-1: release_1.rst
 .. _release-1-1: release_1_1.rst
+.. _eco-route-held: eco_route_held.rst

@@ -115,12 +115,12 @@ if {[dict size $dirty] == 0 && $unrouted == 0} {
     lset held_state 1 [concat [lindex $held_state 1] $keepouts]
     utl::info FLW 158 "[llength $keepouts] keepouts from earlier attempts"
   }
-  # With every neighbour held, the router ends after iteration 6, before
-  # its stubborn-tile iterations. Those work on markers against wiring that
-  # it cannot move: on revision 2 it stayed at 45 violations from iteration
-  # 4 on, and each stubborn-tile iteration after that took 4 to 7 minutes.
-  # The markers left go to the fall-back below. Once nets are released
-  # after markers it runs to the flow's 64 iterations.
+  # With every neighbour held, the router ends after iteration 6. Its later
+  # iterations work on markers against wiring that it cannot move: on
+  # revision 2 it stayed at 45 or 46 violations from iteration 4 to 6, and
+  # each stubborn-tile iteration took 4 to 8 minutes. The markers left go to
+  # the fall-back below. Once nets are released after markers it runs to
+  # the flow's 64 iterations.
   set end_iteration [expr {[llength [eco_read_list 5_5_eco_released.txt]] ? 64 : 6}]
   if {[catch {log_cmd detailed_route -output_drc $drc_report -droute_end_iter $end_iteration -drc_report_iter_step 1 \
       -verbose 1} message]} {

@@ -183,8 +183,9 @@ proc eco_wire_signature {wire} {
 # The signature and the patches of a wire. The router writes a patch as a
 # rectangle relative to the point before it (PATH, X, Y, RECT), and
 # dbWirePathItr skips such rectangles, so they are decoded here from the
-# wire's own words. Held wiring without them let the router route over
-# 103,750 patches on revision 2 and count no marker.
+# wire's own words. Without them the held wiring of revision 2 lacked
+# 103,750 patches, and the router routed over some of them without a
+# marker.
 proc eco_wire_read {wire} {
   global eco_layer_ids
   if {![info exists eco_layer_ids]} {
