@@ -727,9 +727,10 @@ Known weaknesses and open items
   block flat stands.
 - The snoop-target write-mask fanout has no planned buffer tree. Its slew
   is repaired at every stage instead.
-- The macro clock's delay stages name a cell and its net alike. The finish
-  stage renames the net. The source is not mended, and releases 1.0 and
-  1.1 were built with it.
+- In releases 1.0 and 1.1 the macro clock's delay stages named a cell and
+  its net alike, and the finish stage renamed the net. From release 2.0
+  the tree step names the nets ``macro_clock_delay_net_N`` at the source;
+  the finish stage's renaming stays for any other such pair.
 - Insertion and skew over all ``cfg_clk`` registers, leakage at SS,
   dynamic IR drop and fault coverage are not measured.
 - The abstract's obstructions end at y = 99.98 um, 0.277 um short of the

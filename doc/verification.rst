@@ -118,15 +118,14 @@ reason:
   cycles of an early release, SNP out or DAT in beside an early release, and
   a check of the reissue against the new request in that cycle are not
   exercised. The interface specification states the last one.
-- Revision 2's routing on the closing base counts as clean only because a
-  second run of the router's checker, on the written database in a session
-  of its own, found none of the 72 violations that the router reported
-  after its DRT-1231 restart (run ``eco-96g``). Sign-off's DRC and LVS pass
-  on that database, but the cause of the router's count is not traced.
-  The confirmation keeps violations that the checker does find: on a
-  database with a new cell moved onto its neighbour it kept 3
-  (``tests/cases/eco/drc_confirm_fault.tcl``); that test needs a routed
-  revision 2 and is not in CI.
+- An ECO stage's route counts as clean only when its verification session
+  (``flow/scripts/eco_verify.tcl``) finds no marker of the router's
+  checker on a net routed again, in boxes around those nets on the written
+  database, and no new place nearer a rule trunk than its rule. The
+  checker is not run over the whole die there. ``make eco-verify-fault``
+  moves one cell on a net routed again onto its neighbour in a copy of
+  the base's verified ECO database and requires the verification to
+  refuse it; it needs a routed base and is not in CI.
 
 Four-state check
 ----------------

@@ -127,5 +127,26 @@ eco-run:
 	$(ORFS) do-5_route.sdc
 	$(call eco_sessions,$(FLOW_RESULTS),base,$(ECO_EDITS_ARG))
 
+# The route's verification must refuse a bad copy of the base's verified
+# ECO database: one cell on a net routed again moved onto its neighbour.
+# It must stop with FLW-152 (another attempt asked for) or FLW-151.
+VERIFY_FAULT := $(FLOW_WORK)/results/asap7/gaillac_txc/eco_verify_fault
+
+.PHONY: eco-verify-fault
+
+eco-verify-fault:
+	FAULT_FROM=$(FLOW_RESULTS) FAULT_TO=$(VERIFY_FAULT) openroad -no_init -exit -threads 1 \
+		tests/cases/eco/verify_fault.tcl
+	rm -rf $(FLOW_WORK)/logs/asap7/gaillac_txc/eco_verify_fault
+	@if $(ORFS) FLOW_VARIANT=eco_verify_fault NUM_CORES=$(ROUTE_CORES) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_verify.tcl \
+			RUN_LOG_NAME_STEM=5_5_eco_verify > $(VERIFY_FAULT)/verify.log 2>&1; then \
+		echo "eco-verify-fault: the verification passed a database with a moved cell"; exit 1; \
+	fi
+	@grep -E 'FLW-015[12]' $(VERIFY_FAULT)/verify.log \
+		|| { echo "eco-verify-fault: the verification stopped for another reason"; tail -5 $(VERIFY_FAULT)/verify.log; exit 1; }
+	@! grep -q 'FLW-0152' $(VERIFY_FAULT)/verify.log || [ -f $(VERIFY_FAULT)/5_5_eco_retry ] \
+		|| { echo "eco-verify-fault: no retry was asked for"; exit 1; }
+	@echo "eco-verify-fault: the moved cell was refused, as it must be"
+
 finish: eco
 	$(call run_stage,finish,$(FINISH_INPUTS),$(FINISH_SETTINGS),$(FLOW_RESULTS)/6_final.gds,do-finish do-gds)

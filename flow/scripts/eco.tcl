@@ -34,13 +34,27 @@ if {$::env(ECO_REPAIR)} {
   log_cmd repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -sequence vt_swap \
     -skip_pin_swap -skip_gate_cloning -skip_buffering -skip_buffer_removal -verbose
 }
+# With a setup margin above zero the swap sequence also trades a cell for
+# one of another drive that shares its outline (OR3x1 SLVT for OR3x2 LVT on
+# run base-2), whose pins differ and whose nets would lose their wires.
+# Such a change is taken back, so that only true twins are listed.
 set swaps [open $::env(RESULTS_DIR)/5_4_eco_swaps.tsv w]
+set reverted 0
 foreach inst [$block getInsts] {
-  set master [[$inst getMaster] getName]
-  if {$master ne $master_before([$inst getName])} {
-    puts $swaps "[$inst getName]\t$master"
+  set master [$inst getMaster]
+  set old_name $master_before([$inst getName])
+  if {[$master getName] eq $old_name} {
+    continue
   }
+  set old_master [[ord::get_db] findMaster $old_name]
+  if {[eco_pin_shapes $master] ne [eco_pin_shapes $old_master]} {
+    $inst swapMaster $old_master
+    incr reverted
+    continue
+  }
+  puts $swaps "[$inst getName]\t[$master getName]"
 }
 close $swaps
+utl::info FLW 189 "$reverted changes to a master with other pins taken back"
 eco_figures "after the Vt swaps (estimate)"
 eco_session_end $start
