@@ -242,7 +242,8 @@ Bench runs are named by their plusargs (``+test=NAME``) in ``design.json``.
        finding ``net7525`` at 18 nm on ``hold-96h``'s route (run
        ``verify-96h``), and in run ``release-1.1`` again in the base's
        second attempt, and no such place after the third attempt or on
-       revision 2's route
+       revision 2's route; with every unchanged net held (from release
+       2.0), no such place on the routes of ``base-2`` and ``metal-1``
    * - R20
      - high
      - A held clock wire cannot step aside, so a new cell legalised under a
@@ -265,7 +266,9 @@ Bench runs are named by their plusargs (``+test=NAME``) in ``design.json``.
        runs on both. The integration notes keep the advice to time the block
        flat and state the margin left.
      - the clock-wiring check on both revisions and sign-off's hold per
-       corner: +7.5 ps at FF on each (run ``release-1.1``)
+       corner: +7.5 ps at FF on each (run ``release-1.1``); +8.4 ps at FF
+       on both revisions and 379 clock nets unchanged through both stages
+       (runs ``base-2`` and ``metal-1``)
    * - R22
      - medium
      - Proving the held route on revision 2 after the hold repair builds
@@ -291,14 +294,18 @@ Bench runs are named by their plusargs (``+test=NAME``) in ``design.json``.
        x2 near what the new cells join. The trial maps the patch onto the
        spares of a copy of the routed base, routes, extracts and times it
        before the base is accepted, and a miss is mended in the base.
-     - ``make eco-trial`` on the routed base before its ECO stage (run
-       ``trial-1``, record ``runs/base_2.rst``): +23.7 to +49.2 ps into the
-       four registers at SS with the new nets on placement estimates, no
-       cell changed; its route was not finished. The margin on release
-       1.1's netlist (run ``margin-cts``: +311.8 to +323.5 ps into the four
-       registers after the tree, against +260.8 to +289.0 ps). The routed
-       trial, the trial after the base's ECO stage and revision 2's
-       sign-off are not run yet.
+     - revision 2 in metal only on the routed base after its ECO stage,
+       before the base was accepted (run ``metal-1``, ``runs/metal_1.rst``):
+       routed, extracted and signed off, the four registers read +22.1,
+       +16.1, +16.9 and -6.2 ps at SS, against +49.2 to +23.7 ps on
+       placement estimates (run ``trial-1``), so the trial misses and the
+       base is to be mended and placed again. The two causes found are the
+       collision spares' cluster 50 um west of the four registers and a
+       base path into the new logic that the margin does not cover. The
+       margin on release 1.1's netlist (run ``margin-cts``: +311.8 to
+       +323.5 ps into the four registers after the tree, against +260.8 to
+       +289.0 ps); on ``base-2`` the four read +305.0 to +379.6 ps at
+       sign-off. The mended base is not built yet.
    * - R24
      - medium
      - Revision 2 leaves 19 base cells dead; freeing each dead gate's output
@@ -307,8 +314,8 @@ Bench runs are named by their plusargs (``+test=NAME``) in ``design.json``.
        register pins move (``eco/spare_patch.tcl`` stops on a touched net
        with loads and no driver).
      - the patch on the stand-in spare base (run ``metal-standin``: no net
-       without a driver before or after); revision 2's structure check in
-       sign-off is not run yet
+       without a driver before or after); sign-off's structure, design and
+       equivalence checks on revision 2 of ``metal-1`` pass
    * - R25
      - medium
      - A used spare keeps its own name, so its D would be timed as an
@@ -317,10 +324,10 @@ Bench runs are named by their plusargs (``+test=NAME``) in ``design.json``.
      - The synchronizer pair and the ``cfg_clk`` spare carry revision 2's
        register names in the base (``u_cdc.u_static_sync.first_stage[15]``,
        ``data_out[15]``, ``early_dbid_cfg``).
-     - the three named spares on the base's placement (run ``base-2``) and
-       sign-off's structure, equivalence and crossings on release 1.1's
-       tree with spares (run ``spares-96``); revision 2's crossings on the
-       new base are not run yet
+     - the three named spares on the base's placement (run ``base-2``);
+       sign-off's crossings on revision 2 of ``metal-1`` (18 crossings on
+       the named pair's entry, none unlisted) and its frozen clock tree with
+       no exception
    * - R26
      - medium
      - A spare check that fails on every spare that is not tied would fail
@@ -330,11 +337,15 @@ Bench runs are named by their plusargs (``+test=NAME``) in ``design.json``.
        spares to the spare rules.
      - ``make check-faults`` (spare family: a used spare missing from the
        list and a listed connection that is not in the database each fail,
-       run ``spares-96``); ``make eco-checks`` on revision 2 is not run yet
+       run ``spares-96``); ``make eco-checks`` on revision 2 of ``metal-1``
+       passes with 69 used spares listed
    * - R27
      - medium
      - The sign-off record holds revision 2's 122 added cells; a metal-only
        revision gives 0 and fails the record check under ``--release``.
      - In the release clone after the build, ``--record`` on both
        configurations, committed with its reason, then ``--release`` on each.
-     - not run yet (release 2.0)
+     - not run yet (release 2.0). On ``base-2`` and ``metal-1`` the record
+       check fails as expected, on ``excepted_endpoints`` (the spares' tied
+       inputs) and on revision 2's ``eco_cells_added_or_moved`` (0 against
+       122)

@@ -180,3 +180,99 @@ against 841 in release 1.1's revision 2 route, and was stopped in its
 second, so the routed, extracted and per-corner figures that decide whether the base is accepted are still
 to come. The trial also ran before the base's own ECO stage, whose hold
 buffers and swaps will move these paths a little.
+
+The base's ECO stage
+--------------------
+
+``make eco`` ran on the routed database with the held-net route merged
+into the committed flow (every net that keeps its wire held with its
+patch rectangles; runs/eco_route_held.rst). A first run at a setup margin
+of 0 ended at +0.004 ps at SS (copy 2's read address), with 44 SLVT swaps.
+That leaves revision 2 nothing: its spare gates' inputs join base nets and
+load their drivers, and a metal-only change cannot repair. The stage now
+repairs setup to 5 ps (``ECO_SETUP_MARGIN``). At that margin the swap
+sequence also traded one cell for another drive that shares its outline
+(OR3x1 SLVT for OR3x2 LVT), whose pins differ, and the editing session
+stopped (FLW-0065); such a trade is now taken back in the listing session
+(FLW-0189), and the second run went through:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.1's base stage
+     - ``base-2``'s stage
+   * - before (SS, routed)
+     - -31.5 ps
+     - -28.1 ps, TNS -141.5 ps, 68 slew pins
+   * - swaps to SLVT, in place
+     - 21
+     - 62 (1 trade to another drive taken back)
+   * - new cells
+     - 35 hold buffers, 1 slew buffer
+     - 1 hold buffer, 1 slew buffer
+   * - nets routed again
+     - 105, in three attempts
+     - 6 (4 changed, 2 without wire), in one attempt, verified
+   * - route sessions (frames, route, verification)
+     - 68.5 min
+     - 8.7 min (0.2, 6.3, 2.2)
+   * - whole stage, with the timing of every corner and mode
+     - 83.0 min
+     - 21 min
+   * - after (stage's sessions, one corner and mode each)
+     - setup +2.3 ps SS, hold +7.5 ps FF
+     - setup +4.9 ps SS, hold +8.4 ps FF
+
+Finishing took 5 minutes. ``make eco-verify-fault`` then moved one cell on
+a net that the stage routed again (``hold12937`` on
+``tap_rsp_out_flit[48]``) one site onto its neighbour in a copy of the
+stage's database, and the verification refused it with 4 markers
+(FLW-0151).
+
+The base's sign-off
+-------------------
+
+``make signoff-base`` on the finished database (working build, commit
+1b5c9f8's flow): 29 checks pass and the record check fails, as planned
+until the record is renewed in the release clone (review R27). Its one
+failing item is ``excepted_endpoints``, 11,787 against release 1.0's
+11,728: the spare flops' tied inputs and the revision ties add untimed
+endpoints. Sign-off's figures:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode, corner
+     - setup (ps)
+     - hold (ps)
+   * - func SS
+     - +4.9 (copy 2's read address)
+     - +34.6
+   * - func TT
+     - +183.3
+     - +19.4
+   * - func FF
+     - +262.9
+     - +8.4 (``tap_req_in_flit[23]``)
+   * - shift SS
+     - +282.6
+     - +34.8
+   * - shift TT
+     - +497.3
+     - +20.5
+   * - shift FF
+     - +615.2
+     - +10.1
+
+Slew 0 pins over (worst 0.292 ns at SS), static IR drop VDD 2.04% and VSS
+2.24%, no router violation or short, 512,590 um of wire, 112.7 mW on the
+workload. Our checks on the same database (``make checks xprop``) pass:
+scan (8 chains, 5,378 flops), clock (SS insertion 264.8 ps, skew 74.3 ps,
+macro clocks 29.9 to 91.8 ps ahead of the registers; release 1.1: 275.7,
+71.2, 23.0 to 74.8), SLVT 13.2% (12.7%), utilization 48.40% at the start
+and 53.02% final (48.20%, 52.52%), clock wiring (379 clock nets unchanged
+through the stage), spares (564 in 4 regions, 174 ties) and the four-state
+check. Skew is 3.1 ps and the macro clocks' widest lead 17 ps worse than
+release 1.1's: the tree was built again on the new placement, and neither
+was tuned.

@@ -134,18 +134,53 @@ Changes for release 2.0
   loses the Vt-swap listing, the repair and the re-placement of new cells,
   and its route has only the spare connections to make (202 nets on the
   new base's global-route database, against 247 in release 1.1).
-- An ECO route that holds every unchanged net, not only the clock nets,
-  with the router's patch rectangles, was built and tried on copies of
-  release 1.1's databases in a build of its own (eight threads, sharing
-  the machine; runs ``held-all-1`` and ``held-all-2``). Both routes
-  verified and every untouched net kept its wire. The base's three route
-  sessions took 20.7 minutes in two attempts against 68.5 in three, and
-  revision 2's 62.2 against 71.4, each with a first attempt that stops
-  early by design and releases the held nets in its markers. It is not in
-  the committed flow yet: it has to be merged with the metal-only stage's
-  changes to the same scripts and run through ``make eco`` first.
+- The ECO route holds every unchanged net, not only the clock nets, with
+  the router's patch rectangles (runs ``held-all-1`` and ``held-all-2`` on
+  copies of release 1.1's databases, then merged into the committed flow).
+- The base's ECO stage repairs setup to 5 ps instead of 0, which costs more
+  SLVT swaps but no route: swaps keep their wires.
+
+On run ``base-2`` in the working build, with these changes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - ``release-1.1``
+     - ``base-2`` and ``metal-1``
+     - cause
+   * - global route
+     - 17.6
+     - 10.3
+     - pin access on fourteen threads
+   * - base ECO stage
+     - 83.0 (three route attempts)
+     - 21 (one attempt, 6 nets routed again)
+     - the held-net route; 1 hold and 1 slew buffer instead of 36
+   * - base finishing
+     - 8.1
+     - 5
+     -
+   * - revision 2 ECO stage
+     - 88.0 (two route attempts)
+     - 96 (three attempts: 10.5, 30.7 and 25.3 minutes)
+     - the first attempt stops at its iteration cap with 24 markers and
+       releases 167 held nets, and the verification found one corner
+       spacing after the second
+
+The base's stage shrank because its route now moves nothing but the six
+nets it changed. Revision 2's stage did not: the metal-only patch leaves
+186 nets to route across the collision logic, and each route session
+still sweeps the die on fourteen threads (peak 13.7 GB). Revision 2 runs
+after the base's finishing and beside the base's sign-off, so it stays on
+the critical path. From the stage times above, a full build would take
+about 5 h 36 min (400 minutes less the four differences), above the
+five-hour aim; detailed routing (130 minutes
+alone in ``release-1.1``) and revision 2's route attempts are the causes
+left.
 
 No full build was run on these changes yet, so the five-hour aim is not
-measured. Run ``base-2`` shared the machine with other runs, and its
+measured by a build of its own. Revision 2's stage ran beside the base's
+sign-off, as in ``release-1.1``. Run ``base-2`` shared the machine with other runs, and its
 stage times are longer than they would be alone: detailed routing's first
 three iterations took 30, 36 and 28 minutes against 21, 28 and 25.

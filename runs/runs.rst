@@ -581,6 +581,32 @@ estimates.
      -
      -
      - `base-2`_
+   * - base-2 sign-off
+     - 96
+     - base-2 through its ECO stage (setup repaired to 5 ps, 62 SLVT swaps,
+       2 buffers, 6 nets routed again in one verified attempt), finishing
+       and sign-off: every check passes but the record, which is renewed
+       in the release clone
+     - +4.9 (SS)
+     - 0
+     - +8.4 (FF)
+     -
+     - 0
+     - 6,838.7
+     - `base-2`_
+   * - metal-1
+     - 96
+     - revision 2 in metal only on base-2's ECO database: 66 spare gates
+       and 3 spare flops, no cell changed, 306 nets routed again in three
+       attempts; frozen with base_layers, equivalence and crossings pass,
+       setup misses into ``rule_vector[3][11]``
+     - -6.2 (SS)
+     - -6.2
+     - +8.4 (FF)
+     -
+     - 0
+     - 6,838.7
+     - `metal-1`_
    * - held-trial-b
      - 96
      - revision 2's ECO route from the placed database of ``release-1.1``
@@ -636,4 +662,5 @@ estimates.
 .. _spares-96: spares_96.rst
 .. _metal-standin: eco_metal.rst
 .. _base-2: base_2.rst
+.. _metal-1: metal_1.rst
 .. _eco-route-held: eco_route_held.rst

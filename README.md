@@ -29,8 +29,11 @@ whose figures release 1.1 repeats.
 ## Release 2.0 in progress
 
 The commits after release 1.1 prepare release 2.0, in which revision 2 is a
-metal-only change on a base that holds spare cells. None of it is signed
-off yet, and `make signoff` has not been run on it end to end:
+metal-only change on a base that holds spare cells. Release 2.0 is not cut:
+revision 2 misses setup in metal only, and `make signoff` has not been run
+on these commits end to end in a new clone. The figures below come from
+runs `base-2` and `metal-1` in the working build, with the flow of commit
+1b5c9f8.
 
 - The ID register's revision field comes from a wrapper of tie cells, so a
   metal-only change sets each bit by one connection (specification,
@@ -41,20 +44,25 @@ off yet, and `make signoff` has not been run on it end to end:
   check-spares`, part of `make checks`, which fails on each of its 13 bad
   inputs.
 - Every repair of the base times the four rule-vector registers that
-  revision 2 lengthens with 300 ps more setup uncertainty.
-- `make eco-db` maps revision 2 onto the spares (`ECO_METHOD=cells` keeps
-  release 1.1's patch with new cells), and `make eco-trial` runs that patch
-  on a copy of the routed base and times the changed registers.
-- Run `base-2` has built the new base through detailed routing with no
-  router violation (`runs/base_2.rst`). Before its own ECO stage it reads
-  setup -28.1 ps at SS at copy 2's read address, as release 1.1's base did
-  before its stage's swaps. The metal-only trial on it (run `trial-1`)
-  used 66 spare gates and the 3 named spare flops with no cell changed,
-  and read +23.7 to +49.2 ps into the four changed registers at SS with the
-  new nets on placement estimates; its route was not finished. The base's
-  ECO stage, the routed trial, sign-off, revision 2 and the release build
-  are the next steps. `runs/run_time.rst` holds where the time of a full
-  build goes.
+  revision 2 lengthens with 300 ps more setup uncertainty, and the base's
+  ECO stage repairs setup to 5 ps.
+- The ECO route holds every net that keeps its wire. The base's ECO stage
+  took 21 minutes in one route attempt (83 in release 1.1), revision 2's
+  96 minutes in three (88).
+- Base (`base-2`, `runs/base_2.rst`): every sign-off check passes but the
+  record, which still holds release 1.0's figures and is to be renewed in
+  the release clone. Setup +4.9 ps at SS, hold +8.4 ps at FF, and our
+  checks pass.
+- Revision 2 in metal only (`metal-1`, `runs/metal_1.rst`): 66 spare gates
+  and 3 spare flops, no cell added, removed, moved, resized or swapped.
+  Sign-off's frozen check passes with the base layers, placement and clock
+  tree unchanged, and so do equivalence, crossings, DRC, LVS and our
+  checks, but setup misses by 6.2 ps at SS into `rule_vector[3][11]`. The
+  collision spares stand 50 um west of the four changed registers, and the
+  base part of the new path is not covered by the margin, so the base is
+  to be mended and placed again before it is accepted.
+- `runs/run_time.rst` holds where the time of a full build goes; the
+  five-hour aim is not met by the stage times so far (about 5 h 36 min).
 
 ## Targets
 
@@ -143,9 +151,12 @@ Closed:
   stops on overflow; detailed routing with no violation.
 - An ECO stage that adds, resizes and moves cells on the routed database
   and routes again only the changed nets and the nets that the router
-  must route again. One held-clock route serves the base's stage and
+  must route again. One held route serves the base's stage and
   revision 2's (`flow/scripts/eco_droute.tcl`): every clock net keeps its
-  wires, vias and rule, new cells are placed clear of held clock shapes,
+  wires, vias and rule, and from release 2.0 every other net that keeps
+  its wire is held too, with the router's patches, and released only where
+  a marker of an earlier attempt lies; new cells are placed clear of held
+  clock shapes,
   rule frames that would meet wiring that stays are left out
   (`eco_frames.tcl`), and each route is verified on the written database
   (`eco_verify.tcl`: the router's checker around the nets routed again,
@@ -248,6 +259,7 @@ Open:
 | `make eco-src`, `eco-bench`, `eco-mutants`, `eco-coverage`, `eco-synth` | revision 2 (early DBID release): the patched copy in `build/eco/src`, its function checks and its synthesis |
 | `make eco-db` | revision 2's database: a metal-only patch of the base's spare cells through the ECO stage, to GDS (`ECO_METHOD=cells`: release 1.1's patch with new cells); `make eco-spares` alone writes the spare mapping and its report into `build/eco/` |
 | `make eco-trial` | revision 2's metal-only patch on a copy of the routed base (`TRIAL_START` names another routed database), routed and timed per corner by the ECO stage's sessions, with the changed registers' setup and hold at SS; no finishing |
+| `make eco-verify-fault` | the ECO route's verification on a copy of the base's verified ECO database with one cell moved onto its neighbour, which it must refuse |
 | `make eco-signoff`, `make eco-checks` | sign-off of revision 2 alone, and our checks on its final database |
 | `make eco-path` | worst setup and hold at SS into the registers that revision 2 changes and into the rule engine, on both revisions |
 | `make ci` | mutants, coverage, xprop, revision 2's bench and xprop, the pin-map faults, place, early, check-floorplan |
