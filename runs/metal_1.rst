@@ -15,6 +15,13 @@ registers, so sign-off fails it, and by the plan the base is mended and
 placed again before it is accepted. Everything else that the metal-only
 revision needs passed in the same run, the frozen base layers among it.
 
+.. image:: metal_1.png
+
+The nets that revision 2 changed over the base (``make picture-eco`` on the
+databases of ``metal-1``): the collision logic in the middle of the logic
+band, the AHB read logic by the east edge, and long nets between them. The
+picture draws no spare cell apart from the base's cells.
+
 The patch
 ---------
 
