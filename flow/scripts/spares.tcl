@@ -112,19 +112,36 @@ proc spare_is_free {x y clearance} {
   return 1
 }
 
-# Lattice points around a region's point, nearest first, where the distance
-# is scaled by the region's spread so that the groups follow its shape.
-proc spare_lattice {center_x center_y spread_x spread_y pitch count} {
+# Lattice points along a region's segment, nearest first, where the distance
+# to the segment is scaled by the region's spread so that the groups follow
+# its shape. A region given as one point has a segment of no length.
+proc spare_lattice {start_x start_y end_x end_y spread_x spread_y pitch count} {
   set scale_x [expr {max($spread_x, $pitch)}]
   set scale_y [expr {max($spread_y, $pitch)}]
+  set along_x [expr {$end_x - $start_x}]
+  set along_y [expr {$end_y - $start_y}]
+  set length_squared [expr {$along_x ** 2 + $along_y ** 2}]
   set reach [expr {int(ceil(sqrt($count) * 2)) + 2}]
+  set first_i [expr {int(floor(min(0.0, $along_x) / $pitch)) - $reach}]
+  set last_i [expr {int(ceil(max(0.0, $along_x) / $pitch)) + $reach}]
+  set first_j [expr {int(floor(min(0.0, $along_y) / $pitch)) - $reach}]
+  set last_j [expr {int(ceil(max(0.0, $along_y) / $pitch)) + $reach}]
   set candidates {}
-  for {set i -$reach} {$i <= $reach} {incr i} {
-    for {set j -$reach} {$j <= $reach} {incr j} {
+  for {set i $first_i} {$i <= $last_i} {incr i} {
+    for {set j $first_j} {$j <= $last_j} {incr j} {
       set dx [expr {$i * $pitch}]
       set dy [expr {$j * $pitch}]
-      lappend candidates [list [expr {($dx / $scale_x) ** 2 + ($dy / $scale_y) ** 2}] \
-                            [expr {$center_x + $dx}] [expr {$center_y + $dy}]]
+      set t 0.0
+      if {$length_squared > 0.0} {
+        set t [expr {($dx * $along_x + $dy * $along_y) / $length_squared}]
+        # The band ends at the segment's end point and does not round it.
+        if {$t > 1.0} continue
+        set t [expr {max(0.0, $t)}]
+      }
+      set off_x [expr {$dx - $t * $along_x}]
+      set off_y [expr {$dy - $t * $along_y}]
+      lappend candidates [list [expr {($off_x / $scale_x) ** 2 + ($off_y / $scale_y) ** 2}] \
+                            [expr {$start_x + $dx}] [expr {$start_y + $dy}]]
     }
   }
   set points {}
@@ -134,7 +151,7 @@ proc spare_lattice {center_x center_y spread_x spread_y pitch count} {
     if {[spare_is_free $x $y [expr {$pitch / 2.0}]]} { lappend points [list $x $y] }
   }
   if {[llength $points] < $count} {
-    utl::error FLW 43 "only [llength $points] of $count places for spare groups around ($center_x, $center_y)"
+    utl::error FLW 43 "only [llength $points] of $count places for spare groups from ($start_x, $start_y) to ($end_x, $end_y)"
   }
   return $points
 }
@@ -300,10 +317,13 @@ set ahb_cells [concat $ahb_registers [spare_fanin $read_data 4]]
 
 set sync_cells [spare_registers_matching u_cdc.u_static_sync.*]
 
+# The collision groups stand in a band from the fan-in of the four
+# registers to the registers themselves. A cluster at the fan-in alone left
+# the last gates of the new chains far from the registers that they feed.
 set regions [dict create \
-  collision [list $collision_cells 3.0] \
-  ahb [list $ahb_cells 4.0] \
-  sync [list $sync_cells 5.0]]
+  collision [list $collision_cells 3.0 $collision] \
+  ahb [list $ahb_cells 4.0 {}] \
+  sync [list $sync_cells 5.0 {}]]
 
 # SCAN ENABLE BRANCHES
 # A spare flop takes the scan enable net of the nearest scan flop.
@@ -386,20 +406,28 @@ foreach item $named {
   lassign $item region master clock name beside
   set peers [spare_registers_matching $beside]
   lassign [spare_statistics $peers] x y
-  lassign [spare_lattice $x $y 0.0 0.0 1.5 1] point
+  lassign [spare_lattice $x $y $x $y 0.0 0.0 1.5 1] point
   spare_build $region [list [list $master $clock $name]] {*}$point
   utl::info FLW 51 "spare $name placed at ([format %.1f [lindex $point 0]], [format %.1f [lindex $point 1]]) beside [llength $peers] registers $beside"
 }
 
 # FOCUSED REGIONS
 dict for {region spec} $regions {
-  lassign $spec cells pitch
+  lassign $spec cells pitch targets
   lassign [spare_statistics $cells] x y spread_x spread_y
+  set end_x $x
+  set end_y $y
+  set where [format "around (%.1f, %.1f)" $x $y]
+  if {[llength $targets]} {
+    lassign [spare_statistics $targets] end_x end_y
+    set where [format "from (%.1f, %.1f) to (%.1f, %.1f)" $x $y $end_x $end_y]
+  }
   set chunks [spare_chunks [spare_interleave [dict get $members $region]]]
-  set points [spare_lattice $x $y $spread_x $spread_y $pitch [llength $chunks]]
+  set points [spare_lattice $x $y $end_x $end_y $spread_x $spread_y $pitch [llength $chunks]]
   foreach chunk $chunks point $points { spare_build $region $chunk {*}$point }
-  utl::info FLW 52 [format "spares %s: %d cells in %d groups at a %.1f um pitch around (%.1f, %.1f), from %d cells spread %.1f x %.1f um" \
-                      $region [llength [dict get $members $region]] [llength $chunks] $pitch $x $y [llength $cells] $spread_x $spread_y]
+  utl::info FLW 52 [format "spares %s: %d cells in %d groups at a %.1f um pitch %s, from %d cells spread %.1f x %.1f um" \
+                      $region [llength [dict get $members $region]] [llength $chunks] $pitch $where \
+                      [llength $cells] $spread_x $spread_y]
 }
 
 # GRID OVER THE LOGIC AREA
