@@ -621,6 +621,30 @@ estimates.
      - 0
      -
      - `eco-route-held`_
+   * - cluster-place
+     - 96
+     - revision 2 mapped onto the spares of base-2's placed database with
+       the collision cluster: chain into ``rule_vector[3][11]`` 125.6 um,
+       new wire 1,131.8 um
+     - +1.7 (placement)
+     - 0
+     -
+     -
+     -
+     - 6,586.2
+     - `spare-band`_
+   * - band-place
+     - 96
+     - placement with the collision spares in a band from the rule-vector
+       fan-in to the four registers, and revision 2 mapped onto it: chain
+       100.3 um, new wire 951.2 um
+     - +2.2 (placement)
+     - 0
+     -
+     -
+     -
+     - 6,586.2
+     - `spare-band`_
 
 .. _trial-128: trial_128.rst
 .. _place-96: place_96.rst
@@ -637,3 +661,4 @@ estimates.
 .. _metal-standin: eco_metal.rst
 .. _base-2: base_2.rst
 .. _eco-route-held: eco_route_held.rst
+.. _spare-band: spare_band.rst
