@@ -14,7 +14,9 @@ distance to the segment between the two means, scaled by the fan-in's
 spread as before, and points past the registers are left out. The region
 name, kinds, counts, pitch, ties, dont_touch and named flops are unchanged,
 and the ``ahb`` and ``sync`` regions, given as one point each, are placed
-exactly as before.
+exactly as before. Six grid groups, on the grid rows at y = 33 and y = 46,
+move to other points of the same 12.9 um grid, because the band frees some
+points of those rows and takes others.
 
 Runs
 ----
@@ -34,8 +36,8 @@ The script's line in ``band-place``::
 Global placement does not see the spares, and the legalization moved no
 more than before (8.3 um at most, HPWL within 0.01%). The placement report
 gives +2.2 ps setup against +1.7 ps, with the same cell area (6,586.2 um2).
-The cone was identical in both mappings, and ``cluster-place`` gave the
-routed base's figures within 0.6 um.
+The cone was identical in both mappings, and ``cluster-place`` put every
+gate within 0.6 um of its distance on the routed base.
 
 Results
 -------
