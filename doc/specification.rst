@@ -410,19 +410,22 @@ take 64.4 um2, 0.33% of the core.
      - the registers ``u_datapath.u_rule_engine.rule_vector[0][0]``,
        ``[3][8]``, ``[3][9]`` and ``[3][11]`` with four levels of the logic
        that feeds them
-     - groups 3 um apart around the centroid of those cells, nearest first,
-       with distances scaled by the cells' spread
+     - groups 3 um apart along the segment from the centroid of the
+       fan-in to the centroid of the four registers, nearest to it first,
+       with distances scaled by the fan-in's spread, so that the last gates
+       of a new chain can stand by the registers
      - 238 gates, 6 ``hn_clk`` flops
      - same-cycle collision logic of the early release, the densest region
    * - ``ahb``
      - the ``cfg_clk`` registers outside ``u_cdc`` with four levels of the
        logic that feeds ``ahb_hrdata``
-     - as above, 4 um apart
+     - groups 4 um apart around the centroid of those cells, nearest
+       first, with distances scaled by the cells' spread
      - 70 gates, 4 ``cfg_clk`` flops
      - ``EARLY_DBID``, its write and the read multiplexer by the east edge
    * - ``sync``
      - the registers of ``u_cdc.u_static_sync``
-     - as above, 5 um apart
+     - as for ``ahb``, 5 um apart
      - 22 gates, 4 ``hn_clk`` flops
      - the synchronizer of a new static control
    * - ``grid``
