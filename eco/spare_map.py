@@ -131,6 +131,38 @@ class Logic:
                 if net not in self.driver and net not in ports:
                     sys.exit(f"net {net} of the mapped logic has no driver")
 
+    def depths(self, late):
+        """Stages from the cone's inputs to each net; a late input counts as deeper than any path in the cone."""
+        found = {}
+
+        def depth(net):
+            if net not in found:
+                name = self.driver.get(net)
+                if name is None:
+                    label = self.ports.get(net, ("", [""]))[1][0]
+                    found[net] = len(self.gates) if label in late else 0
+                else:
+                    found[net] = 1 + max(depth(n) for n in self.gates[name]["inputs"].values())
+            return found[net]
+
+        for net in list(self.driver) + [n for g in self.gates.values() for n in g["inputs"].values()]:
+            depth(net)
+        return found
+
+    def chain(self, nets, late):
+        """The deepest paths into the given nets, as each gate's deepest inputs."""
+        depth = self.depths(late)
+        deepest = {}
+        pending = [self.driver[net] for net in nets if net in self.driver]
+        while pending:
+            name = pending.pop()
+            if name in deepest:
+                continue
+            inputs = self.gates[name]["inputs"].values()
+            deepest[name] = {net for net in inputs if depth[net] == max(depth[n] for n in inputs)}
+            pending.extend(self.driver[net] for net in deepest[name] if net in self.driver)
+        return deepest
+
     def fan_in(self, nets):
         found = set()
         pending = list(nets)
@@ -144,13 +176,15 @@ class Logic:
         return found
 
 
-def count_report(logic, critical):
+def count_report(logic, critical, chain):
     counts = Counter(gate["function"] for gate in logic.gates.values())
     on_path = Counter(logic.gates[name]["function"] for name in critical)
-    lines = ["kind      needed  on the rule-vector paths"]
+    on_chain = Counter(logic.gates[name]["function"] for name in chain)
+    lines = ["kind      needed  on the rule-vector paths  of them on the deepest"]
     for function in sorted(counts):
-        lines.append(f"{function:<9} {counts[function]:>6}  {on_path.get(function, 0):>6}")
-    lines.append(f"{'total':<9} {sum(counts.values()):>6}  {sum(on_path.values()):>6}")
+        lines.append(f"{function:<9} {counts[function]:>6}  {on_path.get(function, 0):>24}  "
+                     f"{on_chain.get(function, 0):>15}")
+    lines.append(f"{'total':<9} {sum(counts.values()):>6}  {sum(on_path.values()):>24}  {sum(on_chain.values()):>15}")
     return lines
 
 
@@ -158,17 +192,89 @@ def count_report(logic, critical):
 # A gate may take a spare of its own kind with at least its drive. On the
 # rule-vector paths an SLVT x2 spare is preferred; elsewhere the smallest
 # drive, so that the stronger spares stay free. The penalties are in um of
-# distance.
+# distance, and for the stages of the deepest paths in um of path wire.
 PENALTY_SLOW = 40.0
 PENALTY_WEAK = 8.0
+PENALTY_WEAK_CHAIN = 25.0
 PENALTY_STRONG = 3.0
 PENALTY_FAST = 1.0
+CHAIN_WEIGHT = 2.0
+SIDE_SHARE = 0.1
 
 
-def cost(gate, spare, position, critical):
+def manhattan(a, b):
+    return abs(a[0] - b[0]) + abs(a[1] - b[1])
+
+
+def stage_penalty(gate, spare):
     function, drive, flavour = spare["kind"]
-    distance = abs(position[0] - spare["x"]) + abs(position[1] - spare["y"])
-    if critical:
+    return (PENALTY_SLOW if flavour != "SL" else 0.0) + (PENALTY_WEAK_CHAIN if drive < gate["best_drive"] else 0.0)
+
+
+def place_tree(order, parent, candidates, own_cost):
+    """Spares for a tree of stages, each after its parent in order, for the least total of own costs and legs."""
+    children = {name: [] for name in order}
+    for name in order:
+        if parent[name] is not None:
+            children[parent[name][0]].append(name)
+    subtree = {}
+    for name in reversed(order):
+        costs = []
+        for spare in candidates[name]:
+            total = own_cost(name, spare)
+            for child in children[name]:
+                weight = parent[child][1]
+                total += min(weight * manhattan((spare["x"], spare["y"]), (other["x"], other["y"])) + cost
+                             for other, cost in zip(candidates[child], subtree[child]))
+            costs.append(total)
+        subtree[name] = costs
+    choice = {}
+    for name in order:
+        taken = {spare["name"] for spare in choice.values()}
+        options = []
+        for spare, cost in zip(candidates[name], subtree[name]):
+            if spare["name"] in taken:
+                continue
+            if parent[name] is not None:
+                above = choice[parent[name][0]]
+                cost += parent[name][1] * manhattan((spare["x"], spare["y"]), (above["x"], above["y"]))
+            options.append((cost, spare["name"], spare))
+        if not options:
+            sys.exit(f"not enough spare cells: none of its kind left for {name} on the deepest paths")
+        choice[name] = min(options)[2]
+    return choice
+
+
+def improve(candidates, total, choice):
+    """Move one stage to a free spare, or swap two stages of a kind, while the total falls."""
+    moves = 0
+    while moves < 1000:
+        best = None
+        before = total(choice)
+        owners = {spare["name"]: name for name, spare in choice.items()}
+        for name, spares in candidates.items():
+            for spare in spares:
+                owner = owners.get(spare["name"])
+                if owner is None:
+                    trial = dict(choice, **{name: spare})
+                elif owner != name and choice[name] in candidates[owner]:
+                    trial = dict(choice, **{name: spare, owner: choice[name]})
+                else:
+                    continue
+                gain = before - total(trial)
+                if gain > 1e-6 and (best is None or gain > best[0]):
+                    best = (gain, trial)
+        if best is None:
+            return moves
+        choice.update(best[1])
+        moves += 1
+    return moves
+
+
+def cost(gate, spare, position):
+    function, drive, flavour = spare["kind"]
+    distance = manhattan(position, (spare["x"], spare["y"]))
+    if gate["role"] == "path":
         penalty = (PENALTY_SLOW if flavour != "SL" else 0.0) + (PENALTY_WEAK if drive < gate["best_drive"] else 0.0)
     else:
         penalty = (PENALTY_STRONG if drive > gate["drive"] else 0.0) + (PENALTY_FAST if flavour == "SL" else 0.0)
@@ -242,9 +348,9 @@ def has_matching(allowed, columns):
     return all(augment(row, set()) for row in range(len(allowed)))
 
 
-def assign(gates, spares, positions, critical):
+def assign(gates, spares, positions):
     """Bottleneck first, then the least total cost under that bound."""
-    table = [[cost(gate, spare, positions[gate["name"]], gate["name"] in critical)[0]
+    table = [[cost(gate, spare, positions[gate["name"]])[0]
               if spare["kind"][1] >= gate["drive"] else float("inf") for spare in spares] for gate in gates]
     bounds = sorted({value for row in table for value in row if value < float("inf")})
     low, high = 0, len(bounds) - 1
@@ -262,11 +368,11 @@ def assign(gates, spares, positions, critical):
     return hungarian(limited)
 
 
-def assign_greedy(gates, spares, positions, critical):
+def assign_greedy(gates, spares, positions):
     taken = set()
     worst = 0.0
     for gate in sorted(gates, key=lambda g: g["name"]):
-        options = [(cost(gate, s, positions[gate["name"]], gate["name"] in critical), index)
+        options = [(cost(gate, s, positions[gate["name"]]), index)
                    for index, s in enumerate(spares) if index not in taken and s["kind"][1] >= gate["drive"]]
         if not options:
             return None
@@ -303,6 +409,7 @@ def main():
     parser.add_argument("--kinds", default=PLANNED, help="spare kinds to map onto when no sites are given")
     parser.add_argument("--sites", help="the spare sites that eco/spare_sites.tcl wrote")
     parser.add_argument("--critical", nargs="*", default=[], help="registers whose paths prefer SLVT x2 spares")
+    parser.add_argument("--late", nargs="*", default=[], help="base nets that start the worst paths into them")
     parser.add_argument("--prefix", default="eco_dbid")
     parser.add_argument("--out", help="patch data for eco/spare_patch.tcl")
     parser.add_argument("--report", required=True)
@@ -345,7 +452,14 @@ def main():
     if arguments.critical and not critical_sinks:
         sys.exit(f"no changed register matches {arguments.critical}")
     critical = logic.fan_in(logic.sinks[port] for port in critical_sinks)
-    report = [f"cone: {arguments.cone}", f"spare kinds: {' '.join(functions)}", ""] + count_report(logic, critical)
+    leaves = {label[0] for kind_name, label in ports.values() if kind_name == "leaf"}
+    for net in arguments.late:
+        if net not in leaves:
+            sys.exit(f"the cone reads no base net {net}")
+    chain = logic.chain([logic.sinks[port] for port in critical_sinks], set(arguments.late))
+    depth = logic.depths(set(arguments.late))
+    report = [f"cone: {arguments.cone}", f"spare kinds: {' '.join(functions)}",
+              f"late base nets: {' '.join(arguments.late) or 'none'}", ""] + count_report(logic, critical, chain)
     if sites is None:
         Path(arguments.report).write_text("\n".join(report) + "\n")
         print("\n".join(report))
@@ -400,7 +514,11 @@ def main():
     # IDEAL PLACES
     # As the all-layer patch placed its new cells: at the mean of what each
     # joins, the driver of a base net or every other pin of a new net, in
-    # passes until the cells that see only other new cells have settled.
+    # passes until the cells have settled. A stage of the deepest paths
+    # weighs its deepest inputs as much as all its side inputs together, and
+    # its loads on those paths as much again, so that the stages line up
+    # between the late base net and the register instead of being drawn to
+    # the side inputs.
     members = {}
     for name, gate in logic.gates.items():
         for pin, net in gate["inputs"].items():
@@ -422,17 +540,54 @@ def main():
     def is_new(net):
         return net in logic.driver or any(b["output_port"] == net for b in port_buffers)
 
-    for _ in range(20):
-        for name, gate in sorted(logic.gates.items()):
-            points = []
-            for net in list(gate["inputs"].values()) + [gate["output"]]:
-                if is_new(net):
-                    points += [point_of(m) for m in members[net] if m != ("gate", name)]
-                else:
-                    points.append(fixed[net])
-            points = [p for p in points if p is not None]
-            if points:
-                positions[name] = (sum(p[0] for p in points) / len(points), sum(p[1] for p in points) / len(points))
+    def is_driver(member, net):
+        return member[0] == "buffer" or logic.driver.get(net) == member[1]
+
+    def on_chain(member, net):
+        what, name = member
+        if what == "sink":
+            return name in critical_sinks
+        return what == "gate" and net in chain.get(name, ())
+
+    def connections(name, gate):
+        """Points that a gate joins: side inputs, deepest inputs and loads on the deepest paths."""
+        deepest = chain.get(name, set())
+        sides, inputs, loads = [], [], []
+        for net in gate["inputs"].values():
+            if not is_new(net):
+                (inputs if net in deepest else sides).append(fixed[net])
+                continue
+            for member in members[net]:
+                if member != ("gate", name):
+                    (inputs if net in deepest and is_driver(member, net) else sides).append(point_of(member))
+        for member in members[gate["output"]]:
+            if member != ("gate", name):
+                (loads if name in chain and on_chain(member, gate["output"]) else sides).append(point_of(member))
+        return tuple([point for point in group if point is not None] for group in (sides, inputs, loads))
+
+    def relax(pinned):
+        for name, place in pinned.items():
+            positions[name] = place
+        for _ in range(200):
+            moved = 0.0
+            for name, gate in sorted(logic.gates.items()):
+                if name in pinned:
+                    continue
+                sides, inputs, loads = connections(name, gate)
+                weight = CHAIN_WEIGHT * max(len(sides), 1) if name in chain else 1.0
+                points = [(point, 1.0) for point in sides] + [(point, weight / len(inputs)) for point in inputs]
+                points += [(point, weight / len(loads)) for point in loads]
+                if not points:
+                    continue
+                total = sum(weight for point, weight in points)
+                place = (sum(point[0] * weight for point, weight in points) / total,
+                         sum(point[1] * weight for point, weight in points) / total)
+                moved = max(moved, manhattan(place, positions[name]) if name in positions else float("inf"))
+                positions[name] = place
+            if moved < 0.01:
+                break
+
+    relax({})
     for name in logic.gates:
         if name not in positions:
             sys.exit(f"mapped gate {name} joins nothing that is placed")
@@ -444,24 +599,102 @@ def main():
         drive = kind(gate["master"])[1]
         drives = [s["kind"][1] for s in sites["spare"] if s["kind"][0] == function and s["kind"][2] == "SL"]
         best = max([d for d in drives if d <= 2] or [drive])
-        items.append({"name": name, "function": function, "drive": drive, "best_drive": best})
+        role = "chain" if name in chain else "path" if name in critical else None
+        items.append({"name": name, "function": function, "drive": drive, "best_drive": best, "role": role})
     for buffer in port_buffers:
         drives = [s["kind"][1] for s in sites["spare"] if s["kind"][0] == "BUF"]
-        items.append({"name": buffer["name"], "function": "BUF", "drive": min(drives or [2.0]), "best_drive": 0})
-    choice = {}
+        items.append({"name": buffer["name"], "function": "BUF", "drive": min(drives or [2.0]), "best_drive": 0,
+                      "role": None})
+
+    # DEEPEST PATHS
+    # Their stages take spares first, by the wire along the paths and not by
+    # the distance from an ideal place, so that a stage anywhere in the box
+    # between its neighbours adds nothing and the path runs one way. A leg
+    # counts once for every changed register behind it. Side inputs arrive
+    # earlier and count a tenth; at a quarter they drew a trunk stage back
+    # west onto an x1 spare.
+    stages = sorted((item for item in items if item["role"] == "chain"),
+                    key=lambda item: depth[logic.gates[item["name"]]["output"]])
+    reach = {}
+
+    def registers_behind(name):
+        if name not in reach:
+            output = logic.gates[name]["output"]
+            found = {m[1] for m in members[output] if m[0] == "sink" and m[1] in critical_sinks}
+            for member in members[output]:
+                if member[0] == "gate" and on_chain(member, output):
+                    found |= registers_behind(member[1])
+            reach[name] = found
+        return reach[name]
+
+    by_name = {item["name"]: item for item in stages}
+    point_legs = {name: [] for name in by_name}
+    stage_legs = []
+    side_points = {}
+    for name in by_name:
+        gate = logic.gates[name]
+        side_points[name] = connections(name, gate)[0]
+        weight = len(registers_behind(name))
+        for net in sorted(chain[name]):
+            if net in logic.driver:
+                stage_legs.append((logic.driver[net], name, weight))
+            elif is_new(net):
+                point_legs[name] += [(point_of(m), weight) for m in members[net] if is_driver(m, net)]
+            else:
+                point_legs[name].append((fixed[net], weight))
+        for port in registers_behind(name):
+            if logic.sinks[port] == gate["output"]:
+                point_legs[name].append((sink_points[port], 1))
+
+    def own_cost(name, spare):
+        place = (spare["x"], spare["y"])
+        total = stage_penalty(by_name[name], spare)
+        total += sum(weight * manhattan(place, point) for point, weight in point_legs[name])
+        return total + SIDE_SHARE * sum(manhattan(place, point) for point in side_points[name])
+
+    def stage_total(choice):
+        total = sum(own_cost(name, spare) for name, spare in choice.items())
+        for driver, load, weight in stage_legs:
+            start = choice[driver]
+            end = choice[load]
+            total += weight * manhattan((start["x"], start["y"]), (end["x"], end["y"]))
+        return total
+
+    # Each stage hangs from the stage that drives its first deepest input,
+    # so the stages form a tree from the late nets, which is solved exactly.
+    # Other legs between stages and a spare taken twice are left to the
+    # moves that follow.
+    parent = {name: None for name in by_name}
+    for driver, load, weight in stage_legs:
+        if parent[load] is None:
+            parent[load] = (driver, weight)
+    candidates = {name: [s for s in sites["spare"] if s["kind"][0] == item["function"]
+                         and s["kind"][1] >= item["drive"]] for name, item in by_name.items()}
+    stage_choice = place_tree([item["name"] for item in stages], parent, candidates, own_cost)
+    stage_moves = improve(candidates, stage_total, stage_choice)
+
+    # The other gates' ideal places follow the stages to their spares.
+    ideal_stages = {item["name"]: positions[item["name"]] for item in stages}
+    relax({name: (spare["x"], spare["y"]) for name, spare in stage_choice.items()})
+    positions.update(ideal_stages)
+
+    # OTHER GATES
+    choice = dict(stage_choice)
+    taken = {spare["name"] for spare in stage_choice.values()}
     greedy_worst = 0.0
     shortages = []
-    for function in sorted({item["function"] for item in items}):
-        group = [item for item in items if item["function"] == function]
-        spares = [s for s in sites["spare"] if s["kind"][0] == function]
+    rest = [item for item in items if item["role"] != "chain"]
+    for function in sorted({item["function"] for item in rest}):
+        group = [item for item in rest if item["function"] == function]
+        spares = [s for s in sites["spare"] if s["kind"][0] == function and s["name"] not in taken]
         if len(spares) < len(group):
             shortages.append(f"{function}: {len(group)} needed, {len(spares)} free")
             continue
-        result = assign(group, spares, positions, critical)
+        result = assign(group, spares, positions)
         if result is None:
             shortages.append(f"{function}: {len(group)} needed, no spare of enough drive for every one")
             continue
-        greedy = assign_greedy(group, spares, positions, critical)
+        greedy = assign_greedy(group, spares, positions)
         greedy_worst = max(greedy_worst, greedy if greedy is not None else float("inf"))
         for item, index in zip(group, result):
             choice[item["name"]] = spares[index]
@@ -486,14 +719,15 @@ def main():
         lines.append(f"  {{{spare['name']}}} {spare['master']} {{{' '.join(connections)}}}")
         ideal = positions[name]
         distance = abs(ideal[0] - spare["x"]) + abs(ideal[1] - spare["y"])
-        table.append((name, gate["function"], spare["master"], spare["name"], distance, name in critical, ideal))
+        role = "chain" if name in chain else "yes" if name in critical else ""
+        table.append((name, gate["function"], spare["master"], spare["name"], distance, role, ideal))
     for buffer in port_buffers:
         spare = choice[buffer["name"]]
         lines.append(f"  {{{spare['name']}}} {spare['master']} "
                      f"{{A {{{buffer['input']}}} Y {{{net_names[buffer['output_port']]}}}}}")
         ideal = buffer["point"]
         distance = abs(ideal[0] - spare["x"]) + abs(ideal[1] - spare["y"])
-        table.append((buffer["name"], "BUF", spare["master"], spare["name"], distance, False, ideal))
+        table.append((buffer["name"], "BUF", spare["master"], spare["name"], distance, "", ideal))
     lines += ["}", "", "# SPARE FLOPS", "# flop, pin, net", "set spare_flops {"]
     sink_lines = []
     for port, net in sorted(logic.sinks.items(), key=lambda item: int(item[0].split("_")[1])):
@@ -515,7 +749,7 @@ def main():
     report += ["", f"{'gate':<10} {'kind':<6} {'spare':<34} {'master':<24} {'distance':>8}  path  ideal (um)"]
     for name, function, master, spare, distance, on_path, ideal in table:
         report.append(f"{name:<10} {function:<6} {spare:<34} {master:<24} {distance:8.2f}  "
-                      f"{'yes' if on_path else '':<4}  {ideal[0]:.2f} {ideal[1]:.2f}")
+                      f"{on_path:<5} {ideal[0]:.2f} {ideal[1]:.2f}")
     # NEW NETS
     # Half the perimeter of each new net's pins, on the spares' places.
     placed = {name: (spare["x"], spare["y"]) for name, spare in choice.items()}
@@ -535,10 +769,15 @@ def main():
     distances = [row[4] for row in table]
     report += ["", f"distance from the ideal place (Manhattan): worst {max(distances):.2f} um, "
                f"mean {sum(distances) / len(distances):.2f} um over {len(distances)} gates; "
-               f"a greedy assignment would give a worst of {greedy_worst:.2f} um"]
+               f"a greedy assignment would give a worst of {greedy_worst:.2f} um",
+               f"deepest paths: {len(stages)} stages, {stage_total(stage_choice):.1f} um of path wire and "
+               f"penalties after {stage_moves} moves"]
+    others = [row[4] for row in table if row[5] != "chain"]
+    report += [f"gates off the deepest paths: worst {max(others):.2f} um, mean {sum(others) / len(others):.2f} um "
+               f"from the ideal place over {len(others)} gates"]
     Path(arguments.report).write_text("\n".join(report) + "\n")
-    print("\n".join(count_report(logic, critical)))
-    print(report[-1])
+    print("\n".join(count_report(logic, critical, chain)))
+    print("\n".join(report[-3:]))
     return 0
 
 
