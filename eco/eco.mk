@@ -71,6 +71,11 @@ ECO_CONE_VERILOG := $(CURDIR)/$(ECO_DATA)/netlist_cone.v
 ECO_SPARE_SITES := $(CURDIR)/$(ECO_DATA)/spare_sites.tsv
 ECO_SPARE_DATA := $(CURDIR)/$(ECO_DATA)/spare_map.tcl
 ECO_SPARE_REPORT := $(CURDIR)/$(ECO_DATA)/spare_map.rpt
+# On run metal-1 the worst path into the rule-vector registers entered the
+# new logic at this base net, behind the base's own rule-vector fan-in. The
+# spare mapping gives the stages from there to the registers their spares
+# first, along a path that runs one way.
+ECO_LATE_NETS := _41239_
 ECO_LIB_DIR = $(FLOW_HOME)/platforms/asap7/lib/NLDM
 ECO_LIBERTY = $(wildcard $(ECO_LIB_DIR)/asap7sc7p5t_*_LVT_SS_nldm_*.lib*) \
 	$(wildcard $(ECO_LIB_DIR)/asap7sc7p5t_*_SLVT_SS_nldm_*.lib*) $(wildcard $(ECO_LIB_DIR)/fakeregfile_*.lib)
@@ -82,7 +87,7 @@ ORFS_ECO = $(ORFS) FLOW_VARIANT=$(ECO_VARIANT)
 ECO_DB_INPUTS := $(STAMPS)/eco $(STAMPS)/finish $(STAMPS)/eco_synth eco/cone_copy.py eco/netlist_patch.tcl \
 	eco/spare_sites.tcl eco/spare_map.py eco/spare_patch.tcl constraints/gaillac_txc.sdc \
 	$(sort $(wildcard flow/scripts/eco*.tcl)) flow/scripts/eco_corners.sh flow/scripts/final_pre.tcl
-ECO_DB_SETTINGS := $(call config_section,ECO); $(call config_section,FINISHING); echo $(ECO_METHOD) $(ECO_RARE_REGISTERS)
+ECO_DB_SETTINGS := $(call config_section,ECO); $(call config_section,FINISHING); echo $(ECO_METHOD) $(ECO_RARE_REGISTERS) $(ECO_LATE_NETS)
 
 ifeq ($(ECO_METHOD),metal)
 ECO_EDIT_SETTINGS = ECO_EDITS_TCL=$(CURDIR)/eco/spare_patch.tcl ECO_CONE_TCL=$(ECO_CONE) ECO_SPARE_TCL=$(ECO_SPARE_DATA) \
@@ -117,7 +122,8 @@ eco-spares: eco-cone
 		openroad -no_init -exit -threads 1 eco/spare_sites.tcl > $(ECO_DATA)/spare_sites.log 2>&1 \
 		|| { tail -5 $(ECO_DATA)/spare_sites.log; exit 1; }
 	python3 eco/spare_map.py --cone $(ECO_CONE_VERILOG) --liberty $(ECO_LIBERTY) --sites $(ECO_SPARE_SITES) \
-		--critical $(foreach register,$(ECO_PATH_REGISTERS),'$(register)') --out $(ECO_SPARE_DATA) --report $(ECO_SPARE_REPORT)
+		--critical $(foreach register,$(ECO_PATH_REGISTERS),'$(register)') --late $(ECO_LATE_NETS) \
+		--out $(ECO_SPARE_DATA) --report $(ECO_SPARE_REPORT)
 
 eco-db-run: eco-patch
 	$(ORFS_ECO) do-finish do-gds
