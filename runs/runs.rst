@@ -671,6 +671,41 @@ estimates.
      -
      - 6,586.2
      - `spare-band`_
+   * - map-band-before
+     - 96
+     - spare mapping only, on ``band-place``'s spare sites and cone, with the
+       mapper at da706e9: chains into the four registers 99.4 to 103.6 um,
+       new wire 951.2 um
+     -
+     -
+     -
+     -
+     -
+     -
+     - `spare-map-paths`_
+   * - map-band-after
+     - 96
+     - the same with the stages of the deepest paths placed first by path
+       wire: chains 79.7 to 82.3 um, new wire 941.7 um
+     -
+     -
+     -
+     -
+     -
+     -
+     - `spare-map-paths`_
+   * - map-cluster-after
+     - 96
+     - the same mapper on the working build's spare sites and cone (cluster):
+       chains 82.6 to 112.7 um against 116.2 to 133.6 um, new wire 1,070.0 um
+       against 1,132.7 um
+     -
+     -
+     -
+     -
+     -
+     -
+     - `spare-map-paths`_
 
 .. _trial-128: trial_128.rst
 .. _place-96: place_96.rst
@@ -689,3 +724,4 @@ estimates.
 .. _metal-1: metal_1.rst
 .. _eco-route-held: eco_route_held.rst
 .. _spare-band: spare_band.rst
+.. _spare-map-paths: spare_map_paths.rst
