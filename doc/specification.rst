@@ -293,7 +293,11 @@ change can neither swap nor resize, and a spare stands farther off than a
 new cell at its mean. Every repair of the base (placement, clock tree,
 global route and the ECO stage) therefore times these four registers with
 300 ps more setup uncertainty, so that the base cells on their paths come
-out fast enough. Sign-off reads the project's SDC without it.
+out fast enough. The new logic also reads the copies' hit signals, which
+in the base end one gate later at the load enables of ``rule_stored_txn``
+and ``rule_stored_src``; in run ``metal-1`` that trunk had 238 ps to spare
+there and lay outside the four registers' fan-in. Those 76 registers get
+the same uncertainty. Sign-off reads the project's SDC without it.
 
 Floorplan
 ---------

@@ -607,6 +607,18 @@ estimates.
      - 0
      - 6,838.7
      - `metal-1`_
+   * - margin-grt
+     - 96
+     - global route of base-2's netlist with the early-release uncertainty
+       on the 76 stored-entry registers too: revision 2's shared trunk 48 ps
+       earlier at SS on estimates, 0 overflow
+     - 0 (+10.0)
+     - 0
+     - +15.0 (15 ps margin)
+     - 0
+     -
+     - 6,839.1
+     - `margin-grt`_
    * - held-trial-b
      - 96
      - revision 2's ECO route from the placed database of ``release-1.1``
@@ -722,6 +734,7 @@ estimates.
 .. _metal-standin: eco_metal.rst
 .. _base-2: base_2.rst
 .. _metal-1: metal_1.rst
+.. _margin-grt: margin_stored.rst
 .. _eco-route-held: eco_route_held.rst
 .. _spare-band: spare_band.rst
 .. _spare-map-paths: spare_map_paths.rst

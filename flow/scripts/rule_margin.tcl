@@ -20,4 +20,21 @@ foreach pattern $early_release_registers {
   }
   set_clock_uncertainty -setup $early_release_uncertainty $pins
 }
-utl::info FLW 171 "4 early-release registers timed with $early_release_uncertainty ps of setup uncertainty for the repair"
+
+# STORED-ENTRY LOADS
+# The new gates read the copies' hit signals, which in the base end at the
+# load enables of the stored TxnID and source registers after one gate. In
+# run metal-1 that trunk arrived at 985 ps at SS, with 238 ps to spare into
+# these registers, so the margin above never reached it. The same margin on
+# these registers leaves the room for the new logic behind the trunk.
+set stored_pins {}
+foreach pattern {u_datapath.u_rule_engine.rule_stored_txn\[*\]\[*\]* u_datapath.u_rule_engine.rule_stored_src\[*\]\[*\]*} {
+  set pins [get_pins -quiet $pattern/CLK]
+  if {![llength $pins]} {
+    utl::error FLW 170 "no clock pins match $pattern/CLK"
+  }
+  lappend stored_pins {*}$pins
+}
+set_clock_uncertainty -setup $early_release_uncertainty $stored_pins
+utl::info FLW 171 "4 early-release registers and [llength $stored_pins] stored-entry registers timed with\
+  $early_release_uncertainty ps of setup uncertainty for the repair"
