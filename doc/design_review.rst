@@ -305,7 +305,12 @@ Bench runs are named by their plusargs (``+test=NAME``) in ``design.json``.
        margin on release 1.1's netlist (run ``margin-cts``: +311.8 to
        +323.5 ps into the four registers after the tree, against +260.8 to
        +289.0 ps); on ``base-2`` the four read +305.0 to +379.6 ps at
-       sign-off. The mended base is not built yet.
+       sign-off. Mends judged before routing: the spares in a band to the
+       registers (``band-place``), chains mapped one way
+       (``map-band-after``: 79.7 to 82.3 um against 99.4 to 103.6 um of
+       path wire) and the margin on the stored-entry registers
+       (``margin-grt``: the shared trunk 48 ps earlier on estimates). The
+       mended base is not built yet.
    * - R24
      - medium
      - Revision 2 leaves 19 base cells dead; freeing each dead gate's output

@@ -210,9 +210,12 @@ four regions, 69 used, each used pin on the net that the patch lists).
 Mend
 ----
 
-The base is mended before it is accepted: the collision spares are to
-stand over the band from their fan-in to the four registers, and the base
-part of the new paths is to get repair room of its own. A judgment of the
-first at placement (``band-place`` against ``cluster-place``) was started
-in a build of its own and has not landed. The base is then placed, routed
-and trialled again.
+Three changes for the next base followed this run, each judged before
+routing: the collision spares stand in a band from their fan-in to the four
+registers (runs ``band-place`` and ``cluster-place``,
+``runs/spare_band.rst``), the spare mapping gives the stages of the deepest
+paths their spares first so that each chain runs one way
+(``runs/spare_map_paths.rst``), and the 76 stored-entry registers at the
+end of the shared trunk get the early-release uncertainty too (run
+``margin-grt``, ``runs/margin_stored.rst``). None of them is routed yet.
+The base is to be placed, routed and trialled again with all three.

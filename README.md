@@ -61,6 +61,16 @@ runs `base-2` and `metal-1` in the working build, with the flow of commit
   collision spares stand 50 um west of the four changed registers, and the
   base part of the new path is not covered by the margin, so the base is
   to be mended and placed again before it is accepted.
+- Mends committed since, none of them routed yet: the collision spares
+  stand in a band from their fan-in to the four registers
+  (`runs/spare_band.rst`), the spare mapping gives the stages of the
+  deepest paths their spares first so that each chain runs one way
+  (`runs/spare_map_paths.rst`), and the stored-entry registers behind the
+  shared trunk get the early-release uncertainty too
+  (`runs/margin_stored.rst`). At placement and global route these shorten
+  the chain into `rule_vector[3][11]` from 125.6 to 82.3 um of wire and
+  bring the trunk 48 ps earlier on estimates. The base is to be built
+  again with them, then the trial, sign-off and the release build.
 - `runs/run_time.rst` holds where the time of a full build goes; the
   five-hour aim is not met by the stage times so far (about 5 h 36 min).
 
