@@ -252,16 +252,7 @@ if {[dict size $dirty] == 0 && $unrouted == 0} {
         }
       }
     }
-    set kept [dict create]
-    foreach line [eco_read_list 5_5_eco_keepouts.txt] {
-      dict set kept $line 1
-    }
-    set new_keepouts {}
-    foreach keepout [dict keys $keepouts] {
-      if {![dict exists $kept $keepout]} {
-        lappend new_keepouts $keepout
-      }
-    }
+    set new_keepouts [eco_unlisted 5_5_eco_keepouts.txt [dict keys $keepouts]]
     if {![dict size $release] && ![llength $new_keepouts]} {
       utl::error FLW 73 "$violations routing violations left after the ECO, none with a held net that can be released\
         or a new keepout, see $drc_report"

@@ -638,6 +638,21 @@ proc eco_read_list {name} {
   return $names
 }
 
+# The given lines that a list of the stage does not hold yet.
+proc eco_unlisted {name lines} {
+  set listed [dict create]
+  foreach line [eco_read_list $name] {
+    dict set listed $line 1
+  }
+  set unlisted {}
+  foreach line $lines {
+    if {![dict exists $listed $line]} {
+      lappend unlisted $line
+    }
+  }
+  return $unlisted
+}
+
 # HELD WIRING ON CHANGED CELLS
 # The router counts no marker between two fixed shapes, so a held wire over
 # a pin or an obstruction of a new, moved or resized cell would stay in a

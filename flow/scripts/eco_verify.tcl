@@ -170,16 +170,7 @@ if {$confirmed == 0 && $near == 0} {
       lappend added $name
     }
   }
-  set kept [dict create]
-  foreach line [eco_read_list 5_5_eco_keepouts.txt] {
-    dict set kept $line 1
-  }
-  set new_keepouts {}
-  foreach keepout [dict keys $keepouts] {
-    if {![dict exists $kept $keepout]} {
-      lappend new_keepouts $keepout
-    }
-  }
+  set new_keepouts [eco_unlisted 5_5_eco_keepouts.txt [dict keys $keepouts]]
   set released [dict create]
   foreach name [concat [eco_read_list 5_5_eco_blocked.txt] [eco_read_list 5_5_eco_released.txt]] {
     dict set released $name 1
