@@ -46,3 +46,21 @@ The trunk came out 48 ps earlier for about 1 um2 of cell area. At
 placement, with ideal clocks, the margin moved it by 6 ps only, because the
 trunk then had 337 ps to spare; the tree's skew takes that away. The run
 was not routed, and revision 2 was not mapped onto it.
+
+All three mends at placement
+----------------------------
+
+Run ``combined-place`` placed ``base-2``'s netlist at commit d9bc663, with
+the spare band and the stored-entry margin together (four threads), and
+mapped revision 2 onto its spares with the path-aware mapping
+(``make eco-spares`` on a netlist written from its ``3_place.odb``)::
+
+    [INFO FLW-0171] 4 early-release registers and 76 stored-entry registers timed with 330 ps of setup uncertainty for the repair
+    [INFO FLW-0052] spares collision: 244 cells in 78 groups at a 3.0 um pitch from (120.2, 42.0) to (173.3, 38.7), from 58 cells spread 20.7 x 8.9 um
+
+The chains from ``_41239_`` into the four registers hold 79.0 to 85.7 um of
+wire against 73.5 to 76.1 um straight (``rule_vector[3][11]``: 81.5 um;
+``metal-1`` on the routed cluster base: 125.6 um at placement), the 66 new
+nets 921.5 um (1,132.7 um), and each gate lies at most 40.8 um from its
+ideal place. One stage of the ``[3][9]`` chain still took an AND3x1. The
+run was not taken further than placement.

@@ -619,6 +619,18 @@ estimates.
      -
      - 6,839.1
      - `margin-grt`_
+   * - combined-place
+     - 96
+     - placement of base-2's netlist with the spare band and the
+       stored-entry margin, and revision 2 mapped onto it path-aware: chains
+       into the four registers 79.0 to 85.7 um of wire
+     -
+     -
+     -
+     -
+     -
+     -
+     - `margin-grt`_
    * - held-trial-b
      - 96
      - revision 2's ECO route from the placed database of ``release-1.1``
