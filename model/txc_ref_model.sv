@@ -113,15 +113,24 @@ module txc_ref_model
       hn_reset_cfg_sync <= {hn_reset_cfg_sync[0], 1'b1};
   end
 
+  logic [1:0] hn_reset_cfg_seen;        // synchronizer output into cfg_clk
+  logic [1:0] cfg_reset_hn_seen;        // synchronizer output into hn_clk
+
+  always @(posedge cfg_clk)
+    hn_reset_cfg_seen <= {hn_reset_cfg_seen[0], hn_reset_cfg_sync[1]};
+
+  always @(posedge hn_clk)
+    cfg_reset_hn_seen <= {cfg_reset_hn_seen[0], cfg_reset_hn_sync[1]};
+
   logic hn_reset;
   logic hn_handshake_reset;
   logic cfg_reset;
   logic hn_reset_seen;
 
   assign hn_reset = !hn_reset_sync[1];
-  assign hn_handshake_reset = !hn_reset_sync[1] || !cfg_reset_hn_sync[1];
+  assign hn_handshake_reset = !hn_reset_sync[1] || !cfg_reset_hn_seen[1];
   assign cfg_reset = !cfg_reset_sync[1];
-  assign hn_reset_seen = !hn_reset_cfg_sync[1];
+  assign hn_reset_seen = !hn_reset_cfg_seen[1];
 
   // CFG_CLK REGISTERS
   logic [RULES-1:0] rule_enable;
@@ -208,7 +217,7 @@ module txc_ref_model
         endcase
       TAP_DAT_IN:
         case (opcode)
-          7'h01: decode_event = EV_SNPDATA;
+          7'h01, 7'h05: decode_event = EV_SNPDATA;
           7'h02, 7'h03: decode_event = EV_WRDATA;
           default: decode_event = EV_NONE;
         endcase

@@ -32,6 +32,8 @@ module txc_cdc
 );
 
   // RESET SYNCHRONIZERS
+  logic hn_released_cfg;
+  logic cfg_released_hn;
   logic cfg_active_hn;
 
   txc_reset_sync u_hn_reset_hn (
@@ -43,7 +45,7 @@ module txc_cdc
   txc_reset_sync u_hn_reset_cfg (
     .clk        (cfg_clk),
     .rst_n      (hn_rst_n),
-    .rst_sync_n (hn_active_cfg)
+    .rst_sync_n (hn_released_cfg)
   );
 
   txc_reset_sync u_cfg_reset_cfg (
@@ -55,7 +57,23 @@ module txc_cdc
   txc_reset_sync u_cfg_reset_hn (
     .clk        (hn_clk),
     .rst_n      (cfg_rst_n),
-    .rst_sync_n (cfg_active_hn)
+    .rst_sync_n (cfg_released_hn)
+  );
+
+  // OTHER RESET SEEN AS DATA
+  // The other domain's reset drives logic that this domain's own reset does
+  // not clear, so its asynchronous assertion is taken through two more flops.
+  // Every flop that reads it then sees one value at each edge.
+  txc_sync #(.WIDTH(1)) u_hn_active_sync (
+    .clk      (cfg_clk),
+    .data_in  (hn_released_cfg),
+    .data_out (hn_active_cfg)
+  );
+
+  txc_sync #(.WIDTH(1)) u_cfg_active_sync (
+    .clk      (hn_clk),
+    .data_in  (cfg_released_hn),
+    .data_out (cfg_active_hn)
   );
 
   // STATIC CONTROLS

@@ -53,7 +53,7 @@ module txc_tap_dat_in
 
   always_comb begin
     case (dec_opcode)
-      7'h01:        dec_code = EV_SNPDATA;
+      7'h01, 7'h05: dec_code = EV_SNPDATA;
       7'h02, 7'h03: dec_code = EV_WRDATA;
       default:      dec_code = EV_NONE;
     endcase
