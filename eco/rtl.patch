@@ -38,6 +38,26 @@
      .irq_enable    (irq_enable_cfg),
      .access_wait   (access_wait),
      .access_index  (access_index),
+--- a/rtl/txc_addr_match.sv
++++ b/rtl/txc_addr_match.sv
+@@ -13,6 +13,7 @@
+   input  logic [HASH_W-1:0]  dec_alloc_hash,
+   input  logic [HASH_W-1:0]  dec_snp_hash,
+   input  logic [6:0]         dec_rsp_entry,
++  input  logic               dec_rsp_reissue,            // RSP out looked up with the ALLOC's hash
+   input  logic [6:0]         dec_dat_entry,
+ 
+   // LOOK
+@@ -60,6 +61,9 @@
+       dec_event_hash[1] = dec_event_hash[1] | (hash[e] & {HASH_W{dec_rsp_entry == 7'(e)}});
+       dec_event_hash[2] = dec_event_hash[2] | (hash[e] & {HASH_W{dec_dat_entry == 7'(e)}});
+     end
++    if (dec_rsp_reissue) begin
++      dec_event_hash[1] = dec_alloc_hash;
++    end
+   end
+ 
+   // EVENT HASH COPIES
 --- a/rtl/txc_ahb_regs.sv
 +++ b/rtl/txc_ahb_regs.sv
 @@ -20,6 +20,7 @@
@@ -107,7 +127,7 @@
    output logic             irq_enable_hn,
  
    // CFG_CLK END
-@@ -59,10 +61,12 @@
+@@ -77,10 +79,12 @@
    );
  
    // STATIC CONTROLS
@@ -133,14 +153,102 @@
  
    // RESULTS
    output logic [5:0]         flit_seen,         // DEC
-@@ -353,6 +354,7 @@
-     .clk                (clk),
-     .rst_n              (rst_n),
-     .rule_enable        (rule_enable),
-+    .early_dbid         (early_dbid),
-     .look_ev_valid      (look_ev_valid),
-     .look_ev_code       (look_ev_code),
-     .look_pre_state     (look_pre_state),
+@@ -212,12 +213,41 @@
+     look_same_response <= dec_entry[TAP_RSP_IN] == dec_entry[TAP_DAT_IN];
+   end
+ 
++  // EARLY DBID RELEASE
++  // An ALLOC, a CompAck and a COMP, COMPDBID or DBID for one entry in one
++  // cycle may be an early release, whose reissue is looked up with the REQ in
++  // flit's line and hash. The hash is chosen here, before the candidate
++  // compares, and the line is carried to LOOK, since no table holds it yet.
++  logic               dec_reissue;
++  logic               look_reissue;
++  logic [LINE_W-1:0]  look_req_line;
++  logic               look_req_ns;
++
++  assign dec_reissue = early_dbid & dec_valid[TAP_REQ_IN] & dec_valid[TAP_RSP_IN] & dec_valid[TAP_RSP_OUT]
++                     & (dec_code[TAP_RSP_IN] == EV_COMPACK)
++                     & (dec_entry[TAP_REQ_IN] == dec_entry[TAP_RSP_OUT])
++                     & (dec_entry[TAP_RSP_IN] == dec_entry[TAP_RSP_OUT]);
++
++  always_ff @(posedge clk) begin
++    if (!rst_n)
++      look_reissue <= 1'b0;
++    else
++      look_reissue <= dec_reissue;
++  end
++
++  always_ff @(posedge clk) begin
++    look_req_line <= req_line;
++    look_req_ns <= req_ns;
++  end
++
+   // PHASE TABLE
+   logic [PHASE_W-1:0] look_pre_state [6];
+   logic [ENTRIES-1:0] look_in_service;
+   logic [5:0]         look_ev_valid;
+   event_t             look_ev_code [6];
+   logic [6:0]         look_ev_entry [6];
++  logic               look_alloc_write;
++  logic               look_alloc_data;
+ 
+   txc_phase_table #(.ENTRIES(ENTRIES)) u_phase_table (
+     .clk               (clk),
+@@ -233,7 +263,9 @@
+     .look_in_service   (look_in_service),
+     .look_ev_valid     (look_ev_valid),
+     .look_ev_code      (look_ev_code),
+-    .look_ev_entry     (look_ev_entry)
++    .look_ev_entry     (look_ev_entry),
++    .look_alloc_write  (look_alloc_write),
++    .look_alloc_data   (look_alloc_data)
+   );
+ 
+   // ADDRESS MATCH
+@@ -256,6 +288,7 @@
+     .dec_alloc_hash     (req_hash),
+     .dec_snp_hash       (snp_hash),
+     .dec_rsp_entry      (dec_entry[TAP_RSP_OUT]),
++    .dec_rsp_reissue    (dec_reissue),
+     .dec_dat_entry      (dec_entry[TAP_DAT_OUT]),
+     .look_in_service    (look_in_service),
+     .look_served        (look_served),
+@@ -364,6 +397,11 @@
+     .look_txn           (look_txn),
+     .look_snp_line      (look_snp_line),
+     .look_snp_ns        (look_snp_ns),
++    .look_reissue       (look_reissue),
++    .look_req_line      (look_req_line),
++    .look_req_ns        (look_req_ns),
++    .look_alloc_write   (look_alloc_write),
++    .look_alloc_data    (look_alloc_data),
+     .look_same_snp_rsp  (look_same_snp_rsp),
+     .look_same_snp_dat  (look_same_snp_dat),
+     .look_same_rsp_dat  (look_same_rsp_dat),
+--- a/rtl/txc_phase_table.sv
++++ b/rtl/txc_phase_table.sv
+@@ -21,7 +21,9 @@
+   output logic [ENTRIES-1:0] look_in_service,
+   output logic [TAPS-1:0]    look_ev_valid,
+   output event_t             look_ev_code [TAPS],
+-  output logic [6:0]         look_ev_entry [TAPS]
++  output logic [6:0]         look_ev_entry [TAPS],
++  output logic               look_alloc_write,
++  output logic               look_alloc_data
+ );
+ 
+   localparam int SPAN = 32;                              // entries served by one event copy
+@@ -195,6 +197,9 @@
+     end
+   end
+ 
++  assign look_alloc_write = copy_kind[0].alloc_write;
++  assign look_alloc_data = copy_kind[0].alloc_data;
++
+   // CLOCK GATES
+   // Reset opens every gate so that idle groups still see the edges that clear them.
+   logic [GROUPS-1:0] group_clk;
 --- a/rtl/txc_pkg.sv
 +++ b/rtl/txc_pkg.sv
 @@ -130,7 +130,8 @@
@@ -155,42 +263,59 @@
    localparam int SCAN_CHAINS = 8;
 --- a/rtl/txc_rule_engine.sv
 +++ b/rtl/txc_rule_engine.sv
-@@ -5,6 +5,7 @@
-   input  logic               clk,
-   input  logic               rst_n,
-   input  logic [RULES-1:0]   rule_enable,
-+  input  logic               early_dbid,
+@@ -21,6 +21,13 @@
+   input  logic [LINE_W-1:0]  look_snp_line,
+   input  logic               look_snp_ns,
  
-   // EVENTS AND PRE-STATE (LOOK)
-   input  logic [5:0]         look_ev_valid,
-@@ -145,6 +146,26 @@
-   assign responder_rsp = look_responder[0];
-   assign responder_dat = look_responder[1];
++  // EARLY DBID RELEASE (LOOK)
++  input  logic               look_reissue,        // ALLOC, CompAck and RSP out for one entry, EARLY_DBID set
++  input  logic [LINE_W-1:0]  look_req_line,
++  input  logic               look_req_ns,
++  input  logic               look_alloc_write,
++  input  logic               look_alloc_data,
++
+   // SAME-ENTRY COMPARES (LOOK)
+   input  logic               look_same_snp_rsp,   // SNP out and RSP out
+   input  logic               look_same_snp_dat,   // SNP out and DAT out
+@@ -94,9 +101,27 @@
+   assign snp_data = live[TAP_DAT_IN] & (look_ev_code[TAP_DAT_IN] == EV_SNPDATA);
+   assign write_data = live[TAP_DAT_IN] & (look_ev_code[TAP_DAT_IN] == EV_WRDATA);
  
 +  // LOOK: EARLY DBID RELEASE
 +  // The ALLOC of a new request and the reissue of the DBID to it are legal in
 +  // the cycle of the old requester's CompAck when CompAck is all that the
-+  // entry still waits for. All three events are on live entries, so in
-+  // range, and the low seven bits of their indices name their entries.
-+  logic same_ack_entry;
-+  logic same_alloc_entry;
++  // entry still waits for. The reissue is then the new request's completion
++  // or DBID, and is checked against the new request. A phase table port reads
++  // zero without a valid event, so comp_sent of RSP out also stands for a
++  // live entry, and such an entry with no beat outstanding would have retired
++  // unless it expects CompAck.
 +  logic ack_only_open;
 +  logic early_release;
++  logic target_new;
++  logic kind_new;
 +
-+  assign same_ack_entry = look_index[TAP_RSP_IN][6:0] == look_index[TAP_RSP_OUT][6:0];
-+  assign same_alloc_entry = look_index[TAP_REQ_IN][6:0] == look_index[TAP_RSP_OUT][6:0];
-+
-+  // A phase table port reads zero without a valid event, so comp_sent of
-+  // RSP out also stands for a COMP, COMPDBID or DBID on a live entry. Such an
-+  // entry with no beat outstanding would have retired unless it expects
-+  // CompAck, so exp_ack is not tested either.
 +  assign ack_only_open = comp_sent[TAP_RSP_OUT] & snoops_none[TAP_RSP_OUT] & data_none[TAP_RSP_OUT];
-+  assign early_release = early_dbid & live[TAP_REQ_IN] & comp_ack & same_ack_entry & same_alloc_entry & ack_only_open;
++  assign early_release = look_reissue & live[TAP_REQ_IN] & comp_ack & ack_only_open;
++  assign target_new = (look_tgt[TAP_RSP_OUT] != look_src[TAP_REQ_IN]) | (look_txn[TAP_RSP_OUT] != look_txn[TAP_REQ_IN]);
++  assign kind_new = (comp & look_alloc_data) | ((comp_dbid | dbid) & ~look_alloc_write);
 +
-   // LOOK: VIOLATION VECTORS
-   // Everything but the confirmed hazard is settled here, to leave RULE for
-   // the enable mask, the confirmation and the record.
-@@ -192,6 +213,14 @@
+   // LOOK: SERVED EVENTS
+   assign look_served[0] = live[TAP_SNP_OUT] & ~in_service[TAP_SNP_OUT];
+-  assign look_served[1] = (comp | comp_dbid) & ~comp_sent[TAP_RSP_OUT];
++  assign look_served[1] = (comp | comp_dbid) & (~comp_sent[TAP_RSP_OUT] | early_release);
+   assign look_served[2] = live[TAP_DAT_OUT] & ~comp_sent[TAP_DAT_OUT];
+ 
+   // LOOK: LINE ADDRESSES
+@@ -107,7 +132,7 @@
+ 
+   assign snp_address = {look_snp_ns, look_snp_line};
+   assign stored_snp_address = {stored_ns[0], stored_line[0]};
+-  assign rsp_address = {stored_ns[1], stored_line[1]};
++  assign rsp_address = look_reissue ? {look_req_ns, look_req_line} : {stored_ns[1], stored_line[1]};
+   assign dat_address = {stored_ns[3], stored_line[3]};
+ 
+   // LOOK: SAME-CYCLE HAZARDS
+@@ -192,6 +217,14 @@
      vector[TAP_DAT_OUT][R_EARLY_COMPLETION] = live[TAP_DAT_OUT] & ~snoops_none[TAP_DAT_OUT];
      vector[TAP_DAT_OUT][R_TARGET] = live[TAP_DAT_OUT] & target_dat;
      vector[TAP_DAT_OUT][R_HAZARD] = hazard_dat;
@@ -199,8 +324,8 @@
 +    if (early_release) begin
 +      vector[TAP_REQ_IN][R_ALLOC_LIVE] = 1'b0;
 +      vector[TAP_RSP_OUT][R_REPEATED] = 1'b0;
-+      vector[TAP_RSP_OUT][R_KIND] = 1'b0;
-+      vector[TAP_RSP_OUT][R_TARGET] = 1'b0;
++      vector[TAP_RSP_OUT][R_KIND] = kind_new;
++      vector[TAP_RSP_OUT][R_TARGET] = (comp | comp_dbid | dbid) & target_new;
 +    end
    end
  
