@@ -95,8 +95,13 @@ module txc_rule_engine
   assign write_data = live[TAP_DAT_IN] & (look_ev_code[TAP_DAT_IN] == EV_WRDATA);
 
   // LOOK: SERVED EVENTS
+  // Keep holds the RSP out event's service on one net, so that a database
+  // ECO can take over its loads.
+  (* keep *) logic served_rsp;
+
+  assign served_rsp = (comp | comp_dbid) & ~comp_sent[TAP_RSP_OUT];
   assign look_served[0] = live[TAP_SNP_OUT] & ~in_service[TAP_SNP_OUT];
-  assign look_served[1] = (comp | comp_dbid) & ~comp_sent[TAP_RSP_OUT];
+  assign look_served[1] = served_rsp;
   assign look_served[2] = live[TAP_DAT_OUT] & ~comp_sent[TAP_DAT_OUT];
 
   // LOOK: LINE ADDRESSES
