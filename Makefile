@@ -4,7 +4,7 @@ SIGNOFF_JOBS ?= 8
 # For instance SIGNOFF_FLAGS=--record, which renews runs/signoff.csv.
 SIGNOFF_FLAGS ?=
 
-.PHONY: all model bench mutants coverage xprop early check-floorplan picture picture-routed ci power-sources signoff signoff-base clean
+.PHONY: all model bench mutants coverage xprop cdc cdc-fault early check-floorplan picture picture-routed ci power-sources signoff signoff-base clean
 
 all: place
 
@@ -30,6 +30,14 @@ coverage:
 xprop:
 	bash tests/xprop/run.sh
 
+# The other domain's reset against arrival skew at the flops that read it,
+# and the same test on the unsynchronized variant, which it must fail.
+cdc:
+	bash tests/cdc/run.sh
+
+cdc-fault:
+	bash tests/cases/cdc/run_fault.sh
+
 # PLACED DATABASE CHECKS
 early: place
 	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) --early $(PLACED_ODB) --out build/signoff/early
@@ -51,7 +59,7 @@ picture-routed: finish
 	set -o pipefail; openroad -python -exit -threads 1 scripts/routing_picture.py routed \
 		--odb $(FLOW_RESULTS)/6_final.odb --png $(ROUTED_PICTURE) 2>&1 | grep -v '^swig/python'
 
-ci: mutants coverage xprop eco-bench eco-xprop pin-map-faults place early check-floorplan
+ci: mutants coverage xprop cdc cdc-fault eco-bench eco-xprop eco-cdc pin-map-faults place early check-floorplan
 
 # SIGN-OFF
 # The IR-drop feed points follow the power grid of the floorplan; sign-off
@@ -71,7 +79,7 @@ signoff-base: finish power-sources
 	@mkdir -p build/signoff
 	status=0; \
 	flock build/signoff/record.lock signoff run $(CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) --no-print-directory checks xprop || status=1; \
+	$(MAKE) --no-print-directory checks xprop cdc || status=1; \
 	exit $$status
 
 clean:

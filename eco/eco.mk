@@ -8,7 +8,7 @@ ECO_PATCHES := eco/rtl.patch eco/model.patch eco/tb.patch
 ECO_CONFIG := signoff/gaillac_txc_eco.toml
 ECO_SIGNOFF_JOBS ?= 4
 
-.PHONY: eco-src eco-bench eco-mutants eco-coverage eco-xprop eco-synth
+.PHONY: eco-src eco-bench eco-mutants eco-coverage eco-xprop eco-cdc eco-synth
 
 # A hunk that does not apply exactly, without fuzz, fails the target.
 eco-src:
@@ -34,6 +34,9 @@ eco-coverage: eco-src
 # testbench.
 eco-xprop: eco-src
 	XPROP_RTL=$(CURDIR)/$(ECO_COPY)/rtl XPROP_OUT=$(CURDIR)/build/tb/eco_xprop bash tests/xprop/run.sh
+
+eco-cdc: eco-src
+	CDC_RTL=$(CURDIR)/$(ECO_COPY)/rtl CDC_OUT=$(CURDIR)/build/tb/eco_cdc bash tests/cdc/run.sh
 
 # SYNTHESIS
 # The patched RTL is synthesized with the flow's own settings. Its netlist is
@@ -168,7 +171,7 @@ eco-signoff: eco-db power-sources
 	@mkdir -p build/signoff
 	status=0; \
 	flock build/signoff/record.lock signoff run $(ECO_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) --no-print-directory eco-checks || status=1; \
+	$(MAKE) --no-print-directory eco-checks eco-cdc || status=1; \
 	exit $$status
 
 # Our layout checks on revision 2. Its starting utilization is the base's.
