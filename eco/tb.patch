@@ -12,7 +12,7 @@
  
    task automatic reg_read(input logic [11:0] addr, output logic [31:0] data);
      int id;
-@@ -588,9 +593,14 @@
+@@ -588,11 +593,16 @@
  
    // Static controls reach hn_clk through two-flop synchronizers.
    task automatic set_rule_enable(input logic [13:0] value);
@@ -20,15 +20,17 @@
 +    reg_write(A_RULE_ENABLE, rule_enable_word(value));
      rule_enable = value;
      tick(12);
-+  endtask
-+
+   endtask
+ 
 +  task automatic set_early_dbid(input bit value);
 +    early_dbid = value;
 +    set_rule_enable(rule_enable);
-   endtask
- 
++  endtask
++
    task automatic set_irq_enable(input bit value);
-@@ -1374,10 +1384,11 @@
+     irq_expect = 2;
+     reg_write(A_IRQ_ENABLE, 32'(value));
+@@ -1375,10 +1385,11 @@
          0: begin
            // write and read back to back
            value = {rand32(rng_test)[31:14], rule_enable};
@@ -41,7 +43,7 @@
              fail($sformatf("RULE_ENABLE read right after its write gives %h", ahb_result[ids[1]]));
          end
          1: begin
-@@ -1397,7 +1408,7 @@
+@@ -1398,7 +1409,7 @@
            ahb_wait(ids[3]);
            if (ahb_result[ids[1]] !== '0)
              fail($sformatf("unlisted address reads %h", ahb_result[ids[1]]));
@@ -50,7 +52,7 @@
              fail("a write without ahb_hsel changed RULE_ENABLE");
          end
          3: begin
-@@ -1840,7 +1851,7 @@
+@@ -1841,7 +1852,7 @@
      expect_record(TAP_RSP_IN, flit, rule_bit(R_INDEX_RANGE), tap_bit(TAP_RSP_IN), '0);
      check_records("NOT_LIVE disabled");
      set_rule_enable(14'h3FFF);
@@ -59,7 +61,7 @@
  
      check_counters("rules");
      reg_expect(A_STATUS, 32'h0, "STATUS");
-@@ -2082,7 +2093,9 @@
+@@ -2083,7 +2094,9 @@
      probe_retired(51);
      check_records("CompAck with a completion");
  
@@ -70,7 +72,7 @@
      send(TAP_REQ_IN, f_alloc(52, OP_READ_SHARED, RN_A, 12'h134, line_of(52), 1'b1));
      send(TAP_DAT_OUT, f_comp_data(52, 2'd0));
      send(TAP_DAT_OUT, f_comp_data(52, 2'd2));
-@@ -2099,6 +2112,7 @@
+@@ -2100,6 +2113,7 @@
      send(TAP_RSP_IN, f_comp_ack(52, RN_B));
      probe_retired(52);
      check_records("CompAck with a DBID reissue");
@@ -78,7 +80,7 @@
  
      // ALLOC with the last write beat
      send(TAP_REQ_IN, f_alloc(54, OP_WRITE_BACK_FULL, RN_A, 12'h136, line_of(54), 1'b0));
-@@ -2122,6 +2136,238 @@
+@@ -2123,6 +2137,238 @@
      check_records("ALLOC with the last write beat");
  
      check_counters("protocol");
@@ -317,7 +319,7 @@
    endtask
  
    // HAZARD
-@@ -2580,6 +2826,7 @@
+@@ -2631,6 +2877,7 @@
        drive_cfg_reset(1'b0);
        irq_expect = 2;
        rule_enable = 14'h3FFF;
@@ -325,7 +327,7 @@
        #12;
        drive_cfg_reset(1'b1);
      end
-@@ -2617,6 +2864,7 @@
+@@ -2668,6 +2915,7 @@
        cfg_rst_n = 1'b0;
        irq_expect = 2;
        rule_enable = 14'h3FFF;
@@ -333,7 +335,7 @@
      end
      while ($realtime - start < 12.0)
        engine_run(1);
-@@ -2662,7 +2910,7 @@
+@@ -2713,7 +2961,7 @@
        end
      join
      check_counters("after hn_rst_n");
@@ -342,7 +344,7 @@
      reg_expect(A_IRQ_ENABLE, 32'h1, "IRQ_ENABLE kept through hn_rst_n");
  
      // cfg_rst_n alone, with address phases at the first three edges after it
-@@ -2678,7 +2926,7 @@
+@@ -2729,7 +2977,7 @@
          ahb_wait(id);
          if (ahb_edge[id] != 3)
            fail($sformatf("RULE_ENABLE read taken at edge %0d after cfg_rst_n", ahb_edge[id]));
@@ -351,7 +353,7 @@
            fail($sformatf("RULE_ENABLE reads %h at the third edge after cfg_rst_n", ahb_result[id]));
        end
      join
-@@ -2693,7 +2941,7 @@
+@@ -2744,7 +2992,7 @@
      reset_in_traffic(1'b1, 1'b1);
      irq_expect = 0;
      tick(20);
@@ -360,7 +362,7 @@
      reg_expect(A_IRQ_ENABLE, 32'h0, "IRQ_ENABLE after both resets");
      check_counters("after both resets");
      reg_expect(A_STATUS, 32'h0, "STATUS after both resets");
-@@ -2903,6 +3151,7 @@
+@@ -2954,6 +3202,7 @@
      ahb_random_on = 1'b0;
      ahb_random_idle = 1'b1;
      rule_enable = 14'h3FFF;

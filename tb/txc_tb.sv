@@ -796,9 +796,9 @@ module txc_tb;
                     rand32(rng_test)[11:0], src, HN_NODE, data_id, rand_flit(rng_test));
   endfunction
 
-  function automatic flit_t f_snp_data(input int entry, input logic [6:0] src, input logic [1:0] data_id);
-    return dat_flit(OP_SNP_RESP_DATA, 12'(entry), rand32(rng_test)[11:0], src, HN_NODE, data_id,
-                    rand_flit(rng_test));
+  function automatic flit_t f_snp_data(input int entry, input logic [6:0] src, input logic [1:0] data_id,
+                                       input logic [3:0] opcode = OP_SNP_RESP_DATA);
+    return dat_flit(opcode, 12'(entry), rand32(rng_test)[11:0], src, HN_NODE, data_id, rand_flit(rng_test));
   endfunction
 
   function automatic flit_t f_comp_data_to(input int entry, input logic [1:0] data_id,
@@ -874,7 +874,7 @@ module txc_tb;
       TAP_SNP_OUT: return opcode != 0 ? EV_SNOOP : EV_NONE;
       TAP_RSP_IN: return opcode == 1 ? EV_SNPRESP : opcode == 2 ? EV_COMPACK : EV_NONE;
       TAP_RSP_OUT: return opcode == 4 ? EV_COMP : opcode == 5 ? EV_COMPDBID : opcode == 6 ? EV_DBID : EV_NONE;
-      TAP_DAT_IN: return opcode == 1 ? EV_SNPDATA : (opcode == 2 || opcode == 3) ? EV_WRDATA : EV_NONE;
+      TAP_DAT_IN: return (opcode == 1 || opcode == 5) ? EV_SNPDATA : (opcode == 2 || opcode == 3) ? EV_WRDATA : EV_NONE;
       default: return opcode == 4 ? EV_COMPDATA : EV_NONE;
     endcase
   endfunction
@@ -1240,7 +1240,8 @@ module txc_tb;
         entry = chosen[TAP_DAT_IN];
         valid[TAP_DAT_IN] = 1'b1;
         if (slot_of[TAP_DAT_IN] >= 0)
-          flit[TAP_DAT_IN] = dat_flit(OP_SNP_RESP_DATA, 12'(entry), rand32(rng_engine)[11:0],
+          flit[TAP_DAT_IN] = dat_flit(chance(rng_engine, 30) ? OP_SNP_RESP_DATA_PTL : OP_SNP_RESP_DATA,
+                                      12'(entry), rand32(rng_engine)[11:0],
                                       eng_target[entry][slot_of[TAP_DAT_IN]], HN_NODE,
                                       eng_left[entry][slot_of[TAP_DAT_IN]] == 2 ? 2'd0 : 2'd2, rand_flit(rng_engine));
         else
@@ -2416,6 +2417,19 @@ module txc_tb;
     probe_retired(entry);
   endtask
 
+  // One snoop answered with two data beats of the given opcodes, then the
+  // read completed, in consecutive cycles with the other taps idle.
+  task automatic snoop_data_read(input int entry, input logic [3:0] first, input logic [3:0] second,
+                                 input logic [41:0] line);
+    send(TAP_REQ_IN, f_alloc(entry, OP_READ_UNIQUE, RN_F, 12'h123, line, 1'b1));
+    send(TAP_SNP_OUT, snp_flit(12'(entry), OP_SNP_UNIQUE, RN_G, line, 1'b0, rand_flit(rng_test)));
+    send(TAP_DAT_IN, f_snp_data(entry, RN_G, 2'd0, first));
+    send(TAP_DAT_IN, f_snp_data(entry, RN_G, 2'd2, second));
+    send(TAP_DAT_OUT, f_comp_data(entry, 2'd0));
+    send(TAP_DAT_OUT, f_comp_data(entry, 2'd2));
+    send(TAP_RSP_IN, f_comp_ack(entry, RN_F));
+  endtask
+
   task automatic run_snoop_beats();
     flit_t flit;
     set_irq_enable(1'b1);
@@ -2447,6 +2461,43 @@ module txc_tb;
     finish_read(7, 1'b1);
     probe_retired(7);
     check_records("snoop count saturation");
+
+    // SnpRespDataPtl beats, retirement at the end of the CompAck cycle
+    snoop_data_read(7, OP_SNP_RESP_DATA_PTL, OP_SNP_RESP_DATA_PTL, line_of(20));
+    send(TAP_REQ_IN, f_alloc(9, OP_CLEAN_SHARED, RN_B, 12'h124, line_of(20), 1'b0));
+    send(TAP_RSP_OUT, f_comp(9));
+    send(TAP_REQ_IN, f_alloc(7, OP_READ_NO_SNP, RN_C, 12'h125, line_of(21), 1'b0));
+    finish_read(7, 1'b0);
+    probe_retired(7);
+    probe_retired(9);
+    check_records("SnpRespDataPtl beats");
+
+    // SnpRespData and SnpRespDataPtl from one responder
+    snoop_data_read(10, OP_SNP_RESP_DATA, OP_SNP_RESP_DATA_PTL, line_of(22));
+    probe_retired(10);
+    snoop_data_read(11, OP_SNP_RESP_DATA_PTL, OP_SNP_RESP_DATA, line_of(23));
+    probe_retired(11);
+    check_records("SnpRespData with SnpRespDataPtl");
+
+    // SnpRespDataPtl with no snoop outstanding, then from a requester not snooped
+    send(TAP_REQ_IN, f_alloc(12, OP_READ_SHARED, RN_A, 12'h10C, line_of(24), 1'b1));
+    tick(2);
+    flit = f_snp_data(12, RN_B, 2'd0, OP_SNP_RESP_DATA_PTL);
+    send(TAP_DAT_IN, flit);
+    expect_record(TAP_DAT_IN, flit, rule_bit(R_SNOOP_RESPONSE), tap_bit(TAP_DAT_IN), phase_of(1, 0, 1, 0, 0, 0, 2),
+                  RN_A, 12'h10C);
+    tick(3);
+    send(TAP_SNP_OUT, f_snoop(12, RN_B));
+    tick(2);
+    flit = f_snp_data(12, RN_C, 2'd0, OP_SNP_RESP_DATA_PTL);
+    send(TAP_DAT_IN, flit);
+    expect_record(TAP_DAT_IN, flit, rule_bit(R_SNOOP_RESPONDER), tap_bit(TAP_DAT_IN), phase_of(1, 0, 1, 0, 0, 2, 2),
+                  RN_A, 12'h10C);
+    tick(3);
+    send(TAP_DAT_IN, f_snp_data(12, RN_B, 2'd2, OP_SNP_RESP_DATA_PTL));
+    finish_read(12, 1'b1);
+    probe_retired(12);
+    check_records("SnpRespDataPtl rules");
 
     check_counters("snoop_beats");
   endtask

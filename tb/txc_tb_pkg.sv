@@ -8,6 +8,8 @@ package txc_tb_pkg;
   localparam logic [6:0] RN_C = 7'h23;
   localparam logic [6:0] RN_D = 7'h31;
   localparam logic [6:0] RN_E = 7'h4A;
+  localparam logic [6:0] RN_F = 7'h01;
+  localparam logic [6:0] RN_G = 7'h09;
 
   // REQ IN OPCODES
   localparam logic [6:0] OP_READ_SHARED = 7'h01;
@@ -33,6 +35,7 @@ package txc_tb_pkg;
   localparam logic [3:0] OP_COPY_BACK_WR_DATA = 4'h2;
   localparam logic [3:0] OP_NON_COPY_BACK_WR_DATA = 4'h3;
   localparam logic [3:0] OP_COMP_DATA = 4'h4;
+  localparam logic [3:0] OP_SNP_RESP_DATA_PTL = 4'h5;
 
   typedef logic [127:0] flit_t;
   typedef logic [127:0] record_t;
