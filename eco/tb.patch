@@ -1,6 +1,6 @@
 --- a/tb/txc_tb.sv
 +++ b/tb/txc_tb.sv
-@@ -561,6 +561,11 @@
+@@ -565,6 +565,11 @@
    int          entries;
    logic [31:0] id_value;
    logic [13:0] rule_enable;
@@ -12,7 +12,7 @@
  
    task automatic reg_read(input logic [11:0] addr, output logic [31:0] data);
      int id;
-@@ -588,11 +593,16 @@
+@@ -592,11 +597,16 @@
  
    // Static controls reach hn_clk through two-flop synchronizers.
    task automatic set_rule_enable(input logic [13:0] value);
@@ -30,7 +30,7 @@
    task automatic set_irq_enable(input bit value);
      irq_expect = 2;
      reg_write(A_IRQ_ENABLE, 32'(value));
-@@ -1375,10 +1385,11 @@
+@@ -1379,10 +1389,11 @@
          0: begin
            // write and read back to back
            value = {rand32(rng_test)[31:14], rule_enable};
@@ -43,7 +43,7 @@
              fail($sformatf("RULE_ENABLE read right after its write gives %h", ahb_result[ids[1]]));
          end
          1: begin
-@@ -1398,7 +1409,7 @@
+@@ -1402,7 +1413,7 @@
            ahb_wait(ids[3]);
            if (ahb_result[ids[1]] !== '0)
              fail($sformatf("unlisted address reads %h", ahb_result[ids[1]]));
@@ -52,7 +52,7 @@
              fail("a write without ahb_hsel changed RULE_ENABLE");
          end
          3: begin
-@@ -1841,7 +1852,7 @@
+@@ -1845,7 +1856,7 @@
      expect_record(TAP_RSP_IN, flit, rule_bit(R_INDEX_RANGE), tap_bit(TAP_RSP_IN), '0);
      check_records("NOT_LIVE disabled");
      set_rule_enable(14'h3FFF);
@@ -61,7 +61,7 @@
  
      check_counters("rules");
      reg_expect(A_STATUS, 32'h0, "STATUS");
-@@ -2083,7 +2094,9 @@
+@@ -2087,7 +2098,9 @@
      probe_retired(51);
      check_records("CompAck with a completion");
  
@@ -72,7 +72,7 @@
      send(TAP_REQ_IN, f_alloc(52, OP_READ_SHARED, RN_A, 12'h134, line_of(52), 1'b1));
      send(TAP_DAT_OUT, f_comp_data(52, 2'd0));
      send(TAP_DAT_OUT, f_comp_data(52, 2'd2));
-@@ -2100,6 +2113,7 @@
+@@ -2104,6 +2117,7 @@
      send(TAP_RSP_IN, f_comp_ack(52, RN_B));
      probe_retired(52);
      check_records("CompAck with a DBID reissue");
@@ -80,7 +80,7 @@
  
      // ALLOC with the last write beat
      send(TAP_REQ_IN, f_alloc(54, OP_WRITE_BACK_FULL, RN_A, 12'h136, line_of(54), 1'b0));
-@@ -2123,6 +2137,238 @@
+@@ -2127,6 +2141,238 @@
      check_records("ALLOC with the last write beat");
  
      check_counters("protocol");
@@ -319,7 +319,7 @@
    endtask
  
    // HAZARD
-@@ -2631,6 +2877,7 @@
+@@ -2635,6 +2881,7 @@
        drive_cfg_reset(1'b0);
        irq_expect = 2;
        rule_enable = 14'h3FFF;
@@ -327,7 +327,7 @@
        #12;
        drive_cfg_reset(1'b1);
      end
-@@ -2668,6 +2915,7 @@
+@@ -2672,6 +2919,7 @@
        cfg_rst_n = 1'b0;
        irq_expect = 2;
        rule_enable = 14'h3FFF;
@@ -335,7 +335,7 @@
      end
      while ($realtime - start < 12.0)
        engine_run(1);
-@@ -2713,7 +2961,7 @@
+@@ -2839,7 +3087,7 @@
        end
      join
      check_counters("after hn_rst_n");
@@ -344,7 +344,7 @@
      reg_expect(A_IRQ_ENABLE, 32'h1, "IRQ_ENABLE kept through hn_rst_n");
  
      // cfg_rst_n alone, with address phases at the first three edges after it
-@@ -2729,7 +2977,7 @@
+@@ -2855,7 +3103,7 @@
          ahb_wait(id);
          if (ahb_edge[id] != 3)
            fail($sformatf("RULE_ENABLE read taken at edge %0d after cfg_rst_n", ahb_edge[id]));
@@ -353,7 +353,7 @@
            fail($sformatf("RULE_ENABLE reads %h at the third edge after cfg_rst_n", ahb_result[id]));
        end
      join
-@@ -2744,7 +2992,7 @@
+@@ -2870,7 +3118,7 @@
      reset_in_traffic(1'b1, 1'b1);
      irq_expect = 0;
      tick(20);
@@ -362,9 +362,9 @@
      reg_expect(A_IRQ_ENABLE, 32'h0, "IRQ_ENABLE after both resets");
      check_counters("after both resets");
      reg_expect(A_STATUS, 32'h0, "STATUS after both resets");
-@@ -2954,6 +3202,7 @@
-     ahb_random_on = 1'b0;
+@@ -3090,6 +3338,7 @@
      ahb_random_idle = 1'b1;
+     ready_log = 1'b0;
      rule_enable = 14'h3FFF;
 +    early_dbid = 1'b1;
      entries = 96;

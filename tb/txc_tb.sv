@@ -234,9 +234,13 @@ module txc_tb;
     end
   end
 
+  // The simulator truncates $realtime to whole ns when it is scaled in
+  // place, so it is copied to a real first.
   function automatic bit near_edge();
+    real    now_ns;
     longint t;
-    t = longint'($realtime * 1000.0);
+    now_ns = $realtime;
+    t = longint'(now_ns * 1000.0);
     return (t - hn_last_ps < 80) || (hn_next_ps - t < 80) ||
            (t - cfg_last_ps < 80) || (cfg_next_ps - t < 80);
   endfunction
@@ -2687,6 +2691,128 @@ module txc_tb;
     engine_run(60);
   endtask
 
+  // HN_RST_N NEAR A CFG_CLK EDGE
+  // A transfer to an hn_clk register normally ends at the fourth cfg_clk edge
+  // after its address phase: the request rises at the first, the acknowledge
+  // comes back within three hn_clk cycles, and its two cfg_clk flops show it
+  // to the transfer state at the fourth.
+  localparam int     HN_ACCESS_EDGES = 4;
+  localparam longint CFG_PERIOD_PS = 2 * CFG_HALF_PS;
+
+  // Two records in the log and one in the output stage
+  localparam logic [31:0] STATUS_HELD = 32'h202;
+
+  bit ready_after [int];              // ahb_hreadyout after each cfg_clk edge
+  bit ready_log;
+
+  always @(negedge cfg_clk)
+    if (ready_log)
+      ready_after[cfg_edges_released] = ahb_hreadyout;
+
+  function automatic int ready_edge(input int start_edge);
+    for (int number = 0; number < 16; number++)
+      if (ready_after.exists(start_edge + number) && ready_after[start_edge + number])
+        return number;
+    return -1;
+  endfunction
+
+  // Read STATUS with hn_rst_n falling 25 to 45 ps before cfg_clk edge
+  // `offset` of the transfer (0 ends the address phase), and ID after it.
+  // The reset seen through the synchronizer and its two further flops
+  // reaches the transfer state at edge offset + 2, which ends a waiting
+  // access with zero unless the acknowledge ended it at an earlier edge.
+  task automatic reset_near_edge(input int offset);
+    int          status_read;
+    int          id_read;
+    int          start_edge;
+    int          seen_edge;
+    int          expected_edge;
+    logic [31:0] expected;
+    real         edge_ns;
+    real         fall_ns;
+    real         next_hn_ns;
+
+    ready_mode = READY_LOW;
+    for (int number = 0; number < 3; number++)
+      send(TAP_RSP_IN, f_comp_ack(entries + number, RN_A));
+    tick(12);
+
+    ready_log = 1'b1;
+    @(posedge cfg_clk);
+    #1;
+    start_edge = cfg_edges_released + 1;
+    edge_ns = real'(cfg_last_ps + CFG_PERIOD_PS * longint'(offset + 1)) / 1000.0;
+    ahb_push(AHB_TRANSFER, A_STATUS, 1'b0, '0, status_read);
+    ahb_push(AHB_TRANSFER, A_ID, 1'b0, '0, id_read);
+
+    // Keep the fall clear of an hn_clk edge, so that the design and the
+    // model see the same order of events.
+    #(edge_ns - 0.060 - $realtime);
+    fall_ns = edge_ns - 0.035;
+    next_hn_ns = real'(hn_next_ps) / 1000.0;
+    if (next_hn_ns > fall_ns - 0.006 && next_hn_ns < fall_ns + 0.006)
+      fall_ns = next_hn_ns > fall_ns ? fall_ns - 0.010 : fall_ns + 0.010;
+    #(fall_ns - $realtime);
+    hn_rst_n = 1'b0;
+    fall_ns = $realtime;
+
+    ahb_wait(id_read);
+    if ($realtime < fall_ns + 12.0)
+      #(fall_ns + 12.0 - $realtime);
+    drive_hn_reset(1'b1);
+    ready_log = 1'b0;
+
+    seen_edge = offset + 2;
+    expected_edge = seen_edge < HN_ACCESS_EDGES ? seen_edge : HN_ACCESS_EDGES;
+    expected = seen_edge > HN_ACCESS_EDGES ? STATUS_HELD : '0;
+    if (ahb_edge[status_read] != start_edge)
+      fail($sformatf("STATUS address phase at edge %0d, planned %0d", ahb_edge[status_read], start_edge));
+    if (ready_edge(start_edge) != expected_edge)
+      fail($sformatf("STATUS read with hn_rst_n %0.3f ns before its edge %0d ends at edge %0d, expected %0d",
+                     edge_ns - fall_ns, offset, ready_edge(start_edge), expected_edge));
+    if (ahb_result[status_read] !== expected)
+      fail($sformatf("STATUS read with hn_rst_n before its edge %0d gives %h, expected %h",
+                     offset, ahb_result[status_read], expected));
+    if (ahb_result[id_read] !== id_value)
+      fail($sformatf("ID read after hn_rst_n before edge %0d gives %h", offset, ahb_result[id_read]));
+    ready_after.delete();
+    engine_reset();
+  endtask
+
+  // Of the cfg_clk edges at which the released hn_rst_n is high, the reset
+  // synchronizer output rises at the second and its two further flops at the
+  // fourth, so an address phase at the fifth is the first to wait.
+  task automatic first_access_after_release();
+    int ids [3];
+    int start_edge;
+
+    drive_hn_reset(1'b0);
+    #12;
+    drive_hn_reset(1'b1);
+    ready_log = 1'b1;
+    repeat (2)
+      @(posedge cfg_clk);
+    #1;
+    start_edge = cfg_edges_released + 1;
+    for (int number = 0; number < 3; number++)
+      ahb_push(AHB_TRANSFER, A_STATUS, 1'b0, '0, ids[number]);
+    ahb_wait(ids[2]);
+    ready_log = 1'b0;
+    for (int number = 0; number < 3; number++) begin
+      int expected_edge;
+      expected_edge = number < 2 ? 0 : HN_ACCESS_EDGES;
+      if (ahb_edge[ids[number]] != start_edge + number)
+        fail($sformatf("STATUS address phase at edge %0d, planned %0d", ahb_edge[ids[number]], start_edge + number));
+      if (ready_edge(start_edge + number) != expected_edge)
+        fail($sformatf("STATUS read at edge %0d after hn_rst_n release ends at edge %0d, expected %0d",
+                       number + 3, ready_edge(start_edge + number), expected_edge));
+      if (ahb_result[ids[number]] !== '0)
+        fail($sformatf("STATUS read at edge %0d after hn_rst_n release gives %h", number + 3, ahb_result[ids[number]]));
+    end
+    ready_after.delete();
+    engine_reset();
+  endtask
+
   task automatic run_resets();
     int    id;
     flit_t flit;
@@ -2789,6 +2915,15 @@ module txc_tb;
       set_irq_enable(1'b1);
       reset_during_read(1'b1, delay);
     end
+
+    // hn_rst_n tens of ps before each edge of a STATUS read
+    for (int offset = 0; offset <= HN_ACCESS_EDGES; offset++) begin
+      reset_near_edge(offset);
+      tick(8);
+    end
+    first_access_after_release();
+    ready_mode = READY_RANDOM;
+    tick(8);
     check_counters("resets");
   endtask
 
@@ -2953,6 +3088,7 @@ module txc_tb;
     ahb_longest_stall = 0;
     ahb_random_on = 1'b0;
     ahb_random_idle = 1'b1;
+    ready_log = 1'b0;
     rule_enable = 14'h3FFF;
     entries = 96;
     id_value = '0;
