@@ -80,7 +80,7 @@
  
      // ALLOC with the last write beat
      send(TAP_REQ_IN, f_alloc(54, OP_WRITE_BACK_FULL, RN_A, 12'h136, line_of(54), 1'b0));
-@@ -2127,6 +2141,238 @@
+@@ -2127,6 +2141,337 @@
      check_records("ALLOC with the last write beat");
  
      check_counters("protocol");
@@ -108,6 +108,73 @@
 +    put(TAP_RSP_IN, release_flits[TAP_RSP_IN]);
 +    put(TAP_REQ_IN, release_flits[TAP_REQ_IN]);
 +    put(TAP_RSP_OUT, release_flits[TAP_RSP_OUT]);
++  endtask
++
++  // The reissue serves the new request. Entry 3 is in service on line L
++  // (line_of(140)) when entry 40, which waits for CompAck alone, is given to a
++  // write-back on L.
++  task automatic release_beside_service(input bit early);
++    flit_t       flit;
++    logic [13:0] waiting_ack;
++    waiting_ack = phase_of(1, 0, 1, 1, 0, 0, 0);
++
++    send(TAP_REQ_IN, f_alloc(3, OP_READ_SHARED, RN_F, 12'h123, line_of(140), 1'b1));
++    send(TAP_SNP_OUT, f_snoop(3, RN_A));
++    send(TAP_REQ_IN, f_alloc(40, OP_CLEAN_SHARED, RN_B, 12'h0AB, line_of(141), 1'b1));
++    send(TAP_RSP_OUT, f_comp(40));
++    tick();
++    release_flits[TAP_RSP_IN] = f_comp_ack(40, RN_B);
++    release_flits[TAP_REQ_IN] = f_alloc(40, OP_WRITE_BACK_FULL, RN_C, 12'h456, line_of(140), 1'b0);
++    release_flits[TAP_RSP_OUT] = f_rsp_out(OP_COMP_DBID_RESP, 40, RN_C, 12'h456);
++    for (int tap = TAP_REQ_IN; tap <= TAP_RSP_OUT; tap++)
++      if (tap != TAP_SNP_OUT)
++        put(tap, release_flits[tap]);
++    tick();
++    if (early) begin
++      expect_record(TAP_RSP_OUT, release_flits[TAP_RSP_OUT], rule_bit(R_HAZARD), tap_bit(TAP_RSP_OUT), waiting_ack,
++                    RN_B, 12'h0AB);
++    end else begin
++      expect_record(TAP_REQ_IN, release_flits[TAP_REQ_IN], rule_bit(R_ALLOC_LIVE), 6'h09, waiting_ack);
++      count_rules(rule_bit(R_REPEATED) | rule_bit(R_KIND) | rule_bit(R_TARGET));
++    end
++    send(TAP_DAT_IN, f_wr_data(40, RN_C, 2'd0));
++    send(TAP_DAT_IN, f_wr_data(40, RN_C, 2'd2));
++
++    // the same write-back allocated a cycle ahead of its CompDBIDResp
++    if (early) begin
++      send(TAP_REQ_IN, f_alloc(41, OP_WRITE_BACK_FULL, RN_C, 12'h456, line_of(140), 1'b0));
++      flit = f_comp_dbid(41);
++      send(TAP_RSP_OUT, flit);
++      expect_record(TAP_RSP_OUT, flit, rule_bit(R_HAZARD), tap_bit(TAP_RSP_OUT), phase_of(1, 1, 0, 0, 0, 0, 2),
++                    RN_C, 12'h456);
++      send(TAP_DAT_IN, f_wr_data(41, RN_C, 2'd0));
++      send(TAP_DAT_IN, f_wr_data(41, RN_C, 2'd2));
++      probe_retired(41);
++    end
++
++    send(TAP_RSP_IN, f_snp_resp(3, RN_A));
++    finish_read(3, 1'b1);
++    probe_retired(3);
++    probe_retired(40);
++  endtask
++
++  // The reissue is checked against the new request: a CleanShared from RN_A
++  // that waits for CompAck alone is given to a CleanShared from RN_B with
++  // txn_id 0x400 + entry, and the reissue carries the given fields.
++  task automatic release_reissue(input int entry, input logic [4:0] opcode, input logic [6:0] target,
++                                 input logic [11:0] txn, input logic [13:0] rules);
++    flit_t flit;
++    send(TAP_REQ_IN, f_alloc(entry, OP_CLEAN_SHARED, RN_A, 12'h300 | 12'(entry), line_of(entry), 1'b1));
++    send(TAP_RSP_OUT, f_comp(entry));
++    tick(2);
++    put(TAP_RSP_IN, f_comp_ack(entry, RN_A));
++    put(TAP_REQ_IN, f_alloc(entry, OP_CLEAN_SHARED, RN_B, 12'h400 | 12'(entry), line_of(entry + 40), 1'b0));
++    flit = f_rsp_out(opcode, entry, target, txn);
++    send(TAP_RSP_OUT, flit);
++    if (rules != '0)
++      expect_record(TAP_RSP_OUT, flit, rules, tap_bit(TAP_RSP_OUT), phase_of(1, 0, 1, 1, 0, 0, 0),
++                    RN_A, 12'h300 | 12'(entry));
++    probe_retired(entry);
 +  endtask
 +
 +  task automatic run_early_dbid();
@@ -315,11 +382,43 @@
 +    probe_retired(79);
 +    check_records("CompAck a cycle late");
 +
++    // reissue served on the new request's line
++    release_beside_service(1'b1);
++    check_records("early DBID release beside an entry in service");
++    set_early_dbid(1'b0);
++    release_beside_service(1'b0);
++    check_records("reissue beside an entry in service, early DBID release off");
++    set_early_dbid(1'b1);
++
++    // reissue fields and kind against the new request
++    release_reissue(82, OP_COMP, RN_B, 12'h452, '0);
++    release_reissue(83, OP_COMP, RN_C, 12'h453, rule_bit(R_TARGET));
++    release_reissue(84, OP_COMP, RN_B, 12'h354, rule_bit(R_TARGET));
++    release_reissue(85, OP_COMP_DBID_RESP, RN_B, 12'h455, rule_bit(R_KIND));
++    check_records("early DBID release checked against the new request");
++
++    // a served SNOOP of another entry on the new request's line
++    send(TAP_REQ_IN, f_alloc(86, OP_READ_SHARED, RN_D, 12'h156, line_of(127), 1'b1));
++    send(TAP_REQ_IN, f_alloc(87, OP_CLEAN_SHARED, RN_A, 12'h357, line_of(87), 1'b1));
++    send(TAP_RSP_OUT, f_comp(87));
++    tick(2);
++    put(TAP_SNP_OUT, f_snoop(86, RN_E));
++    put(TAP_RSP_IN, f_comp_ack(87, RN_A));
++    put(TAP_REQ_IN, f_alloc(87, OP_CLEAN_SHARED, RN_B, 12'h457, line_of(127), 1'b0));
++    flit = f_rsp_out(OP_COMP, 87, RN_B, 12'h457);
++    send(TAP_RSP_OUT, flit);
++    expect_record(TAP_RSP_OUT, flit, rule_bit(R_HAZARD), tap_bit(TAP_RSP_OUT), waiting_ack, RN_A, 12'h357);
++    probe_retired(87);
++    send(TAP_RSP_IN, f_snp_resp(86, RN_E));
++    finish_read(86, 1'b1);
++    probe_retired(86);
++    check_records("early DBID release beside a served SNOOP");
++
 +    check_counters("early DBID release");
    endtask
  
    // HAZARD
-@@ -2635,6 +2881,7 @@
+@@ -2635,6 +2980,7 @@
        drive_cfg_reset(1'b0);
        irq_expect = 2;
        rule_enable = 14'h3FFF;
@@ -327,7 +426,7 @@
        #12;
        drive_cfg_reset(1'b1);
      end
-@@ -2672,6 +2919,7 @@
+@@ -2672,6 +3018,7 @@
        cfg_rst_n = 1'b0;
        irq_expect = 2;
        rule_enable = 14'h3FFF;
@@ -335,7 +434,7 @@
      end
      while ($realtime - start < 12.0)
        engine_run(1);
-@@ -2839,7 +3087,7 @@
+@@ -2839,7 +3186,7 @@
        end
      join
      check_counters("after hn_rst_n");
@@ -344,7 +443,7 @@
      reg_expect(A_IRQ_ENABLE, 32'h1, "IRQ_ENABLE kept through hn_rst_n");
  
      // cfg_rst_n alone, with address phases at the first three edges after it
-@@ -2855,7 +3103,7 @@
+@@ -2855,7 +3202,7 @@
          ahb_wait(id);
          if (ahb_edge[id] != 3)
            fail($sformatf("RULE_ENABLE read taken at edge %0d after cfg_rst_n", ahb_edge[id]));
@@ -353,7 +452,7 @@
            fail($sformatf("RULE_ENABLE reads %h at the third edge after cfg_rst_n", ahb_result[id]));
        end
      join
-@@ -2870,7 +3118,7 @@
+@@ -2870,7 +3217,7 @@
      reset_in_traffic(1'b1, 1'b1);
      irq_expect = 0;
      tick(20);
@@ -362,7 +461,7 @@
      reg_expect(A_IRQ_ENABLE, 32'h0, "IRQ_ENABLE after both resets");
      check_counters("after both resets");
      reg_expect(A_STATUS, 32'h0, "STATUS after both resets");
-@@ -3090,6 +3338,7 @@
+@@ -3090,6 +3437,7 @@
      ahb_random_idle = 1'b1;
      ready_log = 1'b0;
      rule_enable = 14'h3FFF;
