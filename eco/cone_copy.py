@@ -230,12 +230,36 @@ def is_tie(master):
     return master.startswith(("TIEHI", "TIELO"))
 
 
+# Registers whose values the logic compares for equality get correlated
+# words: in each sample such a register takes one of 64 shared values, so that
+# two of them are equal in about one sample in 64. With independent words two
+# 14-bit hashes are never equal in practice, no net behind their compares can
+# be matched, and the whole lookup would be copied.
+CORRELATED = []
+SHARED_VALUES = 64
+
+
 def free_word(key):
+    name = key[1].replace("\\", "") if key[0] == "state" else ""
+    width = next((w for pattern, w in CORRELATED if fnmatch.fnmatchcase(name, pattern)), None) if name else None
+    if width is not None:
+        bit = re.findall(r"\[(\d+)\]", name)
+        index = int(bit[-1]) if bit else 0
+        position = index % width
+        register = (re.sub(r"\[\d+\]$", "", name), index // width)
+        choice = [random.Random(repr(("choice", register, n))).getrandbits(WIDTH) for n in range(6)]
+        word = 0
+        for value in range(SHARED_VALUES):
+            chosen = MASK
+            for n in range(6):
+                chosen &= choice[n] if value >> n & 1 else ~choice[n]
+            word |= chosen & random.Random(repr(("shared", value, position))).getrandbits(WIDTH)
+        return word
     return random.Random(repr(key)).getrandbits(WIDTH)
 
 
 class Simulation:
-    def __init__(self, netlist, models, tag, known=None, renamed=None):
+    def __init__(self, netlist, models, tag, known=None, renamed=None, preset=None):
         self.netlist = netlist
         self.models = models
         self.renamed = renamed or {}
@@ -259,6 +283,9 @@ class Simulation:
         for constant, value in (("1'b0", 0), ("1'b1", MASK)):
             self.values[constant] = value
             self.novel[constant] = False
+        for net, (value, novel) in (preset or {}).items():
+            self.values[net] = value
+            self.novel[net] = novel
         for net in list(self.drivers) + netlist.outputs:
             self.value(net)
 
@@ -453,10 +480,20 @@ def main():
                         help="outputs that the base netlist alone drives (scan)")
     parser.add_argument("--changed", nargs="*", default=[],
                         help="registers whose inputs change only under a condition that random words miss")
+    parser.add_argument("--insert", nargs="*", default=[],
+                        help="NEW=OLD: an ECO net that takes over every load of the base's twin of the ECO net "
+                             "OLD; NAME[*] on both pairs their bits")
+    parser.add_argument("--correlated", nargs="*", default=[],
+                        help="PATTERN=WIDTH: registers whose values of WIDTH bits are compared for equality")
     parser.add_argument("--out", required=True)
     parser.add_argument("--verilog", help="also write the new logic as a module, for mapping onto spare cells")
     arguments = parser.parse_args()
 
+    for item in arguments.correlated:
+        pattern, _, width = item.rpartition("=")
+        if not pattern or not width.isdigit():
+            sys.exit(f"--correlated wants PATTERN=WIDTH, not {item}")
+        CORRELATED.append((pattern, int(width)))
     models = {name: CellModel(name, pins) for name, pins in read_liberty([Path(p) for p in arguments.liberty]).items()}
     eco = Netlist(arguments.eco)
     base = Netlist(arguments.base)
@@ -512,6 +549,36 @@ def main():
         if match is not None:
             renamed[instance] = match
     eco_sim = Simulation(eco, models, "eco", base_sim.free_keys, renamed) if renamed else first
+
+    # INSERTED NETS
+    # A net that the ECO puts in front of every load of a base net is
+    # simulated, for the logic behind it, as the net it replaces. That logic
+    # then matches the base and stays, only the inserted cone is copied, and
+    # the base net's loads move onto the new net.
+    inserts = {}
+    for item in arguments.insert:
+        new, _, old = item.partition("=")
+        if not new or not old:
+            sys.exit(f"--insert wants NEW=OLD, not {item}")
+        if new.endswith("[*]") != old.endswith("[*]"):
+            sys.exit(f"--insert pairs a bus with a bit: {item}")
+        if new.endswith("[*]"):
+            # Bits of a kept bus are escaped names of their own, NAME\[N\].
+            pattern = re.compile(re.escape(new[:-3]) + r"\\\[(\d+)\\\]$")
+            bits = sorted(int(m.group(1)) for m in map(pattern.match, eco_sim.drivers) if m)
+            pairs = [(f"{new[:-3]}\\[{b}\\]", f"{old[:-3]}\\[{b}\\]") for b in bits]
+        else:
+            pairs = [(new, old)]
+        if not pairs:
+            sys.exit(f"no ECO net {new}")
+        for new_net, old_net in pairs:
+            if new_net not in eco_sim.drivers or old_net not in eco_sim.values:
+                sys.exit(f"ECO net {new_net} or {old_net} is missing")
+            inserts[new_net] = old_net
+    eco_real = eco_sim
+    if inserts:
+        eco_sim = Simulation(eco, models, "eco", base_sim.free_keys, renamed,
+                             {new: (eco_real.values[old], eco_real.novel[old]) for new, old in inserts.items()})
 
     base_registers = {base_sim.stem(i): i for i, (m, _) in base.cells.items()
                       if is_state(m) and base_sim.stem(i) not in spares}
@@ -594,6 +661,15 @@ def main():
         visited.add((net, strict))
         word = eco_sim.values[net]
         driver = eco_sim.drivers.get(net)
+        if net in inserts:
+            new_nets.setdefault(net, name_for(net))
+            instance, pin = driver
+            master, pins = eco.cells[instance]
+            new_cells[instance] = None
+            for input_pin in models[master].inputs:
+                if input_pin in pins:
+                    resolve(pins[input_pin])
+            return
         if net in eco.inputs and word in base_by_word:
             leaves[net] = base_by_word[word][1]
             return
@@ -625,6 +701,54 @@ def main():
 
     for instance, _, net, _ in changed:
         resolve(net, eco_sim.stem(instance) in forced)
+    for net in inserts:
+        resolve(net)
+
+    # The replaced net may be read only inside the inserted cones, and its
+    # base twin gives up every load.
+    eco_readers = {}
+    for instance, (master, pins) in eco.cells.items():
+        model = models.get(master)
+        for pin, net in pins.items():
+            if model is not None and pin_base(pin) in model.inputs:
+                eco_readers.setdefault(net, []).append(instance)
+    base_readers = {}
+    for instance, (master, pins) in base.cells.items():
+        model = models.get(master)
+        for pin, net in pins.items():
+            if model is not None and pin_base(pin) in model.inputs:
+                base_readers.setdefault(net, []).append((instance, pin))
+    moves = []
+    for new, old in inserts.items():
+        outside = [i for i in eco_readers.get(old, []) if i not in new_cells]
+        if outside:
+            sys.exit(f"{old} is read outside the inserted cone of {new}, by {outside[:4]}")
+        if old not in leaves:
+            sys.exit(f"{old} has no twin in the base netlist")
+        base_net = leaves[old]
+        if base_net in base.outputs:
+            sys.exit(f"base net {base_net} drives an output port")
+        for instance, pin in base_readers.get(base_net, []):
+            moves.append((instance, pin, new, base_net))
+
+    # The moved loads must give the ECO's function at every register and
+    # macro input that keeps its base logic. A base that computes the
+    # replaced function a second time, on a net of its own, would keep the
+    # old function there.
+    if inserts:
+        moved = Simulation(base, models, "base", None, None,
+                           {leaves[old]: (eco_real.values[new], False) for new, old in inserts.items()})
+        copied = {instance for instance, _, _, _ in changed}
+        missed = []
+        for instance, pin, net in sinks(eco, models):
+            base_instance = base_registers.get(eco_sim.stem(instance))
+            if instance in copied or base_instance is None or pin not in base.cells[base_instance][1]:
+                continue
+            if moved.value(base.cells[base_instance][1][pin]) != eco_real.values[net]:
+                missed.append(f"{base_instance}/{pin}")
+        if missed:
+            sys.exit(f"{len(missed)} inputs keep the replaced function after the loads move, "
+                     f"for instance {sorted(missed)[:4]}")
 
     # DEAD BASE CELLS
     # Cells of the base whose every load was an input that the ECO rewires.
@@ -645,6 +769,9 @@ def main():
             net = base.cells[base_instance][1][pin]
             loads[net].discard((base_instance, pin))
             pending.append(net)
+    for instance, pin, _, base_net in moves:
+        loads[base_net].discard((instance, pin))
+        pending.append(base_net)
     dead = set()
     while pending:
         net = pending.pop()
@@ -718,6 +845,9 @@ def main():
     for instance, pin, net, base_instance in changed:
         if base_instance is not None:
             lines.append(f"  {{{base_instance}}} {pin} {reference(net)}")
+    lines += ["}", "", "# MOVED LOADS", "# base cell, pin, new source, base net it leaves", "set eco_cone_moves {"]
+    for instance, pin, new, base_net in moves:
+        lines.append(f"  {{{instance}}} {pin} {reference(new)} {{{base_net}}}")
     lines += ["}", "", "# DEAD BASE CELLS", "# expected from the base netlist; the patch finds them itself",
               f"set eco_cone_dead {len(dead)}", "", "# TIE MOVES", "# tie cell whose loads move, tie cell that takes them",
               "set eco_cone_ties {"]
@@ -736,6 +866,7 @@ def main():
     print(f"cells: {len(new_cells)} copied, {len(inverted)} inverters on base nets, {len(added)} registers, "
           f"{len(dead)} base cells dead; nets: {len(new_nets)} new, {len(used_leaves)} base leaves")
     print(f"tie cells whose loads move: {len(tie_moves)}; spare flops in the base: {len(spares)}")
+    print(f"inserted nets: {len(inserts)}, taking {len(moves)} loads of base nets")
     return 0
 
 

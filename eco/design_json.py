@@ -2,6 +2,7 @@
 """Writes the ECO revision's design description: design.json with its sources moved to the patched copy."""
 import json
 import sys
+from pathlib import Path
 
 target = sys.argv[1]
 copy = sys.argv[2]
@@ -17,6 +18,7 @@ with open("design.json") as handle:
     design = json.load(handle)
 
 design["files"] = [moved(path) for path in design["files"]]
+design["files"] += sorted(str(path) for path in Path(copy, "rtl").glob("*.sv") if str(path) not in design["files"])
 design["inc"] = [moved(path) for path in design["inc"]]
 design["bench"]["files"] = [moved(path) for path in design["bench"]["files"]]
 design["bench"]["inc"] = [moved(path) for path in design["bench"]["inc"]]

@@ -54,14 +54,13 @@ eco-synth: eco-src
 
 # ECO REVISION DATABASE
 # The patch is made on the base's routed database by the flow's ECO stage,
-# as FLOW_VARIANT eco, and only the changed nets are routed again. Revision 2
-# is a metal-only change: the new logic is mapped onto the base's spare
-# cells, which keep their masters and places, and no repair runs. With
-# ECO_METHOD = cells the new logic is built of new cells instead, as for
-# release 1.1, on a base without spares. The cone data and the spare mapping
-# are generated from the base being patched, so they are never committed.
-# The base's early-release room is not applied here.
-ECO_METHOD ?= metal
+# as FLOW_VARIANT eco, and only the changed nets are routed again. The new
+# logic is built of new cells, which the stage places and repairs. The cone
+# data is generated from the base being patched, so it is never committed.
+# The base's early-release room is not applied here. ECO_METHOD = metal maps
+# the new logic onto the base's spare cells instead, in metal only; revision
+# 2 no longer takes that way (README, Revision 2).
+ECO_METHOD ?= cells
 # The trial below runs the same steps as another variant, on another start.
 ECO_VARIANT ?= eco
 ECO_DATA ?= build/eco
@@ -82,15 +81,20 @@ ECO_LATE_NETS := _41239_
 ECO_LIB_DIR = $(FLOW_HOME)/platforms/asap7/lib/NLDM
 ECO_LIBERTY = $(wildcard $(ECO_LIB_DIR)/asap7sc7p5t_*_LVT_SS_nldm_*.lib*) \
 	$(wildcard $(ECO_LIB_DIR)/asap7sc7p5t_*_SLVT_SS_nldm_*.lib*) $(wildcard $(ECO_LIB_DIR)/fakeregfile_*.lib)
-# The new revision number in ID changes these read bits only when ID is read,
-# which random words do not reach. On the spare base the number comes from
-# tie cells, whose moves the cone data lists, so no cone is copied for them.
-ECO_RARE_REGISTERS := 'ahb_hrdata\[24\]' 'ahb_hrdata\[25\]'
+# The revision number in ID comes from tie cells, whose moves the cone data
+# lists, so no cone is copied for the ID bits. The reissue's service, line
+# and hash are inserted in front of the base's nets, which take over their
+# loads, so that the lookup behind them stays as it is. The hashes are
+# compared for equality, so they get correlated words in the matching.
+ECO_INSERTS := 'u_datapath.u_rule_engine.served_rsp=u_datapath.u_rule_engine.served_rsp_base' \
+	'u_datapath.u_rule_engine.rsp_address[*]=u_datapath.u_rule_engine.rsp_address_base[*]' \
+	'u_datapath.u_addr_match.rsp_hash[*]=u_datapath.u_addr_match.rsp_hash_base[*]'
+ECO_CORRELATED := '*u_addr_match.g_hash*.stored*=14' '*u_addr_match.g_copy*.event_hash*=14'
 ORFS_ECO = $(ORFS) FLOW_VARIANT=$(ECO_VARIANT)
 ECO_DB_INPUTS := $(STAMPS)/eco $(STAMPS)/finish $(STAMPS)/eco_synth eco/cone_copy.py eco/netlist_patch.tcl \
 	eco/spare_sites.tcl eco/spare_map.py eco/spare_patch.tcl constraints/gaillac_txc.sdc \
 	$(sort $(wildcard flow/scripts/eco*.tcl)) flow/scripts/eco_corners.sh flow/scripts/final_pre.tcl
-ECO_DB_SETTINGS := $(call config_section,ECO); $(call config_section,FINISHING); echo $(ECO_METHOD) $(ECO_RARE_REGISTERS) $(ECO_LATE_NETS)
+ECO_DB_SETTINGS := $(call config_section,ECO); $(call config_section,FINISHING); echo $(ECO_METHOD) $(ECO_INSERTS) $(ECO_CORRELATED) $(ECO_LATE_NETS)
 
 ifeq ($(ECO_METHOD),metal)
 ECO_EDIT_SETTINGS = ECO_EDITS_TCL=$(CURDIR)/eco/spare_patch.tcl ECO_CONE_TCL=$(ECO_CONE) ECO_SPARE_TCL=$(ECO_SPARE_DATA) \
@@ -115,7 +119,7 @@ ifeq ($(ECO_METHOD),metal)
 		--verilog $(ECO_CONE_VERILOG) --out $(ECO_CONE)
 else
 	python3 eco/cone_copy.py --eco $(ECO_SYNTH) --base $(ECO_BASE_NETLIST) --liberty $(ECO_LIBERTY) \
-		--changed $(ECO_RARE_REGISTERS) --out $(ECO_CONE)
+		--insert $(ECO_INSERTS) --correlated $(ECO_CORRELATED) --out $(ECO_CONE)
 endif
 
 # The spare mapping fails when a kind has too few free spares, and names it.

@@ -186,6 +186,36 @@ namespace eval eco_patch {
         utl::error FLW 84 "base register $name or its pin $pin is missing"
       }
     }
+    foreach {name pin source base_net} $eco_cone_moves {
+      set inst [$block findInst $name]
+      if {$inst eq "NULL" || [$inst findITerm $pin] eq "NULL"} {
+        utl::error FLW 112 "base cell $name or its pin $pin is missing"
+      }
+      set net [[$inst findITerm $pin] getNet]
+      if {$net eq "NULL" || [$net getName] ne $base_net} {
+        utl::error FLW 113 "$name/$pin is not on the base net $base_net"
+      }
+    }
+    set ties {}
+    foreach {old_name new_name} $eco_cone_ties {
+      set pins {}
+      foreach name [list $old_name $new_name] {
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} {
+          utl::error FLW 115 "tie cell $name is missing"
+        }
+        foreach iterm [$inst getITerms] {
+          if {[$iterm isOutputSignal]} {
+            lappend pins $iterm
+          }
+        }
+      }
+      lassign $pins old_pin new_pin
+      if {[$old_pin getNet] eq "NULL" || [$new_pin getNet] ne "NULL"} {
+        utl::error FLW 116 "tie cell $old_name must drive a net and $new_name none"
+      }
+      lappend ties $old_pin $new_pin
+    }
     foreach name $eco_cone_nets {
       if {[$block findNet $name] ne "NULL"} {
         utl::error FLW 85 "net $name exists already"
@@ -273,6 +303,32 @@ namespace eval eco_patch {
       dict set changed_nets [$old getName] $old
       dict set changed_nets [[dict get $nets $source] getName] [dict get $nets $source]
       lappend released $old
+    }
+
+    # MOVED LOADS
+    # A net inserted in front of a base net takes over all of its loads. The
+    # base net keeps its driver, which the inserted logic reads.
+    foreach {name pin source base_net} $eco_cone_moves {
+      set iterm [[$block findInst $name] findITerm $pin]
+      set old [$iterm getNet]
+      $iterm disconnect
+      $iterm connect [dict get $nets $source]
+      dict set changed_nets [$old getName] $old
+      dict set changed_nets [[dict get $nets $source] getName] [dict get $nets $source]
+    }
+    if {[llength $eco_cone_moves]} {
+      utl::info FLW 114 "[expr {[llength $eco_cone_moves] / 4}] loads of base nets moved onto inserted nets"
+    }
+
+    # REVISION BITS
+    # The bit's net goes over to the tie cell of the other value, with all
+    # its loads.
+    foreach {old_pin new_pin} $ties {
+      set net [$old_pin getNet]
+      $old_pin disconnect
+      $new_pin connect $net
+      dict set changed_nets [$net getName] $net
+      utl::info FLW 117 "[$net getName] moves from [[$old_pin getInst] getName] to [[$new_pin getInst] getName]"
     }
 
     # DEAD LOGIC

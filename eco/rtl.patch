@@ -48,16 +48,47 @@
    input  logic [6:0]         dec_dat_entry,
  
    // LOOK
-@@ -60,6 +61,9 @@
-       dec_event_hash[1] = dec_event_hash[1] | (hash[e] & {HASH_W{dec_rsp_entry == 7'(e)}});
-       dec_event_hash[2] = dec_event_hash[2] | (hash[e] & {HASH_W{dec_dat_entry == 7'(e)}});
-     end
-+    if (dec_rsp_reissue) begin
-+      dec_event_hash[1] = dec_alloc_hash;
-+    end
+@@ -50,18 +51,35 @@
    end
  
+   // STORED HASH READ IN DEC
++  // The reissue's hash is chosen in kit gates on the read of the RSP out
++  // entry, so that a database ECO finds both ends.
+   logic [HASH_W-1:0] dec_event_hash [3];
++  (* keep *) logic [HASH_W-1:0] rsp_hash_base;
++  (* keep *) logic [HASH_W-1:0] rsp_hash;
++  logic [HASH_W-1:0] dat_hash;
+ 
+   always_comb begin
+-    dec_event_hash[0] = dec_snp_hash;
+-    dec_event_hash[1] = '0;
+-    dec_event_hash[2] = '0;
++    rsp_hash_base = '0;
++    dat_hash = '0;
+     for (int e = 0; e < ENTRIES; e++) begin
+-      dec_event_hash[1] = dec_event_hash[1] | (hash[e] & {HASH_W{dec_rsp_entry == 7'(e)}});
+-      dec_event_hash[2] = dec_event_hash[2] | (hash[e] & {HASH_W{dec_dat_entry == 7'(e)}});
++      rsp_hash_base = rsp_hash_base | (hash[e] & {HASH_W{dec_rsp_entry == 7'(e)}});
++      dat_hash = dat_hash | (hash[e] & {HASH_W{dec_dat_entry == 7'(e)}});
+     end
+   end
+ 
++  txc_eco_mux #(.WIDTH(HASH_W)) u_rsp_hash (
++    .select (dec_rsp_reissue),
++    .chosen (dec_alloc_hash),
++    .other  (rsp_hash_base),
++    .y      (rsp_hash)
++  );
++
++  always_comb begin
++    dec_event_hash[0] = dec_snp_hash;
++    dec_event_hash[1] = rsp_hash;
++    dec_event_hash[2] = dat_hash;
++  end
++
    // EVENT HASH COPIES
+   // One copy for every 32 entries cuts the compare fan-out. The keep attribute stops synthesis
+   // from merging the copies back into one.
 --- a/rtl/txc_ahb_regs.sv
 +++ b/rtl/txc_ahb_regs.sv
 @@ -20,6 +20,7 @@
@@ -153,7 +184,7 @@
  
    // RESULTS
    output logic [5:0]         flit_seen,         // DEC
-@@ -212,12 +213,41 @@
+@@ -212,6 +213,42 @@
      look_same_response <= dec_entry[TAP_RSP_IN] == dec_entry[TAP_DAT_IN];
    end
  
@@ -166,6 +197,9 @@
 +  logic               look_reissue;
 +  logic [LINE_W-1:0]  look_req_line;
 +  logic               look_req_ns;
++  logic [LINE_W:0]    look_req_address_n;
++  logic               look_alloc_write;
++  logic               look_alloc_data;
 +
 +  assign dec_reissue = early_dbid & dec_valid[TAP_REQ_IN] & dec_valid[TAP_RSP_IN] & dec_valid[TAP_RSP_OUT]
 +                     & (dec_code[TAP_RSP_IN] == EV_COMPACK)
@@ -179,34 +213,21 @@
 +      look_reissue <= dec_reissue;
 +  end
 +
++  // The line is held inverted, so that each flop takes the REQ in boundary
++  // flop's inverted output and gives the line on its own, with no inverter
++  // on either side.
 +  always_ff @(posedge clk) begin
-+    look_req_line <= req_line;
-+    look_req_ns <= req_ns;
++    look_req_address_n <= ~{req_ns, req_line};
++    look_alloc_write <= req_write;
++    look_alloc_data <= req_data;
 +  end
++
++  assign {look_req_ns, look_req_line} = ~look_req_address_n;
 +
    // PHASE TABLE
    logic [PHASE_W-1:0] look_pre_state [6];
    logic [ENTRIES-1:0] look_in_service;
-   logic [5:0]         look_ev_valid;
-   event_t             look_ev_code [6];
-   logic [6:0]         look_ev_entry [6];
-+  logic               look_alloc_write;
-+  logic               look_alloc_data;
- 
-   txc_phase_table #(.ENTRIES(ENTRIES)) u_phase_table (
-     .clk               (clk),
-@@ -233,7 +263,9 @@
-     .look_in_service   (look_in_service),
-     .look_ev_valid     (look_ev_valid),
-     .look_ev_code      (look_ev_code),
--    .look_ev_entry     (look_ev_entry)
-+    .look_ev_entry     (look_ev_entry),
-+    .look_alloc_write  (look_alloc_write),
-+    .look_alloc_data   (look_alloc_data)
-   );
- 
-   // ADDRESS MATCH
-@@ -256,6 +288,7 @@
+@@ -256,6 +293,7 @@
      .dec_alloc_hash     (req_hash),
      .dec_snp_hash       (snp_hash),
      .dec_rsp_entry      (dec_entry[TAP_RSP_OUT]),
@@ -214,7 +235,7 @@
      .dec_dat_entry      (dec_entry[TAP_DAT_OUT]),
      .look_in_service    (look_in_service),
      .look_served        (look_served),
-@@ -364,6 +397,11 @@
+@@ -364,6 +402,11 @@
      .look_txn           (look_txn),
      .look_snp_line      (look_snp_line),
      .look_snp_ns        (look_snp_ns),
@@ -226,29 +247,54 @@
      .look_same_snp_rsp  (look_same_snp_rsp),
      .look_same_snp_dat  (look_same_snp_dat),
      .look_same_rsp_dat  (look_same_rsp_dat),
---- a/rtl/txc_phase_table.sv
-+++ b/rtl/txc_phase_table.sv
-@@ -21,7 +21,9 @@
-   output logic [ENTRIES-1:0] look_in_service,
-   output logic [TAPS-1:0]    look_ev_valid,
-   output event_t             look_ev_code [TAPS],
--  output logic [6:0]         look_ev_entry [TAPS]
-+  output logic [6:0]         look_ev_entry [TAPS],
-+  output logic               look_alloc_write,
-+  output logic               look_alloc_data
- );
- 
-   localparam int SPAN = 32;                              // entries served by one event copy
-@@ -195,6 +197,9 @@
-     end
-   end
- 
-+  assign look_alloc_write = copy_kind[0].alloc_write;
-+  assign look_alloc_data = copy_kind[0].alloc_data;
+--- /dev/null
++++ b/rtl/txc_eco_mux.sv
+@@ -0,0 +1,28 @@
++// Kit two-way multiplexer at nets that the database ECO of revision 2 takes over.
++module txc_eco_mux #(
++  parameter int WIDTH = 1
++) (
++  input  logic             select,
++  input  logic [WIDTH-1:0] chosen,     // taken while select is high
++  input  logic [WIDTH-1:0] other,
++  output logic [WIDTH-1:0] y
++);
 +
-   // CLOCK GATES
-   // Reset opens every gate so that idle groups still see the edges that clear them.
-   logic [GROUPS-1:0] group_clk;
++  logic select_n;
++
++  INVx1_ASAP7_75t_L u_select (
++    .A (select),
++    .Y (select_n)
++  );
++
++  for (genvar bit_index = 0; bit_index < WIDTH; bit_index++) begin : g_bit
++    AO22x1_ASAP7_75t_L u_cell (
++      .A1 (select),
++      .A2 (chosen[bit_index]),
++      .B1 (select_n),
++      .B2 (other[bit_index]),
++      .Y  (y[bit_index])
++    );
++  end
++
++endmodule
+--- /dev/null
++++ b/rtl/txc_eco_or.sv
+@@ -0,0 +1,14 @@
++// Kit OR gate at a net that the database ECO of revision 2 takes over.
++module txc_eco_or (
++  input  logic a,
++  input  logic b,
++  output logic y
++);
++
++  OR2x2_ASAP7_75t_L u_cell (
++    .A (a),
++    .B (b),
++    .Y (y)
++  );
++
++endmodule
 --- a/rtl/txc_pkg.sv
 +++ b/rtl/txc_pkg.sv
 @@ -130,7 +130,8 @@
@@ -277,7 +323,7 @@
    // SAME-ENTRY COMPARES (LOOK)
    input  logic               look_same_snp_rsp,   // SNP out and RSP out
    input  logic               look_same_snp_dat,   // SNP out and DAT out
-@@ -94,9 +101,27 @@
+@@ -94,25 +101,65 @@
    assign snp_data = live[TAP_DAT_IN] & (look_ev_code[TAP_DAT_IN] == EV_SNPDATA);
    assign write_data = live[TAP_DAT_IN] & (look_ev_code[TAP_DAT_IN] == EV_WRDATA);
  
@@ -300,22 +346,54 @@
 +  assign kind_new = (comp & look_alloc_data) | ((comp_dbid | dbid) & ~look_alloc_write);
 +
    // LOOK: SERVED EVENTS
+   // Keep holds the RSP out event's service on one net, so that a database
+-  // ECO can take over its loads.
++  // ECO can take over its loads. The reissue joins it in a kit gate, which
++  // no synthesis merges into the logic behind.
+   (* keep *) logic served_rsp;
++  (* keep *) logic served_rsp_base;
++  logic served_reissue;
++
++  assign served_rsp_base = (comp | comp_dbid) & ~comp_sent[TAP_RSP_OUT];
++  assign served_reissue = (comp | comp_dbid) & early_release;
++
++  txc_eco_or u_served_rsp (
++    .a (served_rsp_base),
++    .b (served_reissue),
++    .y (served_rsp)
++  );
+ 
+-  assign served_rsp = (comp | comp_dbid) & ~comp_sent[TAP_RSP_OUT];
    assign look_served[0] = live[TAP_SNP_OUT] & ~in_service[TAP_SNP_OUT];
--  assign look_served[1] = (comp | comp_dbid) & ~comp_sent[TAP_RSP_OUT];
-+  assign look_served[1] = (comp | comp_dbid) & (~comp_sent[TAP_RSP_OUT] | early_release);
+   assign look_served[1] = served_rsp;
    assign look_served[2] = live[TAP_DAT_OUT] & ~comp_sent[TAP_DAT_OUT];
  
    // LOOK: LINE ADDRESSES
-@@ -107,7 +132,7 @@
+   logic [LINE_W:0] snp_address;
+-  logic [LINE_W:0] rsp_address;
++  (* keep *) logic [LINE_W:0] rsp_address;
+   logic [LINE_W:0] dat_address;
+   logic [LINE_W:0] stored_snp_address;
  
    assign snp_address = {look_snp_ns, look_snp_line};
    assign stored_snp_address = {stored_ns[0], stored_line[0]};
 -  assign rsp_address = {stored_ns[1], stored_line[1]};
-+  assign rsp_address = look_reissue ? {look_req_ns, look_req_line} : {stored_ns[1], stored_line[1]};
++  // The reissue's line is chosen in kit gates on the copy 1 read, so that
++  // a database ECO finds both ends.
++  (* keep *) logic [LINE_W:0] rsp_address_base;
++
++  assign rsp_address_base = {stored_ns[1], stored_line[1]};
++
++  txc_eco_mux #(.WIDTH(LINE_W + 1)) u_rsp_address (
++    .select (look_reissue),
++    .chosen ({look_req_ns, look_req_line}),
++    .other  (rsp_address_base),
++    .y      (rsp_address)
++  );
    assign dat_address = {stored_ns[3], stored_line[3]};
  
    // LOOK: SAME-CYCLE HAZARDS
-@@ -192,6 +217,14 @@
+@@ -197,6 +244,14 @@
      vector[TAP_DAT_OUT][R_EARLY_COMPLETION] = live[TAP_DAT_OUT] & ~snoops_none[TAP_DAT_OUT];
      vector[TAP_DAT_OUT][R_TARGET] = live[TAP_DAT_OUT] & target_dat;
      vector[TAP_DAT_OUT][R_HAZARD] = hazard_dat;
