@@ -487,7 +487,7 @@ Registers
 
 Registers are 32-bit words on ``ahb_haddr``. Bits 1:0 of the address,
 ``ahb_hsize``, ``ahb_hburst`` and ``ahb_hprot`` are ignored, and every
-response is OKAY. Unlisted addresses read zero and ignore writes.
+response is OKAY. Addresses and bits not listed read zero and ignore writes.
 ``cfg_clk`` registers answer with no wait state. Registers in ``hn_clk``
 are read through a request and acknowledge handshake with a held snapshot,
 so their transfers have wait states (interface specification, AHB-Lite
@@ -539,7 +539,7 @@ transfers).
      - ``hn_clk``
      - RO
      - 0
-     - hazard candidates not confirmed
+     - served events with a hazard candidate left unconfirmed
    * - 0x020 + 4k
      - ``FLITS[k]``
      - ``hn_clk``

@@ -134,8 +134,10 @@ requests and writes, with their snoops, snoop responses, completions, write
 data and CompAck. A cache line is 64 bytes and the data channel is 256 bits
 wide, so every data transfer of a line is two beats. Every read and every
 write moves a whole line (partial writes are counted as two beats as well).
-Opcodes outside the tables below are counted by the flit counters and not
-checked.
+The home node sends no forwarding snoop (SnpSharedFwd and the other
+SnpXFwd snoops), since with forwarding the requester's CompData would come
+from the snooped RN-F and never pass DAT out. Opcodes outside the tables
+below are counted by the flit counters and not checked.
 
 The home node's TxnID is the entry index. REQ in carries the index that the
 home node allocated in ``hn_txn_id``. A snoop carries it in ``txn_id``, the
@@ -327,7 +329,7 @@ its index field names.
      - DBID
      - ``dbid``
    * - DAT in
-     - 0x1 (SnpRespData)
+     - 0x1, 0x5 (SnpRespData, SnpRespDataPtl)
      - SNPDATA, one beat
      - ``txn_id``
    * - DAT in
@@ -338,6 +340,21 @@ its index field names.
      - 0x4 (CompData)
      - COMPDATA, one beat
      - ``dbid``
+
+We checked the table against the CHI opcodes that
+take part in the transactions we track. Those that are not events:
+
+- SnpRespFwded (RSP 0x9) and SnpRespDataFwded (DAT 0x6) answer forwarding
+  snoops, which the home node does not send (`Protocol scope`_).
+- RetryAck (RSP 0x3) and PCrdGrant (RSP 0x7): the home node allocates an
+  entry only for a request that it accepts, so a retried request never
+  reaches REQ in with an index.
+- ReadReceipt (RSP 0x8) is an ordering response and moves no phase.
+- RespSepData (RSP 0xB) and DataSepResp (DAT 0xB): the home node returns
+  every read's data and completion together as CompData.
+- WriteDataCancel (DAT 0x7) and NCBWrDataCompAck (DAT 0xC) are not used by
+  the requesters, which send every write's data as CopyBackWrData or
+  NonCopyBackWrData and CompAck on its own.
 
 Phase entry
 -----------
@@ -373,7 +390,8 @@ Each entry keeps 14 bits of phase. All bits are zero when the entry is free.
      - beats of the requester's own data transfer still to come
 
 Snoop progress is counted in data beats. A SNOOP adds two (a line's beats),
-a SnpResp takes two and each SnpRespData beat takes one. Because the
+a SnpResp takes two and each SnpRespData or SnpRespDataPtl beat takes one
+(SnpRespDataPtl carries a partly dirty line in the same two beats). Because the
 requester itself is never snooped, at most 63 snoops are outstanding, which
 is 126 beats, and seven bits hold that. ``data_left`` counts the read data
 (CompData) or the write data (WRDATA) of the transaction, at most two beats.
@@ -449,8 +467,10 @@ entry (``snp_beats`` zero in the pre-state) replaces its snoop vector with
 the target's bit alone, and each later SNOOP sets the target's bit. ALLOC
 does not clear the snoop vector. Whether a SNOOP is the first is judged from
 the pre-state, so a SNOOP in the same cycle as an ALLOC that re-initialises a
-live entry with snoops outstanding sets its bit in the old vector. A SNOOP to
-an entry that is not live, or out of range, writes no vector, and an ALLOC
+live entry with snoops outstanding sets its bit in the old vector. Every
+SNOOP whose index is in range writes the vector, even one that raises rule 2,
+so a SNOOP in the same cycle as the ALLOC of a free entry replaces the vector
+with its target's bit. A SNOOP out of range writes no vector, and an ALLOC
 out of range writes no request or hash.
 
 Rules
@@ -691,8 +711,8 @@ Register map
 
 Word registers at byte addresses on ``ahb_haddr``. Bits 1:0 of the address
 are ignored, as are ``ahb_hsize``, ``ahb_hburst`` and ``ahb_hprot``: every
-access is taken as a word access. Addresses not listed read zero and ignore
-writes. Every response is OKAY.
+access is taken as a word access. Addresses and bits not listed read zero
+and ignore writes. Every response is OKAY.
 
 .. list-table::
    :header-rows: 1
@@ -740,7 +760,7 @@ writes. Every response is OKAY.
      - ``hn_clk``
      - RO
      - 0
-     - hazard candidates not confirmed
+     - served events with a hazard candidate left unconfirmed
    * - 0x020 + 4k
      - ``FLITS[k]``
      - ``hn_clk``
@@ -787,13 +807,19 @@ transfer to an ``hn_clk`` register.
   is dropped when the synchronized request falls. The ``cfg_clk`` side passes
   the acknowledge through two flops; at the edge where it sees it high, it
   loads the snapshot into ``ahb_hrdata`` (for a read), drops the request and
-  raises ``ahb_hreadyout``, which ends the transfer.
+  raises ``ahb_hreadyout``, which ends the transfer. A side sees a
+  synchronized signal at the first edge of its own clock at which the second
+  flop was high through the cycle before that edge, and the snapshot holds
+  the register's value of that cycle.
 - While the ``hn_clk`` logic is in reset as seen from ``cfg_clk`` (through
-  its own two-flop reset synchronizer), an access to an ``hn_clk`` register
-  completes with no wait state, reads zero and writes nothing. An access
-  already waiting completes at the first ``cfg_clk`` edge at which that
-  synchronizer shows reset, reading zero even if the acknowledge is seen at
-  the same edge. A write completed this way leaves ``ahb_hrdata`` unchanged.
+  its reset synchronizer into ``cfg_clk`` and two more flops, see `Resets`_),
+  an access to an ``hn_clk`` register completes with no wait state, reads
+  zero and writes nothing. An access already waiting completes at the first
+  ``cfg_clk`` edge at which the second of the two flops shows reset, reading
+  zero even if the acknowledge is seen at the same edge. So with ``hn_rst_n``
+  falling in the cycle before ``cfg_clk`` edge k, a waiting access completes
+  at edge k+2 at the latest. A write completed this way leaves ``ahb_hrdata``
+  unchanged.
 - Unlisted addresses inside the counter ranges (0x018, 0x01C, 0x038, 0x03C,
   0x078 and above) behave like other unlisted addresses. Writes to read-only
   ``hn_clk`` registers pass the handshake and change nothing.
@@ -807,7 +833,12 @@ Resets
 ``hn_rst_n`` and ``cfg_rst_n`` are active low, asserted asynchronously and
 released through a two-flop reset synchronizer in each clock domain that
 uses them. Logic is reset through the D input of its flops by the
-synchronized reset, which also opens every clock gate.
+synchronized reset, which also opens every clock gate. Where one domain's
+reset reaches logic of the other clock that its own reset does not clear
+(``hn_rst_n`` into the ``cfg_clk`` end of the register handshake and the
+AHB transfer state, ``cfg_rst_n`` into the ``hn_clk`` end of the handshake),
+the synchronizer's output passes two more flops of that clock. Its
+assertion then reaches every flop that reads it at the same edge.
 
 .. list-table::
    :header-rows: 1
@@ -833,20 +864,27 @@ alone.
 Each reset must be held low for at least 12 ns (three ``cfg_clk`` cycles and
 ten ``hn_clk`` cycles) with both clocks running. That covers the two
 synchronizer flops, one edge for every flop reset through D, and the far end
-of the handshake.
+of the handshake, whose two more flops take the assertion from the
+synchronizer, which holds it until two edges after the release.
 
 After release, count the rising edges of the domain's clock at which its
 reset input is high. Tap flits sampled at the third such ``hn_clk`` edge or
 later are accepted; earlier ones are ignored and not counted. An AHB address
-phase taken at the third such ``cfg_clk`` edge or later is accepted. While
+phase taken at the third such ``cfg_clk`` edge or later is accepted. One
+taken at the first or second such edge is ignored: it completes with no wait
+state and OKAY, writes nothing and leaves ``ahb_hrdata`` unchanged. After
+``hn_rst_n`` alone is released, an access to an ``hn_clk`` register whose
+address phase is taken at the fifth such ``cfg_clk`` edge or later is carried
+to ``hn_clk``; one taken earlier completes with no wait state and reads zero.
+While
 ``hn_clk`` logic is in reset, ``ras_valid`` and ``irq`` are low, from the
 first ``hn_clk`` edge after ``hn_rst_n`` falls. Flits whose cycle t+4 falls
 at or after that edge leave no record and no count.
 
 The ``cfg_clk`` end of the handshake is cleared by ``hn_rst_n`` through its
-own reset synchronizer into ``cfg_clk``, and the ``hn_clk`` end by
-``cfg_rst_n`` through one into ``hn_clk``, so the block has four reset
-synchronizers.
+own reset synchronizer into ``cfg_clk`` and the two flops after it, and the
+``hn_clk`` end by ``cfg_rst_n`` through one into ``hn_clk`` and the two flops
+after it, so the block has four reset synchronizers.
 
 Power analysis
 --------------
@@ -901,15 +939,34 @@ following hold:
 The condition reads only the event codes, the indices and the pre-state. The
 other fields of the CompAck and of the reissue take no part in it.
 
-With ``EARLY_DBID`` set in cycle t+2, as synchronized into ``hn_clk``, an
-early release raises neither rule 0 on REQ in nor rules 8, 9 and 11 on
-RSP out. The reissue cannot raise rule 10 or 13 under the condition above,
-since no snoop beat is outstanding and the completion has been sent. Every
-other check of the cycle applies as in revision 1. This includes the
-CompAck itself (rule 7 for a CompAck from another requester) and any SNP out,
-DAT in or DAT out flit for e, which are checked against the pre-state of the
-old transaction. A flag that an early release removes is neither recorded
-nor counted in ``VIOLATIONS``.
+With ``EARLY_DBID`` set in cycle t+1, as synchronized into ``hn_clk``, an
+early release raises no rule 0 on REQ in, and the reissue is checked against
+the new request instead of the old one. The new request's fields are those
+of the REQ in flit of the same cycle, and its phase is the one that ALLOC
+gives it (``comp_sent``, ``dbid_sent`` and ``snp_beats`` zero). So on RSP out:
+
+- rule 8 is not raised;
+- rule 9 compares the reissue with the new request's class (a Comp to a read
+  or a write, a CompDBIDResp or DBIDResp to a read or a dataless request);
+- rule 10 is not raised;
+- rule 11 compares ``tgt_id`` and ``txn_id`` with the REQ in flit's
+  ``src_id`` and ``txn_id``;
+- a COMP or COMPDBID serves the new request, with the REQ in flit's line,
+  ``ns`` and hash, in the candidates, the confirmation read and the pair rule
+  of `Address hazard`_ (rule 13).
+
+The reissue's record carries the entry's pre-state phase and stored fields,
+as every record does, and these are the old request's. Every other check of
+the cycle applies as in revision 1. This includes the CompAck itself (rule 7
+for a CompAck from another requester) and any SNP out, DAT in or DAT out flit
+for e, which are checked against the pre-state of the old transaction. A
+flag that an early release removes is neither recorded nor counted in
+``VIOLATIONS``.
+
+With ``EARLY_DBID`` set, a COMP or COMPDBID for e in a cycle with an ALLOC and
+a CompAck for e is looked up with the REQ in flit's line and hash even when
+the cycle is no early release. Of those cycles, it is served only when the old
+request has no completion sent, and the CompAck then raises rule 6.
 
 The next state follows the fixed order of `Next state`_ unchanged. CompAck
 clears ``exp_ack`` of the old transaction, ALLOC re-initialises the entry for
@@ -918,10 +975,6 @@ holds the new request with ``comp_sent`` (COMP), ``comp_sent`` and
 ``dbid_sent`` (COMPDBID) or ``dbid_sent`` (DBID) set, and retires at the end
 of the cycle if nothing of it is open. Its later flits are checked against
 the new request as usual.
-
-Note that the reissue is not checked against the new request in the cycle of
-an early release: its ``tgt_id``, ``txn_id`` and kind are compared with
-nothing.
 
 Register changes
 ~~~~~~~~~~~~~~~~
@@ -943,7 +996,7 @@ Register changes
 ``EARLY_DBID`` is held in ``cfg_clk`` with the rule enables and reaches
 ``hn_clk`` through the same two-flop static-control synchronizer, which has
 no reset, so the bit is kept through ``hn_rst_n`` alone. It acts on a flit in
-its cycle t+2, one cycle before the ``RULE_ENABLE`` mask. A write to
+its cycle t+1, two cycles before the ``RULE_ENABLE`` mask. A write to
 ``RULE_ENABLE`` takes bit 16 of the data into ``EARLY_DBID``, so software
 written for revision 1, which writes bits 31:14 as zero, turns the early
 release off. Software that keeps the release on writes bit 16 as 1 with every
@@ -963,8 +1016,8 @@ otherwise. Rules are raised from the pre-state as in `Rules`_.
      - outcome
    * - ALLOC, COMPACK and COMP, COMPDBID or DBID in cycle t, with CompAck
        the only open phase
-     - early release: no rule on REQ in or RSP out, the CompAck is checked
-       as usual
+     - early release: no rule on REQ in, the reissue checked against the new
+       request (rules 9, 11 and 13), the CompAck as usual
    * - the same with ``EARLY_DBID`` clear
      - as revision 1: rule 0 on REQ in, and rules 8, 9 and 11 on RSP out
        wherever the pre-state and the old request give them
@@ -972,7 +1025,8 @@ otherwise. Rules are raised from the pre-state as in `Rules`_.
        no completion sent
      - as revision 1, for instance rule 9 with a CompData beat to come,
        rule 10 with snoop beats outstanding, and rule 6 on the CompAck
-       before any completion
+       before any completion (a COMP or COMPDBID then serves the old request
+       with the REQ in flit's line and hash)
    * - ALLOC and the reissue with no CompAck (nothing, or a SnpResp, on
        RSP in)
      - as revision 1: rule 0 on REQ in and the reissue's rules on RSP out

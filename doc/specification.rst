@@ -2,8 +2,8 @@ Gaillac-TXC specification
 =========================
 
 Gaillac-TXC is a passive checker that sits beside one CHI home node of the
-server mesh. It watches six flit header taps, keeps the phase of up to 128
-live transactions, checks every flit against the stored request and the
+server mesh. It watches six flit header taps, keeps the phase of up to 96
+live transactions (``ENTRIES``), checks every flit against the stored request and the
 transaction's phase, and logs each violation as a 128-bit record that is
 drained to the RAS controller. It never stalls a tap, so every stage accepts
 six flits in every cycle. The block is one flat level, ``gaillac_txc``, built
@@ -282,15 +282,15 @@ at both corners. Slew is repaired after scan stitching, after the tree and
 after global route, and setup and hold after the tree and after global
 route, with the margins that the flow's configuration states.
 
-Revision 2 must fit in metal only, so the base leaves room on the paths
-that it lengthens. Its new gates sit between the existing cones and the D
+Revision 2 lengthens paths of the rule engine, so the base leaves room on
+them. Its new gates sit between the existing cones and the D
 pins of ``rule_vector[0][0]``, ``[3][8]``, ``[3][9]`` and ``[3][11]`` in the
 rule engine. In release 1.1, with the new cells at the means of what they
 join and no repair, the change took about 300 ps of setup slack from
 ``rule_vector[3][11]`` (+248.2 ps on the base, -50.7 ps after routing in run
-``eco-96f``), and only a repair with Vt swaps brought it back. A metal-only
-change can neither swap nor resize, and a spare stands farther off than a
-new cell at its mean. Every repair of the base (placement, clock tree,
+``eco-96f``), and only a repair with Vt swaps brought it back. A later
+metal-only change could neither swap nor resize, and a spare stands farther
+off than a new cell at its mean. Every repair of the base (placement, clock tree,
 global route and the ECO stage) therefore times these four registers with
 300 ps more setup uncertainty, so that the base cells on their paths come
 out fast enough. The new logic also reads the copies' hit signals, which
@@ -361,10 +361,11 @@ them.
 Spare cells
 ~~~~~~~~~~~
 
-Revision 2 (interface specification, Revision 2: early DBID release) will
-be made as a metal-only change. Every gate and flop that it adds must then
-come from a spare cell that the base already holds, and no base cell may
-be added, moved, resized or given another threshold voltage. The placement
+The base holds spare gates and flops for a later metal-only change. Such a
+change takes every gate and flop that it adds from a spare, and no base cell
+is added, moved, resized or given another threshold voltage. Revision 2
+(interface specification, Revision 2: early DBID release) does not use the
+spares: its patch is built of new cells (RTL freeze). The placement
 step adds the spares once global placement and its setup repair are done,
 and the flow's detailed placement legalizes them with the other cells. The
 plan is kept in ``flow/spares.tsv``, which the placing script
@@ -773,3 +774,24 @@ Changes after the freeze:
        number (run ``eco-patch-96c`` in the ECO revision record, What the
        patch changes). A metal-only revision adds no cells, so each bit
        must be set by moving one connection.
+   * - DAT in decodes SnpRespDataPtl (0x5) as SNPDATA.
+     - A snooped RN-F that holds the line partly dirty answers with
+       SnpRespDataPtl, whose two beats were never counted down, so the
+       entry raised rule 10 on its CompData and never retired (bench run
+       ``snoop_beats``).
+   * - The reset synchronizer of ``hn_rst_n`` into ``cfg_clk``, and that of
+       ``cfg_rst_n`` into ``hn_clk``, are followed by two more flops where
+       they reach the other domain's logic (``u_cdc.u_hn_active_sync``,
+       ``u_cdc.u_cfg_active_sync``).
+     - The asynchronous assertion reached ``access_wait`` and
+       ``ahb_hreadyout`` through different paths, so at one ``cfg_clk`` edge
+       one could take it and the other not, which stalled the AHB-Lite
+       segment or swallowed the next address phase (``make cdc``, whose bad
+       input is the variant without the two flops).
+   * - The RSP out event's service is a kept net, ``served_rsp``. The
+       function is unchanged.
+     - Revision 2 serves the reissue of an early release, and its database
+       ECO inserts one gate in front of that net's loads. Without the net,
+       synthesis spread the term into the candidate choice, the unchecked
+       count and the pair rules, and the ECO had to copy them (over 2,000
+       cells, against the limit of 300).

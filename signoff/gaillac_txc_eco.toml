@@ -110,14 +110,14 @@ reason = "static rule, early DBID release and interrupt enables, and the four-ph
 [[crossing]]
 scheme = "reset"
 from = ["hn_rst_n"]
-to = ["hn_active_cfg", "hn_rst_sync_n", "u_cdc.u_hn_reset_cfg.first_stage", "u_cdc.u_hn_reset_hn.first_stage"]
-reason = "hn_rst_n is asserted asynchronously and released through its reset synchronizers in both clocks"
+to = ["hn_rst_sync_n", "u_cdc.hn_released_cfg", "u_cdc.u_hn_reset_cfg.first_stage", "u_cdc.u_hn_reset_hn.first_stage"]
+reason = "hn_rst_n is asserted asynchronously and released through its reset synchronizers in both clocks; where it reaches cfg_clk logic that cfg_rst_n clears, two more cfg_clk flops follow the synchronizer"
 
 [[crossing]]
 scheme = "reset"
 from = ["cfg_rst_n"]
-to = ["cfg_rst_sync_n", "u_cdc.cfg_active_hn", "u_cdc.u_cfg_reset_cfg.first_stage", "u_cdc.u_cfg_reset_hn.first_stage"]
-reason = "cfg_rst_n is asserted asynchronously and released through its reset synchronizers in both clocks"
+to = ["cfg_rst_sync_n", "u_cdc.cfg_released_hn", "u_cdc.u_cfg_reset_cfg.first_stage", "u_cdc.u_cfg_reset_hn.first_stage"]
+reason = "cfg_rst_n is asserted asynchronously and released through its reset synchronizers in both clocks; where it reaches hn_clk logic that hn_rst_n clears, two more hn_clk flops follow the synchronizer"
 
 [[crossing]]
 scheme = "qualified"
