@@ -211,8 +211,16 @@ namespace eval eco_patch {
         }
       }
       lassign $pins old_pin new_pin
-      if {[$old_pin getNet] eq "NULL" || [$new_pin getNet] ne "NULL"} {
-        utl::error FLW 116 "tie cell $old_name must drive a net and $new_name none"
+      set loaded 0
+      if {[$new_pin getNet] ne "NULL"} {
+        foreach iterm [[$new_pin getNet] getITerms] {
+          if {[$iterm isInputSignal]} {
+            incr loaded
+          }
+        }
+      }
+      if {[$old_pin getNet] eq "NULL" || $loaded} {
+        utl::error FLW 116 "tie cell $old_name must drive a net and $new_name no load"
       }
       lappend ties $old_pin $new_pin
     }
@@ -221,10 +229,24 @@ namespace eval eco_patch {
         utl::error FLW 85 "net $name exists already"
       }
     }
+    # A new register that the base holds as a spare flop of the same name
+    # (its D tied) is that flop: it keeps its place, clock leaf and scan hop,
+    # and takes its D and the loads of its output.
+    set reused [dict create]
     foreach {name master_name connections} $eco_cone_cells {
-      if {[$block findInst $name] ne "NULL"} {
+      set inst [$block findInst $name]
+      if {$inst eq "NULL"} {
+        continue
+      }
+      set tied 0
+      if {[[$inst getMaster] isSequential] && [$inst findITerm D] ne "NULL" && [[$inst findITerm D] getNet] ne "NULL"} {
+        set tie [driver [[$inst findITerm D] getNet]]
+        set tied [expr {$tie ne "" && [string match TIE* [[[$tie getInst] getMaster] getName]]}]
+      }
+      if {!$tied} {
         utl::error FLW 86 "cell $name exists already"
       }
+      dict set reused $name $inst
     }
 
     # NETS AND CELLS
@@ -265,12 +287,36 @@ namespace eval eco_patch {
       }
     }
 
+    set reused_outputs [dict create]
+    foreach {name master_name connections} $eco_cone_cells {
+      if {[dict exists $reused $name] && [dict exists $connections QN]} {
+        dict set reused_outputs [dict get $connections QN] [[[dict get $reused $name] findITerm QN] getNet]
+      }
+    }
     foreach name $eco_cone_nets {
+      if {[dict exists $reused_outputs $name]} {
+        dict set nets $name [dict get $reused_outputs $name]
+        continue
+      }
       set net [odb::dbNet_create $block $name]
       dict set nets $name $net
       set new_net($name) $net
     }
     foreach {name master_name connections} $eco_cone_cells {
+      if {[dict exists $reused $name]} {
+        set inst [dict get $reused $name]
+        set iterm [$inst findITerm D]
+        set tie_net [$iterm getNet]
+        $iterm disconnect
+        $iterm connect [dict get $nets [dict get $connections D]]
+        dict set changed_nets [[$iterm getNet] getName] [$iterm getNet]
+        dict set changed_nets [[[$inst findITerm QN] getNet] getName] [[$inst findITerm QN] getNet]
+        if {![llength [$tie_net getITerms]]} {
+          odb::dbNet_destroy $tie_net
+        }
+        utl::info FLW 118 "$name: the base's spare flop takes the register"
+        continue
+      }
       if {[regexp {^DFFHQNx(\d)_ASAP7_75t_(L|SL)$} $master_name -> drive flavour]} {
         set master_name SDFHx${drive}_ASAP7_75t_$flavour
       }
@@ -323,10 +369,24 @@ namespace eval eco_patch {
     # REVISION BITS
     # The bit's net goes over to the tie cell of the other value, with all
     # its loads.
+    # The ties are dont_touch, which odb lifts only while it connects them.
     foreach {old_pin new_pin} $ties {
       set net [$old_pin getNet]
+      set unused [$new_pin getNet]
+      foreach pin [list $old_pin $new_pin] {
+        [$pin getInst] setDoNotTouch 0
+      }
+      if {$unused ne "NULL"} {
+        $new_pin disconnect
+        if {![llength [$unused getITerms]]} {
+          odb::dbNet_destroy $unused
+        }
+      }
       $old_pin disconnect
       $new_pin connect $net
+      foreach pin [list $old_pin $new_pin] {
+        [$pin getInst] setDoNotTouch 1
+      }
       dict set changed_nets [$net getName] $net
       utl::info FLW 117 "[$net getName] moves from [[$old_pin getInst] getName] to [[$new_pin getInst] getName]"
     }
@@ -496,6 +556,9 @@ namespace eval eco_patch {
       dict lappend leaves_by_source $source_of($net) $inst
     }
     foreach {name master_name source} $eco_cone_registers {
+      if {[dict exists $reused $name]} {
+        continue
+      }
       set inst [$block findInst $name]
       if {![dict exists $leaves_by_source $source]} {
         utl::error FLW 91 "no register of the base is clocked from $source"
