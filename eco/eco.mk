@@ -179,14 +179,13 @@ eco-signoff: eco-db power-sources
 	exit $$status
 
 # Our layout checks on revision 2. Its starting utilization is the base's.
-# A metal-only patch lists the spare pins that it connects; a patch of new
-# cells leaves every spare as the base placed it.
+# The patch lists the spare pins that it connects.
 ECO_USED_SPARES := $(ECO_RESULTS)/5_5_eco_spares.tsv
 
 eco-checks:
 	$(MAKE) --no-print-directory checks CHECKS_OUT=build/checks/eco FLOW_RESULTS=$(ECO_RESULTS) \
 		CHECK_SYNTH=$(FLOW_RESULTS)/1_synth.odb CHECK_FLOORPLAN=$(FLOW_RESULTS)/2_floorplan.odb \
-		CHECK_START=$(ECO_RESULTS)/5_3_fillcell.odb $(if $(filter metal,$(ECO_METHOD)),CHECK_SPARES_USED=$(ECO_USED_SPARES))
+		CHECK_START=$(ECO_RESULTS)/5_3_fillcell.odb CHECK_SPARES_USED=$(ECO_USED_SPARES)
 
 # RULE ENGINE PATHS
 # Worst setup and hold at SS into the registers whose next state the early

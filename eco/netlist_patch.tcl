@@ -640,6 +640,20 @@ namespace eval eco_patch {
     }
 
     # CHANGE LISTS
+    # SPARE LIST
+    # One line per pin of every spare that the patch uses, with its net after
+    # the patch, for the spare check.
+    set file [open $::env(RESULTS_DIR)/5_5_eco_spares.tsv w]
+    foreach inst [dict values $reused] {
+      foreach iterm [$inst getITerms] {
+        if {[$iterm getSigType] ni {POWER GROUND}} {
+          set net [$iterm getNet]
+          puts $file [join [list [$inst getName] [[$iterm getMTerm] getName] [expr {$net eq "NULL" ? "-" : [$net getName]}]] \t]
+        }
+      }
+    }
+    close $file
+
     set file [open $::env(ECO_CHANGED_NETS) w]
     foreach name [lsort [dict keys $changed_nets]] {
       puts $file $name
