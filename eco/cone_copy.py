@@ -731,20 +731,24 @@ def main():
         for instance, pin in base_readers.get(base_net, []):
             moves.append((instance, pin, new, base_net))
 
-    # The moved loads must give the ECO's function at every register and
+    # The moved loads must carry the inserted net to every register and
     # macro input that keeps its base logic. A base that computes the
     # replaced function a second time, on a net of its own, would keep the
-    # old function there.
+    # old function there. The new function differs from the old only in
+    # samples that random words seldom reach, so both netlists take a fresh
+    # word on the inserted net and on the base net it replaces.
     if inserts:
+        fresh = {new: free_word(("inserted", new)) for new in inserts}
+        eco_check = Simulation(eco, models, "eco", None, renamed, {new: (fresh[new], False) for new in inserts})
         moved = Simulation(base, models, "base", None, None,
-                           {leaves[old]: (eco_real.values[new], False) for new, old in inserts.items()})
+                           {leaves[old]: (fresh[new], False) for new, old in inserts.items()})
         copied = {instance for instance, _, _, _ in changed}
         missed = []
         for instance, pin, net in sinks(eco, models):
             base_instance = base_registers.get(eco_sim.stem(instance))
             if instance in copied or base_instance is None or pin not in base.cells[base_instance][1]:
                 continue
-            if moved.value(base.cells[base_instance][1][pin]) != eco_real.values[net]:
+            if moved.value(base.cells[base_instance][1][pin]) != eco_check.values[net]:
                 missed.append(f"{base_instance}/{pin}")
         if missed:
             sys.exit(f"{len(missed)} inputs keep the replaced function after the loads move, "

@@ -132,6 +132,15 @@ eco-spares: eco-cone
 		--critical $(foreach register,$(ECO_PATH_REGISTERS),'$(register)') --late $(ECO_LATE_NETS) \
 		--out $(ECO_SPARE_DATA) --report $(ECO_SPARE_REPORT)
 
+# The insertions must be refused on a base that reads the replaced service
+# through a second copy of its logic.
+.PHONY: eco-insert-fault
+
+eco-insert-fault: eco-synth
+	python3 tests/cases/eco/insert_fault.py --base $(ECO_BASE_NETLIST) --net u_datapath.u_rule_engine.served_rsp \
+		--out build/eco_insert_fault -- --eco $(ECO_SYNTH) --liberty $(ECO_LIBERTY) \
+		--insert $(ECO_INSERTS) --correlated $(ECO_CORRELATED)
+
 eco-db-run: eco-patch
 	$(ORFS_ECO) do-finish do-gds
 
@@ -175,7 +184,7 @@ eco-signoff: eco-db power-sources
 	@mkdir -p build/signoff
 	status=0; \
 	flock build/signoff/record.lock signoff run $(ECO_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) --no-print-directory eco-checks eco-cdc || status=1; \
+	$(MAKE) --no-print-directory eco-checks eco-cdc eco-insert-fault || status=1; \
 	exit $$status
 
 # Our layout checks on revision 2. Its starting utilization is the base's.
