@@ -354,3 +354,59 @@ Bench runs are named by their plusargs (``+test=NAME``) in ``design.json``.
        check fails as expected, on ``excepted_endpoints`` (the spares' tied
        inputs) and on revision 2's ``eco_cells_added_or_moved`` (0 against
        122)
+   * - R28
+     - high
+     - A snooped RN-F holding the line partly dirty answers with
+       SnpRespDataPtl (DAT 0x5). The event table counted only SnpRespData,
+       so a ReadUnique snooped once kept two beats outstanding: both
+       CompData beats raised rule 10 and the entry never retired, so later
+       events on its line raised rule 13 and its next ALLOC rule 0.
+     - DAT in decodes 0x5 as SNPDATA, in RTL and model. The Events table is
+       checked against the CHI opcodes of the tracked transactions, and
+       those that are not events are listed with their reasons; forwarding
+       snoops are outside the protocol scope.
+     - bench ``snoop_beats`` (fails on the RTL before the mend with two
+       records of rule 10)
+   * - R29
+     - high
+     - ``hn_rst_n`` asserted tens of ps before a ``cfg_clk`` edge during an
+       access to an ``hn_clk`` register reached ``access_wait`` and
+       ``ahb_hreadyout`` through different paths. One flop could take the
+       fall and the other not: ``ahb_hreadyout`` stayed low until
+       ``cfg_rst_n`` (the segment stalls), or the read ended at once and
+       the next address phase was swallowed. ``cfg_active_hn`` reached the
+       ``hn_clk`` end of the handshake the same way.
+     - Both synchronizer outputs pass two more flops of the reading clock
+       before the logic that the other reset does not clear. A waiting
+       access ends two edges later, as the interface specification states.
+     - ``make cdc`` and ``make cdc-fault`` (64 of 80 trials fail on the
+       variant without the flops), bench ``resets``; sign-off crossings
+   * - R30
+     - high
+     - Revision 2's reissue under an early release was checked against
+       nothing: its service used the old request's ``comp_sent``, line and
+       hash, so every early-released Comp or CompDBIDResp escaped the
+       address hazard check, and rules 9 and 11 were cleared instead of
+       being judged against the new request.
+     - The ALLOC, CompAck and reissue of one entry are found in DEC, the
+       REQ in flit's hash goes to the lookup and its line to LOOK, and under
+       an early release the reissue serves the new request and is judged
+       against its class, ``src_id`` and ``txn_id``.
+     - revision 2 bench ``protocol`` (fails before the mend on the hazard,
+       target and kind cases); revision 2's ECO stage and sign-off
+   * - R31
+     - medium
+     - The mend of R30 changes the service flag of RSP out, the line of
+       the pair rules and the hash of the lookup. Copied as cones, those
+       changes took 3,670 cells on the synthesized netlists, since the
+       candidate choice, the unchecked count and the comparators behind
+       them would all be copied, against revision 2's limit of 300.
+     - The base keeps the service flag as one net (``served_rsp``). The
+       patched RTL makes its three changes in kit gates in front of the
+       base's nets, and the ECO moves those nets' loads onto them
+       (``cone_copy.py --insert``), checked by simulation with a fresh word
+       on both ends. Hashes get correlated words in the matching.
+     - 237 cells added and 14 removed on the clock-tree database of this
+       base; ``make eco-insert-fault`` (a base that reads the service
+       through a second copy of its logic is refused); revision 2's
+       sign-off ``goals``

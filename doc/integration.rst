@@ -397,8 +397,9 @@ Resets
 ``hn_rst_n`` and ``cfg_rst_n`` are active low. Each may be asserted and
 released at any time, asynchronously to both clocks, and is released inside
 the block through a two-flop reset synchronizer in each clock domain that
-uses it (four synchronizers in all). The interface specification, Resets,
-states what each one clears and keeps.
+uses it (four synchronizers in all). Where one reset reaches the other
+domain's logic, two more flops of that clock follow its synchronizer. The
+interface specification, Resets, states what each one clears and keeps.
 
 .. list-table::
    :header-rows: 1
@@ -419,8 +420,13 @@ The 12 ns are three ``cfg_clk`` and ten ``hn_clk`` cycles, which cover the
 synchronizers, one edge for every flop reset through its D input, and the
 far end of the register handshake. Either reset may be applied alone. While
 ``hn_clk`` logic is in reset, ``ras_valid`` and ``irq`` are low, and an AHB
-access to an ``hn_clk`` register completes at once and reads zero. Rule and
-interrupt enables are kept through ``hn_rst_n`` alone.
+access to an ``hn_clk`` register completes with no wait state and reads zero
+once ``cfg_clk`` sees the reset, two edges after the synchronizer's output
+falls. An access already waiting then ends at the latest two ``cfg_clk``
+edges after the edge that follows the assertion. After ``hn_rst_n`` alone is
+released, ``hn_clk`` registers are reached again from the fifth ``cfg_clk``
+edge at which it is high. Rule and interrupt enables are kept through
+``hn_rst_n`` alone.
 
 The reset pins reach only the synchronizers' clear pins, within the 1 ns
 bound of the SDC. Recovery at the synchronizers had +948 ps of slack at SS
@@ -697,9 +703,13 @@ Known weaknesses and open items
 - Two mutants survive the testbench, bit 24 of a ``FLITS`` counter stuck at
   zero and the reset value of one stored hash inverted. Neither is reached
   by a short run (Verification notes, Known weaknesses).
-- The testbench of revision 2 does not exercise a change of ``EARLY_DBID`` within two
-  cycles of an early release, SNP out or DAT in beside one, or a check of
-  the reissue against the new request.
+- The testbench of revision 2 does not exercise a change of ``EARLY_DBID``
+  within two cycles of an early release, or SNP out or DAT in beside one.
+- The home node must send no forwarding snoop, return read data only as
+  CompData, and allocate an entry only for a request that it accepts
+  (interface specification, Protocol scope and Events). A transaction
+  outside that scope leaves its entry live, and later flits on its line or
+  index raise rules 13 and 0.
 - Revision 2's route in release 1.0 (run ``eco-96g``) rests on a second
   check of the router's leftover violations, on the written database in a
   session of its own, and its clock trunks were routed again near the

@@ -47,8 +47,11 @@ design is still caught.
      - 9, 10, 13
    * - ``snoop_beats``
      - SnpRespData beats at cycles 131 and 133 (R4), 64 snoops saturating
-       the count at 127
-     - 2, 4, 9, 10
+       the count at 127, a ReadUnique snooped and answered with two
+       SnpRespDataPtl beats that retires with no record (R28), the two data
+       responses mixed in both orders, SnpRespDataPtl with no snoop
+       outstanding and from a requester not snooped
+     - 2, 4, 5, 9, 10
    * - ``log_full``
      - 65 records kept and 8 dropped, ``STATUS`` 0x340, overflow cleared by
        a write of 1, drain
@@ -61,14 +64,41 @@ design is still caught.
      - each reset alone and both together in traffic at 12 ns, accesses
        during ``hn_rst_n``, third-edge acceptance, a disabled rule kept
        through ``hn_rst_n``, each reset cutting a register read in each of
-       cfg cycles 0 to 7 (R7)
+       cfg cycles 0 to 7 (R7), ``hn_rst_n`` falling 35 ps before each edge
+       of a ``STATUS`` read with the edge at which it ends, its data and the
+       ``ID`` read after it (R29), accesses at the third to fifth edges after
+       ``hn_rst_n`` is released
      - 1, 2
    * - ``random``, seeds 1 to 4
      - constrained traffic with planted violations, hazard lines, random
        ready and AHB, ``RULE_ENABLE`` changes, FLITS checked exactly
      - 1 to 8, 11, 13
 
-The twelve runs take about 1.1 s together after a build of about 45 s.
+The random runs answer 30% of their snoop-data slots with SnpRespDataPtl.
+Revision 2's bench adds to ``protocol`` the early releases of R30: the
+hazard of a write-back allocated by an early release to a line in service,
+the reissue's target and kind against the new request, a legal reissue, the
+pair rule with a served SNP out, and the same cycle with ``EARLY_DBID``
+clear. The twelve runs take about 1.1 s together after a build of about
+45 s.
+
+Each of the three tests of R28 to R30 failed on the RTL and model before
+their mends and passes after: ``snoop_beats`` with 22 errors (two records
+with rule 10 on tap 5, ``VIOLATIONS[10]`` at 10 for 2), ``resets`` with 11
+(a read cut at edge 0 ended at edge 0, expected 2), revision 2's
+``protocol`` with 17 (no record of the hazard, target or kind cases).
+
+A zero-delay bench cannot show flops that take one asynchronous change at
+different edges. ``make cdc`` (``tests/cdc/``, Icarus) lets ``ahb_hreadyout``
+or ``access_wait`` take ``hn_active`` as it was before a change within
+300 ps of a ``cfg_clk`` edge, and the acknowledge likewise for
+``cfg_active_hn``, and checks that neither signal changes within 300 ps of
+an edge of the clock that reads it. It sweeps ``hn_rst_n`` over the address
+and wait edges of a ``STATUS`` read (60 trials) and ``cfg_rst_n`` over the
+edges of a ``STATUS`` clear (20 trials). It passes on both revisions' RTL,
+and ``make cdc-fault`` requires it to fail on the variant without the two
+flops after the synchronizers, where 64 of 80 trials fail (a stalled
+segment, an ``ID`` read of zero).
 
 Results on the RTL of commit 7b594d8 (``signoff run --only
 lock,design,bench,mutants,coverage``, ``signoff`` 1.6d):
@@ -115,9 +145,8 @@ reason:
   behaviour because no report or failing test asks for a retry port.
 - The two surviving mutants above.
 - Revision 2 (early DBID release): a change of the enable bit within two
-  cycles of an early release, SNP out or DAT in beside an early release, and
-  a check of the reissue against the new request in that cycle are not
-  exercised. The interface specification states the last one.
+  cycles of an early release, and SNP out or DAT in beside an early release,
+  are not exercised.
 - An ECO stage's route counts as clean only when its verification session
   (``flow/scripts/eco_verify.tcl``) finds no marker of the router's
   checker on a net routed again, in boxes around those nets on the written
