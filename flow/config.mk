@@ -99,11 +99,11 @@ export SKIP_ANTENNA_REPAIR = 1
 # Timing misses left on the routed database are repaired on it, and only
 # the nets that the repair touched are routed again, before fill and GDS.
 export ECO_REPAIR = 1
-# Setup is repaired to 5 ps. Revision 2 is made in metal only on this
-# base: its spare gates' inputs join base nets and load their drivers, and
-# nothing can be repaired then. At a margin of 0 the base's stage ended at
-# +0.004 ps at SS (copy 2's read address, run base-2), and in release 1.1
-# the stage's figure equalled sign-off's.
+# Setup is repaired to 5 ps, so that a later metal-only change, whose spare
+# gates load base nets and which nothing repairs, finds some room. At a
+# margin of 0 the base's stage ended at +0.004 ps at SS (copy 2's read
+# address, run base-2), and in release 1.1 the stage's figure equalled
+# sign-off's.
 export ECO_SETUP_MARGIN = 5
 # Hold is repaired to 8 ps (in the SDC's unit), above the block's goal of
 # 6 ps at sign-off. The stage times both corners in one session, and on the

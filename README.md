@@ -26,53 +26,59 @@ placement, which release 1.1 keeps), and `runs/ir_VDD.png` and
 `runs/ir_VSS.png` the static IR drop of the closing run `signoff-96e`,
 whose figures release 1.1 repeats.
 
-## Release 2.0 in progress
+## This layout: three faults mended
 
-The commits after release 1.1 prepare release 2.0, in which revision 2 is a
-metal-only change on a base that holds spare cells. Release 2.0 is not cut:
-revision 2 misses setup in metal only, and `make signoff` has not been run
-on these commits end to end in a new clone. The figures below come from
-runs `base-2` and `metal-1` in the working build, with the flow of commit
-1b5c9f8.
+Three faults seen at the ports are mended in RTL, model and testbench, and
+both revisions are laid out again from that RTL (`runs/three_faults.rst`,
+review rows R28 to R31). The figures below are run `mend-base`, built in
+the working build from commit a9576d2 (RTL and flow; later commits change
+revision 2's patch, documents and checks only).
 
-- The ID register's revision field comes from a wrapper of tie cells, so a
-  metal-only change sets each bit by one connection (specification,
-  Revision number and RTL freeze). Bench, mutants, coverage and the
-  four-state check pass on both revisions' RTL.
-- The base holds 564 spare cells and 174 ties placed after global placement
-  (specification, Spare cells; `flow/spares.tsv`), checked by `make
-  check-spares`, part of `make checks`, which fails on each of its 13 bad
-  inputs.
-- Every repair of the base times the four rule-vector registers that
-  revision 2 lengthens with 300 ps more setup uncertainty, and the base's
-  ECO stage repairs setup to 5 ps.
-- The ECO route holds every net that keeps its wire. The base's ECO stage
-  took 21 minutes in one route attempt (83 in release 1.1), revision 2's
-  96 minutes in three (88).
-- Base (`base-2`, `runs/base_2.rst`): every sign-off check passes but the
-  record, which still holds release 1.0's figures and is to be renewed in
-  the release clone. Setup +4.9 ps at SS, hold +8.4 ps at FF, and our
-  checks pass.
-- Revision 2 in metal only (`metal-1`, `runs/metal_1.rst`): 66 spare gates
-  and 3 spare flops, no cell added, removed, moved, resized or swapped.
-  Sign-off's frozen check passes with the base layers, placement and clock
-  tree unchanged, and so do equivalence, crossings, DRC, LVS and our
-  checks, but setup misses by 6.2 ps at SS into `rule_vector[3][11]`. The
-  collision spares stand 50 um west of the four changed registers, and the
-  base part of the new path is not covered by the margin, so the base is
-  to be mended and placed again before it is accepted.
-- Mends committed since, none of them routed yet: the collision spares
-  stand in a band from their fan-in to the four registers
-  (`runs/spare_band.rst`), the spare mapping gives the stages of the
-  deepest paths their spares first so that each chain runs one way
-  (`runs/spare_map_paths.rst`), and the stored-entry registers behind the
-  shared trunk get the early-release uncertainty too
-  (`runs/margin_stored.rst`). At placement and global route these shorten
-  the chain into `rule_vector[3][11]` from 125.6 to 82.3 um of wire and
-  bring the trunk 48 ps earlier on estimates. The base is to be built
-  again with them, then the trial, sign-off and the release build.
-- `runs/run_time.rst` holds where the time of a full build goes; the
-  five-hour aim is not met by the stage times so far (about 5 h 36 min).
+- DAT in decodes SnpRespDataPtl as snoop data, so a snooped line that is
+  partly dirty counts down its two beats (bench `snoop_beats`).
+- The other domain's reset reaches the AHB transfer state and the `hn_clk`
+  end of the register handshake through two more flops, so every flop that
+  reads it sees one value at each edge (`make cdc`, which fails on the
+  variant without them, `make cdc-fault`).
+- Revision 2 checks the reissue of an early DBID release against the new
+  request (rules 9, 11 and 13; revision 2 bench `protocol`). Its database
+  ECO is built of new cells again: the patch inserts three kit-gate cuts in
+  front of base nets and moves their loads (`eco/cone_copy.py --insert`),
+  so that 237 cells are added and 14 removed on this base, against 3,670
+  copied when the change was written plainly.
+- The base keeps its spare cells (specification, Spare cells) but revision 2
+  no longer uses them. The metal-only scripts (`eco/spare_sites.tcl`,
+  `eco/spare_map.py`, `eco/spare_patch.tcl`, `scripts/eco/spare_chains.py`,
+  `make eco-trial`, `ECO_METHOD=metal`) stay in the tree, outside the build
+  and CI; they ran at commit 1b5c9f8 (run `metal-1`) and last at d6db841
+  (the mapping of run `combined-place`), and were not run since.
+
+| target | specification | measured (`mend-base`) |
+| --- | --- | --- |
+| `hn_clk` setup at SS | 1.111 ns | +5.2 ps (func), +343.9 ps (shift) |
+| setup at TT, FF (func) | met | +183.0 ps, +246.6 ps |
+| hold at SS, TT, FF | goal 6 ps | +26.3, +17.0, +8.9 ps (both modes) |
+| placed cells | about 50,000 | 51,594, of them 564 spares and 174 ties |
+| utilization, start and final | 48% | 48.44% (48.77% with the spares), 53.40% |
+| SLVT share | at most 35% | 12.8% |
+| `hn_clk` insertion, skew at SS | 350 ps, 80 ps | 266.4 ps, 47.8 ps; macro lead 18.9 to 88.3 ps |
+| clock tree through the ECO stage | wiring kept | 379 of 379 clock nets unchanged |
+| DRC, LVS, router | clean | clean, 0 router violations, 528,100 um of wire |
+| static IR drop, power | 3% a rail | 2.25% worst rail, 113.1 mW |
+| coverage, mutants | 90%; 85% of 30, 70% of 20 | 100% lines, 99.4% branches; 90.0%, 95.0% |
+
+The base's sign-off gave 29 passing checks and failed only the record
+(cell area 6,911.5 against 6,740.2 um2, wire and excepted endpoints), which
+held release 1.0's figures; it was renewed from this run with `--record`
+(`runs/signoff.csv`). Its ECO stage swapped 4 cells to SLVT and added 1,
+and routed 10 nets in one attempt.
+
+Revision 2 is not built yet. Its ECO stage repaired the patch from -211.4
+ps to +8.5 ps at SS on estimates, with 232 cells resized and 217 swapped
+besides the 240 added, and the first route attempt of its 1,425 nets ended
+with 992 router violations after 36 minutes (second attempt not finished
+in this session). Revision 2 has no sign-off of this layout, and release
+1.1's revision 2 remains the one that shipped.
 
 ## Targets
 
@@ -207,6 +213,12 @@ Closed:
 
 Open:
 
+- Revision 2 of this layout: its ECO route, finishing, sign-off and views,
+  and a release build in a new clone (`make -j2 signoff`, then
+  `--release`). The repair's 232 resized cells on top of 240 added may count
+  against the limit of 300 cells added or moved; not yet measured by
+  sign-off.
+
 - The release 1.0 base's own router left 61 places on 19 nets where a wire
   is at default spacing to a rule trunk on M2, at the trunks' via pads by
   cell pins; 55 on 18 nets remain in release 1.1's base. The clock-wiring
@@ -253,6 +265,7 @@ Open:
 | `make mutants` | the same with mutants |
 | `make coverage` | the same with coverage |
 | `make xprop` | four-state Icarus check after reset (`make eco-xprop`: the same on revision 2's RTL) |
+| `make cdc`, `make cdc-fault` | the reset-skew testbench of both resets (`make eco-cdc` on revision 2's RTL), and the same on the variant without the two flops, which it must fail |
 | `make model` | both Murphi models (not run in CI; about six minutes) |
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make grt`, `make route`, `make eco`, `make finish` | ORFS stages into `build/flow/`, up to GDS; a stage reruns only when its inputs' content changes |
 | `make early` | `signoff run --early` on the placed database |
@@ -267,12 +280,13 @@ Open:
 | `make views` | the hand-off views of the base into `build/views/base` and their checks; `FLOW_VARIANT=eco` for revision 2 (`make views-faults`: the checks on bad views) |
 | `make pin-map` | `doc/pin_map.csv` from the base's abstract (generated; `make pin-map-faults` shows it stop on bad abstracts) |
 | `make eco-src`, `eco-bench`, `eco-mutants`, `eco-coverage`, `eco-synth` | revision 2 (early DBID release): the patched copy in `build/eco/src`, its function checks and its synthesis |
-| `make eco-db` | revision 2's database: a metal-only patch of the base's spare cells through the ECO stage, to GDS (`ECO_METHOD=cells`: release 1.1's patch with new cells); `make eco-spares` alone writes the spare mapping and its report into `build/eco/` |
+| `make eco-db` | revision 2's database: the patch of new cells through the ECO stage, to GDS (`ECO_METHOD=metal`: the metal-only patch on the spares, outside the build) |
+| `make eco-insert-fault` | the inserted-net check of the patch on a base that reads the replaced service through a second copy, which it must refuse |
 | `make eco-trial` | revision 2's metal-only patch on a copy of the routed base (`TRIAL_START` names another routed database), routed and timed per corner by the ECO stage's sessions, with the changed registers' setup and hold at SS; no finishing |
 | `make eco-verify-fault` | the ECO route's verification on a copy of the base's verified ECO database with one cell moved onto its neighbour, which it must refuse |
 | `make eco-signoff`, `make eco-checks` | sign-off of revision 2 alone, and our checks on its final database |
 | `make eco-path` | worst setup and hold at SS into the registers that revision 2 changes and into the rule engine, on both revisions |
-| `make ci` | mutants, coverage, xprop, revision 2's bench and xprop, the pin-map faults, place, early, check-floorplan |
+| `make ci` | mutants, coverage, xprop, cdc and cdc-fault, revision 2's bench, xprop and cdc, the pin-map faults, place, early, check-floorplan |
 | `python3 scripts/design_json.py` | writes `design.json` (generated; edit the script, not the file) |
 
 CI runs `.ci/run`, which checks the tools and runs the targets of `make ci`
