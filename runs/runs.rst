@@ -730,6 +730,42 @@ estimates.
      -
      -
      - `spare-map-paths`_
+   * - insert-cts
+     - 96
+     - revision 2's netlist patch alone on mend-base's clock-tree database:
+       237 cells added (46 registers), 14 removed, 172 loads moved onto
+       inserted nets
+     -
+     -
+     -
+     -
+     -
+     -
+     - `three-faults`_
+   * - mend-base
+     - 96
+     - the mended RTL from synthesis to GDS with its ECO stage (1 cell
+       added, 4 swapped, 10 nets routed in one attempt); SIGNOFF PASS after
+       ``--record``
+     - +5.2 (SS)
+     - 0
+     - +8.9 (FF)
+     - 0
+     - 0
+     - 6,911.5
+     - `three-faults`_
+   * - mend-eco
+     - 96
+     - revision 2 of the mended RTL on mend-base: repair from -211.4 to +8.5
+       ps on estimates (240 added, 232 resized, 217 swapped), first route
+       attempt left 992 router violations; unfinished
+     - +8.5 (estimate)
+     - 0
+     -
+     -
+     - 992
+     -
+     - `three-faults`_
 
 .. _trial-128: trial_128.rst
 .. _place-96: place_96.rst
@@ -750,3 +786,4 @@ estimates.
 .. _eco-route-held: eco_route_held.rst
 .. _spare-band: spare_band.rst
 .. _spare-map-paths: spare_map_paths.rst
+.. _three-faults: three_faults.rst

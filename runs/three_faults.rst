@@ -1,0 +1,162 @@
+Three faults mended in one new layout
+=====================================
+
+Three faults were seen at the ports (review rows R28 to R30). Two are in the
+base RTL and so in both revisions: DAT in did not decode SnpRespDataPtl,
+and the asynchronous assertion of ``hn_rst_n`` reached the AHB transfer
+state, and that of ``cfg_rst_n`` the ``hn_clk`` end of the handshake, as
+plain data. The third is in revision 2's patch: the reissue of an early
+DBID release was checked against nothing. The RTL, model and bench mends
+are in the commits from 15374a1. Both revisions are laid out again from
+this RTL: the base from synthesis (run ``mend-base``) and revision 2 as a
+database ECO of new cells on it (run ``mend-eco``).
+
+Revision 2 as an ECO of 300 cells
+---------------------------------
+
+The mend of R30 changes three signals that much logic reads: the RSP out
+event's service flag, which feeds the candidate choice, the unchecked count
+and the pair rules, the line of the pair rules and the confirmation, and
+the hash of the candidate compares. ``eco/cone_copy.py`` matches the ECO
+synthesis against the base by random simulation words and copies every
+cone that changed down to nets that the base has too. With the changes
+written plainly, it copied the logic behind all three signals. We counted
+the copy on the synthesized netlists of each step:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - cells copied
+     - inverters
+     - registers
+   * - patch written plainly, class bits read from the phase table's
+       kept copies (their flops were renamed, and 200 phase registers
+       looked changed)
+     - 3,670
+     - 722
+     - 49
+   * - class bits in two flops of their own
+     - 2,867
+     - 499
+     - 49
+   * - hashes with correlated words (``--correlated``), so that compares
+       of two hashes are true often enough to be matched
+     - 806
+     - 139
+     - 49
+   * - line and hash inserted in front of the base's nets
+       (``--insert``), service flag still copied
+     - ``served_rsp_base`` has no twin in the base
+     -
+     -
+   * - base keeps ``served_rsp`` as one net, the patch's new nets kept
+     - 231 (an inverter behind each carried line flop among them)
+     - 9
+     - 49
+   * - the three changes made in kit gates in front of the base's nets, the
+       carried line held inverted
+     - 158
+     - 32
+     - 49
+
+The last row is what revision 2 now copies. The base change is one keep
+attribute (RTL freeze). On the clock-tree database of ``mend-base`` the
+netlist patch itself, run in a session of its own, gave::
+
+    [INFO FLW-0118] early_dbid_cfg$_SDFFE_PN1P_: the base's spare flop takes the register
+    [INFO FLW-0114] 172 loads of base nets moved onto inserted nets
+    [INFO FLW-0095] ECO netlist patch: 237 cells added (46 registers), 14 removed, 0 moved;
+                    239 nets added, 14 removed, 524 nets to route again
+
+The three registers that the base already holds as named spare flops
+(``EARLY_DBID`` and its synchronizer stages) take the patch's registers
+in place, so the patch adds 46 flops, not 49.
+
+The check of an insertion compares every register and macro input that
+keeps its base logic, with a fresh word on the inserted net and on the
+base net that it replaces. A first version compared the ECO's own words,
+which differ from the base's only where an early release happens, and
+random words never reach that, so it passed a bad base. ``make
+eco-insert-fault`` gives it a base whose last load of ``served_rsp`` reads a
+second copy of its logic, and it is refused::
+
+    13 inputs keep the replaced function after the loads move, for instance
+    ['u_counters.unchecked_inc\[0\]$_SDFF_PN0_/D', ...]
+
+Base (run ``mend-base``)
+------------------------
+
+Synthesis to GDS in the working build, the flow as committed at a9576d2 on
+its stage inputs (4 threads, 14 for routing). Global route had no overflow,
+setup +10.2 ps and hold +11.4 ps. Detailed routing took from 07:44 to about
+09:15 and left no violation. The ECO stage swapped 4 cells to SLVT, added 1
+hold buffer and routed 10 nets in one attempt::
+
+    [INFO FLW-0140] 2 changed nets, 10 to route, 51631 nets held (379 clock nets), 0 released
+    [INFO FLW-0060] after the ECO: setup WNS 5.2 ps, TNS 0.0 ps, hold WNS 8.9 ps, 0 slew and 0 capacitance violations
+
+Sign-off gave 29 passing checks and a failing record, whose figures were
+release 1.0's:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - recorded
+     - mend-base
+   * - cell area (um2)
+     - 6,740.2
+     - 6,911.5
+   * - wire (um)
+     - 510,440
+     - 528,100
+   * - excepted endpoints
+     - 11,728
+     - 11,795
+
+The record was renewed with ``--record`` from this build, and that run gave
+SIGNOFF PASS (29 checks). Setup and hold (ps) by corner:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - SS
+     - TT
+     - FF
+   * - func setup
+     - +5.2
+     - +183.0
+     - +246.6
+   * - shift setup
+     - +343.9
+     - +543.8
+     - +651.8
+   * - hold (both modes)
+     - +26.3
+     - +17.0
+     - +8.9
+
+Our checks pass: scan through 8 chains of 5,382 flops, ``hn_clk`` insertion
+266.4 ps and skew 47.8 ps at SS (macro lead 18.9 to 88.3 ps), SLVT 12.8%,
+utilization 48.44% at the start and 53.40% at the end, 379 clock nets
+unchanged through the ECO stage, 564 spares and 174 ties. ``make xprop`` and
+``make cdc`` pass. Static IR drop 2.25% on the worse rail, power 113.1 mW.
+
+Revision 2 (run ``mend-eco``)
+-----------------------------
+
+``make -j2 signoff`` then built revision 2 on this base beside the base's
+sign-off. The netlist patch was the one tried on the clock-tree database
+(237 added, 14 removed). On estimates the change took the rule engine to
+-211.4 ps at SS, which the stage's repair brought to +8.5 ps with 232 cells
+resized and 217 swapped to SLVT, besides 3 buffers. The inserted gates stand
+on the tightest path (the RSP out service into the candidate choice and
+copy 2's read address, and the line into the pair compares), where the
+release 1.1 patch stood beside it. With 1,425 nets to route and 84 released
+around changed cells, the first route attempt ended after 36 minutes with
+992 router violations and released 1,862 held nets for a second attempt,
+which had not ended when this record was written. Revision 2 is not signed
+off in this layout, its cells added or moved are not counted by sign-off
+yet, and whether resized cells count against the limit of 300 is open.

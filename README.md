@@ -69,8 +69,10 @@ revision 2's patch, documents and checks only).
 
 The base's sign-off gave 29 passing checks and failed only the record
 (cell area 6,911.5 against 6,740.2 um2, wire and excepted endpoints), which
-held release 1.0's figures; it was renewed from this run with `--record`
-(`runs/signoff.csv`). Its ECO stage swapped 4 cells to SLVT and added 1,
+held release 1.0's figures. It was renewed from this build with
+`--record` (`runs/signoff.csv`), and that run gave SIGNOFF PASS for the base
+(29 checks). Our checks, `make xprop` and `make cdc` pass on its final
+database. Its ECO stage swapped 4 cells to SLVT and added 1,
 and routed 10 nets in one attempt.
 
 Revision 2 is not built yet. Its ECO stage repaired the patch from -211.4
