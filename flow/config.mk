@@ -59,7 +59,7 @@ export CAP_MARGIN = 10
 # Extra setup uncertainty (ps) for the four rule-vector registers that
 # revision 2 changes, in every repair of the base (rule_margin.tcl). Without
 # repair the change took about 300 ps from the worst of them (specification,
-# Spare cells), which a metal-only revision must find in the base.
+# Spare cells).
 export EARLY_RELEASE_MARGIN = 300
 
 # PLACEMENT
@@ -99,8 +99,8 @@ export SKIP_ANTENNA_REPAIR = 1
 # Timing misses left on the routed database are repaired on it, and only
 # the nets that the repair touched are routed again, before fill and GDS.
 export ECO_REPAIR = 1
-# Setup is repaired to 5 ps, so that a later metal-only change, whose spare
-# gates load base nets and which nothing repairs, finds some room. At a
+# Setup is repaired to 5 ps, so that a later change of the routed database
+# finds some room. At a
 # margin of 0 the base's stage ended at +0.004 ps at SS (copy 2's read
 # address, run base-2), and in release 1.1 the stage's figure equalled
 # sign-off's.
