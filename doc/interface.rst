@@ -965,8 +965,12 @@ flag that an early release removes is neither recorded nor counted in
 
 With ``EARLY_DBID`` set, a COMP or COMPDBID for e in a cycle with an ALLOC and
 a CompAck for e is looked up with the REQ in flit's line and hash even when
-the cycle is no early release. Of those cycles, it is served only when the old
-request has no completion sent, and the CompAck then raises rule 6.
+the cycle is no early release, and it is served whenever e is live. With the
+old request's completion sent and beats still outstanding, rule 0 on REQ in
+and the reissue's rules from the old request stand as well. With no
+completion sent, the CompAck raises rule 6. Serving these reissues without
+waiting for the beat counts keeps the phase table's slower fields off the
+candidate choice.
 
 The next state follows the fixed order of `Next state`_ unchanged. CompAck
 clears ``exp_ack`` of the old transaction, ALLOC re-initialises the entry for
@@ -1025,8 +1029,8 @@ otherwise. Rules are raised from the pre-state as in `Rules`_.
        no completion sent
      - as revision 1, for instance rule 9 with a CompData beat to come,
        rule 10 with snoop beats outstanding, and rule 6 on the CompAck
-       before any completion (a COMP or COMPDBID then serves the old request
-       with the REQ in flit's line and hash)
+       before any completion, and a COMP or COMPDBID is served with the REQ
+       in flit's line and hash
    * - ALLOC and the reissue with no CompAck (nothing, or a SnpResp, on
        RSP in)
      - as revision 1: rule 0 on REQ in and the reissue's rules on RSP out

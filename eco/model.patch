@@ -74,7 +74,7 @@
      for (int k = TAP_RSP_OUT; k <= TAP_DAT_OUT; k += 2) begin
        if ((event_code[k] == EV_COMP || event_code[k] == EV_COMPDBID || event_code[k] == EV_COMPDATA)
 -          && live[k] && !pre[k][PH_COMP_SENT]) begin
-+          && live[k] && (!pre[k][PH_COMP_SENT] || (k == TAP_RSP_OUT && early_release))) begin
++          && live[k] && (!pre[k][PH_COMP_SENT] || (k == TAP_RSP_OUT && reissue))) begin
          served[k] = 1'b1;
          served_line[k] = stored_line[slots[k]];
          served_ns[k] = stored_ns[slots[k]];

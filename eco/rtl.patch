@@ -288,7 +288,7 @@
 +  output logic y
 +);
 +
-+  OR2x2_ASAP7_75t_L u_cell (
++  OR2x2_ASAP7_75t_SL u_cell (
 +    .A (a),
 +    .B (b),
 +    .Y (y)
@@ -323,7 +323,7 @@
    // SAME-ENTRY COMPARES (LOOK)
    input  logic               look_same_snp_rsp,   // SNP out and RSP out
    input  logic               look_same_snp_dat,   // SNP out and DAT out
-@@ -94,25 +101,65 @@
+@@ -94,25 +101,71 @@
    assign snp_data = live[TAP_DAT_IN] & (look_ev_code[TAP_DAT_IN] == EV_SNPDATA);
    assign write_data = live[TAP_DAT_IN] & (look_ev_code[TAP_DAT_IN] == EV_WRDATA);
  
@@ -331,9 +331,12 @@
 +  // The ALLOC of a new request and the reissue of the DBID to it are legal in
 +  // the cycle of the old requester's CompAck when CompAck is all that the
 +  // entry still waits for. The reissue is then the new request's completion
-+  // or DBID, and is checked against the new request. A phase table port reads
-+  // zero without a valid event, so comp_sent of RSP out also stands for a
-+  // live entry, and such an entry with no beat outstanding would have retired
++  // or DBID, and is checked against the new request. REQ in, RSP in and RSP
++  // out name one entry then and read the same phase, so the RSP out read
++  // stands for all three. That keeps the later reads of the other two ports
++  // off the service path into copy 2's read address. A phase table port
++  // reads zero without a valid event, so comp_sent also stands for a live
++  // entry, and such an entry with no beat outstanding would have retired
 +  // unless it expects CompAck.
 +  logic ack_only_open;
 +  logic early_release;
@@ -341,7 +344,7 @@
 +  logic kind_new;
 +
 +  assign ack_only_open = comp_sent[TAP_RSP_OUT] & snoops_none[TAP_RSP_OUT] & data_none[TAP_RSP_OUT];
-+  assign early_release = look_reissue & live[TAP_REQ_IN] & comp_ack & ack_only_open;
++  assign early_release = look_reissue & ack_only_open;
 +  assign target_new = (look_tgt[TAP_RSP_OUT] != look_src[TAP_REQ_IN]) | (look_txn[TAP_RSP_OUT] != look_txn[TAP_REQ_IN]);
 +  assign kind_new = (comp & look_alloc_data) | ((comp_dbid | dbid) & ~look_alloc_write);
 +
@@ -349,13 +352,16 @@
    // Keep holds the RSP out event's service on one net, so that a database
 -  // ECO can take over its loads.
 +  // ECO can take over its loads. The reissue joins it in a kit gate, which
-+  // no synthesis merges into the logic behind.
++  // no synthesis merges into the logic behind. A reissue is served whenever
++  // the entry's completion has been sent, without the beat counts, which
++  // come too late for the candidate choice. With beats outstanding the ALLOC
++  // is flagged by rule 0 anyway.
    (* keep *) logic served_rsp;
 +  (* keep *) logic served_rsp_base;
 +  logic served_reissue;
 +
 +  assign served_rsp_base = (comp | comp_dbid) & ~comp_sent[TAP_RSP_OUT];
-+  assign served_reissue = (comp | comp_dbid) & early_release;
++  assign served_reissue = (comp | comp_dbid) & look_reissue & comp_sent[TAP_RSP_OUT];
 +
 +  txc_eco_or u_served_rsp (
 +    .a (served_rsp_base),
@@ -393,7 +399,7 @@
    assign dat_address = {stored_ns[3], stored_line[3]};
  
    // LOOK: SAME-CYCLE HAZARDS
-@@ -197,6 +244,14 @@
+@@ -197,6 +250,14 @@
      vector[TAP_DAT_OUT][R_EARLY_COMPLETION] = live[TAP_DAT_OUT] & ~snoops_none[TAP_DAT_OUT];
      vector[TAP_DAT_OUT][R_TARGET] = live[TAP_DAT_OUT] & target_dat;
      vector[TAP_DAT_OUT][R_HAZARD] = hazard_dat;

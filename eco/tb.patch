@@ -80,7 +80,7 @@
  
      // ALLOC with the last write beat
      send(TAP_REQ_IN, f_alloc(54, OP_WRITE_BACK_FULL, RN_A, 12'h136, line_of(54), 1'b0));
-@@ -2127,6 +2141,337 @@
+@@ -2127,6 +2141,356 @@
      check_records("ALLOC with the last write beat");
  
      check_counters("protocol");
@@ -275,6 +275,25 @@
 +    probe_retired(69);
 +    check_records("reissue with snoops outstanding");
 +
++    // illegal: snoop beats outstanding, and entry 20 in service on the new
++    // request's line, so the reissue is served and raises rule 13 as well
++    send(TAP_REQ_IN, f_alloc(20, OP_READ_SHARED, RN_F, 12'h120, line_of(78 + 32), 1'b1));
++    send(TAP_SNP_OUT, f_snoop(20, RN_A));
++    read_awaiting_ack(78);
++    send(TAP_SNP_OUT, f_snoop(78, RN_B));
++    tick(2);
++    stage_release(78, OP_CLEAN_UNIQUE, RN_B, 1'b1, OP_COMP);
++    tick();
++    expect_record(TAP_REQ_IN, release_flits[TAP_REQ_IN], rule_bit(R_ALLOC_LIVE), 6'h09, phase_of(1, 0, 1, 1, 0, 2, 0));
++    count_rules(rule_bit(R_REPEATED) | rule_bit(R_EARLY_COMPLETION) | rule_bit(R_TARGET) | rule_bit(R_HAZARD));
++    tick(3);
++    send(TAP_RSP_IN, f_comp_ack(78, RN_B));
++    probe_retired(78);
++    send(TAP_RSP_IN, f_snp_resp(20, RN_A));
++    finish_read(20, 1'b1);
++    probe_retired(20);
++    check_records("served reissue with snoops outstanding");
++
 +    // illegal: a dataless request with no completion sent yet
 +    send(TAP_REQ_IN, f_alloc(70, OP_CLEAN_UNIQUE, RN_A, 12'h046, line_of(70), 1'b1));
 +    tick(2);
@@ -418,7 +437,7 @@
    endtask
  
    // HAZARD
-@@ -2635,6 +2980,7 @@
+@@ -2635,6 +2999,7 @@
        drive_cfg_reset(1'b0);
        irq_expect = 2;
        rule_enable = 14'h3FFF;
@@ -426,7 +445,7 @@
        #12;
        drive_cfg_reset(1'b1);
      end
-@@ -2672,6 +3018,7 @@
+@@ -2672,6 +3037,7 @@
        cfg_rst_n = 1'b0;
        irq_expect = 2;
        rule_enable = 14'h3FFF;
@@ -434,7 +453,7 @@
      end
      while ($realtime - start < 12.0)
        engine_run(1);
-@@ -2839,7 +3186,7 @@
+@@ -2839,7 +3205,7 @@
        end
      join
      check_counters("after hn_rst_n");
@@ -443,7 +462,7 @@
      reg_expect(A_IRQ_ENABLE, 32'h1, "IRQ_ENABLE kept through hn_rst_n");
  
      // cfg_rst_n alone, with address phases at the first three edges after it
-@@ -2855,7 +3202,7 @@
+@@ -2855,7 +3221,7 @@
          ahb_wait(id);
          if (ahb_edge[id] != 3)
            fail($sformatf("RULE_ENABLE read taken at edge %0d after cfg_rst_n", ahb_edge[id]));
@@ -452,7 +471,7 @@
            fail($sformatf("RULE_ENABLE reads %h at the third edge after cfg_rst_n", ahb_result[id]));
        end
      join
-@@ -2870,7 +3217,7 @@
+@@ -2870,7 +3236,7 @@
      reset_in_traffic(1'b1, 1'b1);
      irq_expect = 0;
      tick(20);
@@ -461,7 +480,7 @@
      reg_expect(A_IRQ_ENABLE, 32'h0, "IRQ_ENABLE after both resets");
      check_counters("after both resets");
      reg_expect(A_STATUS, 32'h0, "STATUS after both resets");
-@@ -3090,6 +3437,7 @@
+@@ -3090,6 +3456,7 @@
      ahb_random_idle = 1'b1;
      ready_log = 1'b0;
      rule_enable = 14'h3FFF;
