@@ -406,7 +406,23 @@ Bench runs are named by their plusargs (``+test=NAME``) in ``design.json``.
        base's nets, and the ECO moves those nets' loads onto them
        (``cone_copy.py --insert``), checked by simulation with a fresh word
        on both ends. Hashes get correlated words in the matching.
-     - 237 cells added and 14 removed on the clock-tree database of this
+     - 200 cells added and 6 removed on the clock-tree database of this
        base; ``make eco-insert-fault`` (a base that reads the service
        through a second copy of its logic is refused); revision 2's
        sign-off ``goals``
+   * - R32
+     - high
+     - The reissue's service in the R30 mend waits for REQ in's phase read
+       and for the snoop and data counts of RSP out's read. On the
+       clock-tree database the service then reached copy 2's read address
+       218 ps after the base's (setup -240.0 ps at SS), and the repair of
+       an earlier build resized 232 base cells, which would move cells
+       that revision 2 must keep in place.
+     - The early release reads RSP out's phase alone, since the three
+       ports name one entry. The reissue is served whenever the entry's
+       completion was sent, without the counts; that differs only where
+       the ALLOC already raises rule 0 (interface specification, Revision 2).
+     - revision 2 bench case ``served reissue with snoops outstanding``
+       (fails on the earlier patch); runs ``served-cts-1`` and
+       ``served-cts-2``; revision 2's sign-off ``slack``, ``frozen`` and
+       ``goals``

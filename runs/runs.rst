@@ -767,6 +767,41 @@ estimates.
      -
      - `three-faults`_
 
+   * - mend-base-b
+     - 96
+     - mend-base again from synthesis in an empty build folder at 2430faa;
+       every figure equal to mend-base's; SIGNOFF PASS (30 checks)
+     - +5.2 (SS)
+     - 0
+     - +8.9 (FF)
+     - 0
+     - 0
+     - 6,911.5
+     - `three-faults`_
+   * - served-cts-1
+     - 96
+     - revision 2's patch on mend-base-b's clock-tree database, the early
+       release read from RSP out's phase alone: 198 added, 6 removed
+     - -192.4 (estimate)
+     -
+     -
+     -
+     -
+     -
+     - `three-faults`_
+   * - served-cts-2
+     - 96
+     - the same with the reissue served on the completion sent alone: 200
+       added, 6 removed; the stage's repair then +5.2 ps with 47 cells
+       changed
+     - -81.6 (estimate)
+     - -476.2
+     -
+     -
+     -
+     -
+     - `three-faults`_
+
 .. _trial-128: trial_128.rst
 .. _place-96: place_96.rst
 .. _route-trial-96: route_trial_96.rst

@@ -160,3 +160,64 @@ around changed cells, the first route attempt ended after 36 minutes with
 which had not ended when this record was written. Revision 2 is not signed
 off in this layout, its cells added or moved are not counted by sign-off
 yet, and whether resized cells count against the limit of 300 is open.
+
+The service without the beat counts (runs ``served-cts-1`` and ``served-cts-2``)
+--------------------------------------------------------------------------------
+
+The base was built again from synthesis in a fresh build folder from
+2430faa (run ``mend-base-b``). Every figure equalled ``mend-base``'s: cell
+area 6,911.5 um2, wire 528,100 um, setup +5.2 ps at SS and hold +8.9 ps at
+FF, and sign-off gave SIGNOFF PASS (30 checks, the record among them, which
+now passes against the renewed figures). Our checks, ``make xprop`` and
+``make cdc`` pass on it.
+
+On its clock-tree database, every net estimated from placement, the netlist
+patch was timed in a scratch session before and after the edits. The worst
+path of every try ends at copy 2's read address, through the RSP out
+service and the candidate choice:
+
+.. list-table::
+   :header-rows: 1
+
+   * - patch
+     - cells added
+     - base cells removed
+     - setup at SS after the edits (ps)
+   * - none (the clock-tree database itself)
+     -
+     -
+     - -22.1
+   * - as in ``mend-eco``
+     - 237
+     - 14
+     - -240.0
+   * - early release read from RSP out's phase alone (``served-cts-1``)
+     - 198
+     - 6
+     - -192.4
+   * - the reissue served on the completion sent alone (``served-cts-2``)
+     - 200
+     - 6
+     - -81.6
+
+In ``mend-eco``'s patch the service waited for REQ in's read of the phase
+table, whose fields pass a longer OR tree in the base than the service's own
+terms::
+
+    _81136_/Y (NOR2x1_ASAP7_75t_L)    995.2 ^   fanout 4, slew 158.0
+    eco_dbid_90/Y (AND3x1_ASAP7_75t_L)  1053.9 ^
+    eco_dbid_95/Y (AND4x1_ASAP7_75t_SL) 1092.9 ^
+    eco_dbid_94/Y (OR2x2_ASAP7_75t_L)   1121.1 ^   served_rsp
+
+The base's own service arrives at 829.7 ps with +50.3 ps into the same
+read address. REQ in, RSP in and RSP out name one entry in a cycle that can
+be an early release, so they read the same phase, and the first fix reads
+RSP out's alone. That left the snoop and data counts of RSP out's read,
+which arrive at 964 ps. The second fix serves the reissue whenever the
+entry's completion was sent, without the counts (interface specification,
+Revision 2: early DBID release). It changes the outcome only where the
+ALLOC already raises rule 0, and the revision 2 bench case ``served reissue
+with snoops outstanding`` holds it: on the first fix it fails with
+``VIOLATIONS[13] reads 00000003, expected 00000004``, and it passes on the
+second. On the clock-tree database the stage's repair then reached +5.2 ps
+with 47 cells changed, most of them Vt swaps.
