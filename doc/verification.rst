@@ -78,8 +78,9 @@ The random runs answer 30% of their snoop-data slots with SnpRespDataPtl.
 Revision 2's bench adds to ``protocol`` the early releases of R30: the
 hazard of a write-back allocated by an early release to a line in service,
 the reissue's target and kind against the new request, a legal reissue, the
-pair rule with a served SNP out, and the same cycle with ``EARLY_DBID``
-clear. The twelve runs take about 1.1 s together after a build of about
+pair rule with a served SNP out, the same cycle with ``EARLY_DBID``
+clear, and a reissue with snoop beats outstanding that is served beside an
+entry in service on the new line (R32). The twelve runs take about 1.1 s together after a build of about
 45 s.
 
 Each of the three tests of R28 to R30 failed on the RTL and model before
@@ -87,6 +88,8 @@ their mends and passes after: ``snoop_beats`` with 22 errors (two records
 with rule 10 on tap 5, ``VIOLATIONS[10]`` at 10 for 2), ``resets`` with 11
 (a read cut at edge 0 ended at edge 0, expected 2), revision 2's
 ``protocol`` with 17 (no record of the hazard, target or kind cases).
+The R32 case fails on the patch before R32 (``VIOLATIONS[13]`` at 3 for
+4) and passes on the present one.
 
 A zero-delay bench cannot show flops that take one asynchronous change at
 different edges. ``make cdc`` (``tests/cdc/``, Icarus) lets ``ahb_hreadyout``
