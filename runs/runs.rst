@@ -802,6 +802,19 @@ estimates.
      -
      - `three-faults`_
 
+   * - mend-eco-b
+     - 96
+     - revision 2 at a7fe5af on mend-base-b: 206 added, 6 removed, 0 resized
+       or moved, 11 Vt swaps; route attempt 2 had no router violation but
+       13 markers on the written database; attempt 3 unfinished
+     - +5.2 (estimate)
+     - 0
+     - +8.9 (estimate)
+     -
+     - 13
+     -
+     - `three-faults`_
+
 .. _trial-128: trial_128.rst
 .. _place-96: place_96.rst
 .. _route-trial-96: route_trial_96.rst

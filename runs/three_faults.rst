@@ -221,3 +221,40 @@ with snoops outstanding`` holds it: on the first fix it fails with
 ``VIOLATIONS[13] reads 00000003, expected 00000004``, and it passes on the
 second. On the clock-tree database the stage's repair then reached +5.2 ps
 with 47 cells changed, most of them Vt swaps.
+
+Revision 2 (run ``mend-eco-b``)
+-------------------------------
+
+``make eco-db`` at a7fe5af built revision 2 on ``mend-base-b``'s routed
+database. The stage's own lines::
+
+    [INFO FLW-0095] ECO netlist patch: 200 cells added (46 registers), 6 removed, 0 moved;
+                    202 nets added, 6 removed, 478 nets to route again
+    [INFO FLW-0060] after the edits: setup WNS -86.2 ps, TNS -547.2 ps, hold WNS -2.3 ps
+    [INFO RSZ-0051] Resized 13 instances: 0 up, 0 up match, 0 down, 13 VT
+    [INFO FLW-0060] after the hold repair: setup WNS 5.2 ps, TNS 0.0 ps, hold WNS 8.9 ps
+    [INFO FLW-0070] ECO cells: 206 added, 6 removed, 0 resized, 0 moved, 11 swapped to a Vt twin in place
+
+Against ``mend-eco`` the repair needed no resized cell, so no base cell
+moves and the count of cells added or moved is 206 of the 300 allowed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - route attempt
+     - nets to route, held nets released
+     - outcome
+   * - 1 (6 iterations)
+     - 522, 84
+     - 270 router violations, 711 held nets near them released
+   * - 2 (up to 64 iterations)
+     - 522, 795
+     - 0 router violations after about 50 minutes; the stage's check of
+       the written database found 13 markers on nets routed again
+       (``FLW-0152``), and 2 nets lose their wires for the next attempt
+   * - 3
+     - the same, with the 2 nets and 6 more held nets
+     - 15 router violations left at 20:00, running when this was written
+
+Revision 2 is therefore not signed off in this record; sign-off, our checks
+on it and its views were not run.

@@ -30,9 +30,10 @@ whose figures release 1.1 repeats.
 
 Three faults seen at the ports are mended in RTL, model and testbench, and
 both revisions are laid out again from that RTL (`runs/three_faults.rst`,
-review rows R28 to R31). The figures below are run `mend-base`, built in
-the working build from commit a9576d2 (RTL and flow; later commits change
-revision 2's patch, documents and checks only).
+review rows R28 to R32). The base figures below are run `mend-base-b`,
+built from synthesis in an empty build folder at commit 2430faa (later
+commits change revision 2's patch, documents and checks only); they equal
+those of the earlier build `mend-base` from a9576d2.
 
 - DAT in decodes SnpRespDataPtl as snoop data, so a snooped line that is
   partly dirty counts down its two beats (bench `snoop_beats`).
@@ -41,11 +42,11 @@ revision 2's patch, documents and checks only).
   reads it sees one value at each edge (`make cdc`, which fails on the
   variant without them, `make cdc-fault`).
 - Revision 2 checks the reissue of an early DBID release against the new
-  request (rules 9, 11 and 13; revision 2 bench `protocol`). Its database
-  ECO is built of new cells again: the patch inserts three kit-gate cuts in
-  front of base nets and moves their loads (`eco/cone_copy.py --insert`),
-  so that 237 cells are added and 14 removed on this base, against 3,670
-  copied when the change was written plainly.
+  request (rules 9, 11 and 13; revision 2 bench `protocol`). The reissue is
+  served whenever its entry's completion was sent, so that the service
+  does not wait for the phase table's beat counts (R32). Its database ECO
+  is built of new cells: the patch inserts three kit-gate cuts in front of
+  base nets and moves their loads (`eco/cone_copy.py --insert`).
 - The base keeps its spare cells (specification, Spare cells) but revision 2
   no longer uses them. The metal-only scripts (`eco/spare_sites.tcl`,
   `eco/spare_map.py`, `eco/spare_patch.tcl`, `scripts/eco/spare_chains.py`,
@@ -53,7 +54,7 @@ revision 2's patch, documents and checks only).
   and CI; they ran at commit 1b5c9f8 (run `metal-1`) and last at d6db841
   (the mapping of run `combined-place`), and were not run since.
 
-| target | specification | measured (`mend-base`) |
+| target | specification | measured (`mend-base-b`) |
 | --- | --- | --- |
 | `hn_clk` setup at SS | 1.111 ns | +5.2 ps (func), +343.9 ps (shift) |
 | setup at TT, FF (func) | met | +183.0 ps, +246.6 ps |
@@ -67,20 +68,22 @@ revision 2's patch, documents and checks only).
 | static IR drop, power | 3% a rail | 2.25% worst rail, 113.1 mW |
 | coverage, mutants | 90%; 85% of 30, 70% of 20 | 100% lines, 99.4% branches; 90.0%, 95.0% |
 
-The base's sign-off gave 29 passing checks and failed only the record
-(cell area 6,911.5 against 6,740.2 um2, wire and excepted endpoints), which
-held release 1.0's figures. It was renewed from this build with
-`--record` (`runs/signoff.csv`), and that run gave SIGNOFF PASS for the base
-(29 checks). Our checks, `make xprop` and `make cdc` pass on its final
-database. Its ECO stage swapped 4 cells to SLVT and added 1,
-and routed 10 nets in one attempt.
+Sign-off gave SIGNOFF PASS for the base (30 checks, the record against
+`runs/signoff.csv` among them, renewed with `--record` from `mend-base`).
+Our checks, `make xprop`, `make cdc` and the hand-off views' checks
+(`make views`) pass on its final database. Its ECO stage swapped 4 cells
+to SLVT and added 1, and routed 10 nets in one attempt.
 
-Revision 2 is not built yet. Its ECO stage repaired the patch from -211.4
-ps to +8.5 ps at SS on estimates, with 232 cells resized and 217 swapped
-besides the 240 added, and the first route attempt of its 1,425 nets ended
-with 992 router violations after 36 minutes (second attempt not finished
-in this session). Revision 2 has no sign-off of this layout, and release
-1.1's revision 2 remains the one that shipped.
+Revision 2 of this layout (run `mend-eco-b`) is not signed off yet. On
+the routed base its ECO stage added 206 cells (the patch's 200, 46 of them
+flops, 2 slew and 4 hold buffers), removed 6, and resized and moved none;
+11 cells were swapped to their SLVT twins in place. The stage's setup went
+from -86.2 ps after the edits to +5.2 ps at SS, and hold is +8.9 ps, both on
+placement estimates of the 522 nets routed again. The first route attempt
+left 270 router violations after its six iterations, the second ended with
+none after 50 minutes, and the stage's check of the written database then
+found 13 markers, so a third attempt was running when this was written.
+The miss stands in `signoff/pending`.
 
 ## Targets
 
@@ -215,11 +218,11 @@ Closed:
 
 Open:
 
-- Revision 2 of this layout: its ECO route, finishing, sign-off and views,
-  and a release build in a new clone (`make -j2 signoff`, then
-  `--release`). The repair's 232 resized cells on top of 240 added may count
-  against the limit of 300 cells added or moved; not yet measured by
-  sign-off.
+- Revision 2 of this layout: its ECO route (third attempt running at the
+  commit that says so), finishing, sign-off, checks and views, and a release
+  build in a new clone (`make -j2 signoff`, then `--release`). Each route
+  attempt starts again from the stage's placed database, so one costs 40 to
+  60 minutes on this patch.
 
 - The release 1.0 base's own router left 61 places on 19 nets where a wire
   is at default spacing to a rule trunk on M2, at the trunks' via pads by
