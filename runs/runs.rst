@@ -3,8 +3,10 @@ Runs
 
 Every row was run from the commit named in its record. ORFS ran on six
 threads up to ``route-96`` and on four from ``route-96c``, and detailed
-routing on ten threads, then fourteen from ``route-96b``. The ECO routes
-from ``held-trial-b`` on ran on eight threads. Placement figures
+routing on ten threads, then fourteen from ``route-96b``. The ECO route
+trials ``held-trial-b``, ``held-all-1`` and ``held-all-2`` ran on eight
+threads; the ECO stages of ``make eco`` and ``make eco-db`` run on
+fourteen (``ROUTE_CORES``). Placement figures
 use ideal clocks and placement parasitics. Figures that involve the
 register-file macros rest on their typical-only Liberty view and are
 estimates.
@@ -806,12 +808,37 @@ estimates.
      - 96
      - revision 2 at a7fe5af on mend-base-b: 206 added, 6 removed, 0 resized
        or moved, 11 Vt swaps; route attempt 2 had no router violation but
-       13 markers on the written database; attempt 3 unfinished
+       13 markers on the written database; attempt 3 cut off with the
+       build folder when the machine was replaced
      - +5.2 (estimate)
      - 0
      - +8.9 (estimate)
      -
      - 13
+     -
+     - `three-faults`_
+
+   * - mend-base-c
+     - 96
+     - mend-base-b again from synthesis in an empty build folder at 41e43e1
+       on a new machine; every figure equal; SIGNOFF PASS (30 checks)
+     - +5.2 (SS)
+     - 0
+     - +8.9 (FF)
+     - 0
+     - 0
+     - 6,911.5
+     - `three-faults`_
+   * - mend-eco-c
+     - 96
+     - revision 2 at 41e43e1 on mend-base-c, the same stage lines as
+       mend-eco-b; route attempt 1 left 270 router violations, attempt 2
+       running when this row was written
+     - +5.2 (estimate)
+     - 0
+     - +8.9 (estimate)
+     -
+     -
      -
      - `three-faults`_
 

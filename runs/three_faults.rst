@@ -254,7 +254,43 @@ moves and the count of cells added or moved is 206 of the 300 allowed.
        (``FLW-0152``), and 2 nets lose their wires for the next attempt
    * - 3
      - the same, with the 2 nets and 6 more held nets
-     - 15 router violations left at 20:00, running when this was written
+     - 15 router violations left after about an hour; cut off, with the
+       build folder, when the machine was replaced
 
-Revision 2 is therefore not signed off in this record; sign-off, our checks
+Revision 2 was therefore not signed off in this run; sign-off, our checks
 on it and its views were not run.
+
+The build folder lost, built again (runs ``mend-base-c`` and ``mend-eco-c``)
+---------------------------------------------------------------------------
+
+The third route attempt of ``mend-eco-b`` was cut off, with its build
+folder, when the machine was replaced. The base was built again from
+synthesis in an empty build folder at 41e43e1 by ``make -j2 signoff-base
+eco-db`` (run ``mend-base-c``); its own checks ran with 5264cc8's kit
+models, which changes only the four-state and reset-skew benches. Every
+figure equals ``mend-base-b``'s: 47,084 synthesized cells, cell area
+6,911.5 um2, wire 528,100 um, setup +5.2 ps at SS, hold +8.9 ps at FF,
+113.06 mW, 11,795 excepted endpoints; its ECO stage swapped 4 cells to SLVT,
+added 1, and routed 10 nets in one attempt. Sign-off gave SIGNOFF PASS (30
+checks, the record among them), and ``make checks``, ``make xprop`` and
+``make cdc`` pass on its final database with the figures of the README's
+table. ``make views`` passes on it (702 pins, 1,664 model arcs at each
+corner within 1.0 ps), and ``make pin-map`` writes ``doc/pin_map.csv``
+unchanged.
+
+Revision 2 on it (run ``mend-eco-c``) is the same patch at the same start,
+and its stage repeated ``mend-eco-b``'s lines exactly: FLW-0095 200 cells
+added, 6 removed; -86.2 ps after the edits; 13 Vt swaps; FLW-0070 206
+added, 6 removed, 0 resized, 0 moved, 11 swapped; setup +5.2 ps and hold
++8.9 ps on estimates. Its first route attempt again ended after its six
+iterations with 270 router violations (of the last iteration's markers,
+153 shorts and 81 end-of-line keepouts; 156 on M2, 52 on M3) and released
+711 held nets.
+
+The second attempt started as ``mend-eco-b``'s did (522 nets to route, 795
+held nets released, 100 rule frames left out), but did not repeat its
+course: it still had 24 router violations after its 21st iteration and 85
+minutes, where ``mend-eco-b``'s had none after about 50. The router ran on
+the same fourteen threads both times; this time the base's sign-off and
+views ran beside it for the first half hour. Revision 2 is not signed off
+at the commit that says so, and the attempt was running.

@@ -33,7 +33,9 @@ both revisions are laid out again from that RTL (`runs/three_faults.rst`,
 review rows R28 to R32). The base figures below are run `mend-base-b`,
 built from synthesis in an empty build folder at commit 2430faa (later
 commits change revision 2's patch, documents and checks only); they equal
-those of the earlier build `mend-base` from a9576d2.
+those of the earlier build `mend-base` from a9576d2, and run `mend-base-c`,
+built again from synthesis in an empty build folder at 41e43e1 on a new
+machine, repeated every one of them.
 
 - DAT in decodes SnpRespDataPtl as snoop data, so a snooped line that is
   partly dirty counts down its two beats (bench `snoop_beats`).
@@ -69,21 +71,26 @@ those of the earlier build `mend-base` from a9576d2.
 | coverage, mutants | 90%; 85% of 30, 70% of 20 | 100% lines, 99.4% branches; 90.0%, 95.0% |
 
 Sign-off gave SIGNOFF PASS for the base (30 checks, the record against
-`runs/signoff.csv` among them, renewed with `--record` from `mend-base`).
-Our checks, `make xprop`, `make cdc` and the hand-off views' checks
-(`make views`) pass on its final database. Its ECO stage swapped 4 cells
-to SLVT and added 1, and routed 10 nets in one attempt.
+`runs/signoff.csv` among them, renewed with `--record` from `mend-base`),
+in `mend-base-b` and again in `mend-base-c`. Our checks, `make xprop`,
+`make cdc` and the hand-off views' checks (`make views`) pass on its final
+database. Its ECO stage swapped 4 cells to SLVT and added 1, and routed 10
+nets in one attempt.
 
-Revision 2 of this layout (run `mend-eco-b`) is not signed off yet. On
-the routed base its ECO stage added 206 cells (the patch's 200, 46 of them
-flops, 2 slew and 4 hold buffers), removed 6, and resized and moved none;
-11 cells were swapped to their SLVT twins in place. The stage's setup went
-from -86.2 ps after the edits to +5.2 ps at SS, and hold is +8.9 ps, both on
-placement estimates of the 522 nets routed again. The first route attempt
-left 270 router violations after its six iterations, the second ended with
-none after 50 minutes, and the stage's check of the written database then
-found 13 markers, so a third attempt was running when this was written.
-The miss stands in `signoff/pending`.
+Revision 2 of this layout is not signed off yet. On the routed base its
+ECO stage adds 206 cells (the patch's 200, 46 of them flops, 2 slew and 4
+hold buffers), removes 6, and resizes and moves none; 11 cells are swapped
+to their SLVT twins in place. The stage's setup goes from -86.2 ps after
+the edits to +5.2 ps at SS, and hold is +8.9 ps, both on placement
+estimates of the 522 nets routed again; runs `mend-eco-b` and `mend-eco-c`
+gave these lines alike. The route has not been verified clean yet: in
+`mend-eco-b` the first attempt left 270 router violations after its six
+iterations, the second ended with none after 50 minutes but the stage's
+check of the written database found 13 markers, and the third was cut off
+with the build folder when the machine was replaced. In `mend-eco-c` the
+first attempt again left 270, and the second still had 24 after 21
+iterations and 85 minutes, when this was written. The miss stands in
+`signoff/pending`.
 
 ## Targets
 
@@ -218,11 +225,11 @@ Closed:
 
 Open:
 
-- Revision 2 of this layout: its ECO route (third attempt running at the
-  commit that says so), finishing, sign-off, checks and views, and a release
-  build in a new clone (`make -j2 signoff`, then `--release`). Each route
-  attempt starts again from the stage's placed database, so one costs 40 to
-  60 minutes on this patch.
+- Revision 2 of this layout: its ECO route, finishing, sign-off, checks
+  and views, and a release build in a new clone (`make -j2 signoff`, then
+  `--release`). Each route attempt starts again from the stage's placed
+  database and costs 30 to 90 minutes on this patch, so the stage takes
+  three hours or more after the base.
 
 - The release 1.0 base's own router left 61 places on 19 nets where a wire
   is at default spacing to a rule trunk on M2, at the trunks' via pads by
@@ -255,9 +262,10 @@ Open:
 - In release 1.1 the macro clock's delay stages named a cell and its net
   alike, and the finish stage renamed the net. The source now gives the
   nets names of their own (used from run `base-2` on).
-- CI takes longer than its aim of 20 minutes: 1,784 s on the last landing
-  before release 1.1. Its longest lane is synthesis and placement (about
-  27 minutes of the flow's own steps in the release build).
+- CI takes longer than its aim of 20 minutes: `.ci/run` took 1,346 s at
+  5264cc8 in a new clone with an empty HOME, at the lowest priority beside
+  the base's detailed route. Its longest lane is synthesis and placement
+  (1,141 s of it there).
 - A full `make -j2 signoff` now takes about 6 h 40 min, most of it detailed
   routing (130 minutes) and the ECO routes.
 - Known weaknesses, R17 among them, are listed in `doc/verification.rst`.
