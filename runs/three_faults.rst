@@ -261,7 +261,7 @@ Revision 2 was therefore not signed off in this run; sign-off, our checks
 on it and its views were not run.
 
 The build folder lost, built again (runs ``mend-base-c`` and ``mend-eco-c``)
----------------------------------------------------------------------------
+----------------------------------------------------------------------------
 
 The third route attempt of ``mend-eco-b`` was cut off, with its build
 folder, when the machine was replaced. The base was built again from
