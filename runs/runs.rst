@@ -833,12 +833,14 @@ estimates.
      - 96
      - revision 2 at 41e43e1 on mend-base-c, the same stage lines as
        mend-eco-b; route attempt 1 left 270 router violations, attempt 2
+       none after 27 iterations but 13 markers on the written database
+       (end-of-line and corner rules against held wiring); attempt 3
        running when this row was written
      - +5.2 (estimate)
      - 0
      - +8.9 (estimate)
      -
-     -
+     - 13
      -
      - `three-faults`_
 

@@ -288,9 +288,35 @@ iterations with 270 router violations (of the last iteration's markers,
 711 held nets.
 
 The second attempt started as ``mend-eco-b``'s did (522 nets to route, 795
-held nets released, 100 rule frames left out), but did not repeat its
-course: it still had 24 router violations after its 21st iteration and 85
-minutes, where ``mend-eco-b``'s had none after about 50. The router ran on
-the same fourteen threads both times; this time the base's sign-off and
-views ran beside it for the first half hour. Revision 2 is not signed off
-at the commit that says so, and the attempt was running.
+held nets released, 100 rule frames left out), but took another course: it
+had 24 router violations after its 21st iteration and 85 minutes, where
+``mend-eco-b``'s had none after about 50, and reached none at its 27th
+iteration, after 7,148 s. The router ran on the same fourteen threads both
+times; this time the base's sign-off and views ran beside it for the first
+half hour. It routed 487 changed nets, 38 that came without wire and 587
+released ones. The stage's check of the written database then found the
+same count as ``mend-eco-b``'s, 13 markers, and released the same 6 held
+nets::
+
+    [INFO FLW-0153] 1112 nets routed again, checked in 1 boxes of 19632 um2
+    [WARNING FLW-0144] Corner Spacing on M2 at 44.8610 47.8800 between _31877_ and _33238_
+    [WARNING FLW-0144] Lef58EolKeepOut on M2 at 83.5070 20.0160 between _03780_ and net10920
+    [WARNING FLW-0144] Corner Spacing on M4 at 108.5300 44.8080 between _14784_ and net7686
+    [WARNING FLW-0144] Corner Spacing on M4 at 112.9310 46.1040 between _01856_ and net7920
+    [WARNING FLW-0144] Lef58EolKeepOut on M5 at 121.8720 14.2430 between _04426_ and net8982
+    [WARNING FLW-0144] Lef58EolKeepOut on M3 at 132.3360 4.1240 between _04428_ and u_datapath.look_opcode\[39\]
+    [INFO FLW-0145] 957 markers on the die, 107 with a net routed again, 13 found again in their own box
+    [ERROR FLW-0152] 13 markers and 0 places near trunks, 2 more nets lose their wires for the next attempt:
+                     _01856_ net7686; 0 more keepouts: ; 6 held nets released: _03780_ _14784_ _33238_
+                     net7920 net8982 {u_datapath.look_opcode\[39\]}
+
+(the six distinct places; the other seven markers repeat them). In each
+place one net was routed again and the other was held, that is, given to
+the router as special wiring, and every marker is an end-of-line or a
+corner rule. The router counted none of them while the held nets were
+special, and its checker found them once those nets were ordinary wiring
+again. That points to the router not applying its end-of-line and corner
+rules against special wiring; the cause in the router was not traced. The
+stage releases such neighbours for the next attempt, which starts again
+from the placed database, so this costs one more attempt of one to two
+hours. The third attempt started at the landing of this record.

@@ -88,8 +88,11 @@ gave these lines alike. The route has not been verified clean yet: in
 iterations, the second ended with none after 50 minutes but the stage's
 check of the written database found 13 markers, and the third was cut off
 with the build folder when the machine was replaced. In `mend-eco-c` the
-first attempt again left 270, and the second still had 24 after 21
-iterations and 85 minutes, when this was written. The miss stands in
+first attempt again left 270; the second ended with none after 27
+iterations and two hours, and the check then found 13 markers again, each
+an end-of-line or corner rule between a net routed again and one that the
+router had held as special wiring (`runs/three_faults.rst`). The third
+attempt was running when this was written. The miss stands in
 `signoff/pending`.
 
 ## Targets
@@ -228,8 +231,11 @@ Open:
 - Revision 2 of this layout: its ECO route, finishing, sign-off, checks
   and views, and a release build in a new clone (`make -j2 signoff`, then
   `--release`). Each route attempt starts again from the stage's placed
-  database and costs 30 to 90 minutes on this patch, so the stage takes
-  three hours or more after the base.
+  database and costs 30 minutes to two hours on this patch, so the stage
+  takes three hours or more after the base. The router does not count
+  end-of-line and corner rules against the held wiring, so the stage's
+  check finds such markers only after an attempt (cause in the router not
+  traced).
 
 - The release 1.0 base's own router left 61 places on 19 nets where a wire
   is at default spacing to a rule trunk on M2, at the trunks' via pads by
