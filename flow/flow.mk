@@ -91,7 +91,9 @@ route: grt
 # others, and the next checks that route. The three run again, with more
 # nets routed afresh or released, where the router stops on a pin without
 # access point or leaves markers, or the check finds a marker or a net too
-# near a rule trunk. The last extracts the result. Before and after, each
+# near a rule trunk; after the check, the next attempt starts from the
+# checked route and routes only the nets in its markers again. The last
+# extracts the result. Before and after, each
 # corner and mode is timed in a session of its own, as sign-off times them.
 # The detailed router sweeps the whole die twice even for a few nets, so the
 # routing session gets the router's threads. ORFS runs from its own folder,

@@ -835,13 +835,50 @@ estimates.
        mend-eco-b; route attempt 1 left 270 router violations, attempt 2
        none after 27 iterations but 13 markers on the written database
        (end-of-line and corner rules against held wiring); attempt 3
-       running when this row was written
+       stopped for the repair trials below
      - +5.2 (estimate)
      - 0
      - +8.9 (estimate)
      -
      - 13
      -
+     - `three-faults`_
+
+   * - route-repair
+     - 96
+     - mend-eco-c's second route repaired from itself with the stage's
+       sessions: 2 nets routed afresh, 6 held nets released; no router
+       violation after 339 s, verified
+     -
+     -
+     -
+     -
+     - 0
+     -
+     - `three-faults`_
+   * - repair-flow
+     - 96
+     - the same through the changed sessions (eco_route_start): the check
+       leaves the repair start, the next attempt routes the 6 nets of its
+       markers again; router 107 to 0 violations, verified
+     -
+     -
+     -
+     -
+     - 0
+     -
+     - `three-faults`_
+   * - eco-trial
+     - 96
+     - route-repair's database finished as make eco-db finishes, and signoff
+       run on it: SIGNOFF FAIL (equiv and rtl at rule_vector[3][11], 2
+       corner-spacing markers, 11 slew pins, setup, goals, record)
+     - -29.4 (SS)
+     - -117.5
+     - +1.4 (FF)
+     -
+     - 2
+     - 6,945.5
      - `three-faults`_
 
 .. _trial-128: trial_128.rst

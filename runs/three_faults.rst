@@ -319,4 +319,87 @@ again. That points to the router not applying its end-of-line and corner
 rules against special wiring; the cause in the router was not traced. The
 stage releases such neighbours for the next attempt, which starts again
 from the placed database, so this costs one more attempt of one to two
-hours. The third attempt started at the landing of this record.
+hours.
+
+Repair from the checked route (trials ``route-repair`` and ``repair-flow``)
+---------------------------------------------------------------------------
+
+The third attempt was stopped two minutes after its start, and the second attempt's
+written route was repaired in a scratch results folder instead, with the
+stage's own unchanged sessions: that route as the start, the 2 nets that
+the check listed as the only changed nets, the 6 held nets that it released
+as the only released ones, and every other net held (trial
+``route-repair``). The frames, route and check sessions took 9.6 minutes;
+the router ended with no violation after 6 iterations (339 s), having routed
+the 2 nets and 4 of the released ones again, and the check found no marker
+around them and no new place near a trunk::
+
+    [INFO FLW-0139] nets routed again: 2 changed by the ECO, 0 that came without wire and 4 released
+    [INFO FLW-0153] 6 nets routed again, checked in 3 boxes of 1918 um2
+    [INFO FLW-0145] 217 markers on the die, 0 with a net routed again, 0 found again in their own box
+    [INFO FLW-0150] the route is verified
+
+The stage now does this by itself (``eco_route_start`` in
+``flow/scripts/eco_util.tcl``): a check that finds markers leaves the route
+it checked as the next attempt's start, with all the nets of its markers to
+route again and the held nets in them to release. A failed repair goes
+back to the placed database with every list, as before. Trial
+``repair-flow`` ran the changed sessions in another scratch folder, from
+the second attempt's route and lists: the check failed as before
+(``FLW-0152``, 13 markers) and left the repair start, and the next attempt
+began with ``FLW-0190 repair of the previous attempt's route: 6 nets lose
+their wires, 6 held nets released``. It ripped all six nets of the markers
+where ``route-repair`` had ripped two; its router went from 107
+violations to none, and the check over all 1,114 nets routed again since
+the stage's start verified the route. The repair attempt took 26 minutes
+from its frames to the end of its check, beside the sign-off trial below.
+The repair has not yet run inside ``make eco-db``.
+
+Revision 2 routed: a sign-off trial
+-----------------------------------
+
+``route-repair``'s database was put in place of the stage's route and
+finished as ``make eco-db`` finishes (the stage's report session, the
+timing of each corner and mode, ``do-finish do-gds``), and ``signoff run``
+on revision 2's configuration was run on it into a scratch folder (trial
+``eco-trial``). The database is not one that ``make`` builds, so the result
+is a trial, not revision 2's sign-off. Its report after routing::
+
+    [INFO FLW-0060] after the ECO: setup WNS -29.4 ps, TNS -117.5 ps, hold WNS 1.4 ps, 11 slew and 0 capacitance violations
+
+so the stage's estimates (+5.2 ps and +8.9 ps) did not hold once the 1,112
+nets were routed. Sign-off passed frozen (every cell added or moved is
+listed as the patch's), placement, grid, macros, LVS, DRC, IR, power,
+crossings, bench, coverage, mutants, gatesim and the timing checks other
+than slack, and failed these:
+
+- slack: setup at SS -29.4 ps, 8 of 17,182 endpoints, worst from the phase
+  table's copy 1 through the served reissue (``eco_dbid_152``,
+  ``eco_dbid_83``, ``eco_dbid_82``) to copy 2's read address; hold met,
+  +1.4 ps at FF, under the goal of 6 ps.
+- electrical: 11 pins over the 0.32 ns slew limit at SS, the worst
+  ``place9046/A`` at 0.364 ns and ``eco_dbid_42/A`` among them.
+- routing: 2 corner-spacing markers on M2 between the new flops
+  ``look_req_address_n[33]`` and ``[36]`` and the nets ``_02335_`` and
+  ``net9446``. The stage's check counts a marker only where a net routed
+  again takes part, so a marker between a new cell and a held net passes it.
+- equiv and rtl: 1 register, ``u_rule_engine.rule_vector[3][11]``, has a
+  next state that differs from revision 2's own synthesis (1 of 5,433) and
+  from its RTL (1 of 5,638). The patch
+  (``eco/cone_copy.py``) matches the two netlists by random simulation
+  words, and a false match there would give such a difference; the cause
+  was not traced.
+
+- goals: setup at SS and hold against 6 ps, as above; cells added or moved
+  206 of at most 300 passed.
+- record: cell area, cells added or moved and excepted endpoints against
+  release 1.1's revision 2 rows, which were not renewed for this patch.
+
+The whole run: ``SIGNOFF FAIL gaillac_txc-eco (not signed off): 24 passed;
+failed: equiv, rtl, routing, slack, electrical, goals, record``.
+
+Revision 2 therefore needs a mend of its patch for ``rule_vector[3][11]``,
+a repair after routing (setup, slew and hold; Vt swaps in place need no
+new route, buffers need a repair attempt, which now takes minutes), and a
+stage check that also counts markers against new cells, before it can sign
+off.

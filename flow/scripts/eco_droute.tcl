@@ -1,11 +1,12 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 source [file join [file dirname [info script]] eco_util.tcl]
 set start [clock seconds]
-log_cmd read_db $::env(RESULTS_DIR)/5_5_eco_placed.odb
+set repair [eco_route_start]
+file delete $::env(RESULTS_DIR)/5_5_eco_repair_start.odb
 set block [ord::get_db_block]
 
 # CHANGED AND HELD NETS
-set route_nets [eco_route_nets]
+set route_nets [eco_route_nets $repair]
 set dirty [dict get $route_nets dirty]
 set held_nets [dict get $route_nets held]
 set released [dict get $route_nets released]
@@ -275,13 +276,22 @@ if {[dict size $dirty] == 0 && $unrouted == 0} {
 
 # NETS ROUTED AGAIN
 # Listed by cause: the nets that the ECO changed, those that came without
-# wire, and the released nets that the router routed again.
+# wire, and the released nets that the router routed again. A repair keeps
+# the attempt's list before it and adds its own nets, so that the
+# verification covers every net routed again since the stage's start.
+set earlier {}
+if {$repair} {
+  set earlier [eco_read_list 5_5_eco_routed.tsv]
+}
 set routed_list [open $::env(RESULTS_DIR)/5_5_eco_routed.tsv w]
+set listed [dict create]
 dict for {name reason} $dirty {
   puts $routed_list "$name\t$reason"
+  dict set listed $name 1
 }
 foreach name $wireless {
   puts $routed_list "$name\twithout wire"
+  dict set listed $name 1
 }
 set rerouted 0
 dict for {name signature} $signatures {
@@ -291,7 +301,13 @@ dict for {name signature} $signatures {
   }
   if {[$net getWire] eq "NULL" || [eco_wire_signature [$net getWire]] ne $signature} {
     puts $routed_list "$name\treleased"
+    dict set listed $name 1
     incr rerouted
+  }
+}
+foreach line $earlier {
+  if {![dict exists $listed [lindex [split $line \t] 0]]} {
+    puts $routed_list $line
   }
 }
 close $routed_list

@@ -1,7 +1,7 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 source [file join [file dirname [info script]] eco_util.tcl]
 set start [clock seconds]
-log_cmd read_db $::env(RESULTS_DIR)/5_5_eco_placed.odb
+set repair [eco_route_start]
 set block [ord::get_db_block]
 
 # HELD WIRING ON CHANGED CELLS
@@ -29,7 +29,7 @@ if {![file exists $blocked_list]} {
 # (a second pass after the frames were removed found the same 316 markers),
 # so it is set up once. The frames to leave out go to
 # 5_5_eco_frames_dropped.txt; the database is not written.
-set route_nets [eco_route_nets]
+set route_nets [eco_route_nets $repair]
 set boxes {}
 set dropped [dict create]
 set markers {}

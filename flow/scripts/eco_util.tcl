@@ -567,11 +567,39 @@ proc eco_release_wiring {state} {
 # and those that an earlier attempt left in or near a marker with a net to
 # route (5_5_eco_released.txt). Those keep their wires, and the router may
 # move them.
-proc eco_route_nets {} {
+# REPAIR OF A ROUTE
+# Where the verification of an attempt found markers, it leaves that
+# attempt's route as 5_5_eco_repair_start.odb, with the nets in the markers
+# that lose their wires in 5_5_eco_repair.txt and the held nets in them that
+# are released in 5_5_eco_repair_released.txt. The next attempt then starts
+# from that route and routes only those nets again, every other net held. On
+# revision 2 of run mend-eco-c the route from the placed database took 7,148 s
+# and left 13 markers; the repair from its own route took 339 s and was
+# verified. An attempt reads its start here; the routing session removes the
+# repair start once read, so that an attempt after a failed repair starts
+# again from the placed database with every list.
+proc eco_route_start {} {
+  set repair $::env(RESULTS_DIR)/5_5_eco_repair_start.odb
+  if {[file exists $repair]} {
+    log_cmd read_db $repair
+    utl::info FLW 190 "repair of the previous attempt's route: [llength [eco_read_list 5_5_eco_repair.txt]] nets lose\
+      their wires, [llength [eco_read_list 5_5_eco_repair_released.txt]] held nets released"
+    return 1
+  }
+  log_cmd read_db $::env(RESULTS_DIR)/5_5_eco_placed.odb
+  return 0
+}
+
+proc eco_route_nets {{repair 0}} {
   set block [ord::get_db_block]
   set dirty [dict create]
-  foreach {name reason} {5_5_eco_changed.txt changed 5_5_eco_ripped.txt "no access point"
-      5_5_eco_verify.txt verification} {
+  set lists {5_5_eco_changed.txt changed 5_5_eco_ripped.txt "no access point" 5_5_eco_verify.txt verification}
+  set release_lists {5_5_eco_blocked.txt 5_5_eco_released.txt}
+  if {$repair} {
+    set lists {5_5_eco_repair.txt verification}
+    set release_lists {5_5_eco_repair_released.txt}
+  }
+  foreach {name reason} $lists {
     foreach net_name [eco_read_list $name] {
       if {[dict exists $dirty $net_name]} {
         continue
@@ -584,9 +612,11 @@ proc eco_route_nets {} {
     }
   }
   set released [dict create]
-  foreach name [concat [eco_read_list 5_5_eco_blocked.txt] [eco_read_list 5_5_eco_released.txt]] {
-    if {![dict exists $dirty $name]} {
-      dict set released $name 1
+  foreach list $release_lists {
+    foreach name [eco_read_list $list] {
+      if {![dict exists $dirty $name]} {
+        dict set released $name 1
+      }
     }
   }
   set clocks [dict create]

@@ -13,7 +13,12 @@ set block [ord::get_db_block]
 # written database is checked here. Each net routed again that takes part
 # in a marker or comes too near a trunk is listed, loses its wire in the
 # next attempt and gets frames around its guides there, and a held signal
-# net in such a marker is released for the next attempt.
+# net in such a marker is released for the next attempt. That attempt
+# repairs this route instead of starting from the placed database
+# (eco_route_start). On revision 2 of run mend-eco-c every one of the 13
+# markers was an end-of-line or corner rule between a net routed again and
+# a held one, which the router had not counted while the held net was
+# special wiring.
 set routed [dict create]
 foreach line [eco_read_list 5_5_eco_routed.tsv] {
   lassign [split $line \t] name reason
@@ -193,6 +198,18 @@ if {$confirmed == 0 && $near == 0} {
     }
     close $file
   }
+  # The next attempt repairs this route: the nets in the markers lose their
+  # wires, the held nets in them are released, and every other net keeps
+  # the wiring that this attempt gave it (eco_route_start).
+  foreach {name lines} [list 5_5_eco_repair.txt [dict keys $offenders] \
+      5_5_eco_repair_released.txt [dict keys $release]] {
+    set file [open $::env(RESULTS_DIR)/$name w]
+    foreach line $lines {
+      puts $file $line
+    }
+    close $file
+  }
+  file copy -force $::env(RESULTS_DIR)/5_route.odb $::env(RESULTS_DIR)/5_5_eco_repair_start.odb
   close [open $retry w]
   utl::error FLW 152 "$confirmed markers and $near places near trunks, [llength $added] more nets lose their wires\
     for the next attempt: [lsort $added]; [llength $new_keepouts] more keepouts: $new_keepouts;\

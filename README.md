@@ -91,9 +91,17 @@ with the build folder when the machine was replaced. In `mend-eco-c` the
 first attempt again left 270; the second ended with none after 27
 iterations and two hours, and the check then found 13 markers again, each
 an end-of-line or corner rule between a net routed again and one that the
-router had held as special wiring (`runs/three_faults.rst`). The third
-attempt was running when this was written. The miss stands in
-`signoff/pending`.
+router had held as special wiring (`runs/three_faults.rst`). Repaired
+from itself instead, with only the nets of those markers routed again, the
+route was verified in under ten minutes, and the stage now repairs a
+checked route that way (`eco_route_start`, trial `repair-flow`; not yet run
+inside `make eco-db`). That database, finished and signed off as a trial
+(`eco-trial`, not a build of `make`), gave SIGNOFF FAIL: the register
+`u_rule_engine.rule_vector[3][11]` differs from revision 2's RTL and
+synthesis (equiv, rtl), setup is -29.4 ps at SS and hold +1.4 ps at FF
+after routing, 11 pins are over the slew limit, and 2 corner-spacing
+markers lie between new flops and held nets, which the stage's check does
+not count. The miss stands in `signoff/pending`.
 
 ## Targets
 
@@ -192,7 +200,7 @@ Closed:
   (`eco_frames.tcl`), and each route is verified on the written database
   (`eco_verify.tcl`: the router's checker around the nets routed again,
   and clearance to the rule trunks), with offenders routed afresh in the
-  next attempt. The stage times each corner and mode with the project's
+  next attempt, which starts from the checked route. The stage times each corner and mode with the project's
   SDC and reads sign-off's figures to 0.1 ps before and after its repair.
   In release 1.1 the base's stage swapped 21 cells to SLVT, added a slew
   buffer and 35 hold buffers, took three route attempts (a pin without
@@ -228,14 +236,16 @@ Closed:
 
 Open:
 
-- Revision 2 of this layout: its ECO route, finishing, sign-off, checks
-  and views, and a release build in a new clone (`make -j2 signoff`, then
-  `--release`). Each route attempt starts again from the stage's placed
-  database and costs 30 minutes to two hours on this patch, so the stage
-  takes three hours or more after the base. The router does not count
-  end-of-line and corner rules against the held wiring, so the stage's
-  check finds such markers only after an attempt (cause in the router not
-  traced).
+- Revision 2 of this layout is not signed off. Its patch gives
+  `rule_vector[3][11]` a next state that differs from the RTL (cause in
+  `eco/cone_copy.py`'s matching not traced); the ECO stage repairs on
+  placement estimates only, and after routing setup misses by 29.4 ps at
+  SS, hold is 1.4 ps against the 6 ps goal and 11 pins exceed the slew
+  limit; the stage's route check misses markers between a new cell and a
+  held net. Then `make eco-db`, finishing, sign-off, checks and views, and
+  a release build in a new clone (`make -j2 signoff`, then `--release`).
+  The first two route attempts take about three hours after the base; the
+  repair of a checked route takes minutes.
 
 - The release 1.0 base's own router left 61 places on 19 nets where a wire
   is at default spacing to a rule trunk on M2, at the trunks' via pads by
