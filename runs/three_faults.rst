@@ -388,7 +388,12 @@ than slack, and failed these:
   from its RTL (1 of 5,638). The patch
   (``eco/cone_copy.py``) matches the two netlists by random simulation
   words, and a false match there would give such a difference; the cause
-  was not traced.
+  was not traced. Of the four rule-vector registers that the patch rewires
+  (``[0][0]``, ``[3][8]``, ``[3][9]``, ``[3][11]``), only rule 11's differs.
+  Rule 11 compares the target with a stored source identifier, and an
+  equality of two wide random fields is almost always false, so its nets
+  look constant on random words, as the stored hashes did before they got
+  correlated words (``ECO_CORRELATED``). That was not tried.
 
 - goals: setup at SS and hold against 6 ps, as above; cells added or moved
   206 of at most 300 passed.
