@@ -133,8 +133,12 @@ eco-spares: eco-cone
 		--out $(ECO_SPARE_DATA) --report $(ECO_SPARE_REPORT)
 
 # The insertions must be refused on a base that reads the replaced service
-# through a second copy of its logic.
-.PHONY: eco-insert-fault
+# through a second copy of its logic. The leaf proof must refuse a net that
+# equals a base net on random words only, and stop when it cannot run.
+.PHONY: eco-insert-fault eco-leaf-fault
+
+eco-leaf-fault:
+	python3 tests/cases/eco/leaf_fault.py --liberty $(ECO_LIBERTY) --out build/eco_leaf_fault
 
 eco-insert-fault: eco-synth
 	python3 tests/cases/eco/insert_fault.py --base $(ECO_BASE_NETLIST) --net u_datapath.u_rule_engine.served_rsp \
