@@ -158,17 +158,21 @@ reason:
   moves one cell on a net routed again onto its neighbour in a copy of
   the base's verified ECO database and requires the verification to
   refuse it; it needs a routed base and is not in CI. A marker between a
-  new cell and a held net involves no net routed again, so it passes the
-  verification: sign-off found two such corner-spacing markers on M2 at
-  the new flops ``look_req_address_n[33]`` and ``[36]`` of revision 2
-  (trial ``eco-trial``, runs record "Three faults mended in one new
-  layout").
+  cell on a net routed again (a new flop, say) and a held net counts too,
+  from the marker's cell sources: sign-off had found two such
+  corner-spacing markers on M2 at the new flops ``look_req_address_n[33]``
+  and ``[36]`` of revision 2 (trial ``eco-trial``, runs record "Three
+  faults mended in one new layout"), which the verification passed while it
+  counted only markers with a net routed again. No bad input for that case
+  was made.
 - On that trial's database of revision 2, sign-off's equivalence and RTL
-  checks find that the next state of ``u_rule_engine.rule_vector[3][11]``
-  differs from revision 2's RTL, while revision 2's bench, coverage,
-  mutants and gate-level runs pass on it. The bench therefore does not
-  reach the input that tells the two apart, and the patch that
-  ``eco/cone_copy.py`` builds is wrong there; neither cause was traced.
+  checks found that the next state of ``u_rule_engine.rule_vector[3][11]``
+  differed from revision 2's RTL, while revision 2's bench, coverage,
+  mutants and gate-level runs passed on it. The bench does not reach the
+  input that tells the two apart (an early release whose reissue is judged
+  by rule 11). The cause was a false leaf in ``eco/cone_copy.py``'s
+  matching, which every leaf's proof now refuses (``make
+  eco-leaf-fault``).
 
 Four-state check
 ----------------

@@ -104,7 +104,7 @@ else
 ECO_EDIT_SETTINGS = ECO_EDITS_TCL=$(CURDIR)/eco/netlist_patch.tcl ECO_CONE_TCL=$(ECO_CONE) \
 	ECO_PROJECT_SDC=$(CURDIR)/constraints/gaillac_txc.sdc ECO_CHANGED_NETS=$(ECO_RESULTS)/5_5_eco_nets.txt \
 	ECO_CHANGED_CELLS=$(ECO_RESULTS)/5_5_eco_cells.txt
-ECO_SESSION_SETTINGS =
+ECO_SESSION_SETTINGS = ECO_POST_REPAIR=1
 endif
 
 .PHONY: eco-db eco-db-run eco-cone eco-spares eco-signoff eco-checks

@@ -91,32 +91,56 @@ route: grt
 # others, and the next checks that route. The three run again, with more
 # nets routed afresh or released, where the router stops on a pin without
 # access point or leaves markers, or the check finds a marker or a net too
-# near a rule trunk; after the check, the next attempt starts from the
-# checked route and routes only the nets in its markers again. The last
-# extracts the result. Before and after, each
+# near a rule trunk; after markers, from the router or from the check, the
+# next attempt starts from that route and routes only the nets in its
+# markers again. The last extracts the result. Before and after, each
 # corner and mode is timed in a session of its own, as sign-off times them.
 # The detailed router sweeps the whole die twice even for a few nets, so the
 # routing session gets the router's threads. ORFS runs from its own folder,
 # so an edit script is passed with its absolute path.
 ECO_EDITS_ARG = $(if $(ECO_EDITS_TCL),ECO_EDITS_TCL=$(abspath $(ECO_EDITS_TCL)))
 
-# $(1): the results folder, $(2): the FLOW_VARIANT, $(3): extra settings of the second session,
-# $(4): extra settings of every session
+# Routing attempts. $(1): the results folder, $(2): the FLOW_VARIANT,
+# $(3): the settings of every session, $(4): the stem of the logs. An
+# attempt that asks for another (5_5_eco_retry) is followed by one, up to
+# five; any other stop ends the stage.
+define eco_route_attempts
+for attempt in 1 2 3 4 5; do \
+		rm -f $(1)/5_5_eco_retry; \
+		$(ORFS) FLOW_VARIANT=$(2) $(3) NUM_CORES=$(ROUTE_CORES) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_frames.tcl \
+			RUN_LOG_NAME_STEM=$(4)frames_$$attempt && \
+		$(ORFS) FLOW_VARIANT=$(2) $(3) NUM_CORES=$(ROUTE_CORES) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_droute.tcl \
+			RUN_LOG_NAME_STEM=$(4)route_$$attempt && \
+		$(ORFS) FLOW_VARIANT=$(2) $(3) NUM_CORES=$(ROUTE_CORES) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_verify.tcl \
+			RUN_LOG_NAME_STEM=$(4)verify_$$attempt && break; \
+		[ -f $(1)/5_5_eco_retry ] && [ $$attempt -lt 5 ] || exit 1; \
+	done
+endef
+
+# $(1): the results folder, $(2): the FLOW_VARIANT, $(3): extra settings of
+# the second session, $(4): extra settings of every session. With
+# ECO_POST_REPAIR=1 among the settings, the verified route is repaired
+# once more on its own extraction (eco_post.tcl), and the nets of the cells
+# that this repair changed are routed and verified as above.
 define eco_sessions
 	$(ORFS) FLOW_VARIANT=$(2) $(4) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
 	flow/scripts/eco_corners.sh $(1)/5_3_fillcell.odb $(1)/5_4_eco_before.spef $(1)/5_4_eco_before
 	$(ORFS) FLOW_VARIANT=$(2) $(4) $(3) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_apply.tcl RUN_LOG_NAME_STEM=5_5_eco_apply
-	for attempt in 1 2 3 4 5; do \
-		rm -f $(1)/5_5_eco_retry; \
-		$(ORFS) FLOW_VARIANT=$(2) $(4) NUM_CORES=$(ROUTE_CORES) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_frames.tcl \
-			RUN_LOG_NAME_STEM=5_5_eco_frames_$$attempt && \
-		$(ORFS) FLOW_VARIANT=$(2) $(4) NUM_CORES=$(ROUTE_CORES) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_droute.tcl \
-			RUN_LOG_NAME_STEM=5_5_eco_route_$$attempt && \
-		$(ORFS) FLOW_VARIANT=$(2) $(4) NUM_CORES=$(ROUTE_CORES) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_verify.tcl \
-			RUN_LOG_NAME_STEM=5_5_eco_verify_$$attempt && break; \
-		[ -f $(1)/5_5_eco_retry ] && [ $$attempt -lt 5 ] || exit 1; \
-	done
+	$(call eco_route_attempts,$(1),$(2),$(4),5_5_eco_)
 	$(ORFS) FLOW_VARIANT=$(2) $(4) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_report.tcl RUN_LOG_NAME_STEM=5_6_eco_report
+	if [ -n "$(filter ECO_POST_REPAIR=1,$(4))" ]; then \
+		for phase in swaps repair; do \
+			$(ORFS) FLOW_VARIANT=$(2) $(4) ECO_POST_PHASE=$$phase run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_post.tcl \
+				RUN_LOG_NAME_STEM=5_6_eco_post_$$phase || exit 1; \
+		done; \
+		if [ -f $(1)/5_5_eco_post_changed ]; then \
+			$(call eco_route_attempts,$(1),$(2),$(4),5_6_eco_post_); \
+		fi; \
+		if [ -f $(1)/5_5_eco_post_changed ] || [ -f $(1)/5_5_eco_post_swapped ]; then \
+			$(ORFS) FLOW_VARIANT=$(2) $(4) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_report.tcl \
+				RUN_LOG_NAME_STEM=5_6_eco_report_post || exit 1; \
+		fi; \
+	fi
 	flow/scripts/eco_corners.sh $(1)/5_route.odb $(1)/5_6_eco_after.spef $(1)/5_6_eco_after
 endef
 

@@ -69,10 +69,56 @@ proc eco_unreachable_pins {} {
   return [lsort -unique $pins]
 }
 
+# NETS ROUTED AGAIN
+# Listed by cause: the nets that the ECO changed, those that came without
+# wire, and the released nets that the router routed again. A repair keeps
+# the attempt's list before it and adds its own nets, so that the
+# verification covers every net routed again since the stage's start.
+# It is written as soon as the router ends, so that a repair after markers
+# left by the router also finds it.
+proc eco_write_routed {repair dirty wireless signatures} {
+  set block [ord::get_db_block]
+  set earlier {}
+  if {$repair} {
+    set earlier [eco_read_list 5_5_eco_routed.tsv]
+  }
+  set routed_list [open $::env(RESULTS_DIR)/5_5_eco_routed.tsv w]
+  set listed [dict create]
+  dict for {name reason} $dirty {
+    puts $routed_list "$name\t$reason"
+    dict set listed $name 1
+  }
+  foreach name $wireless {
+    puts $routed_list "$name\twithout wire"
+    dict set listed $name 1
+  }
+  set rerouted 0
+  dict for {name signature} $signatures {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      continue
+    }
+    if {[$net getWire] eq "NULL" || [eco_wire_signature [$net getWire]] ne $signature} {
+      puts $routed_list "$name\treleased"
+      dict set listed $name 1
+      incr rerouted
+    }
+  }
+  foreach line $earlier {
+    if {![dict exists $listed [lindex [split $line \t] 0]]} {
+      puts $routed_list $line
+    }
+  }
+  close $routed_list
+  utl::info FLW 139 "nets routed again: [dict size $dirty] changed by the ECO, [llength $wireless] that came without wire\
+    and $rerouted released"
+}
+
 set retry $::env(RESULTS_DIR)/5_5_eco_retry
 file delete $retry
-if {[dict size $dirty] == 0 && $unrouted == 0} {
+if {[dict size $dirty] == 0 && $unrouted == 0 && [dict size $released] == 0} {
   utl::info FLW 75 "no net changed, the routing is kept as it is"
+  eco_write_routed $repair $dirty $wireless $signatures
 } else {
   set drc_report $::env(REPORTS_DIR)/5_5_eco_drc.rpt
   file delete $drc_report
@@ -155,6 +201,7 @@ if {[dict size $dirty] == 0 && $unrouted == 0} {
       for the next attempt: [lsort $ripped]"
   }
   eco_release_wiring $held_state
+  eco_write_routed $repair $dirty $wireless $signatures
 
   # FALL-BACK FOR MARKERS LEFT
   # Where the router cannot finish with every neighbour held, the held
@@ -268,51 +315,34 @@ if {[dict size $dirty] == 0 && $unrouted == 0} {
       puts $file $keepout
     }
     close $file
+    # The next attempt repairs this route (eco_route_start): the nets that
+    # this attempt routed and that lie in a marker lose their wires, the held
+    # nets released above keep theirs but may move, and every other net
+    # keeps the wiring that this attempt gave it. On revision 2 of run
+    # mend-eco-c the first attempt ended with 270 markers after 33 minutes,
+    # and the second, from the placed database, took two hours.
+    set offenders [dict create]
+    foreach marker $markers {
+      foreach name [lindex $marker 1] {
+        if {![dict exists $held_names $name]} {
+          dict set offenders $name 1
+        }
+      }
+    }
+    foreach {name lines} [list 5_5_eco_repair.txt [dict keys $offenders] \
+        5_5_eco_repair_released.txt [dict keys $release]] {
+      set file [open $::env(RESULTS_DIR)/$name w]
+      foreach line $lines {
+        puts $file $line
+      }
+      close $file
+    }
+    orfs_write_db $::env(RESULTS_DIR)/5_5_eco_repair_start.odb
     close [open $retry w]
     utl::error FLW 159 "$violations routing violations left, [dict size $release] held nets released for the next attempt\
       ($sources in the markers): [lsort [dict keys $release]]; [llength $new_keepouts] more keepouts: $new_keepouts"
   }
 }
-
-# NETS ROUTED AGAIN
-# Listed by cause: the nets that the ECO changed, those that came without
-# wire, and the released nets that the router routed again. A repair keeps
-# the attempt's list before it and adds its own nets, so that the
-# verification covers every net routed again since the stage's start.
-set earlier {}
-if {$repair} {
-  set earlier [eco_read_list 5_5_eco_routed.tsv]
-}
-set routed_list [open $::env(RESULTS_DIR)/5_5_eco_routed.tsv w]
-set listed [dict create]
-dict for {name reason} $dirty {
-  puts $routed_list "$name\t$reason"
-  dict set listed $name 1
-}
-foreach name $wireless {
-  puts $routed_list "$name\twithout wire"
-  dict set listed $name 1
-}
-set rerouted 0
-dict for {name signature} $signatures {
-  set net [$block findNet $name]
-  if {$net eq "NULL"} {
-    continue
-  }
-  if {[$net getWire] eq "NULL" || [eco_wire_signature [$net getWire]] ne $signature} {
-    puts $routed_list "$name\treleased"
-    dict set listed $name 1
-    incr rerouted
-  }
-}
-foreach line $earlier {
-  if {![dict exists $listed [lindex [split $line \t] 0]]} {
-    puts $routed_list $line
-  }
-}
-close $routed_list
-utl::info FLW 139 "nets routed again: [dict size $dirty] changed by the ECO, [llength $wireless] that came without wire\
-  and $rerouted released"
 
 # FILL AND SUPPLY
 if {!$::env(ECO_METAL_ONLY)} {

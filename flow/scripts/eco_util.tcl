@@ -900,8 +900,8 @@ proc eco_merge_boxes {boxes} {
 
 # MARKERS
 # The markers of one report of the router's checker, each as type, nets,
-# bounding box in um, layer and the number of obstructions among its
-# sources.
+# bounding box in um, layer, the number of obstructions among its sources
+# and the cells among them (a pin or an obstruction of the cell).
 proc eco_markers {path} {
   set file [open $path]
   set text [read $file]
@@ -912,14 +912,17 @@ proc eco_markers {path} {
       $text] {
     set nets {}
     set obstructions 0
+    set cells {}
     foreach source [split [string trim $sources]] {
       if {[string match net:* $source]} {
         lappend nets [string range $source 4 end]
       } elseif {[string match obstruction:* $source]} {
         incr obstructions
+      } elseif {[string match inst:* $source]} {
+        lappend cells [string range $source 5 end]
       }
     }
-    lappend found [list $type $nets $x1 $y1 $x2 $y2 $layer $obstructions]
+    lappend found [list $type $nets $x1 $y1 $x2 $y2 $layer $obstructions $cells]
   }
   return $found
 }

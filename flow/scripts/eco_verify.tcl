@@ -32,6 +32,22 @@ foreach net [eco_clock_nets] {
 }
 set release [dict create]
 
+# A cell with a pin on a net routed again is new, moved or resized, or
+# keeps its place beside such a net. A marker between its shapes and a held
+# net counts too: on revision 2's sign-off trial eco-trial two corner-spacing
+# markers on M2 lay between the new flops look_req_address_n[33] and [36]
+# and the held nets _02335_ and net9446, with no net routed again in them.
+set touching [dict create]
+foreach name [dict keys $routed] {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    dict set touching [[$iterm getInst] getName] 1
+  }
+}
+
 # The router's checker, in boxes around the nets routed again
 # (eco_check_box cuts each into squares of at most 40 um). Run bare, the
 # checker also reports false markers on the edges of its own tiles. A marker
@@ -58,14 +74,20 @@ set keepouts [dict create]
 set candidates 0
 set confirmed 0
 foreach marker $markers {
-  lassign $marker type nets x1 y1 x2 y2 layer
+  lassign $marker type nets x1 y1 x2 y2 layer obstructions cells
   set involved {}
   foreach name $nets {
     if {[dict exists $routed $name]} {
       lappend involved $name
     }
   }
-  if {![llength $involved]} {
+  set near_cells {}
+  foreach name $cells {
+    if {[dict exists $touching $name]} {
+      lappend near_cells $name
+    }
+  }
+  if {![llength $involved] && ![llength $near_cells]} {
     continue
   }
   incr candidates
@@ -89,10 +111,20 @@ foreach marker $markers {
     continue
   }
   incr confirmed
-  utl::warn FLW 144 "$type on $layer at $x1 $y1 between [join $nets { and }]"
+  utl::warn FLW 144 "$type on $layer at $x1 $y1 between [join [concat $nets $near_cells] { and }]"
   foreach name $involved {
     if {![dict exists $held $name]} {
       dict set offenders $name "marker"
+    }
+  }
+  # Between a cell and a held signal net, that net loses its wire, so that
+  # the router routes it with the cell's shapes in view.
+  if {![llength $involved]} {
+    foreach name $nets {
+      set net [$block findNet $name]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && ![dict exists $held $name]} {
+        dict set offenders $name "cell marker"
+      }
     }
   }
   foreach name $nets {
@@ -118,7 +150,8 @@ foreach marker $markers {
     }
   }
 }
-utl::info FLW 145 "[llength $markers] markers on the die, $candidates with a net routed again, $confirmed found again in their own box"
+utl::info FLW 145 "[llength $markers] markers on the die, $candidates with a net routed again or a cell on one,\
+  $confirmed found again in their own box"
 
 # Clearance to the rule trunks on M2 to M5, against the stage's start, by
 # the project's own measure (scripts/checks/clock_wiring.py). A pair that
