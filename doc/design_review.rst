@@ -405,11 +405,15 @@ Bench runs are named by their plusargs (``+test=NAME``) in ``design.json``.
        patched RTL makes its three changes in kit gates in front of the
        base's nets, and the ECO moves those nets' loads onto them
        (``cone_copy.py --insert``), checked by simulation with a fresh word
-       on both ends. Hashes get correlated words in the matching.
+       on both ends. Hashes get correlated words in the matching, and every
+       leaf that the matching takes is proved equal to its ECO net with
+       yosys before it is used.
      - 200 cells added and 6 removed on the clock-tree database of this
-       base; ``make eco-insert-fault`` (a base that reads the service
-       through a second copy of its logic is refused); revision 2's
-       sign-off ``goals``
+       base; on the routed base the leaf proof refused one leaf (201 added,
+       12 removed, run ``mend-eco-d``); ``make eco-insert-fault`` (a base
+       that reads the service through a second copy of its logic is
+       refused); ``make eco-leaf-fault``; revision 2's sign-off ``goals``,
+       ``equiv`` and ``rtl``
    * - R32
      - high
      - The reissue's service in the R30 mend waits for REQ in's phase read

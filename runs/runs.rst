@@ -880,6 +880,68 @@ estimates.
      - 2
      - 6,945.5
      - `three-faults`_
+   * - leaf-miter
+     - 96
+     - eco-trial's netlist against revision 2's synthesis, rule_vector[3][11]'s
+       next state only (yosys sat): counterexample; the copied cell
+       eco_dbid_45 reads the base net _07989_ for the ECO net _41042_, a
+       false leaf
+     -
+     -
+     -
+     -
+     -
+     -
+     - `three-faults`_
+   * - leaf-proof
+     - 96
+     - eco/cone_copy.py with the leaf proof on mend-base-c's netlist: round 1
+       refused _41042_=_07989_ (238 of 239 proved), round 2 proved 238 of
+       238; 148 cells copied, 12 base cells dead
+     -
+     -
+     -
+     -
+     -
+     -
+     - `three-faults`_
+   * - verify-cells
+     - 96
+     - the changed route check (eco_verify.tcl) on eco-trial's route, all
+       1,116 nets routed again: the 2 corner-spacing markers at new flops
+       found, FLW-0152 with _02335_ and net9446 to route afresh
+     -
+     -
+     -
+     -
+     - 2
+     -
+     - `three-faults`_
+   * - post-trial
+     - 96
+     - eco_post.tcl on eco-trial's route (scratch copy): 114 Vt twins, then
+       8 cells added, 7 resized, 5 more swapped, 63 nets to route; router
+       418 to 46 violations in six iterations, then its repair from that
+       route (5 nets, 101 released) 110 to 6
+     - +5.8 (SS, estimate; -29.4 before)
+     -
+     - +9.0 (FF, estimate; +1.4 before)
+     -
+     -
+     -
+     - `three-faults`_
+   * - mend-eco-d
+     - 96
+     - make eco-db from ea5a0a6 (running when recorded): base's ECO stage and
+       finishing again, identical; revision 2's patch 201 added, 12 removed;
+       first route 334 router violations, its repair from itself 1,574 to 1
+     - +5.2 (SS, estimate)
+     -
+     - +8.9 (FF, estimate)
+     -
+     -
+     -
+     - `three-faults`_
 
 .. _trial-128: trial_128.rst
 .. _place-96: place_96.rst

@@ -408,3 +408,105 @@ a repair after routing (setup, slew and hold; Vt swaps in place need no
 new route, buffers need a repair attempt, which now takes minutes), and a
 stage check that also counts markers against new cells, before it can sign
 off.
+
+Revision 2: the false leaf behind ``rule_vector[3][11]``
+--------------------------------------------------------
+
+The trial's netlist was set against revision 2's synthesis in a small
+miter of ``rule_vector[3][11]``'s next state alone: both cones cut at
+register and macro outputs and ports (1,137 inputs, 1,967 and 1,997
+cells), proved unequal by yosys ``sat`` with a counterexample. Evaluating
+that counterexample on both netlists named the first copied cell whose
+input differs: ``eco_dbid_45`` (the copy of the synthesis cell
+``_81482_``, OA211) reads the base net ``_07989_`` where the synthesis reads
+``_41042_``. ``_07989_`` is the base's own next state of
+``rule_vector[3][11]``; ``_41042_`` equals it except under the early
+release, whose condition (a phase decode and identifier compares over base
+registers) random words never reach. So the two carried equal words, and
+``eco/cone_copy.py`` took the base net as a leaf. It was not the identifier
+compares themselves, which were copied, and correlated words were not
+needed.
+
+``eco/cone_copy.py`` now proves every leaf equal to its ECO net with yosys
+(``equiv_make``, ``equiv_simple``) over register outputs and ports of one
+name, refuses each leaf whose proof fails and matches the cone again. On
+the base of ``mend-base-c``: round 1 proved 238 of 239 leaves and refused
+``_41042_=_07989_``, round 2 proved 238 of 238; 148 cells are copied
+instead of 147, 12 base cells die instead of 6, and the script takes 77 s
+instead of 52 s. ``make eco-leaf-fault`` gives the proof a small bad input
+(a net that differs from a port only when two 20-bit ports are equal): the
+leaf is refused in round 1 and the compare copied, and without yosys the
+script stops; with the script before the change the case fails.
+
+Revision 2: the route check against new cells
+---------------------------------------------
+
+The stage's check (``eco_verify.tcl``) read only the nets among a marker's
+sources. The router's checker also names cells (``inst:`` sources, a pin or
+an obstruction of the cell), and the check now counts a marker whose cells
+include one with a pin on a net routed again; a held signal net in such a
+marker loses its wire for the next attempt. Run ``verify-cells``: the
+changed check over eco-trial's route (all 1,116 nets routed again, in a
+scratch variant) found the two markers that sign-off had found::
+
+    [WARNING FLW-0144] Corner Spacing on M2 at 64.4630 39.2400 between _02335_ and u_datapath.look_req_address_n\[33\]$_DFF_P_
+    [WARNING FLW-0144] Corner Spacing on M2 at 65.0030 40.8960 between net9446 and u_datapath.look_req_address_n\[36\]$_DFF_P_
+    [ERROR FLW-0152] 2 markers and 0 places near trunks, 2 more nets lose their wires for the next attempt: _02335_ net9446; ...
+
+Revision 2: a repair on the extracted route
+-------------------------------------------
+
+``eco_post.tcl`` runs after the verified route of revision 2 (the setting
+``ECO_POST_REPAIR=1``; the base's stage does not run it). It reads the
+route's own extraction (``5_6_eco_after.spef``) and runs the stage's repair
+(``eco_repair.tcl``: slew, setup by Vt swaps and sizing, hold) in two
+sessions: the first lists the Vt twins it swapped, the second makes those
+swaps before the global router is opened, so that their nets keep their
+wires, repairs again, places what it added or resized and writes the
+placed database for route attempts of those nets alone, every other net
+held. Run ``post-trial`` on a scratch copy of eco-trial's route, on four
+threads beside ``mend-eco-d``:
+
+- before: setup -29.4 ps at SS, hold +1.4 ps at FF, 11 slew pins (the
+  figures of sign-off's trial, read alike);
+- first session: 114 Vt twins listed; second session: after the swaps
+  -16.9 ps, after the repair +5.8 ps at SS and +9.0 ps at FF on estimates,
+  no slew pin; 8 cells added (3 slew buffers and 5 hold buffers), 7
+  resized, 5 more swapped, 46 nets changed and 63 to route;
+- route: the first attempt went from 418 to 46 router violations in its
+  six iterations; its repair from that route (5 nets afresh, 101 held
+  nets released) ended with none; the check found 5 markers (the two
+  above, which this copy still had, and end-of-line keep-outs between
+  ``_13210_`` and ``net8161``), and the next repair (3 nets) was verified;
+- after the route, extracted: setup +3.3 ps at SS, hold +9.0 ps at FF, no
+  slew or capacitance violation.
+
+The removal of the fillers had first to come before the parasitics were
+read: removed after, they left the estimator with nets to update, and the
+repair stopped with ``EST-0104 inconsistent parasitics state``.
+
+Where the router leaves markers, the attempt's route is now written as the
+repair start as well, with the nets in the markers to route again and the
+held nets released around them, so that the next attempt repairs it
+instead of routing every net of the ECO again from the placed database.
+
+Revision 2: ``make eco-db`` with the mends (run ``mend-eco-d``)
+---------------------------------------------------------------
+
+From commit ea5a0a6, in the build folder of ``mend-base-c``. The base's ECO
+stage and finishing ran again, since their scripts changed, and wrote a
+``5_route.odb``, ``6_final.def`` and ``6_final.v`` identical to
+``mend-base-c``'s (same checksums). Revision 2's stage::
+
+    leaf proof, round 1: 238 of 239 leaves proved, refused: _41042_=_07989_
+    leaf proof, round 2: 238 of 238 leaves proved
+    [INFO FLW-0095] ECO netlist patch: 201 cells added (46 registers), 12 removed, 0 moved; 203 nets added, 12 removed, 478 nets to route again
+    [INFO FLW-0060] after the hold repair: setup WNS 5.2 ps, TNS 0.0 ps, hold WNS 8.9 ps, 0 slew and 0 capacitance violations
+    [INFO FLW-0070] ECO cells: 207 added, 12 removed, 0 resized, 0 moved, 11 swapped to a Vt twin in place
+    [INFO FLW-0071] ECO nets: 487 changed, 522 to route
+    [ERROR FLW-0159] 334 routing violations left, 784 held nets released for the next attempt (144 in the markers): ...
+    [INFO FLW-0190] repair of the previous attempt's route: 119 nets lose their wires, 784 held nets released
+
+The repair attempt went from 1,574 router violations to 1 by its 25th
+iteration and stayed at 1 (a short on M2 between ``_13165_`` and
+``_13188_``) past its 40th.

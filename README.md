@@ -32,7 +32,10 @@ Three faults seen at the ports are mended in RTL, model and testbench, and
 both revisions are laid out again from that RTL (`runs/three_faults.rst`,
 review rows R28 to R32). The base figures below are run `mend-base-b`,
 built from synthesis in an empty build folder at commit 2430faa (later
-commits change revision 2's patch, documents and checks only); they equal
+commits change revision 2's patch, the ECO stage's sessions for revision
+2, documents and checks; the base's ECO stage and finishing, run again at
+ea5a0a6 in run `mend-eco-d`, wrote the same routed database, DEF and
+netlist byte for byte); they equal
 those of the earlier build `mend-base` from a9576d2, and run `mend-base-c`,
 built again from synthesis in an empty build folder at 41e43e1 on a new
 machine, repeated every one of them.
@@ -77,31 +80,35 @@ in `mend-base-b` and again in `mend-base-c`. Our checks, `make xprop`,
 database. Its ECO stage swapped 4 cells to SLVT and added 1, and routed 10
 nets in one attempt.
 
-Revision 2 of this layout is not signed off yet. On the routed base its
-ECO stage adds 206 cells (the patch's 200, 46 of them flops, 2 slew and 4
-hold buffers), removes 6, and resizes and moves none; 11 cells are swapped
-to their SLVT twins in place. The stage's setup goes from -86.2 ps after
-the edits to +5.2 ps at SS, and hold is +8.9 ps, both on placement
-estimates of the 522 nets routed again; runs `mend-eco-b` and `mend-eco-c`
-gave these lines alike. The route has not been verified clean yet: in
-`mend-eco-b` the first attempt left 270 router violations after its six
-iterations, the second ended with none after 50 minutes but the stage's
-check of the written database found 13 markers, and the third was cut off
-with the build folder when the machine was replaced. In `mend-eco-c` the
-first attempt again left 270; the second ended with none after 27
-iterations and two hours, and the check then found 13 markers again, each
-an end-of-line or corner rule between a net routed again and one that the
-router had held as special wiring (`runs/three_faults.rst`). Repaired
-from itself instead, with only the nets of those markers routed again, the
-route was verified in under ten minutes, and the stage now repairs a
-checked route that way (`eco_route_start`, trial `repair-flow`; not yet run
-inside `make eco-db`). That database, finished and signed off as a trial
-(`eco-trial`, not a build of `make`), gave SIGNOFF FAIL: the register
-`u_rule_engine.rule_vector[3][11]` differs from revision 2's RTL and
-synthesis (equiv, rtl), setup is -29.4 ps at SS and hold +1.4 ps at FF
-after routing, 11 pins are over the slew limit, and 2 corner-spacing
-markers lie between new flops and held nets, which the stage's check does
-not count. The miss stands in `signoff/pending`.
+Revision 2 of this layout is not signed off yet. A sign-off trial on a
+repaired route of commit cdfda21 (`eco-trial`, not a build of `make`) gave
+SIGNOFF FAIL, and each of its misses now has a mend in the tree, listed in
+`runs/three_faults.rst`:
+
+- The register `u_rule_engine.rule_vector[3][11]` differed from revision
+  2's RTL (equiv, rtl). Cause: a false leaf in `eco/cone_copy.py`, an ECO
+  net that equals the base's own next state of that register except under
+  the early release, which random simulation words never reach. Every leaf
+  is now proved equal to its ECO net with yosys, and a leaf whose proof
+  fails is refused (`make eco-leaf-fault`); on this base one leaf is
+  refused and the patch copies 148 cells instead of 147.
+- Setup was -29.4 ps at SS and hold +1.4 ps at FF after routing, with 11
+  pins over the slew limit, where the stage's repair had read +5.2 and
+  +8.9 ps on placement estimates. The stage now repairs revision 2 once
+  more on the extraction of its verified route (`eco_post.tcl`) and routes
+  only the nets of what that repair changed. On the trial's route (run
+  `post-trial`, a scratch copy) that gave +3.3 ps at SS, +9.0 ps at FF and
+  no slew violation after the new route was verified.
+- Two corner-spacing markers lay between new flops and held nets, which the
+  stage's route check did not count. It counts them now (run
+  `verify-cells`, on the trial's route).
+- The record rows of revision 2 are renewed with its next sign-off.
+
+A route attempt that the router leaves with markers is now repaired from
+itself as well, instead of starting again from the placed database.
+`make eco-db` with these changes (run `mend-eco-d`, from commit ea5a0a6)
+was running when these figures were written; its figures are in
+`runs/three_faults.rst`. The miss stands in `signoff/pending`.
 
 ## Targets
 
@@ -200,7 +207,11 @@ Closed:
   (`eco_frames.tcl`), and each route is verified on the written database
   (`eco_verify.tcl`: the router's checker around the nets routed again,
   and clearance to the rule trunks), with offenders routed afresh in the
-  next attempt, which starts from the checked route. The stage times each corner and mode with the project's
+  next attempt, which starts from the checked route (or from the router's
+  own route where it left markers); a marker between a cell on a net routed
+  again and a held net counts. For revision 2 the stage repairs once more on
+  the extraction of its verified route and routes what that changed. The
+  stage times each corner and mode with the project's
   SDC and reads sign-off's figures to 0.1 ps before and after its repair.
   In release 1.1 the base's stage swapped 21 cells to SLVT, added a slew
   buffer and 35 hold buffers, took three route attempts (a pin without
@@ -236,16 +247,19 @@ Closed:
 
 Open:
 
-- Revision 2 of this layout is not signed off. Its patch gives
-  `rule_vector[3][11]` a next state that differs from the RTL (cause in
-  `eco/cone_copy.py`'s matching not traced); the ECO stage repairs on
-  placement estimates only, and after routing setup misses by 29.4 ps at
-  SS, hold is 1.4 ps against the 6 ps goal and 11 pins exceed the slew
-  limit; the stage's route check misses markers between a new cell and a
-  held net. Then `make eco-db`, finishing, sign-off, checks and views, and
-  a release build in a new clone (`make -j2 signoff`, then `--release`).
-  The first two route attempts take about three hours after the base; the
-  repair of a checked route takes minutes.
+- Revision 2 of this layout is not signed off: its trial `eco-trial` gave
+  SIGNOFF FAIL, and `make eco-db` with the mends above (run `mend-eco-d`)
+  had not finished when this was written. Then sign-off with the record
+  renewed, `make eco-checks`, views, and a release build in a new clone
+  (`make -j2 signoff`, then `--release`). The ECO stage of revision 2 now
+  takes about four hours after the base: the first route attempt about an
+  hour, its repair from itself one more, the check a quarter of an hour,
+  and the repair on the extracted route with its own route attempts the
+  rest (run `post-trial` needed three attempts for 63 nets, on four
+  threads beside another run).
+- Revision 2's bench does not reach the input at which the false leaf above
+  showed (an early release whose reissue rule 11 judges); the weakness is
+  listed in `doc/verification.rst`.
 
 - The release 1.0 base's own router left 61 places on 19 nets where a wire
   is at default spacing to a rule trunk on M2, at the trunks' via pads by
@@ -311,6 +325,7 @@ Open:
 | `make eco-src`, `eco-bench`, `eco-mutants`, `eco-coverage`, `eco-synth` | revision 2 (early DBID release): the patched copy in `build/eco/src`, its function checks and its synthesis |
 | `make eco-db` | revision 2's database: the patch of new cells through the ECO stage, to GDS (`ECO_METHOD=metal`: the metal-only patch on the spares, outside the build) |
 | `make eco-insert-fault` | the inserted-net check of the patch on a base that reads the replaced service through a second copy, which it must refuse |
+| `make eco-leaf-fault` | the leaf proof of the patch (`eco/cone_copy.py`) on two small netlists with a net that equals a port on random words only, which it must refuse, and without yosys, where it must stop; in CI |
 | `make eco-trial` | revision 2's metal-only patch on a copy of the routed base (`TRIAL_START` names another routed database), routed and timed per corner by the ECO stage's sessions, with the changed registers' setup and hold at SS; no finishing |
 | `make eco-verify-fault` | the ECO route's verification on a copy of the base's verified ECO database with one cell moved onto its neighbour, which it must refuse |
 | `make eco-signoff`, `make eco-checks` | sign-off of revision 2 alone, and our checks on its final database |
