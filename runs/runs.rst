@@ -930,6 +930,18 @@ estimates.
      -
      -
      - `three-faults`_
+   * - leaf-miter-d
+     - 96
+     - mend-eco-d's placed database against revision 2's synthesis, the four
+       rewired rule-vector registers' next states (yosys sat): no
+       counterexample
+     -
+     -
+     -
+     -
+     -
+     -
+     - `three-faults`_
    * - mend-eco-d
      - 96
      - make eco-db from ea5a0a6 (running when recorded): base's ECO stage and

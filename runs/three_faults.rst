@@ -510,3 +510,12 @@ stage and finishing ran again, since their scripts changed, and wrote a
 The repair attempt went from 1,574 router violations to 1 by its 25th
 iteration and stayed at 1 (a short on M2 between ``_13165_`` and
 ``_13188_``) past its 40th.
+
+Before its route was done, the netlist of ``mend-eco-d``'s placed database
+(``5_5_eco_placed.odb``) was set against revision 2's synthesis in the same
+small miter as above, one for each rewired register's next state
+(``rule_vector[0][0]``, ``[3][8]``, ``[3][9]``, ``[3][11]``), the cones cut at
+register and macro outputs and ports: yosys ``sat`` found no
+counterexample for any of the four (run ``leaf-miter-d``). The miter is a
+diagnosis outside the project's checks; sign-off's equivalence and RTL
+checks of the finished database are what count, and they had not run.
