@@ -167,8 +167,14 @@ if {[dict size $dirty] == 0 && $unrouted == 0 && [dict size $released] == 0} {
   # revision 2 it stayed at 45 or 46 violations from iteration 4 to 6, and
   # each stubborn-tile iteration took 4 to 8 minutes. The markers left go to
   # the fall-back below. Once nets are released after markers it runs to
-  # the flow's 64 iterations.
-  set end_iteration [expr {[llength [eco_read_list 5_5_eco_released.txt]] ? 64 : 6}]
+  # iteration 30, and markers left then go to a repair of its own route.
+  # Routes that ended clean did so by iteration 27 (revision 2 in
+  # mend-eco-c, from the placed database) and 19 (a repair in post-trial);
+  # the repair of mend-eco-d's first route reached one marker at iteration
+  # 25 and still had it at iteration 53, its stubborn-tile iterations taking
+  # 2 to 15 minutes each, where a repair of a route with one marker takes
+  # minutes.
+  set end_iteration [expr {[llength [eco_read_list 5_5_eco_released.txt]] ? 30 : 6}]
   if {[catch {log_cmd detailed_route -output_drc $drc_report -droute_end_iter $end_iteration -drc_report_iter_step 1 \
       -verbose 1} message]} {
     eco_release_wiring $held_state
