@@ -944,9 +944,10 @@ estimates.
      - `three-faults`_
    * - mend-eco-d
      - 96
-     - make eco-db from ea5a0a6 (running when recorded): base's ECO stage and
-       finishing again, identical; revision 2's patch 201 added, 12 removed;
-       first route 334 router violations, its repair from itself 1,574 to 1
+     - make eco-db from ea5a0a6: base's ECO stage and finishing again,
+       identical; revision 2's patch 201 added, 12 removed; first route 334
+       router violations, its repair from itself 1,574 to 1 by iteration 25,
+       still 1 at iteration 53; stopped
      - +5.2 (SS, estimate)
      -
      - +8.9 (FF, estimate)

@@ -490,8 +490,8 @@ repair start as well, with the nets in the markers to route again and the
 held nets released around them, so that the next attempt repairs it
 instead of routing every net of the ECO again from the placed database.
 
-Revision 2: ``make eco-db`` with the mends (run ``mend-eco-d``)
----------------------------------------------------------------
+Revision 2: ``make eco-db`` with the mends (runs ``mend-eco-d`` and ``-e``)
+---------------------------------------------------------------------------
 
 From commit ea5a0a6, in the build folder of ``mend-base-c``. The base's ECO
 stage and finishing ran again, since their scripts changed, and wrote a
@@ -508,8 +508,13 @@ stage and finishing ran again, since their scripts changed, and wrote a
     [INFO FLW-0190] repair of the previous attempt's route: 119 nets lose their wires, 784 held nets released
 
 The repair attempt went from 1,574 router violations to 1 by its 25th
-iteration and stayed at 1 (a short on M2 between ``_13165_`` and
-``_13188_``) past its 40th.
+iteration and still had that one (a short on M2 between ``_13165_`` and
+``_13188_``) in its 53rd, 2 h 20 min into the session, whose stubborn-tile
+iterations ran on one thread for up to 17 minutes each. The run was
+stopped there, with neither the check nor the repair on the extracted
+route reached. Attempts with released nets now end at iteration 30 and
+leave their markers to a repair of their own route (commit ad9650f), and
+``make eco-db`` started again from that commit (run ``mend-eco-e``).
 
 Before its route was done, the netlist of ``mend-eco-d``'s placed database
 (``5_5_eco_placed.odb``) was set against revision 2's synthesis in the same

@@ -107,8 +107,11 @@ SIGNOFF FAIL, and each of its misses now has a mend in the tree, listed in
 A route attempt that the router leaves with markers is now repaired from
 itself as well, instead of starting again from the placed database.
 `make eco-db` with these changes (run `mend-eco-d`, from commit ea5a0a6)
-was running when these figures were written; its figures are in
-`runs/three_faults.rst`. The miss stands in `signoff/pending`.
+stopped in the repair of its first route, at one router marker after 53
+iterations; route attempts now end at iteration 30 and leave their
+markers to a repair, and `make eco-db` from commit ad9650f (run
+`mend-eco-e`) had not finished when this was written
+(`runs/three_faults.rst`). The miss stands in `signoff/pending`.
 
 ## Targets
 
@@ -248,8 +251,9 @@ Closed:
 Open:
 
 - Revision 2 of this layout is not signed off: its trial `eco-trial` gave
-  SIGNOFF FAIL, and `make eco-db` with the mends above (run `mend-eco-d`)
-  had not finished when this was written. Then sign-off with the record
+  SIGNOFF FAIL, and `make eco-db` with the mends above has not completed
+  (`mend-eco-d` stopped in its route, `mend-eco-e` had not finished when
+  this was written). Then sign-off with the record
   renewed, `make eco-checks`, views, and a release build in a new clone
   (`make -j2 signoff`, then `--release`). The ECO stage of revision 2 now
   takes about four hours after the base: the first route attempt about an
