@@ -255,12 +255,12 @@ Open:
   (`mend-eco-d` stopped in its route, `mend-eco-e` had not finished when
   this was written). Then sign-off with the record
   renewed, `make eco-checks`, views, and a release build in a new clone
-  (`make -j2 signoff`, then `--release`). The ECO stage of revision 2 now
-  takes about four hours after the base: the first route attempt about an
-  hour, its repair from itself one more, the check a quarter of an hour,
-  and the repair on the extracted route with its own route attempts the
-  rest (run `post-trial` needed three attempts for 63 nets, on four
-  threads beside another run).
+  (`make -j2 signoff`, then `--release`). In `mend-eco-d` revision 2's
+  stage spent 1 h 05 min up to the end of its first route attempt and
+  2 h 20 min in the repair of that route without reaching the check; the
+  repair on the extracted route with its own route attempts comes after
+  (run `post-trial` needed three attempts for 63 nets, on four threads
+  beside another run).
 - Revision 2's bench does not reach the input at which the false leaf above
   showed (an early release whose reissue rule 11 judges); the weakness is
   listed in `doc/verification.rst`.
