@@ -256,7 +256,7 @@ Open:
   this was written). Then sign-off with the record
   renewed, `make eco-checks`, views, and a release build in a new clone
   (`make -j2 signoff`, then `--release`). In `mend-eco-d` revision 2's
-  stage spent 1 h 05 min up to the end of its first route attempt and
+  stage spent 52 minutes up to the end of its first route attempt and
   2 h 20 min in the repair of that route without reaching the check; the
   repair on the extracted route with its own route attempts comes after
   (run `post-trial` needed three attempts for 63 nets, on four threads
