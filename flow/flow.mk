@@ -103,9 +103,10 @@ ECO_EDITS_ARG = $(if $(ECO_EDITS_TCL),ECO_EDITS_TCL=$(abspath $(ECO_EDITS_TCL)))
 # Routing attempts. $(1): the results folder, $(2): the FLOW_VARIANT,
 # $(3): the settings of every session, $(4): the stem of the logs. An
 # attempt that asks for another (5_5_eco_retry) is followed by one, up to
-# five; any other stop ends the stage.
+# eight; any other stop ends the stage. Revision 2 of run mend-eco-e asked
+# for a sixth.
 define eco_route_attempts
-for attempt in 1 2 3 4 5; do \
+for attempt in 1 2 3 4 5 6 7 8; do \
 		rm -f $(1)/5_5_eco_retry; \
 		$(ORFS) FLOW_VARIANT=$(2) $(3) NUM_CORES=$(ROUTE_CORES) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_frames.tcl \
 			RUN_LOG_NAME_STEM=$(4)frames_$$attempt && \
@@ -113,7 +114,7 @@ for attempt in 1 2 3 4 5; do \
 			RUN_LOG_NAME_STEM=$(4)route_$$attempt && \
 		$(ORFS) FLOW_VARIANT=$(2) $(3) NUM_CORES=$(ROUTE_CORES) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_verify.tcl \
 			RUN_LOG_NAME_STEM=$(4)verify_$$attempt && break; \
-		[ -f $(1)/5_5_eco_retry ] && [ $$attempt -lt 5 ] || exit 1; \
+		[ -f $(1)/5_5_eco_retry ] && [ $$attempt -lt 8 ] || exit 1; \
 	done
 endef
 

@@ -31,6 +31,11 @@ foreach net [eco_clock_nets] {
   }
 }
 set release [dict create]
+# Nets that the verification of an earlier attempt sent to be routed afresh.
+set reverified [dict create]
+foreach name [eco_read_list 5_5_eco_verify.txt] {
+  dict set reverified $name 1
+}
 
 # A cell with a pin on a net routed again is new, moved or resized, or
 # keeps its place beside such a net. A marker between its shapes and a held
@@ -115,6 +120,29 @@ foreach marker $markers {
   foreach name $involved {
     if {![dict exists $held $name]} {
       dict set offenders $name "marker"
+    }
+  }
+  # A marker comes back between a net that an earlier verification sent to
+  # be routed afresh and a released net that kept its wire: in run
+  # mend-eco-e the corner spacing on M2 between _13265_ and net8029 stood
+  # at the same place after _13265_ had been routed afresh with net8029
+  # released, the router not counting it. Where every net routed again in
+  # a marker was routed afresh after an earlier verification, the other
+  # nets in it lose their wires too, so that the router lays both.
+  set again_only [llength $involved]
+  foreach name $involved {
+    if {![dict exists $reverified $name]} {
+      set again_only 0
+    }
+  }
+  if {$again_only} {
+    foreach name $involved {
+      foreach other $nets {
+        set net [$block findNet $other]
+        if {$other ne $name && $net ne "NULL" && [$net getSigType] ni {POWER GROUND} && ![dict exists $held $other]} {
+          dict set offenders $other "marker again"
+        }
+      }
     }
   }
   # Between a cell and a held signal net, that net loses its wire, so that
