@@ -955,6 +955,20 @@ estimates.
      -
      -
      - `three-faults`_
+   * - mend-eco-e
+     - 96
+     - make eco-db from ad9650f: base's ECO stage again, identical; revision
+       2's route in five attempts (router 334, 1, 0, 1, 0 violations; the
+       check after attempt 3 found 16 markers, after attempt 5 five, one of
+       them at attempt 3's place); stage ended at its attempt limit;
+       continued from 07bbf1f (three-faults record)
+     - +5.2 (SS, estimate)
+     -
+     - +8.9 (FF, estimate)
+     -
+     -
+     -
+     - `three-faults`_
 
 .. _trial-128: trial_128.rst
 .. _place-96: place_96.rst

@@ -524,3 +524,61 @@ register and macro outputs and ports: yosys ``sat`` found no
 counterexample for any of the four (run ``leaf-miter-d``). The miter is a
 diagnosis outside the project's checks; sign-off's equivalence and RTL
 checks of the finished database are what count, and they had not run.
+
+``mend-eco-e``, from commit ad9650f in the same build folder: the base's
+ECO stage ran again (its scripts had changed) and was verified, with the
+same ``5_route.odb``, ``6_final.def`` and ``6_final.v`` as before. Revision
+2's stage made the same patch and repair as ``mend-eco-d`` (same FLW-0095,
+FLW-0060, FLW-0070 and FLW-0071 lines). Its route attempts, from the
+session logs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - attempt
+     - start
+     - router
+     - check
+   * - 1
+     - placed database, 522 nets to route
+     - 334 violations left after iteration 6 (09:50 to 10:22)
+     - not run
+   * - 2
+     - repair of attempt 1's route: 119 nets afresh, 784 released
+     - 1 short left after iteration 30 (10:27 to 11:56)
+     - not run
+   * - 3
+     - repair: 1 net afresh, 7 released
+     - clean (390 s)
+     - 16 markers, 6 places near a trunk: 9 nets afresh, 9 released
+   * - 4
+     - repair: 11 nets afresh, 9 released
+     - 1 short left after iteration 30 (15:00 to 15:17)
+     - not run
+   * - 5
+     - repair: 1 net afresh, 6 released
+     - clean (501 s)
+     - 5 markers (3 places), no net near a trunk; 1 net released
+
+The session ended during attempt 3's check; the check and the sessions
+after it were then run by hand, with the commands that ``make -n
+eco-patch`` prints for them, on the same build folder and from the same
+commit. After attempt 5 the stage ended, at its limit of five attempts.
+One of attempt 5's markers stood where attempt 3's check had found it: the
+corner spacing on M2 at (84.776, 40.662) between ``_13265_`` and
+``net8029``. Attempt 4 had routed ``_13265_`` afresh with ``net8029``
+released, and the router had laid it to the same place without counting
+the marker. The other, an end of line on M4 at (122.291, 11.616) between
+``net7504``, routed afresh after attempt 3's check, and the held
+``net7503``, was new.
+
+From commit 07bbf1f the check gives the other nets in a marker, where
+every net routed again in it was routed afresh after an earlier check,
+their own fresh route, and the stage allows eight attempts. Attempts 1 to
+5 are the same under that commit, since no check had run before attempt
+3's and that check found no net routed afresh by an earlier one. Attempt
+5's check was run again with that commit's code (its comment was
+corrected before the commit was made) on the same route: the same 5
+markers, and ``net8029`` and ``net7503`` lose their wires in attempt 6
+with ``_13265_`` and ``net7504``. The stage continued by hand from there,
+as ``make -n eco-patch`` prints it at that commit.
