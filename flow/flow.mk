@@ -50,12 +50,18 @@ FINISH_INPUTS := $(STAMPS)/eco flow/scripts/final_pre.tcl
 FINISH_SETTINGS := $(call config_section,FINISHING)
 
 # A stage runs again only when the content of its inputs changed. Dates are
-# not looked at.
+# not looked at. The recipe line calls make, so make runs it even under -n;
+# a dry run leaves the stamps as they are, since its stage only prints what
+# it would do.
+DRY_RUN := $(findstring n,$(firstword -$(MAKEFLAGS)))
+
 define run_command
 	@mkdir -p $(FLOW_STAMPS)
 	@hash=$$({ tail -n +1 $(2); $(3); } | sha256sum | cut -d' ' -f1); \
 	if [ -f $(4) ] && [ "$$hash" = "$$(cat $(FLOW_STAMPS)/$(1) 2>/dev/null)" ]; then \
 		echo "$(1): inputs unchanged, keeping $(notdir $(4))"; \
+	elif [ -n "$(DRY_RUN)" ]; then \
+		echo "$(1): inputs changed, would run"; $(5); \
 	else \
 		rm -f $(FLOW_STAMPS)/$(1) && $(5) && echo $$hash > $(FLOW_STAMPS)/$(1); \
 	fi
