@@ -16,17 +16,17 @@ gaillac_txc,timed_endpoints,28927
 gaillac_txc,wire_length_um,528100
 gaillac_txc-eco,bench_flag_latency_cycles,5
 gaillac_txc-eco,bench_flits_per_cycle,6
-gaillac_txc-eco,cell_area_um2,6748.62
+gaillac_txc-eco,cell_area_um2,6946.03
 gaillac_txc-eco,core_area_um2,19254.3
 gaillac_txc-eco,die_area_um2,20102.9
-gaillac_txc-eco,eco_cells_added_or_moved,122
-gaillac_txc-eco,excepted_endpoints,11739
+gaillac_txc-eco,eco_cells_added_or_moved,216
+gaillac_txc-eco,excepted_endpoints,11892
 gaillac_txc-eco,exceptions,25
-gaillac_txc-eco,hold_slack_ns,0.001104
+gaillac_txc-eco,hold_slack_ns,0.009255
 gaillac_txc-eco,max_delays_ns,3
 gaillac_txc-eco,period_ns,1.111
-gaillac_txc-eco,power_mw,112.57
-gaillac_txc-eco,setup_slack_ns,0.001355
-gaillac_txc-eco,synth_cells,47059
-gaillac_txc-eco,timed_endpoints,28837
-gaillac_txc-eco,wire_length_um,511388
+gaillac_txc-eco,power_mw,113.337
+gaillac_txc-eco,setup_slack_ns,0.000719
+gaillac_txc-eco,synth_cells,47299
+gaillac_txc-eco,timed_endpoints,29163
+gaillac_txc-eco,wire_length_um,535974

@@ -582,3 +582,68 @@ corrected before the commit was made) on the same route: the same 5
 markers, and ``net8029`` and ``net7503`` lose their wires in attempt 6
 with ``_13265_`` and ``net7504``. The stage continued by hand from there,
 as ``make -n eco-patch`` prints it at that commit.
+
+Attempt 6 (4 nets afresh, 2 held nets released) routed clean in 519 s and
+its check verified the route (937 markers on the die, none found again
+around a net routed again or a cell on one; no net nearer a rule trunk).
+The report on it read setup -24.3 ps at SS, hold +1.5 ps at FF and 15
+pins over the slew limit on the extraction of the route, where the repair
+had read +5.2 and +8.9 ps on placement estimates. The repair on the
+extracted route then ran as in ``post-trial``::
+
+    [INFO FLW-0195] 67 Vt twins listed for the repair session
+    [INFO FLW-0193] 67 cells swapped to their Vt twins before the repair
+    [INFO FLW-0060] after the hold repair: setup WNS 5.9 ps, TNS 0.0 ps, hold WNS 9.3 ps, 0 slew and 0 capacitance violations
+    [INFO FLW-0191] the repair on the extracted route added or changed 12 cells and removed 0; their nets are routed again
+    [INFO FLW-0070] ECO cells: 8 added, 0 removed, 3 resized, 0 moved, 1 swapped to a Vt twin in place
+    [INFO FLW-0071] ECO nets: 29 changed, 31 to route
+
+Its route took three attempts: 21 router violations after iteration 6,
+then a repair of that route (6 nets afresh, 111 released) with 1 short left
+at iteration 30, then a repair of 1 net (7 released), clean, and verified
+(674 markers on the die, none around the 93 nets routed again). The
+report after it and the timing of each corner and mode in a session of its
+own (``5_6_eco_after_corners.tsv``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - corner
+     - setup (ps)
+     - hold (ps)
+   * - func
+     - SS
+     - +0.7
+     - +26.9
+   * - func
+     - TT
+     - +182.5
+     - +17.1
+   * - func
+     - FF
+     - +246.6
+     - +9.3
+   * - shift
+     - SS
+     - +343.8
+     - +27.6
+   * - shift
+     - TT
+     - +543.7
+     - +17.1
+   * - shift
+     - FF
+     - +651.8
+     - +9.3
+
+Finishing (``do-finish do-gds`` of FLOW_VARIANT eco) ran by hand as well.
+The base's ECO stage did not run again under commit 07bbf1f, whose check
+change it would have read: its stamp was written by a ``make -n finish``,
+since the stamp's recipe line calls make and make runs such a line even
+with ``-n`` (the dry make printed the stage instead of running it, and
+then wrote the stamp). The base's ``5_route.odb``, ``6_final.def`` and
+``6_final.v`` are those of ``mend-eco-e``'s base stage at ad9650f (same
+checksums as ``mend-base-c``), and its finishing ran again on them with
+the same ``6_final.def`` and ``6_final.v``. That stamp was removed from the
+build folder afterwards, so that the next ``make`` runs the stage.

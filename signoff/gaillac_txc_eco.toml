@@ -33,9 +33,11 @@ layers = ["V7", "M8", "V8", "M9"]
 except = [
   "u_datapath.look_reissue*", "u_datapath.look_alloc_write*", "u_datapath.look_alloc_data*",
   "u_datapath.look_req_address_n*",
-  "_77214_", "_77215_", "_77216_", "_81137_", "_81545_", "_81549_",
+  "_77214_", "_77215_", "_77216_", "_81137_", "_81441_", "_81446_", "_81451_", "_81456_", "_81457_", "_81458_",
+  "_81545_", "_81549_",
+  "_50081_",
 ]
-reason = "the ECO adds the reissue's registers in hn_clk on existing clock leaves and scan chains, and removes the base gates that fed only the old next state of the registers it changes (interface specification, Revision 2: early DBID release)"
+reason = "the ECO adds the reissue's registers in hn_clk on existing clock leaves and scan chains, and removes the base gates that fed only the old next state of the registers it changes (interface specification, Revision 2: early DBID release); the repair on the extracted route resizes _50081_ (OR5x1 to OR5x2), which legalization moves by one site"
 
 # ECO TARGETS
 # Up to 300 cells may be added or moved, and the rule engine's LOOK path,

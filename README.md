@@ -80,10 +80,25 @@ in `mend-base-b` and again in `mend-base-c`. Our checks, `make xprop`,
 database. Its ECO stage swapped 4 cells to SLVT and added 1, and routed 10
 nets in one attempt.
 
-Revision 2 of this layout is not signed off yet. A sign-off trial on a
-repaired route of commit cdfda21 (`eco-trial`, not a build of `make`) gave
-SIGNOFF FAIL, and each of its misses now has a mend in the tree, listed in
-`runs/three_faults.rst`:
+Revision 2 of this layout gave SIGNOFF PASS in run `mend-eco-e` (30
+checks; the record rows of revision 2 in `runs/signoff.csv` renewed with
+`--record`), and `make eco-checks`, `make eco-cdc` and the hand-off views'
+checks (`make views FLOW_VARIANT=eco`) pass on its final database. Its
+database was not made by one `make`: `make eco-db` at commit ad9650f ran
+the base's ECO stage and revision 2's stage up to its fifth route attempt,
+the session ended during the third attempt's check, and the sessions after
+it were run by hand with the commands that `make -n eco-patch` prints, on
+the same build folder. The stage then ended at its limit of five
+attempts, with a corner-spacing marker that the router had laid again at
+the same place; from commit 07bbf1f such a marker's other nets lose their
+wires too and the stage allows eight attempts, and the stage went on by
+hand from the fifth attempt's check, as that commit's make prints it, to
+the finished database (`runs/three_faults.rst`). A `make eco-db` from the
+start at this commit, and a release build in a new clone, have not run.
+
+The earlier sign-off trial on a repaired route of commit cdfda21
+(`eco-trial`, not a build of `make`) gave SIGNOFF FAIL, and each of its
+misses has a mend in the tree:
 
 - The register `u_rule_engine.rule_vector[3][11]` differed from revision
   2's RTL (equiv, rtl). Cause: a false leaf in `eco/cone_copy.py`, an ECO
@@ -96,22 +111,28 @@ SIGNOFF FAIL, and each of its misses now has a mend in the tree, listed in
   pins over the slew limit, where the stage's repair had read +5.2 and
   +8.9 ps on placement estimates. The stage now repairs revision 2 once
   more on the extraction of its verified route (`eco_post.tcl`) and routes
-  only the nets of what that repair changed. On the trial's route (run
-  `post-trial`, a scratch copy) that gave +3.3 ps at SS, +9.0 ps at FF and
-  no slew violation after the new route was verified.
+  only the nets of what that repair changed. In `mend-eco-e` the route
+  read -24.3 ps at SS, +1.5 ps at FF and 15 slew pins before that repair,
+  and +0.7 ps and +9.3 ps with none after it.
 - Two corner-spacing markers lay between new flops and held nets, which the
-  stage's route check did not count. It counts them now (run
-  `verify-cells`, on the trial's route).
-- The record rows of revision 2 are renewed with its next sign-off.
+  stage's route check did not count. It counts them now.
 
-A route attempt that the router leaves with markers is now repaired from
-itself as well, instead of starting again from the placed database.
-`make eco-db` with these changes (run `mend-eco-d`, from commit ea5a0a6)
-stopped in the repair of its first route, at one router marker after 53
-iterations; route attempts now end at iteration 30 and leave their
-markers to a repair, and `make eco-db` from commit ad9650f (run
-`mend-eco-e`) had not finished when this was written
-(`runs/three_faults.rst`). The miss stands in `signoff/pending`.
+| target (revision 2, `mend-eco-e`) | specification | measured |
+| --- | --- | --- |
+| cells added or moved | at most 300 | 216 by sign-off's count: 215 added, 1 moved, 14 removed (the stage: 207 added, 12 removed by the patch and its repair; 8 added and 3 resized by the repair on the extracted route, one of them moved one site) |
+| `hn_clk` setup at SS | 1.111 ns | +0.7 ps (func), +343.8 ps (shift) |
+| setup at TT, FF (func) | met | +182.5 ps, +246.6 ps |
+| hold at SS, TT, FF | goal 6 ps | func +26.9, +17.1, +9.3 ps; shift +27.6, +17.1, +9.3 ps |
+| clock tree through the ECO | wiring kept | 379 clock nets as at the stage's start, 8 leaves excepted; no new clearance violation |
+| route | clean | 6 attempts for the patch, 3 for the repair on the extracted route; verified, sign-off's routing check passed |
+| SLVT share | at most 35% | 12.9% |
+
+The timing rows are the stage's own per-corner sessions on the final
+extraction (`5_6_eco_after_corners.tsv`); sign-off's slow-corner setup
+and fast-corner hold were +0.7 and +9.3 ps. The frozen-placement check of
+revision 2's sign-off configuration lists the cells that the patch removes
+and the one cell (`_50081_`, OR5x1 to OR5x2) that the repair on the
+extracted route resized and legalization moved by one site.
 
 ## Targets
 
@@ -250,17 +271,24 @@ Closed:
 
 Open:
 
-- Revision 2 of this layout is not signed off: its trial `eco-trial` gave
-  SIGNOFF FAIL, and `make eco-db` with the mends above has not completed
-  (`mend-eco-d` stopped in its route, `mend-eco-e` had not finished when
-  this was written). Then sign-off with the record
-  renewed, `make eco-checks`, views, and a release build in a new clone
-  (`make -j2 signoff`, then `--release`). In `mend-eco-d` revision 2's
-  stage spent 52 minutes up to the end of its first route attempt and
-  2 h 20 min in the repair of that route without reaching the check; the
-  repair on the extracted route with its own route attempts comes after
-  (run `post-trial` needed three attempts for 63 nets, on four threads
-  beside another run).
+- Revision 2 of this layout is signed off on a database that the ECO stage
+  made partly by hand (above): a `make eco-db` from the start at this
+  commit, a release build in a new clone (`make -j2 signoff`, then
+  `--release`) and views' fault checks on it have not run. Revision 2's
+  stage in `mend-eco-e` spent 2 h 35 min to the end of its patch's second
+  route attempt (the first left 334 router violations, the second 1 after
+  30 iterations), and nine route attempts in all; the router three times ended
+  an attempt at iteration 30 with one violation left, and laid one corner-spacing
+  marker again at the same place, which it does not count.
+- The base's ECO stage has not run under commits 07bbf1f and later, whose
+  route check it reads; its results are those of commit ad9650f (run
+  `mend-eco-e`, identical to `mend-base-c`'s).
+- `make eco-insert-fault` (part of `make eco-signoff`) stops before its
+  case on this base: the base net that the service insertion replaces is
+  no longer named `u_rule_engine.served_rsp` in the base's final netlist,
+  and the case finds the net by that name. The inserted-net check was seen
+  to refuse its bad base at commit 5048231, on an earlier base, and not on
+  this one.
 - Revision 2's bench does not reach the input at which the false leaf above
   showed (an early release whose reissue rule 11 judges); the weakness is
   listed in `doc/verification.rst`.
