@@ -412,9 +412,8 @@ Bench runs are named by their plusargs (``+test=NAME``) in ``design.json``.
        base; on the routed base the leaf proof refused one leaf (201 added,
        12 removed, runs ``mend-eco-d`` and ``mend-eco-e``); ``make
        eco-insert-fault`` (a base that reads the service through a second
-       copy of its logic was refused at commit 5048231; on the current base
-       the case stops before it is made, since the base's final netlist no
-       longer names ``served_rsp``); ``make eco-leaf-fault``; revision 2's
+       copy of its logic is refused, on this base through the net
+       ``_18218_`` that the cone data names); ``make eco-leaf-fault``; revision 2's
        sign-off ``goals``, ``equiv`` and ``rtl`` (run ``mend-eco-e``)
    * - R32
      - high

@@ -173,12 +173,10 @@ reason:
   by rule 11). The cause was a false leaf in ``eco/cone_copy.py``'s
   matching, which every leaf's proof now refuses (``make
   eco-leaf-fault``).
-- ``make eco-insert-fault`` makes its bad base by finding the replaced
-  service net by its name, ``u_rule_engine.served_rsp``, in the base's
-  final netlist. The current base's final netlist no longer has that name,
-  so the case stops before it is made and the target fails: the
-  inserted-net check was seen to refuse a bad base only at commit 5048231,
-  on an earlier base.
+- ``make eco-insert-fault`` takes the replaced service net from the cone
+  data of the last patch (``make eco-cone`` or ``make eco-db`` must have
+  run), since the base's final netlist does not keep the RTL's name
+  ``served_rsp``; without that data it fails.
 
 Four-state check
 ----------------

@@ -140,8 +140,15 @@ eco-spares: eco-cone
 eco-leaf-fault:
 	python3 tests/cases/eco/leaf_fault.py --liberty $(ECO_LIBERTY) --out build/eco_leaf_fault
 
+# The base net that the service insertion replaces is read from the cone
+# data of the last patch (eco-cone), since the base's final netlist need not
+# keep the RTL's name for it.
+INSERT_FAULT_NET = $(shell awk '$$3 == "{u_datapath.u_rule_engine.served_rsp}" {gsub(/[{}]/, "", $$4); print $$4; exit}' \
+	$(ECO_CONE) 2>/dev/null)
+
 eco-insert-fault: eco-synth
-	python3 tests/cases/eco/insert_fault.py --base $(ECO_BASE_NETLIST) --net u_datapath.u_rule_engine.served_rsp \
+	@[ -n "$(INSERT_FAULT_NET)" ] || { echo "insert-fault: no move of served_rsp in $(ECO_CONE); run make eco-cone first"; exit 1; }
+	python3 tests/cases/eco/insert_fault.py --base $(ECO_BASE_NETLIST) --net $(INSERT_FAULT_NET) \
 		--out build/eco_insert_fault -- --eco $(ECO_SYNTH) --liberty $(ECO_LIBERTY) \
 		--insert $(ECO_INSERTS) --correlated $(ECO_CORRELATED)
 

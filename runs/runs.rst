@@ -961,10 +961,12 @@ estimates.
        2's route in five attempts (router 334, 1, 0, 1, 0 violations; the
        check after attempt 3 found 16 markers, after attempt 5 five, one of
        them at attempt 3's place); stage ended at its attempt limit;
-       continued from 07bbf1f (three-faults record)
-     - +5.2 (SS, estimate)
-     -
-     - +8.9 (FF, estimate)
+       continued by hand from 07bbf1f: attempt 6 verified, repair on the
+       extracted route routed in 3 attempts; finished; SIGNOFF PASS
+       (30 checks)
+     - +0.7 (SS)
+     - 0
+     - +9.3 (FF)
      -
      -
      -

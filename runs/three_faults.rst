@@ -560,7 +560,7 @@ session logs:
      - clean (501 s)
      - 5 markers (3 places), no net near a trunk; 1 net released
 
-The session ended during attempt 3's check; the check and the sessions
+The run stopped during attempt 3's check; the check and the sessions
 after it were then run by hand, with the commands that ``make -n
 eco-patch`` prints for them, on the same build folder and from the same
 commit. After attempt 5 the stage ended, at its limit of five attempts.
@@ -645,5 +645,16 @@ with ``-n`` (the dry make printed the stage instead of running it, and
 then wrote the stamp). The base's ``5_route.odb``, ``6_final.def`` and
 ``6_final.v`` are those of ``mend-eco-e``'s base stage at ad9650f (same
 checksums as ``mend-base-c``), and its finishing ran again on them with
-the same ``6_final.def`` and ``6_final.v``. That stamp was removed from the
-build folder afterwards, so that the next ``make`` runs the stage.
+the same ``6_final.def`` and ``6_final.v``. That stamp was then removed,
+and ``make finish`` at commit bd15010 ran the base's ECO stage with the new
+check: verified in one attempt, and the same ``5_route.odb`` (checksum
+38add42f...). A dry run no longer writes a stamp (commit 4d6aa06).
+
+``make eco-insert-fault`` stopped before its case on this base: the base's
+final netlist, written by OpenROAD, no longer names ``served_rsp`` and
+closes each cell after its last pin, where the case looked for the name
+and for Yosys's layout. It now takes the replaced base net from the cone
+data of the patch (``_18218_``, which one buffer drives on to its loads)
+and reads both layouts; on this base the case moved the load ``_87222_``
+onto a second copy of the net's driver, and ``cone_copy.py`` refused the
+patch (13 inputs keep the replaced function).

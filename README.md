@@ -83,10 +83,12 @@ nets in one attempt.
 Revision 2 of this layout gave SIGNOFF PASS in run `mend-eco-e` (30
 checks; the record rows of revision 2 in `runs/signoff.csv` renewed with
 `--record`), and `make eco-checks`, `make eco-cdc` and the hand-off views'
-checks (`make views FLOW_VARIANT=eco`) pass on its final database. Its
+checks (`make views FLOW_VARIANT=eco`) pass on its final database, as
+does `make eco-insert-fault`, whose case now finds the replaced base net
+in the patch's cone data. Its
 database was not made by one `make`: `make eco-db` at commit ad9650f ran
 the base's ECO stage and revision 2's stage up to its fifth route attempt,
-the session ended during the third attempt's check, and the sessions after
+the run stopped during the third attempt's check, and the sessions after
 it were run by hand with the commands that `make -n eco-patch` prints, on
 the same build folder. The stage then ended at its limit of five
 attempts, with a corner-spacing marker that the router had laid again at
@@ -280,15 +282,6 @@ Open:
   30 iterations), and nine route attempts in all; the router three times ended
   an attempt at iteration 30 with one violation left, and laid one corner-spacing
   marker again at the same place, which it does not count.
-- The base's ECO stage has not run under commits 07bbf1f and later, whose
-  route check it reads; its results are those of commit ad9650f (run
-  `mend-eco-e`, identical to `mend-base-c`'s).
-- `make eco-insert-fault` (part of `make eco-signoff`) stops before its
-  case on this base: the base net that the service insertion replaces is
-  no longer named `u_rule_engine.served_rsp` in the base's final netlist,
-  and the case finds the net by that name. The inserted-net check was seen
-  to refuse its bad base at commit 5048231, on an earlier base, and not on
-  this one.
 - Revision 2's bench does not reach the input at which the false leaf above
   showed (an early release whose reissue rule 11 judges); the weakness is
   listed in `doc/verification.rst`.
