@@ -317,9 +317,9 @@ Open:
 - In release 1.1 the macro clock's delay stages named a cell and its net
   alike, and the finish stage renamed the net. The source now gives the
   nets names of their own (used from run `base-2` on).
-- CI takes longer than its aim of 20 minutes: `.ci/run` took 2,435 s at
-  1d8179c in a new clone with an empty HOME, at the lowest priority beside
-  revision 2's ECO route (1,346 s at 5264cc8 beside the base's detailed
+- CI takes longer than its aim of 20 minutes: `.ci/run` passed in 1,375 s
+  at 0a4c5c1 in a new clone with an empty HOME, at the lowest priority on
+  an otherwise idle machine (2,435 s at 1d8179c beside revision 2's ECO
   route). Its longest lane is synthesis and placement.
 - A full `make -j2 signoff` now takes about 6 h 40 min, most of it detailed
   routing (130 minutes) and the ECO routes.
