@@ -13,18 +13,19 @@ file macros.
 
 ![Routed design at 96 entries](runs/routed.png)
 
-The routed base of release 1.1 (run `release-1.1`), drawn by `make
-picture-routed` without the supply nets: the wire use of each pair of
-signal layers, and the clock nets with the 33 trunks that carry the
-non-default rule. The ten 128-deep macros stand along the north edge above
-their taps, the two log macros in the north-east corner, and the logic
-fills the band below them. `runs/eco.png` (`make picture-eco`) shows the
-cells and nets that revision 2 of release 1.1 changed over the base; of
-the clock nets only the three leaves that gain a flop are among them.
-`runs/units.png` shows the placement coloured by unit (release 1.0's
-placement, which release 1.1 keeps), and `runs/ir_VDD.png` and
-`runs/ir_VSS.png` the static IR drop of the closing run `signoff-96e`,
-whose figures release 1.1 repeats.
+The routed base of this layout (run `mend-clone`, whose routed database,
+final DEF and netlist have the checksums of `mend-base-c`'s), drawn by `make picture-routed` without the
+supply nets: the wire use of each pair of signal layers, and the clock nets
+with the 33 trunks that carry the non-default rule. The ten 128-deep macros
+stand along the north edge above their taps, the two log macros in the
+north-east corner, and the logic fills the band below them.
+`runs/units.png` (`make picture-units`) shows this layout's placement
+coloured by unit, and `runs/ir_VDD.png` and `runs/ir_VSS.png` (`make
+picture-ir`) the static IR drop of each rail from the base's sign-off in
+`mend-clone` (1.95% and 2.25% worst). `runs/eco.png` (`make picture-eco`)
+shows the cells and nets that revision 2 of release 1.1 changed over that
+release's base, not this layout's; of the clock nets only the three leaves
+that gain a flop are among them.
 
 ## This layout: three faults mended
 
