@@ -971,6 +971,21 @@ estimates.
      -
      -
      - `three-faults`_
+   * - mend-clone
+     - 96
+     - make -j2 signoff in a new clone of ac5c959 with an empty build
+       folder: the base equal to mend-base-c (same routed database, DEF
+       and netlist), SIGNOFF PASS (29 checks), checks, xprop, cdc, views
+       and views-faults pass; revision 2's stage made mend-eco-e's patch and its
+       first three route attempts (334, 1, 0 router violations); not
+       finished when recorded
+     - +5.2 (SS)
+     - 0
+     - +8.9 (FF)
+     - 0
+     - 0
+     - 6,911.5
+     - `three-faults`_
 
 .. _trial-128: trial_128.rst
 .. _place-96: place_96.rst

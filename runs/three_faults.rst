@@ -658,3 +658,39 @@ data of the patch (``_18218_``, which one buffer drives on to its loads)
 and reads both layouts; on this base the case moved the load ``_87222_``
 onto a second copy of the net's driver, and ``cone_copy.py`` refused the
 patch (13 inputs keep the replaced function).
+
+Both revisions from a new clone (``mend-clone``)
+------------------------------------------------
+
+The build folder of ``mend-eco-e`` was lost with its machine. A new clone
+of commit ac5c959, with an empty build folder, ran ``make -j2 signoff
+SIGNOFF_JOBS=4`` from 21:38 (ORFS on four threads, routing and the ECO
+routes on fourteen, sign-off on four).
+
+The base: synthesis to the end of global route in 45 minutes, detailed
+routing 102 minutes (22:23 to 00:05), its ECO stage 19 minutes in one
+attempt, verified, and finishing to 00:32. ``5_route.odb``, ``6_final.def``
+and ``6_final.v`` have the checksums of ``mend-base-c``'s (38add42f...,
+442a80f8..., 28bf291b...). Sign-off: SIGNOFF PASS, 29 checks (lock,
+frozen, antenna, levels and faults not applicable; the clone has no lock
+copy beside it), the record 17 of 17; every figure as in ``mend-base-b``
+(setup +5.2 ps at SS, hold +8.9 ps at FF, 113.06 mW, IR drop 2.25%). Our
+checks, ``make xprop`` and ``make cdc`` pass. ``make views``: the abstract's
+702 pins, the edge strip, and 1,664 model arcs at each corner within 1 ps;
+``make views-faults``: each of the 8 bad views and abstracts failed its
+check. ``runs/routed.png``, ``runs/units.png`` and the IR pictures are
+drawn from this run.
+
+Revision 2's stage made the same patch and repair as ``mend-eco-e``
+(FLW-0095: 201 cells added, 46 registers, 12 removed; FLW-0070: 207 added,
+12 removed, 11 Vt swaps; 522 nets to route). Its first route attempt left
+334 violations after iteration 6 (00:53 to 01:26), as in ``mend-eco-e``.
+Its second attempt, a repair of the first's route (119 nets changed by
+the ECO routed afresh), left one violation (01:31 to 02:52; 7 held nets
+released for the next), and the third routed clean (02:53 to 02:58), as
+in ``mend-eco-e``. The check of the third attempt was running when this
+record was written (03:10): by then it had reported 9 candidate markers,
+among them the two corner spacings between ``_02335_`` and ``net9446`` and
+the new flops ``look_req_address_n[33]`` and ``[36]`` that sign-off had
+found on ``eco-trial``. The run goes on in the same session; its later
+attempts, finishing and revision 2's sign-off are not part of this record.

@@ -96,8 +96,14 @@ attempts, with a corner-spacing marker that the router had laid again at
 the same place; from commit 07bbf1f such a marker's other nets lose their
 wires too and the stage allows eight attempts, and the stage went on by
 hand from the fifth attempt's check, as that commit's make prints it, to
-the finished database (`runs/three_faults.rst`). A `make eco-db` from the
-start at this commit, and a release build in a new clone, have not run.
+the finished database (`runs/three_faults.rst`). In run `mend-clone`, a
+new clone of ac5c959 with an empty build folder, `make -j2 signoff`
+rebuilt the base with the checksums of `mend-base-c`'s routed database,
+DEF and netlist and SIGNOFF PASS (29 checks; the lock check needs the lock
+copy beside the clone), and our checks, `make views` and `make
+views-faults` passed on it; revision 2's stage made the same patch as
+`mend-eco-e` and the same first three route attempts, and had not
+finished when this README was written.
 
 The earlier sign-off trial on a repaired route of commit cdfda21
 (`eco-trial`, not a build of `make`) gave SIGNOFF FAIL, and each of its
@@ -275,9 +281,11 @@ Closed:
 Open:
 
 - Revision 2 of this layout is signed off on a database that the ECO stage
-  made partly by hand (above): a `make eco-db` from the start at this
-  commit, a release build in a new clone (`make -j2 signoff`, then
-  `--release`) and views' fault checks on it have not run. Revision 2's
+  made partly by hand (above): a `make eco-db` that runs from the start to
+  a signed-off revision 2, a release build (`make -j2 signoff` in a new
+  clone, then `--release`) and the views' fault checks on revision 2 have
+  not completed; `mend-clone` reached revision 2's third route attempt
+  (above). Revision 2's
   stage in `mend-eco-e` spent 2 h 35 min to the end of its patch's second
   route attempt (the first left 334 router violations, the second 1 after
   30 iterations), and nine route attempts in all; the router three times ended
@@ -322,8 +330,13 @@ Open:
   at 0a4c5c1 in a new clone with an empty HOME, at the lowest priority on
   an otherwise idle machine (2,435 s at 1d8179c beside revision 2's ECO
   route). Its longest lane is synthesis and placement.
-- A full `make -j2 signoff` now takes about 6 h 40 min, most of it detailed
-  routing (130 minutes) and the ECO routes.
+- A full `make -j2 signoff` is not expected to end within one eight-hour
+  session: the base took 2 h 54 min from an empty build folder to GDS in `mend-clone`
+  (detailed routing 102 minutes), and the build reached the end of
+  revision 2's third route attempt of six, of the nine in its stage, 5 h
+  20 min after its start; in `mend-eco-e` that stage's attempts ran from
+  09:50 to past 15:17. The ECO stage has one stamp, so a stopped run
+  starts it again from its beginning.
 - Known weaknesses, R17 among them, are listed in `doc/verification.rst`.
 
 ## Using it
