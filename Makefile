@@ -59,7 +59,22 @@ picture-routed: finish
 	set -o pipefail; openroad -python -exit -threads 1 scripts/routing_picture.py routed \
 		--odb $(FLOW_RESULTS)/6_final.odb --png $(ROUTED_PICTURE) 2>&1 | grep -v '^swig/python'
 
-ci: mutants coverage xprop cdc cdc-fault eco-bench eco-xprop eco-cdc pin-map-faults place early check-floorplan
+# The ECO stage, stopped in one of its sessions and started again, ends as
+# without a stop; with a step command that forgets the recorded outcomes
+# the same test must fail.
+.PHONY: eco-resume-test eco-resume-fault
+
+eco-resume-test:
+	bash tests/cases/eco/resume/run.sh build/eco_resume_test
+
+eco-resume-fault:
+	@if bash tests/cases/eco/resume/run.sh build/eco_resume_fault tests/cases/eco/resume/eco_step_noreplay.sh; then \
+		echo "eco-resume-fault: the test passed a step command that forgets outcomes"; exit 1; \
+	fi
+	@echo "eco-resume-fault: the bad step command was caught, as it must be"
+
+ci: mutants coverage xprop cdc cdc-fault eco-bench eco-xprop eco-cdc pin-map-faults eco-resume-test eco-resume-fault \
+	place early check-floorplan
 
 # SIGN-OFF
 # The IR-drop feed points follow the power grid of the floorplan; sign-off

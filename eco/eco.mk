@@ -93,7 +93,8 @@ ECO_CORRELATED := '*u_addr_match.g_hash*.stored*=14' '*u_addr_match.g_copy*.even
 ORFS_ECO = $(ORFS) FLOW_VARIANT=$(ECO_VARIANT)
 ECO_DB_INPUTS := $(STAMPS)/eco $(STAMPS)/finish $(STAMPS)/eco_synth eco/cone_copy.py eco/netlist_patch.tcl \
 	eco/spare_sites.tcl eco/spare_map.py eco/spare_patch.tcl constraints/gaillac_txc.sdc \
-	$(sort $(wildcard flow/scripts/eco*.tcl)) flow/scripts/eco_corners.sh flow/scripts/final_pre.tcl
+	$(sort $(wildcard flow/scripts/eco*.tcl)) flow/scripts/eco_corners.sh flow/scripts/eco_step.sh \
+	flow/scripts/eco_checkpoint.sh flow/scripts/final_pre.tcl flow/flow.mk eco/eco.mk
 ECO_DB_SETTINGS := $(call config_section,ECO); $(call config_section,FINISHING); echo $(ECO_METHOD) $(ECO_INSERTS) $(ECO_CORRELATED) $(ECO_LATE_NETS)
 
 ifeq ($(ECO_METHOD),metal)
@@ -109,8 +110,12 @@ endif
 
 .PHONY: eco-db eco-db-run eco-cone eco-spares eco-signoff eco-checks
 
+# The stage's hash names its checkpoints (flow/scripts/eco_step.sh): a
+# stage stopped part way and started again with the same inputs resumes
+# after its last finished session or route attempt.
 eco-db: eco-synth finish
-	$(call run_command,eco_db,$(ECO_DB_INPUTS),$(ECO_DB_SETTINGS),$(ECO_RESULTS)/6_final.gds,$(MAKE) --no-print-directory eco-db-run)
+	$(call run_command,eco_db,$(ECO_DB_INPUTS),$(ECO_DB_SETTINGS),$(ECO_RESULTS)/6_final.gds,\
+		ECO_STAGE_HASH=$$hash $(MAKE) --no-print-directory eco-db-run)
 
 eco-cone:
 	@mkdir -p $(ECO_DATA)
@@ -155,12 +160,23 @@ eco-insert-fault: eco-synth
 eco-db-run: eco-patch
 	$(ORFS_ECO) do-finish do-gds
 
+# Only under eco-db, which gives the stage's hash, are checkpoints kept.
+ECO_CHECKPOINT := $(if $(ECO_STAGE_HASH),$(FLOW_WORK)/checkpoints/$(ECO_VARIANT))
+eco-patch: export ECO_CHECKPOINT := $(ECO_CHECKPOINT)
+eco-patch: export ECO_CHECKPOINT_RESULTS := $(ECO_RESULTS)
+
 eco-patch: $(if $(filter metal,$(ECO_METHOD)),eco-spares,eco-cone)
-	rm -rf $(ECO_RESULTS) $(FLOW_WORK)/logs/asap7/gaillac_txc/$(ECO_VARIANT) $(FLOW_WORK)/reports/asap7/gaillac_txc/$(ECO_VARIANT)
-	mkdir -p $(ECO_RESULTS)
-	cp $(ECO_BASE_ODB) $(ECO_RESULTS)/5_3_fillcell.odb
-	cp $(ECO_BASE_SDC) $(ECO_RESULTS)/5_route.sdc
-	grep -E '^set_(max_delay|false_path) .*first_stage' constraints/gaillac_txc.sdc >> $(ECO_RESULTS)/5_route.sdc
+	status=0; flow/scripts/eco_checkpoint.sh '$(ECO_CHECKPOINT)' $(ECO_RESULTS) || status=$$?; \
+	if [ $$status -eq 1 ]; then \
+		rm -rf $(ECO_RESULTS) $(FLOW_WORK)/logs/asap7/gaillac_txc/$(ECO_VARIANT) \
+			$(FLOW_WORK)/reports/asap7/gaillac_txc/$(ECO_VARIANT) && \
+		mkdir -p $(ECO_RESULTS) && \
+		cp $(ECO_BASE_ODB) $(ECO_RESULTS)/5_3_fillcell.odb && \
+		cp $(ECO_BASE_SDC) $(ECO_RESULTS)/5_route.sdc && \
+		grep -E '^set_(max_delay|false_path) .*first_stage' constraints/gaillac_txc.sdc >> $(ECO_RESULTS)/5_route.sdc; \
+	else \
+		[ $$status -eq 0 ]; \
+	fi
 	$(call eco_sessions,$(ECO_RESULTS),$(ECO_VARIANT),$(ECO_EDIT_SETTINGS),EARLY_RELEASE_MARGIN=0 $(ECO_SESSION_SETTINGS))
 
 # METAL-ONLY TRIAL

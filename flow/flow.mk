@@ -104,23 +104,31 @@ route: grt
 # The detailed router sweeps the whole die twice even for a few nets, so the
 # routing session gets the router's threads. ORFS runs from its own folder,
 # so an edit script is passed with its absolute path.
+# The test of the stage's resumption (make eco-resume-test) gives both
+# commands' doubles.
+ECO_STEP := flow/scripts/eco_step.sh
+ECO_CORNERS := flow/scripts/eco_corners.sh
 ECO_EDITS_ARG = $(if $(ECO_EDITS_TCL),ECO_EDITS_TCL=$(abspath $(ECO_EDITS_TCL)))
 
 # Routing attempts. $(1): the results folder, $(2): the FLOW_VARIANT,
 # $(3): the settings of every session, $(4): the stem of the logs. An
 # attempt that asks for another (5_5_eco_retry) is followed by one, up to
 # eight; any other stop ends the stage. Revision 2 of run mend-eco-e asked
-# for a sixth.
+# for a sixth. Each attempt is one step of eco_step.sh: with a checkpoint
+# folder in ECO_CHECKPOINT, a stage started again with the same inputs
+# resumes after its last finished step (outcome 3: another attempt asked).
 define eco_route_attempts
 for attempt in 1 2 3 4 5 6 7 8; do \
-		rm -f $(1)/5_5_eco_retry; \
-		$(ORFS) FLOW_VARIANT=$(2) $(3) NUM_CORES=$(ROUTE_CORES) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_frames.tcl \
-			RUN_LOG_NAME_STEM=$(4)frames_$$attempt && \
-		$(ORFS) FLOW_VARIANT=$(2) $(3) NUM_CORES=$(ROUTE_CORES) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_droute.tcl \
-			RUN_LOG_NAME_STEM=$(4)route_$$attempt && \
-		$(ORFS) FLOW_VARIANT=$(2) $(3) NUM_CORES=$(ROUTE_CORES) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_verify.tcl \
-			RUN_LOG_NAME_STEM=$(4)verify_$$attempt && break; \
-		[ -f $(1)/5_5_eco_retry ] && [ $$attempt -lt 8 ] || exit 1; \
+		$(ECO_STEP) $(4)attempt_$$attempt "rm -f $(1)/5_5_eco_retry && \
+			$(ORFS) FLOW_VARIANT=$(2) $(3) NUM_CORES=$(ROUTE_CORES) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_frames.tcl \
+				RUN_LOG_NAME_STEM=$(4)frames_$$attempt && \
+			$(ORFS) FLOW_VARIANT=$(2) $(3) NUM_CORES=$(ROUTE_CORES) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_droute.tcl \
+				RUN_LOG_NAME_STEM=$(4)route_$$attempt && \
+			$(ORFS) FLOW_VARIANT=$(2) $(3) NUM_CORES=$(ROUTE_CORES) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_verify.tcl \
+				RUN_LOG_NAME_STEM=$(4)verify_$$attempt" retry; \
+		status=$$?; \
+		[ $$status -eq 0 ] && break; \
+		{ [ $$status -eq 3 ] || [ -f $(1)/5_5_eco_retry ]; } && [ $$attempt -lt 8 ] || exit 1; \
 	done
 endef
 
@@ -128,27 +136,34 @@ endef
 # the second session, $(4): extra settings of every session. With
 # ECO_POST_REPAIR=1 among the settings, the verified route is repaired
 # once more on its own extraction (eco_post.tcl), and the nets of the cells
-# that this repair changed are routed and verified as above.
+# that this repair changed are routed and verified as above. Every session
+# is a step of eco_step.sh, and between steps only files that a step wrote
+# and no later step changes are read.
 define eco_sessions
-	$(ORFS) FLOW_VARIANT=$(2) $(4) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
-	flow/scripts/eco_corners.sh $(1)/5_3_fillcell.odb $(1)/5_4_eco_before.spef $(1)/5_4_eco_before
-	$(ORFS) FLOW_VARIANT=$(2) $(4) $(3) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_apply.tcl RUN_LOG_NAME_STEM=5_5_eco_apply
+	$(ECO_STEP) 5_4_eco "$(ORFS) FLOW_VARIANT=$(2) $(4) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl \
+		RUN_LOG_NAME_STEM=5_4_eco"
+	$(ECO_STEP) 5_4_eco_corners "$(ECO_CORNERS) $(1)/5_3_fillcell.odb $(1)/5_4_eco_before.spef \
+		$(1)/5_4_eco_before"
+	$(ECO_STEP) 5_5_eco_apply "$(ORFS) FLOW_VARIANT=$(2) $(4) $(3) run \
+		RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_apply.tcl RUN_LOG_NAME_STEM=5_5_eco_apply"
 	$(call eco_route_attempts,$(1),$(2),$(4),5_5_eco_)
-	$(ORFS) FLOW_VARIANT=$(2) $(4) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_report.tcl RUN_LOG_NAME_STEM=5_6_eco_report
+	$(ECO_STEP) 5_6_eco_report "$(ORFS) FLOW_VARIANT=$(2) $(4) run \
+		RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_report.tcl RUN_LOG_NAME_STEM=5_6_eco_report"
 	if [ -n "$(filter ECO_POST_REPAIR=1,$(4))" ]; then \
 		for phase in swaps repair; do \
-			$(ORFS) FLOW_VARIANT=$(2) $(4) ECO_POST_PHASE=$$phase run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_post.tcl \
-				RUN_LOG_NAME_STEM=5_6_eco_post_$$phase || exit 1; \
+			$(ECO_STEP) 5_6_eco_post_$$phase "$(ORFS) FLOW_VARIANT=$(2) $(4) ECO_POST_PHASE=$$phase run \
+				RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_post.tcl RUN_LOG_NAME_STEM=5_6_eco_post_$$phase" || exit 1; \
 		done; \
 		if [ -f $(1)/5_5_eco_post_changed ]; then \
 			$(call eco_route_attempts,$(1),$(2),$(4),5_6_eco_post_); \
 		fi; \
 		if [ -f $(1)/5_5_eco_post_changed ] || [ -f $(1)/5_5_eco_post_swapped ]; then \
-			$(ORFS) FLOW_VARIANT=$(2) $(4) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_report.tcl \
-				RUN_LOG_NAME_STEM=5_6_eco_report_post || exit 1; \
+			$(ECO_STEP) 5_6_eco_report_post "$(ORFS) FLOW_VARIANT=$(2) $(4) run \
+				RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_report.tcl RUN_LOG_NAME_STEM=5_6_eco_report_post" || exit 1; \
 		fi; \
 	fi
-	flow/scripts/eco_corners.sh $(1)/5_route.odb $(1)/5_6_eco_after.spef $(1)/5_6_eco_after
+	$(ECO_STEP) 5_6_eco_corners "$(ECO_CORNERS) $(1)/5_route.odb $(1)/5_6_eco_after.spef \
+		$(1)/5_6_eco_after"
 endef
 
 .PHONY: eco-run
