@@ -7,7 +7,12 @@ The chip places one copy beside each of its 64 home nodes. The block is
 in run ``release-1.1`` (SIGNOFF PASS for both revisions, with our own scan,
 clock, SLVT, utilization, clock-wiring and four-state checks passing on
 the same databases). Release 1.1 keeps the RTL, pins, placement and clock
-tree of release 1.0, whose closing run was ``signoff-96e``. These
+tree of release 1.0, whose closing run was ``signoff-96e``. Release 1.1
+carries three faults that the present RTL mends: DAT in does not count
+down SnpRespDataPtl, ``hn_rst_n`` released at a ``cfg_clk`` edge can hang
+an AHB access, and revision 2 checks the reissue of an early DBID release
+against nothing. The base of the mended RTL is signed off; its revision 2
+is not, and no revision 2 database of it is handed off yet (README). These
 notes give what the chip level must provide and what it receives. Port
 behaviour, registers and resets are specified in the interface
 specification, and these notes repeat only what placement, timing, power

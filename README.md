@@ -29,9 +29,10 @@ that gain a flop are among them.
 
 ## This layout: three faults mended
 
-Three faults seen at the ports are mended in RTL, model and testbench, and
-both revisions are laid out again from that RTL (`runs/three_faults.rst`,
-review rows R28 to R32). The base figures below are run `mend-base-b`,
+Three faults seen at the ports are mended in RTL, model and testbench
+(`runs/three_faults.rst`, review rows R28 to R32). The base is laid out
+again from that RTL and signed off; revision 2 of this layout is not
+(below). The base figures below are run `mend-base-b`,
 built from synthesis in an empty build folder at commit 2430faa (later
 commits change revision 2's patch, the ECO stage's sessions for revision
 2, documents and checks; the base's ECO stage and finishing, run again at
@@ -81,71 +82,30 @@ in `mend-base-b` and again in `mend-base-c`. Our checks, `make xprop`,
 database. Its ECO stage swapped 4 cells to SLVT and added 1, and routed 10
 nets in one attempt.
 
-Revision 2 of this layout gave SIGNOFF PASS in run `mend-eco-e` (30
-checks; the record rows of revision 2 in `runs/signoff.csv` renewed with
-`--record`), and `make eco-checks`, `make eco-cdc` and the hand-off views'
-checks (`make views FLOW_VARIANT=eco`) pass on its final database, as
-does `make eco-insert-fault`, whose case now finds the replaced base net
-in the patch's cone data. Its
-database was not made by one `make`: `make eco-db` at commit ad9650f ran
-the base's ECO stage and revision 2's stage up to its fifth route attempt,
-the run stopped during the third attempt's check, and the sessions after
-it were run by hand with the commands that `make -n eco-patch` prints, on
-the same build folder. The stage then ended at its limit of five
-attempts, with a corner-spacing marker that the router had laid again at
-the same place; from commit 07bbf1f such a marker's other nets lose their
-wires too and the stage allows eight attempts, and the stage went on by
-hand from the fifth attempt's check, as that commit's make prints it, to
-the finished database (`runs/three_faults.rst`). In run `mend-clone`, a
-new clone of ac5c959 with an empty build folder, `make -j2 signoff`
-rebuilt the base with the checksums of `mend-base-c`'s routed database,
-DEF and netlist and SIGNOFF PASS (29 checks; the lock check needs the lock
-copy beside the clone), and our checks, `make views` and `make
-views-faults` passed on it; revision 2's stage made the same patch as
-`mend-eco-e` and the same first three route attempts, and had not
-finished when this README was written.
+Revision 2 of this layout is not signed off. The requirements sign off a
+revision when one `make signoff` run from a clean checkout builds it and
+gives SIGNOFF PASS, and no such run has finished revision 2 of this RTL.
+Run `mend-resume` (`make -j2 signoff SIGNOFF_JOBS=4` in a new clone of
+5d2205d with an empty build folder) is that run; where it stands is in
+`signoff/pending` and `runs/three_faults.rst`. Its ECO stage resumes
+after a stop: each session and route attempt leaves a checkpoint of the
+stage's results, and the same `make` at the same commit on the same build
+folder goes on after the last finished one (`make eco-resume-test`).
+A database of revision 2 made partly by hand (`mend-eco-e`) passed
+sign-off as a trial only and was lost with its machine; its figures are
+in the run record, not here.
 
-The earlier sign-off trial on a repaired route of commit cdfda21
-(`eco-trial`, not a build of `make`) gave SIGNOFF FAIL, and each of its
-misses has a mend in the tree:
-
-- The register `u_rule_engine.rule_vector[3][11]` differed from revision
-  2's RTL (equiv, rtl). Cause: a false leaf in `eco/cone_copy.py`, an ECO
-  net that equals the base's own next state of that register except under
-  the early release, which random simulation words never reach. Every leaf
-  is now proved equal to its ECO net with yosys, and a leaf whose proof
-  fails is refused (`make eco-leaf-fault`); on this base one leaf is
-  refused and the patch copies 148 cells instead of 147.
-- Setup was -29.4 ps at SS and hold +1.4 ps at FF after routing, with 11
-  pins over the slew limit, where the stage's repair had read +5.2 and
-  +8.9 ps on placement estimates. The stage now repairs revision 2 once
-  more on the extraction of its verified route (`eco_post.tcl`) and routes
-  only the nets of what that repair changed. In `mend-eco-e` the route
-  read -24.3 ps at SS, +1.5 ps at FF and 15 slew pins before that repair,
-  and +0.7 ps and +9.3 ps with none after it.
-- Two corner-spacing markers lay between new flops and held nets, which the
-  stage's route check did not count. It counts them now.
-
-| target (revision 2, `mend-eco-e`) | specification | measured |
-| --- | --- | --- |
-| cells added or moved | at most 300 | 216 by sign-off's count: 215 added, 1 moved, 14 removed (the stage: 207 added, 12 removed by the patch and its repair; 8 added and 3 resized by the repair on the extracted route, one of them moved one site) |
-| `hn_clk` setup at SS | 1.111 ns | +0.7 ps (func), +343.8 ps (shift) |
-| setup at TT, FF (func) | met | +182.5 ps, +246.6 ps |
-| hold at SS, TT, FF | goal 6 ps | func +26.9, +17.1, +9.3 ps; shift +27.6, +17.1, +9.3 ps |
-| clock tree through the ECO | wiring kept | 379 clock nets as at the stage's start, 8 leaves excepted; no new clearance violation |
-| route | clean | 6 attempts for the patch, 3 for the repair on the extracted route; verified, sign-off's routing check passed |
-| SLVT share | at most 35% | 12.9% |
-
-The timing rows are the stage's own per-corner sessions on the final
-extraction (`5_6_eco_after_corners.tsv`); sign-off's slow-corner setup
-and fast-corner hold were +0.7 and +9.3 ps. The frozen-placement check of
-revision 2's sign-off configuration lists the cells that the patch removes
-and the one cell (`_50081_`, OR5x1 to OR5x2) that the repair on the
-extracted route resized and legalization moved by one site.
+The last revision 2 that `make` built and signed off is release 1.1's
+(commit b9f490c, below). It carries all three faults: DAT in does not
+count down SnpRespDataPtl, `hn_rst_n` released at a `cfg_clk` edge can
+hang an AHB access, and the reissue of an early DBID release is checked
+against nothing, so an address hazard, a completion to the wrong
+requester and a completion of the wrong kind pass without a record.
 
 ## Targets
 
-Both revisions of release 1.1 are signed off, and release 1.1 is commit b9f490c. In a new
+Both revisions of release 1.1 are signed off, and release 1.1 is commit
+b9f490c; it carries the three faults that this layout mends (above). In a new
 clone at that commit, with an empty `build/`, one `make -j2 signoff` (run
 `release-1.1`, 6 h 40 min) built both revisions from the RTL to GDS and gave
 SIGNOFF PASS for the base (29 checks) and for revision 2 (30
@@ -251,8 +211,8 @@ Closed:
   access point, then one marker and one net too near a trunk found by the
   verification), and the router ended with no violation by its own count
   (`runs/release_1_1.rst`).
-- `make signoff` on a fresh clone: SIGNOFF PASS for both revisions, and our
-  checks pass on each final database: scan shift through all eight
+- `make signoff` on a fresh clone of release 1.1: SIGNOFF PASS for both
+  revisions, and our checks pass on each final database: scan shift through all eight
   chains, `hn_clk` insertion and skew per corner, SLVT share, utilization,
   the clock wiring against the ECO stage's start, and the four-state
   check, each failing on its bad inputs (`make check-faults`, 19 of 19 in
@@ -273,24 +233,23 @@ Closed:
   patches in `eco/`, its own sign-off configuration; bench, coverage and
   mutants pass on it (`runs/eco_revision.rst`). `make eco-db` makes its
   database from the base's routed database through the ECO stage, and
-  `make signoff` builds and signs off both revisions. In release 1.1 it
+  `make signoff` builds and signs off both revisions; it did so for
+  release 1.1, not yet for this layout. In release 1.1 it
   adds 122 cells and moves none, its route took two attempts (a pin
   without access point, then verified), and the router ended with no
   violation by its own count.
 
 Open:
 
-- Revision 2 of this layout is signed off on a database that the ECO stage
-  made partly by hand (above): a `make eco-db` that runs from the start to
-  a signed-off revision 2, a release build (`make -j2 signoff` in a new
-  clone, then `--release`) and the views' fault checks on revision 2 have
-  not completed; `mend-clone` reached revision 2's third route attempt
-  (above). Revision 2's
-  stage in `mend-eco-e` spent 2 h 35 min to the end of its patch's second
-  route attempt (the first left 334 router violations, the second 1 after
-  30 iterations), and nine route attempts in all; the router three times ended
-  an attempt at iteration 30 with one violation left, and laid one corner-spacing
-  marker again at the same place, which it does not count.
+- Revision 2 of this layout is not signed off (`signoff/pending`), and no
+  revision 2 database of the mended RTL exists to hand off; release 1.1's
+  (b9f490c) carries the three faults. Run `mend-resume` at 5d2205d is
+  building it; a release build (`--release`) and the views' checks on
+  revision 2 wait for it. Revision 2's stage is slow: in `mend-eco-e` it
+  took six route attempts for the patch (the first left 334 router
+  violations, the second one after 30 iterations in 81 to 89 minutes) and
+  three for the repair on the extracted route, and the router laid one
+  corner-spacing marker again at the same place, which it does not count.
 - Revision 2's bench does not reach the input at which the false leaf above
   showed (an early release whose reissue rule 11 judges); the weakness is
   listed in `doc/verification.rst`.
@@ -331,12 +290,13 @@ Open:
   an otherwise idle machine (2,435 s at 1d8179c beside revision 2's ECO
   route). Its longest lane is synthesis and placement.
 - A full `make -j2 signoff` is not expected to end within one eight-hour
-  session: the base took 2 h 54 min from an empty build folder to GDS in `mend-clone`
-  (detailed routing 102 minutes), and the build reached the end of
-  revision 2's third route attempt of six, of the nine in its stage, 5 h
-  20 min after its start; in `mend-eco-e` that stage's attempts ran from
-  09:50 to past 15:17. The ECO stage has one stamp, so a stopped run
-  starts it again from its beginning.
+  session: the base took 2 h 54 min from an empty build folder to GDS in
+  `mend-clone` (detailed routing 102 minutes), and that build reached the
+  end of revision 2's third route attempt, of the nine in its stage, 5 h
+  20 min after its start. A run stopped and started again at the same
+  commit on the same build folder keeps every finished stage and, in
+  revision 2's ECO stage, every finished session and route attempt; a
+  build folder lost with its machine starts from nothing.
 - Known weaknesses, R17 among them, are listed in `doc/verification.rst`.
 
 ## Using it
@@ -366,10 +326,11 @@ Open:
 | `make eco-insert-fault` | the inserted-net check of the patch on a base that reads the replaced service through a second copy, which it must refuse |
 | `make eco-leaf-fault` | the leaf proof of the patch (`eco/cone_copy.py`) on two small netlists with a net that equals a port on random words only, which it must refuse, and without yosys, where it must stop; in CI |
 | `make eco-trial` | revision 2's metal-only patch on a copy of the routed base (`TRIAL_START` names another routed database), routed and timed per corner by the ECO stage's sessions, with the changed registers' setup and hold at SS; no finishing |
+| `make eco-resume-test`, `make eco-resume-fault` | the ECO stage's sessions with doubles of ORFS, stopped in eight places and started again, must end as without a stop; with a step command that forgets outcomes the test must fail; in CI |
 | `make eco-verify-fault` | the ECO route's verification on a copy of the base's verified ECO database with one cell moved onto its neighbour, which it must refuse |
 | `make eco-signoff`, `make eco-checks` | sign-off of revision 2 alone, and our checks on its final database |
 | `make eco-path` | worst setup and hold at SS into the registers that revision 2 changes and into the rule engine, on both revisions |
-| `make ci` | mutants, coverage, xprop, cdc and cdc-fault, revision 2's bench, xprop and cdc, the pin-map faults, place, early, check-floorplan |
+| `make ci` | mutants, coverage, xprop, cdc and cdc-fault, revision 2's bench, xprop and cdc, the pin-map faults, the ECO stage's resumption test and its fault, place, early, check-floorplan |
 | `python3 scripts/design_json.py` | writes `design.json` (generated; edit the script, not the file) |
 
 CI runs `.ci/run`, which checks the tools and runs the targets of `make ci`
