@@ -414,9 +414,9 @@ Bench runs are named by their plusargs (``+test=NAME``) in ``design.json``.
        eco-insert-fault`` (a base that reads the service through a second
        copy of its logic is refused, on this base through the net
        ``_18218_`` that the cone data names); ``make eco-leaf-fault``; sign-off's
-       ``goals``, ``equiv`` and ``rtl`` passed on run ``mend-eco-e``'s
-       revision 2, a trial database made partly by hand; revision 2 of
-       this layout is not signed off (README)
+       ``goals``, ``equiv`` and ``rtl`` passed on revision 2 of run
+       ``mend-restart``, built by one ``make signoff`` from a clean
+       checkout (SIGNOFF PASS, 30 checks)
    * - R32
      - high
      - The reissue's service in the R30 mend waits for REQ in's phase read

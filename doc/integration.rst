@@ -11,8 +11,9 @@ tree of release 1.0, whose closing run was ``signoff-96e``. Release 1.1
 carries three faults that the present RTL mends: DAT in does not count
 down SnpRespDataPtl, ``hn_rst_n`` released at a ``cfg_clk`` edge can hang
 an AHB access, and revision 2 checks the reissue of an early DBID release
-against nothing. The base of the mended RTL is signed off; its revision 2
-is not, and no revision 2 database of it is handed off yet (README). These
+against nothing. Both revisions of the mended RTL are signed off, built
+by one ``make signoff`` in run ``mend-restart``; the hand-off views of its
+revision 2 are not made yet (README). These
 notes give what the chip level must provide and what it receives. Port
 behaviour, registers and resets are specified in the interface
 specification, and these notes repeat only what placement, timing, power

@@ -986,6 +986,33 @@ estimates.
      - 0
      - 6,911.5
      - `three-faults`_
+   * - mend-resume
+     - 96
+     - make -j2 signoff in a new clone of 5d2205d with an empty build
+       folder: stopped by the end of its session in the base's detailed
+       route; build folder lost with its machine
+     -
+     -
+     -
+     -
+     -
+     -
+     - `three-faults`_
+   * - mend-restart
+     - 96
+     - make -j2 signoff in a new clone of 2c8fa4d with an empty build
+       folder, 4 h 36 min without a stop: base SIGNOFF PASS (29 checks),
+       revision 2's stage in six route attempts and three after its
+       repair, revision 2 SIGNOFF PASS (30 checks), our checks, xprop,
+       cdc, eco-checks, eco-cdc and eco-insert-fault pass; figures of
+       revision 2
+     - +0.7 (SS)
+     - 0
+     - +9.3 (FF)
+     - 0
+     - 0
+     - 6,946.0
+     - `three-faults`_
 
 .. _trial-128: trial_128.rst
 .. _place-96: place_96.rst

@@ -694,3 +694,88 @@ among them the two corner spacings between ``_02335_`` and ``net9446`` and
 the new flops ``look_req_address_n[33]`` and ``[36]`` that sign-off had
 found on ``eco-trial``. The run goes on in the same session; its later
 attempts, finishing and revision 2's sign-off are not part of this record.
+
+Both revisions from a new clone of 5d2205d (``mend-resume``)
+------------------------------------------------------------
+
+A new clone of commit 5d2205d, whose ECO stage resumes after a stop, with
+an empty build folder, ran ``make -j2 signoff SIGNOFF_JOBS=4`` from 07:11
+(same threads as ``mend-clone``), beside a CI run of the next commit
+(2c8fa4d) in another clone. Synthesis, floorplan, placement and the ECO
+synthesis were done by 07:47, the clock tree by 07:52 and global route by
+08:06. Detailed routing of the base then started; the router reported
+29,342 violations at the start of its first iteration at 08:52. The run was
+stopped by the end of its session before that route ended, and its build
+folder was lost with its machine. It reached no revision 2 step, and
+nothing of it was signed off.
+
+Both revisions from a new clone of 2c8fa4d (``mend-restart``)
+-------------------------------------------------------------
+
+The build folder of ``mend-resume`` was lost, so the same run was started
+again: a new clone of commit 2c8fa4d (whose flow, ECO stage and
+configurations are those of 5d2205d; it changed only CI, the README, two
+documents and ``signoff/pending``), with an empty build folder, ran ``make
+-j2 signoff SIGNOFF_JOBS=4`` from 17:40 to 22:16 on an otherwise idle
+machine (ORFS on four threads, routing and the ECO routes on fourteen,
+sign-off on four). It ran without a stop, with no step by hand and no
+change to the clone; make returned 0. Stage ends, from the stamps and the
+ECO stage's step lines:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - end
+   * - synthesis, floorplan, placement, clock tree, global route
+     - 17:43, 17:44, 17:51, 17:57, 18:03
+   * - detailed route of the base
+     - 18:46
+   * - base's ECO stage (10 nets, one attempt, verified), finishing
+     - 18:57, 19:01
+   * - base's sign-off, our checks, ``make xprop``, ``make cdc``
+     - 19:20 (SIGNOFF PASS, 29 checks)
+   * - revision 2: extraction and timing before, patch and repair
+     - 19:03, 19:04, 19:09
+   * - route attempts 1 to 6 (router 334, 1, 0, 1, 0, 0 violations; the
+       check found 16 markers after attempt 3 and 5 after attempt 5)
+     - 19:27, 20:07, 20:19, 20:28, 20:42, 20:56 (verified)
+   * - report, Vt swaps and repair on the extracted route (8 cells added,
+       3 resized, 1 swapped; 31 nets to route)
+     - 20:58, 21:00, 21:03
+   * - its route attempts 1 to 3 (router 21, 1, 0 violations)
+     - 21:09, 21:36, 21:43 (verified)
+   * - report, timing of each corner and mode, finishing
+     - 21:44, 21:45, 21:48
+   * - revision 2's sign-off, ``make eco-checks``, ``eco-cdc``,
+       ``eco-insert-fault``
+     - 22:11 (SIGNOFF PASS, 30 checks), 22:16
+
+Every step of revision 2's stage gave the same counts as ``mend-eco-e``'s
+(FLW-0095: 201 cells added, 46 registers, 12 removed; the same markers and
+released nets in each attempt), and its timing of each corner and mode
+after the stage equals that record's table (func setup +0.7, +182.5,
++246.6 ps at SS, TT, FF; hold +26.9, +17.1, +9.3 ps; shift setup +343.8
+ps at SS, hold +9.3 ps at FF). The whole run took 4 h 36 min, where
+``mend-clone`` took 2 h 54 min for the base alone beside other work.
+
+Sign-off of revision 2: SIGNOFF PASS, 30 checks (lock, antenna, levels
+and faults not applicable; the clone has no lock copy beside it), the
+record 18 of 18, frozen 11 of 11 (ports, pins, pin order, outline, clock
+tree and placement without a change outside the except list). Figures:
+setup +0.7 ps and hold +9.3 ps, 215 cells added and 216 added or moved
+(limit 300), 1,252 nets routed again by sign-off's count, 535,974 um of
+wire, 113.34 mW, IR drop 2.25%, cell area 6,946.0 um2. ``make
+eco-checks``: scan (8 chains, 5,428 flops, lengths 72 to 802), clock
+(insertion 267.0 ps, skew 48.0 ps at SS), SLVT 12.9%, utilization 53.58%
+final, clock wiring (379 clock nets, none changed outside the 8 excepted
+leaves that gain flops, no new clearance violation to the 33 trunks),
+spares (3 used) pass; ``make eco-cdc`` passes; ``make eco-insert-fault``
+refused the load ``_87222_`` on a second copy of ``_18218_``, as it must.
+The base's figures are ``mend-clone``'s (setup +5.2 ps, hold +8.9 ps,
+113.06 mW, IR drop 2.25%).
+
+``runs/eco.png`` is drawn from this run (``make picture-eco``): 215 cells
+added, 12 removed and 82 given another master, 1,115 nets with changed
+wiring. ``make views FLOW_VARIANT=eco`` was started in the clone after
+the run ended; its result is not part of this record.

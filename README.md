@@ -22,17 +22,17 @@ north-east corner, and the logic fills the band below them.
 `runs/units.png` (`make picture-units`) shows this layout's placement
 coloured by unit, and `runs/ir_VDD.png` and `runs/ir_VSS.png` (`make
 picture-ir`) the static IR drop of each rail from the base's sign-off in
-`mend-clone` (1.95% and 2.25% worst). `runs/eco.png` (`make picture-eco`)
-shows the cells and nets that revision 2 of release 1.1 changed over that
-release's base, not this layout's; of the clock nets only the three leaves
-that gain a flop are among them.
+`mend-clone` (1.95% and 2.25% worst). `runs/eco.png` (`make picture-eco`,
+run `mend-restart`) shows the cells and nets that revision 2 of this layout
+changed over its base: 215 cells added, 12 removed and 82 given another
+master, 1,115 nets with changed wiring.
 
 ## This layout: three faults mended
 
 Three faults seen at the ports are mended in RTL, model and testbench
 (`runs/three_faults.rst`, review rows R28 to R32). The base is laid out
-again from that RTL and signed off; revision 2 of this layout is not
-(below). The base figures below are run `mend-base-b`,
+again from that RTL, revision 2 is made from it by the ECO stage, and
+both are signed off (below). The base figures below are run `mend-base-b`,
 built from synthesis in an empty build folder at commit 2430faa (later
 commits change revision 2's patch, the ECO stage's sessions for revision
 2, documents and checks; the base's ECO stage and finishing, run again at
@@ -82,25 +82,34 @@ in `mend-base-b` and again in `mend-base-c`. Our checks, `make xprop`,
 database. Its ECO stage swapped 4 cells to SLVT and added 1, and routed 10
 nets in one attempt.
 
-Revision 2 of this layout is not signed off. The requirements sign off a
-revision when one `make signoff` run from a clean checkout builds it and
-gives SIGNOFF PASS, and no such run has finished revision 2 of this RTL.
-Run `mend-resume` (`make -j2 signoff SIGNOFF_JOBS=4` in a new clone of
-5d2205d with an empty build folder) is that run; where it stands is in
-`signoff/pending` and `runs/three_faults.rst`. Its ECO stage resumes
-after a stop: each session and route attempt leaves a checkpoint of the
-stage's results, and the same `make` at the same commit on the same build
-folder goes on after the last finished one (`make eco-resume-test`).
-A database of revision 2 made partly by hand (`mend-eco-e`) passed
-sign-off as a trial only and was lost with its machine; its figures are
-in the run record, not here.
+Revision 2 of this layout is signed off. One `make -j2 signoff
+SIGNOFF_JOBS=4` in a new clone of commit 2c8fa4d with an empty build
+folder (run `mend-restart`, 4 h 36 min without a stop or a step by hand)
+built both revisions from the RTL to GDS and gave SIGNOFF PASS for the
+base (29 checks) and for revision 2 (30 checks); our checks, `make xprop`
+and `make cdc` passed on the base, and `make eco-checks`, `eco-cdc` and
+`eco-insert-fault` on revision 2. Its base repeats the checksums of
+`mend-clone`'s. The revision 2 figures below are that run's
+(`runs/three_faults.rst`).
 
-The last revision 2 that `make` built and signed off is release 1.1's
-(commit b9f490c, below). It carries all three faults: DAT in does not
-count down SnpRespDataPtl, `hn_rst_n` released at a `cfg_clk` edge can
-hang an AHB access, and the reissue of an early DBID release is checked
-against nothing, so an address hazard, a completion to the wrong
-requester and a completion of the wrong kind pass without a record.
+| target (revision 2) | specification | measured (`mend-restart`) |
+| --- | --- | --- |
+| cells added or moved | at most 300 | 216 by sign-off's count: 215 added (46 registers), 12 removed, 82 given another master |
+| `hn_clk` setup at SS | 1.111 ns | +0.7 ps (func), +343.8 ps (shift) |
+| setup at TT, FF (func) | met | +182.5 ps, +246.6 ps |
+| hold at SS, TT, FF | goal 6 ps | func +26.9, +17.1, +9.3 ps; shift +27.6, +17.1, +9.3 ps |
+| clock tree through the ECO stage | wiring and rule kept | 379 clock nets, none changed outside the 8 leaves that gain flops; no new clearance violation to the 33 trunks |
+| SLVT share, final utilization | at most 35% | 12.9%, 53.58% |
+| DRC, LVS, router | clean | clean, 0 router violations, 535,974 um of wire, 1,252 nets routed again by sign-off's count |
+| static IR drop, power | 3% a rail | 2.25% worst rail, 113.3 mW |
+
+The last revision 2 before this layout that `make` built and signed off
+is release 1.1's (commit b9f490c, below), which carries the three faults:
+DAT in does not count down SnpRespDataPtl, `hn_rst_n` released at a
+`cfg_clk` edge can hang an AHB access, and the reissue of an early DBID
+release is checked against nothing. The hand-off views of this layout's
+revision 2 and a release build (`signoff run --release`) of this layout
+are not made yet (Open, below).
 
 ## Targets
 
@@ -234,22 +243,22 @@ Closed:
   mutants pass on it (`runs/eco_revision.rst`). `make eco-db` makes its
   database from the base's routed database through the ECO stage, and
   `make signoff` builds and signs off both revisions; it did so for
-  release 1.1, not yet for this layout. In release 1.1 it
+  release 1.1 and for this layout (run `mend-restart`). In release 1.1 it
   adds 122 cells and moves none, its route took two attempts (a pin
   without access point, then verified), and the router ended with no
   violation by its own count.
 
 Open:
 
-- Revision 2 of this layout is not signed off (`signoff/pending`), and no
-  revision 2 database of the mended RTL exists to hand off; release 1.1's
-  (b9f490c) carries the three faults. Run `mend-resume` at 5d2205d is
-  building it; a release build (`--release`) and the views' checks on
-  revision 2 wait for it. Revision 2's stage is slow: in `mend-eco-e` it
-  took six route attempts for the patch (the first left 334 router
-  violations, the second one after 30 iterations in 81 to 89 minutes) and
-  three for the repair on the extracted route, and the router laid one
-  corner-spacing marker again at the same place, which it does not count.
+- The hand-off views of this layout's revision 2 (`make views
+  FLOW_VARIANT=eco`) and a release build of this layout (`signoff run
+  --release`) are not made yet; the views' checks last passed on release
+  1.1's revision 2. Revision 2's stage is the longest part of a build: in
+  `mend-restart` it took six route attempts for the patch (the first left
+  334 router violations, the second one after 30 iterations, 40 minutes)
+  and three for the repair on the extracted route, 2 h 47 min in all, and
+  the router laid one corner-spacing marker again at the same place, which
+  it does not count and the route check finds.
 - Revision 2's bench does not reach the input at which the false leaf above
   showed (an early release whose reissue rule 11 judges); the weakness is
   listed in `doc/verification.rst`.
@@ -289,14 +298,13 @@ Open:
   at 0a4c5c1 in a new clone with an empty HOME, at the lowest priority on
   an otherwise idle machine (2,435 s at 1d8179c beside revision 2's ECO
   route). Its longest lane is synthesis and placement.
-- A full `make -j2 signoff` is not expected to end within one eight-hour
-  session: the base took 2 h 54 min from an empty build folder to GDS in
-  `mend-clone` (detailed routing 102 minutes), and that build reached the
-  end of revision 2's third route attempt, of the nine in its stage, 5 h
-  20 min after its start. A run stopped and started again at the same
-  commit on the same build folder keeps every finished stage and, in
-  revision 2's ECO stage, every finished session and route attempt; a
-  build folder lost with its machine starts from nothing.
+- A full `make -j2 signoff` took 4 h 36 min on an otherwise idle machine
+  (`mend-restart`: the base to GDS in 1 h 21 min, detailed routing 43
+  minutes), and 2 h 54 min for the base alone beside other work
+  (`mend-clone`). A run stopped and started again at the same commit on
+  the same build folder keeps every finished stage and, in revision 2's
+  ECO stage, every finished session and route attempt; a build folder
+  lost with its machine starts from nothing.
 - Known weaknesses, R17 among them, are listed in `doc/verification.rst`.
 
 ## Using it
