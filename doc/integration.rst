@@ -12,8 +12,8 @@ carries three faults that the present RTL mends: DAT in does not count
 down SnpRespDataPtl, ``hn_rst_n`` released at a ``cfg_clk`` edge can hang
 an AHB access, and revision 2 checks the reissue of an early DBID release
 against nothing. Both revisions of the mended RTL are signed off, built
-by one ``make signoff`` in run ``mend-restart``; the hand-off views of its
-revision 2 are not made yet (README). These
+by one ``make signoff`` in run ``mend-restart``, and the hand-off views of
+both pass their checks (README). These
 notes give what the chip level must provide and what it receives. Port
 behaviour, registers and resets are specified in the interface
 specification, and these notes repeat only what placement, timing, power

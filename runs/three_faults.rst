@@ -777,5 +777,7 @@ The base's figures are ``mend-clone``'s (setup +5.2 ps, hold +8.9 ps,
 
 ``runs/eco.png`` is drawn from this run (``make picture-eco``): 215 cells
 added, 12 removed and 82 given another master, 1,115 nets with changed
-wiring. ``make views FLOW_VARIANT=eco`` was started in the clone after
-the run ended; its result is not part of this record.
+wiring. After the run, in the same clone: ``make views FLOW_VARIANT=eco``
+passed (the abstract's 702 pins, the edge strip, and 1,668 model arcs at
+each corner within 1 ps), and ``make views-faults FLOW_VARIANT=eco`` saw
+each of the 8 bad views and abstracts fail its check.

@@ -108,8 +108,9 @@ is release 1.1's (commit b9f490c, below), which carries the three faults:
 DAT in does not count down SnpRespDataPtl, `hn_rst_n` released at a
 `cfg_clk` edge can hang an AHB access, and the reissue of an early DBID
 release is checked against nothing. The hand-off views of this layout's
-revision 2 and a release build (`signoff run --release`) of this layout
-are not made yet (Open, below).
+revision 2 pass their checks in the same clone (`make views
+FLOW_VARIANT=eco`: 702 pins, 1,668 model arcs at each corner within 1 ps;
+`make views-faults FLOW_VARIANT=eco`: 8 of 8 bad views fail).
 
 ## Targets
 
@@ -232,11 +233,12 @@ Closed:
   bad inputs of `make check-faults` (a trunk segment moved, a rule dropped,
   a wire at default spacing beside a trunk).
 - Hand-off views of both revisions with their own checks (`make views`,
-  `make views FLOW_VARIANT=eco`): on release 1.1's final databases the
-  abstract's 702 pins and each corner's model arcs (1,664 on the base,
-  1,668 on revision 2) agree with the database and the block's timing,
-  and every bad view fails its check (`make views-faults`, 8 of 8 on each
-  revision's views of release 1.1, the pin map's two among them).
+  `make views FLOW_VARIANT=eco`): on this layout's final databases the
+  abstract's 702 pins and each corner's model arcs (1,664 on the base in
+  `mend-clone`, 1,668 on revision 2 in `mend-restart`) agree with the
+  database and the block's timing within 1 ps, and every bad view fails
+  its check (`make views-faults`, 8 of 8 on each revision's views, the
+  pin map's two among them).
   `doc/pin_map.csv` is written from the base's abstract.
 - Revision 2 (early DBID release): specification, RTL, model and bench
   patches in `eco/`, its own sign-off configuration; bench, coverage and
@@ -250,10 +252,8 @@ Closed:
 
 Open:
 
-- The hand-off views of this layout's revision 2 (`make views
-  FLOW_VARIANT=eco`) and a release build of this layout (`signoff run
-  --release`) are not made yet; the views' checks last passed on release
-  1.1's revision 2. Revision 2's stage is the longest part of a build: in
+- A release build of this layout (`signoff run --release`) is not
+  recorded yet. Revision 2's stage is the longest part of a build: in
   `mend-restart` it took six route attempts for the patch (the first left
   334 router violations, the second one after 30 iterations, 40 minutes)
   and three for the repair on the extracted route, 2 h 47 min in all, and
